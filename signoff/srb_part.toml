@@ -14,6 +14,12 @@ sdc = ["constraints/srb_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/srb_part_shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement, so the synthesised netlist has the scan ports tied"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -86,7 +86,26 @@ foreach net [$db_block getNets] {
     incr split_nets
 }
 puts "clock: $split_nets nets split with $split_buffers buffers"
+
+# CLOCK PORT DIODE
+# The other inputs got theirs with the port buffers.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set clock_diodes {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$db_block findBTerm [get_full_name $source]]
+        set diode [odb::dbInst_create $db_block $diode_master "port_diode_[get_full_name $source]"]
+        [$diode findITerm A] connect [$bterm getNet]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        $diode setLocation [expr {[[$db_block getCoreArea] xMax] - [$diode_master getWidth]}] [$box yMin]
+        $diode setPlacementStatus PLACED
+        lappend clock_diodes $diode
+    }
+}
 detailed_placement
+foreach diode $clock_diodes {
+    $diode setPlacementStatus FIRM
+}
 
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the SDC

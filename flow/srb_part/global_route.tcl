@@ -4,29 +4,6 @@ source flow/srb_part/clock_arrivals.tcl
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 load_stage 5_eco
-set db_block [ord::get_db_block]
-
-# PORT DIODES
-# The top's wires reach the partition's input gates through its abstract, which carries no
-# antenna figures, so no check at the top sees them. Each input gets a diode beside its pin.
-set diode_master [[ord::get_db] findMaster $diode_cell]
-set core_x1 [[$db_block getCoreArea] xMax]
-set diodes 0
-foreach bterm [$db_block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set diode [odb::dbInst_create $db_block $diode_master "port_diode_$diodes"]
-    [$diode findITerm A] connect $net
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    $diode setLocation [expr {$core_x1 - [$diode_master getWidth]}] [$box yMin]
-    $diode setPlacementStatus PLACED
-    incr diodes
-}
-puts "antenna: $diodes diodes at the input ports"
-detailed_placement
-global_connect
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
@@ -50,7 +27,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
 
 # ANTENNAS
-repair_antennas $diode_cell -iterations 5
+repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 check_antennas -report_file $reports/grt_antennas.rpt
 check_placement -verbose
 global_connect

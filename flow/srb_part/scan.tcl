@@ -123,12 +123,45 @@ close $report
 # Every port but the clock meets a buffer at the edge. test_mode is constant in every mode.
 buffer_ports -inputs -outputs
 
+# PORT DIODES
+# The top's wires reach the partition's input gates through its abstract, which carries no
+# antenna figures, so no check at the top sees them. Each input gets a diode beside its pin.
+# The diodes go in with the port buffers and are fixed once legal, since cells added later
+# crowd the east edge and pushed diodes placed at global route up to 220 um from their pins.
+# The clock port gets its diode after the tree, because the tree builder crashes on a diode.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set core_x1 [[$db_block getCoreArea] xMax]
+set diodes {}
+foreach bterm [$db_block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}
+        || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set diode [odb::dbInst_create $db_block $diode_master "port_diode_[llength $diodes]"]
+    [$diode findITerm A] connect $net
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $diode setLocation [expr {$core_x1 - [$diode_master getWidth]}] [$box yMin]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+}
+puts "antenna: [llength $diodes] diodes at the input ports"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
 detailed_placement
+foreach diode $diodes {
+    $diode setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 check_supplies
