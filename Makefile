@@ -88,8 +88,9 @@ $$($(1)_OUT)/6_final.odb: $$($(1)_OUT)/final.stamp $$($(1)_OUT)/5_2_route.odb
 
 $$($(1)_OUT)/6_final.def $$($(1)_OUT)/6_final.v: $$($(1)_OUT)/6_final.odb
 
-# The GDS is streamed from the DEF with the kit's cell and SRAM layouts.
-$$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/gds.stamp $$($(1)_OUT)/6_final.def
+# The GDS is streamed from the DEF with the kit's cell and SRAM layouts. It depends on the
+# database, since make does not see a rewritten DEF that has no recipe of its own.
+$$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/gds.stamp $$($(1)_OUT)/6_final.odb
 	scripts/run_stage.sh $$($(1)_OUT) $(KLAYOUT) -zz -rd def_file=$$($(1)_OUT)/6_final.def -rd gds_file=$$@ \
 	    -rd lef_files="$$($(1)_LEFS)" -rd gds_files="$$($(1)_KIT_GDS)" -rd map_file=$(KIT_MAP) \
 	    -r scripts/def_to_gds.py
@@ -136,11 +137,17 @@ test-function:
 test-xreset:
 	BUILD=$(abspath $(BUILD))/xreset tests/xreset/run.sh
 
-test-flow: part-place check-floorplan top-place check-top
+# CI places the top on the placed partition's abstract, since routing the partition takes most
+# of an hour.
+CI_VIEWS = SRB_PART_VIEWS=placed
 
-test-early: part-place top-place
+test-flow:
+	$(MAKE) $(CI_VIEWS) part-place check-floorplan top-place check-top
+
+test-early: test-flow
 	$(SIGNOFF) run signoff/srb_part.toml --early $(srb_part_OUT)/3_place.odb -j $(THREADS) --out $(TEST_OUT)/srb_part_early
-	$(SIGNOFF) run signoff/srb_top.toml --early $(srb_top_OUT)/3_place.odb -j $(THREADS) --out $(TEST_OUT)/srb_top_early
+	$(SIGNOFF) run signoff/srb_top.toml --early $(srb_top_OUT)/3_place.odb -D part_views=$(srb_top_OUT)/part \
+	    -j $(THREADS) --out $(TEST_OUT)/srb_top_early
 
 test-negative:
 	THREADS=$(THREADS) tests/negative/run.sh

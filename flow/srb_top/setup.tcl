@@ -1,8 +1,7 @@
 # PARTITION VIEWS
-# The four partitions are one hardened block, read through the abstract that part-abstract
-# writes from the partition's placed database.
+# The four partitions are one hardened block, read through its LEF and Liberty views.
 set part_master srb_part
-set part_views $out_dir/part
+set part_views $::env(FLOW_PART_VIEWS)
 set part_insts {u_part0 u_part1 u_part2 u_part3}
 
 rename read_kit_lef read_cell_lef

@@ -22,19 +22,28 @@ $(srb_top_BLACKBOX): $(srb_top_OUT)/blackbox.stamp
 
 $(srb_top_OUT)/synth.stamp: $(srb_top_BLACKBOX)
 
-# PARTITION ABSTRACT
-# The views come from the partition's placed database, one corner to a session, because with
-# several corners loaded the fast view takes the slow clock-to-output and hides hold misses.
-# The partition's SDC is read without set_driving_cell, which write_timing_model would count
-# into every arc.
+# PARTITION VIEWS
+# The top is built on the views that part-views writes from the routed partition, and its GDS
+# takes the partition's own GDS. With SRB_PART_VIEWS=placed it is built on an abstract of the
+# placed partition instead, with the same outline and pins, so that CI can place the top
+# without routing the partition. That abstract is written one corner to a session, from the
+# partition's SDC without set_driving_cell, as part-views does.
+SRB_PART_VIEWS ?= routed
+ifeq ($(SRB_PART_VIEWS),routed)
+srb_top_PART_DIR = $(srb_part_OUT)
+srb_top_PART_LEF = $(srb_part_VIEW_LEF)
+srb_top_PART_LIBS = $(srb_part_VIEW_LIBS)
+SRB_PART_GDS ?= $(srb_part_OUT)/6_final.gds
+else
 SRB_PART_DB ?= $(srb_part_OUT)/3_place.odb
 SRB_PART_SDC ?= $(srb_part_SDC)
 SRB_PART_CORNERS = fast typ slow
-srb_top_PART_DIR ?= $(srb_top_OUT)/part
+srb_top_PART_DIR = $(srb_top_OUT)/part
 srb_top_PART_LEF = $(srb_top_PART_DIR)/srb_part.lef
 srb_top_PART_LIBS = $(foreach corner,$(SRB_PART_CORNERS),$(srb_top_PART_DIR)/srb_part_$(corner).lib)
 srb_top_PART_ENV = FLOW_BLOCK=srb_part FLOW_OUT=$(srb_top_PART_DIR) FLOW_SDC=$(SRB_PART_SDC) \
     FLOW_MACROS="$(srb_part_MACROS)" FLOW_PART_DB=$(SRB_PART_DB) FLOW_PART_DIR=$(srb_top_PART_DIR)
+SRB_PART_GDS ?= $(srb_top_PART_DIR)/srb_part_abstract.gds
 
 $(srb_top_OUT)/abstract.stamp: FORCE $(SRB_PART_DB)
 	@scripts/stamp.sh $@ '$(KIT_SETTINGS) $(srb_top_PART_ENV)' flow/srb_top/abstract.tcl \
@@ -49,6 +58,15 @@ $(srb_top_PART_LEF): $(srb_top_OUT)/abstract.stamp
 	done
 
 $(srb_top_PART_LIBS): $(srb_top_PART_LEF)
+
+# The placed abstract has no layout of its own: its pins, straps and obstructions are drawn from
+# the LEF.
+$(srb_top_PART_DIR)/srb_part_abstract.gds: $(srb_top_PART_LEF) flow/srb_top/abstract_gds.py
+	scripts/run_stage.sh $(srb_top_PART_DIR) $(KLAYOUT) -zz -rd lef_file=$(srb_top_PART_LEF) -rd cell_name=srb_part \
+	    -rd map_file=$(KIT_MAP) -rd gds_file=$@ -r flow/srb_top/abstract_gds.py
+endif
+
+srb_top_ENV += FLOW_PART_VIEWS=$(srb_top_PART_DIR)
 
 .PHONY: part-abstract
 part-abstract: $(srb_top_PART_LEF)
@@ -67,15 +85,8 @@ srb_top_STAMP_route += flow/srb_part/routing.tcl
 srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl
 
 # PARTITION LAYOUT
-# The top's GDS takes the partition's own GDS once it is streamed. Until then SRB_PART_GDS is the
-# partition's abstract, its pins, straps and obstructions drawn from the LEF.
-SRB_PART_GDS ?= $(srb_top_PART_DIR)/srb_part_abstract.gds
 srb_top_KIT_GDS += $(SRB_PART_GDS)
 $(srb_top_OUT)/6_final.gds: $(SRB_PART_GDS)
-
-$(srb_top_PART_DIR)/srb_part_abstract.gds: $(srb_top_PART_LEF) flow/srb_top/abstract_gds.py
-	scripts/run_stage.sh $(srb_top_PART_DIR) $(KLAYOUT) -zz -rd lef_file=$(srb_top_PART_LEF) -rd cell_name=srb_part \
-	    -rd map_file=$(KIT_MAP) -rd gds_file=$@ -r flow/srb_top/abstract_gds.py
 
 # FLOORPLAN CHECK
 # CI can hold the globally placed database to the targets with SRB_TOP_CHECK_DB.

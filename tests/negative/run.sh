@@ -42,7 +42,7 @@ PY
     fi
 
     log=$copy.log
-    (cd "$copy" && make $target THREADS=$threads BUILD=build) > "$log" 2>&1
+    (cd "$copy" && make $target THREADS=$threads BUILD=build SRB_PART_VIEWS=placed) > "$log" 2>&1
     status=$?
     if [ $status -ne 0 ] && grep -qF -- "$expect" "$log"; then
         echo "PASS $name: make $target failed as expected ($expect)"
