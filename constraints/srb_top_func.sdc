@@ -107,8 +107,13 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[1] scan_in[2] scan
 set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
-# Where the flow leaves scan_en free, it is timed as a scan port.
+# Where the flow leaves scan_en free, it is timed as a scan port, into each clock's registers against that clock.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
+    set_input_delay {*}$reg_outside -max [expr {0.25 * $reg_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
+    # scan_en is a level that both domains take, so the edges of one clock never launch it into the other.
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+    set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }

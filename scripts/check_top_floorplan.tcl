@@ -11,6 +11,10 @@ set target_taps 5                       ;# per rail
 set target_tap_edges {south west}
 set target_tm2_spacing 5.0              ;# um, where one line is wider than 5 um and they run
 set target_tm2_run 50.0                 ;# side by side for more than 50 um (TM2.bR)
+set target_scan_chains 5                ;# chain 0 on reg_clk, 1 to 4 on the core
+set target_part_chains 4                ;# each partition's, one in each core chain
+set target_lockup sg13g2_dllrq_1
+set target_chain_spread 1.0             ;# percent of the mean, the top's own flops in chains 1 to 4
 set port_edges {
     ev_*        west
     rd_*        south
@@ -513,6 +517,320 @@ for {set i 0} {$i < [llength $lines]} {incr i} {
 }
 measure tm2_spacing [expr {[llength $lines] > 0 && [llength $close] == 0}] \
     "[llength $lines] $target_supply_top shapes, [llength $close] pairs closer than $target_tm2_spacing um [lrange $close 0 2]"
+
+# SCAN CHAINS
+# A stitched database has its chains traced from each scan_in to its scan_out, past buffers,
+# delay cells and diodes. One whose SCD pins are all open and whose scan outputs are all tied is
+# not stitched yet, and says so.
+proc is_scan_flop {inst} {
+    return [string match {sg13g2_sdf*} [[$inst getMaster] getName]]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The cell that drives a net, past buffers, or the input port that does.
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^sg13g2_(buf_|dlygate)} $master]} {
+            return [list cell $inst [[$driver getMTerm] getName]]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return {}
+}
+
+# The clock port behind a clock pin, through the tree's buffers and the clock gates.
+proc clock_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set source [source_of $net]
+        if {[lindex $source 0] eq "port"} {
+            return [lindex $source 1]
+        }
+        if {$source eq {} || ![string match {sg13g2_slgcp_*} [[[lindex $source 1] getMaster] getName]]} {
+            return ""
+        }
+        set net [[[lindex $source 1] findITerm CLK] getNet]
+    }
+    return ""
+}
+
+# Scan loads of a net, past buffers and delay cells: {flop INST}, {part INST CHAIN},
+# {latch INST} or {port NAME} of a scan output. Functional loads and diodes are passed over.
+proc scan_loads {net} {
+    global target_lockup
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            lappend found [list port [$bterm getName]]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[is_scan_flop $inst] && $pin eq "SCD"} {
+            lappend found [list flop $inst]
+        } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> chain]} {
+            lappend found [list part $inst $chain]
+        } elseif {[$master getName] eq $target_lockup && $pin eq "D"} {
+            lappend found [list latch $inst]
+        } elseif {[regexp {^sg13g2_(buf_|dlygate)} [$master getName]]} {
+            lappend found {*}[scan_loads [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+
+# Input pins that a net reaches past buffers and delay cells, but for scan inputs and diodes.
+proc functional_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+            lappend found {*}[functional_loads [[[$iterm getInst] findITerm X] getNet]]
+        } elseif {![string match {sg13g2_antenna*} $master]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+set scan_flops {}
+set stitched 0
+foreach inst [$db_block getInsts] {
+    if {[is_scan_flop $inst]} {
+        lappend scan_flops $inst
+        if {[[$inst findITerm SCD] getNet] ne "NULL"} {
+            incr stitched
+        }
+    }
+}
+set tied_outputs 0
+foreach bterm [$db_block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+        set source [source_of [$bterm getNet]]
+        if {[lindex $source 0] eq "cell" && [string match {sg13g2_tielo} [[[lindex $source 1] getMaster] getName]]} {
+            incr tied_outputs
+        }
+    }
+}
+
+if {$stitched == 0 && $tied_outputs > 0} {
+    puts [format "info  %-24s not stitched: %d scan flops with open SCD, %d scan outputs tied" \
+        scan [llength $scan_flops] $tied_outputs]
+} else {
+    set chain_errors {}
+    set owner {}
+    set own_counts {}
+    set part_uses {}
+    set lockup_errors {}
+    set lockups 0
+    set stray_latches {}
+    set chain_items {}
+    for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
+        set input [$db_block findBTerm "scan_in\[$chain\]"]
+        if {$input eq "NULL"} {
+            lappend chain_errors "no scan_in\[$chain\]"
+            continue
+        }
+        set net [$input getNet]
+        set items {}
+        set own 0
+        set after_part ""
+        set end ""
+        while {1} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                set end "[llength $loads] scan loads after [llength $items] elements"
+                break
+            }
+            lassign [lindex $loads 0] kind object index
+            if {$kind in {latch part} && $object in $items} {
+                set end "passes [$object getName] twice"
+                break
+            }
+            if {$kind eq "port"} {
+                if {$object ne "scan_out\[$chain\]"} {
+                    set end "ends at $object"
+                } elseif {$after_part ne ""} {
+                    lappend lockup_errors "$after_part exit has no lockup latch"
+                }
+                break
+            }
+            if {$after_part ne "" && $kind ne "latch"} {
+                lappend lockup_errors "$after_part exit has no lockup latch"
+            }
+            if {$kind eq "latch"} {
+                set name [$object getName]
+                if {$after_part eq ""} {
+                    lappend stray_latches $name
+                } else {
+                    incr lockups
+                    if {[clock_of [$object findITerm GATE_N]] ne "core_clk"} {
+                        lappend lockup_errors "$name GATE_N is not on core_clk"
+                    }
+                    set reset [source_of [[$object findITerm RESET_B] getNet]]
+                    if {[lindex $reset 0] ne "cell" || [[[lindex $reset 1] getMaster] getName] ne "sg13g2_tiehi"} {
+                        lappend lockup_errors "$name RESET_B is not tied high"
+                    }
+                }
+                set after_part ""
+                lappend items $object
+                set net [[$object findITerm Q] getNet]
+            } elseif {$kind eq "part"} {
+                set after_part "[$object getName] chain $index"
+                dict lappend part_uses "[$object getName] $index" $chain
+                lappend items $object
+                set net [[$object findITerm "scan_out\[$index\]"] getNet]
+            } else {
+                set after_part ""
+                if {[dict exists $owner $object]} {
+                    set end "[$object getName] is in chain [dict get $owner $object] too"
+                    break
+                }
+                dict set owner $object $chain
+                lappend items $object
+                incr own
+                set net [[$object findITerm Q] getNet]
+            }
+            if {$net eq "NULL"} {
+                set end "open output after [llength $items] elements"
+                break
+            }
+        }
+        if {$end ne ""} {
+            lappend chain_errors "chain $chain: $end"
+        }
+        dict set own_counts $chain $own
+        dict set chain_items $chain $items
+    }
+    measure scan_chains [expr {$scan_chains == $target_scan_chains && [llength $chain_errors] == 0}] \
+        "$target_scan_chains chains traced from scan_in to scan_out (flow $scan_chains), [llength $chain_errors] broken [lrange $chain_errors 0 2]"
+
+    # Every scan flop is in exactly one chain, chain 0 holding the reg_clk domain and the other
+    # chains the core.
+    set misplaced {}
+    set left_out 0
+    foreach inst $scan_flops {
+        if {![dict exists $owner $inst]} {
+            incr left_out
+            continue
+        }
+        set clock [clock_of [$inst findITerm CLK]]
+        set chain [dict get $owner $inst]
+        if {($clock eq "reg_clk") != ($chain == 0) || $clock ni {core_clk reg_clk}} {
+            lappend misplaced "[$inst getName] ($clock) in chain $chain"
+        }
+    }
+    measure scan_flops [expr {$left_out == 0 && [llength $misplaced] == 0}] \
+        "[dict size $owner] of [llength $scan_flops] scan flops in a chain, [llength $misplaced] in a chain of another clock [lrange $misplaced 0 2]"
+
+    # Core chain k holds chain k - 1 of every partition, once.
+    set part_errors {}
+    foreach name $part_insts {
+        for {set index 0} {$index < $target_part_chains} {incr index} {
+            set uses [expr {[dict exists $part_uses "$name $index"] ? [dict get $part_uses "$name $index"] : {}}]
+            if {$uses ne [list [expr {$index + 1}]]} {
+                lappend part_errors "$name chain $index in chains {$uses}"
+            }
+        }
+    }
+    measure scan_partitions [expr {[dict size $part_uses] == [llength $part_insts] * $target_part_chains
+        && [llength $part_errors] == 0}] \
+        "[dict size $part_uses] partition chains in use, [llength $part_errors] not once in chain index + 1 [lrange $part_errors 0 2]"
+
+    measure scan_lockups [expr {$lockups == [llength $part_insts] * $target_part_chains && [llength $lockup_errors] == 0}] \
+        "$lockups $target_lockup after partition exits, [llength $lockup_errors] faults [lrange $lockup_errors 0 2], [llength $stray_latches] elsewhere"
+
+    # A synchronizer's first stage takes the other clock's flop on D, or a constant on D and a
+    # reset port on RESET_B, and feeds only the next stage. Its chain must go straight on to that
+    # stage.
+    set first_stages 0
+    set stage_errors {}
+    foreach inst [dict keys $owner] {
+        set source [source_of [[$inst findITerm D] getNet]]
+        set foreign 0
+        if {[lindex $source 0] eq "cell"} {
+            set driver [lindex $source 1]
+            if {[[$driver getMaster] getName] eq "sg13g2_tiehi"
+                && [lindex [source_of [[$inst findITerm RESET_B] getNet]] 0] eq "port"} {
+                set foreign 1
+            } elseif {[is_scan_flop $driver] && [clock_of [$driver findITerm CLK]] ne [clock_of [$inst findITerm CLK]]} {
+                set foreign 1
+            }
+        }
+        set next [functional_loads [[$inst findITerm Q] getNet]]
+        if {!$foreign || [llength $next] != 1 || [[[lindex $next 0] getMTerm] getName] ne "D"} {
+            continue
+        }
+        incr first_stages
+        set second [[lindex $next 0] getInst]
+        set items [dict get $chain_items [dict get $owner $inst]]
+        set position [lsearch -exact $items $inst]
+        if {[lindex $items [expr {$position + 1}]] ne $second} {
+            lappend stage_errors "[$inst getName] not followed by [$second getName]"
+        }
+    }
+    measure scan_synchronizers [expr {$first_stages > 0 && [llength $stage_errors] == 0}] \
+        "$first_stages synchronizer first stages, [llength $stage_errors] not followed by their second stage [lrange $stage_errors 0 1]"
+
+    set core_counts [lmap chain [lrange [lsort -integer [dict keys $own_counts]] 1 end] {dict get $own_counts $chain}]
+    set mean [expr {[llength $core_counts] ? double([tcl::mathop::+ {*}$core_counts]) / [llength $core_counts] : 0}]
+    set spread [expr {$mean > 0 ? 100.0 * max([tcl::mathfunc::max {*}$core_counts] - $mean,
+        $mean - [tcl::mathfunc::min {*}$core_counts]) / $mean : 100.0}]
+    measure scan_balance [expr {[llength $core_counts] == $target_scan_chains - 1 && $spread <= $target_chain_spread}] \
+        [format "own flops %s in chains 1 to %d, %.2f%% from their mean (at most %.1f%%), chain 0 %s" \
+            [join $core_counts /] [llength $core_counts] $spread $target_chain_spread \
+            [expr {[dict exists $own_counts 0] ? [dict get $own_counts 0] : "missing"}]]
+
+    # Whole lengths need the partition's chain report, which the placed abstract lacks.
+    set part_report $::env(FLOW_PART_VIEWS)/scan_chains.txt
+    if {[file exists $part_report]} {
+        set part_lengths {}
+        foreach line [split [read_file $part_report] \n] {
+            if {[regexp {^\s*([0-9]+)\s+[0-9]+\s+\S+\s*$} $line -> chain]} {
+                dict incr part_lengths $chain
+            }
+        }
+        set totals {}
+        dict for {chain own} $own_counts {
+            set total $own
+            if {$chain > 0 && [dict exists $part_lengths [expr {$chain - 1}]]} {
+                incr total [expr {[llength $part_insts] * [dict get $part_lengths [expr {$chain - 1}]]}]
+            }
+            lappend totals $total
+        }
+        puts [format "info  %-24s flops in chains 0 to %d: %s, with partition chains from %s" \
+            scan_lengths [expr {[llength $totals] - 1}] [join $totals /] $part_report]
+    } else {
+        puts [format "info  %-24s no partition chain report at %s, own flops only" scan_lengths $part_report]
+    }
+}
 
 if {[llength $misses] > 0} {
     fail "top floorplan targets missed: $misses"

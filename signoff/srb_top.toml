@@ -19,6 +19,23 @@ sdc = ["constraints/srb_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/srb_top_shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0, "u_part*/scan_in" = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement, so the synthesised netlist and the RTL tie the top's scan outputs and the partitions' scan inputs low. With scan_en low a partition ignores its scan inputs, as its own sign-off proves, so they are compared at their RTL value"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch after each partition's scan output, open while core_clk is low, so that the top's next scan flop takes the partition's bit half a cycle late whatever the skew between the partition's clock tree and the top's"
+
+# The five taps a rail, as the floorplan places them (its reports/power_sources.toml, which
+# make signoff compares with these lines).
+[power]
+sources.VDD = [["TopMetal1", 13.00, 402.57], ["TopMetal1", 13.00, 1230.15], ["TopMetal1", 13.00, 2042.73], ["TopMetal2", 1784.16, 13.78], ["TopMetal2", 2716.08, 13.78]]
+sources.VSS = [["TopMetal1", 35.00, 402.57], ["TopMetal1", 35.00, 1230.15], ["TopMetal1", 35.00, 2042.73], ["TopMetal2", 1784.16, 39.78], ["TopMetal2", 2716.08, 39.78]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,7 +1,8 @@
 source flow/lib/common.tcl
 source flow/srb_top/clock_arrivals.tcl
 
-load_stage 3_place
+set ::scan_enable_free 1
+load_stage 4_scan
 set db_block [ord::get_db_block]
 set spine_west [expr {[to_um [[[$db_block findInst u_part0] getBBox] xMax]] + $part_halo + 4.0}]
 set spine_east [expr {[to_um [[[$db_block findInst u_part1] getBBox] xMin]] - $part_halo - 4.0}]
@@ -213,6 +214,37 @@ foreach part $part_insts {
 }
 puts "clock: partitions late by [offsets_text [partition_offsets slow]] ns at the slow corner"
 puts "clock: partitions late by [offsets_text [partition_offsets fast]] ns at the fast corner"
+
+# CLOCK PORT DIODES
+# The other inputs got theirs with the port buffers. Each stands on the row point nearest its pin.
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set clock_diodes {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$db_block findBTerm [get_full_name $source]]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best {}
+        foreach row [$db_block getRows] {
+            set row_box [$row getBBox]
+            set row_x [expr {min(max($x, [$row_box xMin]), [$row_box xMax] - [$diode_master getWidth])}]
+            set distance [expr {abs($row_x - $x) + abs([$row_box yMin] - $y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $row_x [$row_box yMin]]
+            }
+        }
+        set diode [odb::dbInst_create $db_block $diode_master "port_diode_[get_full_name $source]"]
+        [$diode findITerm A] connect [$bterm getNet]
+        $diode setLocation {*}[lrange $best 1 2]
+        $diode setPlacementStatus PLACED
+        lappend clock_diodes $diode
+    }
+}
+detailed_placement
+foreach diode $clock_diodes {
+    $diode setPlacementStatus FIRM
+}
 
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the registers' mean arrival, which is final only now.

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/srb_part/routing.tcl
 
+set ::scan_enable_free 1
 set ::clock_tree_built 1
 load_stage 5_1_grt
 if {![grt::have_routes]} {

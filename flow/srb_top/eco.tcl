@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 
+set ::scan_enable_free 1
 set ::clock_tree_built 1
 load_stage 4_cts
 

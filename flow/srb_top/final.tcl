@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/srb_top/clock_arrivals.tcl
 
+set ::scan_enable_free 1
 set ::clock_tree_built 1
 load_stage 5_2_route
 global_connect

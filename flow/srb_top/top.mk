@@ -2,6 +2,11 @@ srb_top_RTL_FILES ?= $(BUILD)/srb_top/srb_part_blackbox.v rtl/srb_top.v
 srb_top_RTL_DIRS ?= rtl
 srb_top_SDC ?= constraints/srb_top_func.sdc
 srb_top_CLOCK_PERIOD = 9.708
+# ABC sees the partitions' outputs and the input ports as arriving at the clock edge, and then
+# rippled the readout sum's 33-bit adders through the whole period. Those inputs arrive up to
+# 40% into the cycle (the partition's output budget and the event link), and the drain words
+# cross up to 1.5 mm of spine, so the top's logic is mapped for half the period.
+srb_top_ABC_PERIOD = 4.854
 srb_top_MACROS =
 srb_top_PICTURE_SCRIPT = flow/srb_top/picture.py
 
@@ -27,7 +32,9 @@ $(srb_top_OUT)/synth.stamp: $(srb_top_BLACKBOX)
 # takes the partition's own GDS. With SRB_PART_VIEWS=placed it is built on an abstract of the
 # placed partition instead, with the same outline and pins, so that CI can place the top
 # without routing the partition. That abstract is written one corner to a session, from the
-# partition's SDC without set_driving_cell, as part-views does.
+# partition's SDC without set_driving_cell, as part-views does. It is taken after the partition's
+# scan stage, since an unstitched partition ties its scan outputs and its view then has no arc to
+# them, which leaves the top's lockup latches untimed.
 SRB_PART_VIEWS ?= routed
 ifeq ($(SRB_PART_VIEWS),routed)
 srb_top_PART_DIR = $(srb_part_OUT)
@@ -35,7 +42,7 @@ srb_top_PART_LEF = $(srb_part_VIEW_LEF)
 srb_top_PART_LIBS = $(srb_part_VIEW_LIBS)
 SRB_PART_GDS ?= $(srb_part_OUT)/6_final.gds
 else
-SRB_PART_DB ?= $(srb_part_OUT)/3_place.odb
+SRB_PART_DB ?= $(srb_part_OUT)/4_scan.odb
 SRB_PART_SDC ?= $(srb_part_SDC)
 SRB_PART_CORNERS = fast typ slow
 srb_top_PART_DIR = $(srb_top_OUT)/part
@@ -73,8 +80,21 @@ part-abstract: $(srb_top_PART_LEF)
 
 # The views join the top's own settings in every stage's stamp.
 srb_top_COMMON += $(srb_top_PART_LEF) $(srb_top_PART_LIBS)
-$(foreach stage,floorplan place_gp place cts eco grt route final channel,$(srb_top_OUT)/$(stage).stamp): $(srb_top_PART_LEF)
+$(foreach stage,floorplan place_gp place scan cts eco grt route final channel,$(srb_top_OUT)/$(stage).stamp): $(srb_top_PART_LEF)
 srb_top_STAMP_floorplan += flow/srb_top/pdn.tcl
+
+# SCAN
+# Chains are stitched on the placed database, and the tree is built on the stitched one.
+srb_top_STAMP_scan = flow/srb_top/scan.tcl $(srb_top_COMMON)
+
+$(srb_top_OUT)/4_scan.odb: $(srb_top_OUT)/scan.stamp $(srb_top_OUT)/3_place.odb
+	$(srb_top_OPENROAD) flow/srb_top/scan.tcl
+
+$(srb_top_OUT)/scan_chains.txt: $(srb_top_OUT)/4_scan.odb
+$(srb_top_OUT)/4_cts.odb: $(srb_top_OUT)/4_scan.odb
+
+.PHONY: top-scan
+top-scan: $(srb_top_OUT)/4_scan.odb
 
 # CLOCK ARRIVALS AND ROUTING
 # The tree stage balances the partitions' branches with the arrival procedures, which also report
@@ -133,8 +153,8 @@ $(srb_top_OUT)/depth_%.stamp: FORCE
 
 $(srb_top_OUT)/depth_%/synth_stat.txt: $(srb_top_OUT)/depth_%.stamp $(srb_top_BLACKBOX)
 	$(srb_top_ENV) FLOW_OUT=$(srb_top_OUT)/depth_$* FLOW_FIFO_DEPTH=$* FLOW_DESIGN=srb_top \
-	    FLOW_CLOCK_PERIOD=$(srb_top_CLOCK_PERIOD) FLOW_RTL_FILES="$(srb_top_RTL_FILES)" \
-	    FLOW_RTL_DIRS="$(srb_top_RTL_DIRS)" \
+	    FLOW_CLOCK_PERIOD=$(srb_top_CLOCK_PERIOD) FLOW_ABC_PERIOD=$(srb_top_ABC_PERIOD) \
+	    FLOW_RTL_FILES="$(srb_top_RTL_FILES)" FLOW_RTL_DIRS="$(srb_top_RTL_DIRS)" \
 	    scripts/run_stage.sh $(srb_top_OUT)/depth_$* $(YOSYS) -c flow/srb_top/synth_depth.tcl
 
 $(srb_top_OUT)/fifo_depth.txt: $(srb_top_DEPTH_COUNTS) flow/srb_top/cell_count.tcl
