@@ -16,7 +16,8 @@ FORCE:
 
 # BLOCK FLOW
 # Each block's fragment sets NAME_RTL_FILES, NAME_RTL_DIRS, NAME_MACROS, NAME_CLOCK_PERIOD and
-# NAME_SDC, then calls this template with the block name and the prefix of its targets.
+# NAME_SDC, and may set NAME_ABC_PERIOD, then calls this template with the block name and the
+# prefix of its targets.
 # A stage reruns when its stamp changes, and a stamp changes only with the hash of its inputs.
 define block_flow
 $(1)_OUT := $(BUILD)/$(1)
@@ -30,7 +31,8 @@ $(1)_KIT_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $$(foreach macro,$$($(1)_MACROS),$(KIT_REF)/sg13g2_sram/gds/$$(macro).gds)
 $(1)_SOURCES = $$(or $$(shell cat $$($(1)_OUT)/synth.deps 2>/dev/null),$$(wildcard $$(addsuffix /*.v,$$($(1)_RTL_DIRS))))
 $(1)_ENV = FLOW_BLOCK=$(1) FLOW_OUT=$$($(1)_OUT) FLOW_SDC=$$($(1)_SDC) FLOW_MACROS="$$($(1)_MACROS)"
-$(1)_SETTINGS = $(KIT_SETTINGS) $$($(1)_ENV) RTL_FILES="$$($(1)_RTL_FILES)" RTL_DIRS="$$($(1)_RTL_DIRS)"
+$(1)_SETTINGS = $(KIT_SETTINGS) $$($(1)_ENV) RTL_FILES="$$($(1)_RTL_FILES)" RTL_DIRS="$$($(1)_RTL_DIRS)"$$(if \
+    $$($(1)_ABC_PERIOD), ABC_PERIOD=$$($(1)_ABC_PERIOD))
 $(1)_OPENROAD = $$($(1)_ENV) scripts/run_stage.sh $$($(1)_OUT) \
     $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
@@ -54,6 +56,7 @@ $(1)_STAMP_picture = flow/lib/picture.tcl $$($(1)_PICTURE)
 # list at once, so that a first run, which hashed the whole RTL folder, is not repeated.
 $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/synth.stamp
 	$$($(1)_ENV) FLOW_DESIGN=$(1) FLOW_CLOCK_PERIOD=$$($(1)_CLOCK_PERIOD) \
+	    FLOW_ABC_PERIOD=$$(or $$($(1)_ABC_PERIOD),$$($(1)_CLOCK_PERIOD)) \
 	    FLOW_RTL_FILES="$$($(1)_RTL_FILES)" FLOW_RTL_DIRS="$$($(1)_RTL_DIRS)" \
 	    scripts/run_stage.sh $$($(1)_OUT) $(YOSYS) -c flow/synth.tcl
 	@scripts/stamp.sh $$($(1)_OUT)/synth.stamp '$$($(1)_SETTINGS)' flow/synth.tcl \
@@ -120,6 +123,7 @@ include flow/srb_part/part.mk
 -include flow/srb_top/top.mk
 include flow/checks.mk
 include flow/scanflush.mk
+include flow/signoff.mk
 
 # TESTS
 # The README's test command. Each signoff run gets its own folder, since a run empties it.

@@ -2,7 +2,7 @@ yosys -import
 
 set design $::env(FLOW_DESIGN)
 set out_dir $::env(FLOW_OUT)
-set period_ps [expr {round($::env(FLOW_CLOCK_PERIOD) * 1000)}]
+set period_ps [expr {round($::env(FLOW_ABC_PERIOD) * 1000)}]
 
 # LIBERTY VIEWS
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -63,8 +63,9 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
 # LOGIC MAPPING
-# ABC maps for delay against the core period. Its script leaves out buffering, since those
-# buffers would only be removed again at the floorplan.
+# ABC maps for delay against the block's target, the core period unless the block sets less.
+# Its script leaves out buffering, since those buffers would only be removed again at the
+# floorplan.
 set abc_script "+strash;ifraig;dc2;strash;dch,-f;map,-D,$period_ps;topo;upsize,-D,$period_ps;dnsize,-D,$period_ps;stime,-p"
 set constr_file $out_dir/abc.constr
 set constr [open $constr_file w]
