@@ -122,6 +122,7 @@ endef
 include flow/srb_part/part.mk
 -include flow/srb_top/top.mk
 include flow/checks.mk
+include flow/grid.mk
 include flow/scanflush.mk
 include flow/signoff.mk
 
@@ -131,7 +132,7 @@ SIGNOFF ?= signoff
 TEST_OUT = $(BUILD)/test
 
 .PHONY: test test-function test-xreset test-flow test-early test-negative
-test: test-function test-xreset test-current-density test-flow test-early test-negative
+test: test-function test-xreset test-current-density test-merged-grid test-flow test-early test-negative
 
 test-function:
 	$(SIGNOFF) lock

@@ -49,6 +49,7 @@ signoff:
 	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/srb_part CURRENT_DENSITY_DB=$(srb_part_OUT)/6_final.odb)
 	$(call signoff_step,current_density_top,$(MAKE) check-current-density \
 	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/srb_top CURRENT_DENSITY_DB=$(srb_top_OUT)/6_final.odb)
+	$(call signoff_step,merged_grid,$(MAKE) check-merged-grid)
 	$(call signoff_step,floorplan_part,$(MAKE) check-floorplan)
 	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(srb_top_OUT)/6_final.odb)
 	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))

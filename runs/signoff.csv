@@ -1,0 +1,18 @@
+name,figure,value
+srb_part,bench_acquisition_end_ns,1.25905e+06
+srb_part,bench_acquisition_start_ns,1.1e+06
+srb_part,bench_coincidences_per_kcycle,1000
+srb_part,bench_drain_cycles_per_kbin,1013
+srb_part,cell_area_um2,252802
+srb_part,core_area_um2,1.27377e+06
+srb_part,die_area_um2,1.29208e+06
+srb_part,excepted_endpoints,8
+srb_part,exceptions,6
+srb_part,hold_slack_ns,0.059344
+srb_part,max_delays_ns,4.854
+srb_part,period_ns,9.708
+srb_part,power_mw,8.42562
+srb_part,setup_slack_ns,0.276247
+srb_part,synth_cells,11445
+srb_part,timed_endpoints,10878
+srb_part,wire_length_um,960746
