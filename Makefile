@@ -124,6 +124,7 @@ include flow/srb_part/part.mk
 include flow/checks.mk
 include flow/grid.mk
 include flow/scanflush.mk
+include flow/flat.mk
 include flow/signoff.mk
 
 # TESTS

@@ -37,8 +37,12 @@ set_input_delay 0.0 -clock reg_clk [get_ports reg_rst_n]
 
 # Both resets are asynchronous. Their assertion must reach every reset synchronizer within half a core period.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
-# Each partition synchronizes core_rst_n itself and bounds the other half from its own port.
-set_max_delay $reset_bound -ignore_clock_latency -to [get_pins {u_part*/core_rst_n}]
+# Each partition synchronizes core_rst_n itself and bounds the other half from its own port. Read flat, the partition
+# pins are hierarchical and take no bound, and the bound from the core_rst_n port already covers the whole path into
+# each partition's synchronizer.
+if {![get_property [get_cells u_part0] is_hierarchical]} {
+    set_max_delay $reset_bound -ignore_clock_latency -to [get_pins {u_part*/core_rst_n}]
+}
 # The release is timed from each synchronizer's last stage, so the reset ports have no hold check.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
@@ -113,6 +117,9 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
     set_input_delay {*}$reg_outside -max [expr {0.25 * $reg_period}] -add_delay [get_ports scan_en]
     set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
+    # scan_en changes only between shifts at 25 MHz, and mode shift times its setup there. The flow frees it for hold
+    # repair alone, so its setup is not timed against the core period here.
+    set_false_path -setup -from [get_ports scan_en]
     # scan_en is a level that both domains take, so the edges of one clock never launch it into the other.
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
     set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
