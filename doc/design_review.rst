@@ -142,10 +142,11 @@ Second review
      - Current from a west tap runs through the partitions' TopMetal1 straps, which
        neither level's sign-off sees as load-carrying wires.
      - Moderate
-     - Current density and IR drop are to be analysed on the merged grid of the top and
-       all four partitions, fed from the five taps only.
-     - Not built yet: the merged-grid analysis is in the verification plan and needs the
-       routed grids of both levels
+     - The upper grid of the top and all four partitions (TopMetal1, TopMetal2 and their
+       vias) is solved as one network for each rail, fed from the five taps only, with
+       both levels' sign-off currents as loads. Each partition copy's drop on that grid
+       is added to its own sign-off drop.
+     - ``make check-merged-grid`` (``make signoff``)
 
 Implementation
 --------------

@@ -69,16 +69,31 @@ Other checks
      - Every flow stage; negative cases in ``tests/cases/negative``
    * - Floorplan and scan targets
      - ``scripts/check_floorplan.tcl``, ``scripts/check_top_floorplan.tcl``
-   * - IR drop and current density on the merged grid of both levels, fed from the five
-       taps per rail (S5)
-     - Not built yet; needs the routed grids of both levels
+   * - IR drop and current density of the upper grid (TopMetal1, TopMetal2 and their
+       vias) of the top and all four partition copies as one network, fed from the five
+       taps per rail, with both levels' sign-off currents as loads (S5)
+     - ``scripts/check_merged_grid.py`` (``make check-merged-grid``); a hand-worked
+       fixture with five broken cases runs in CI
    * - Scan shift through every chain, and every flop in exactly one chain
-     - ``tests/scanflush`` (``make scanflush-part``, ``make scanflush-top``); run on the
-       partition's routed netlist, chains of 427, 427, 427 and 426 flops; the top is not
-       stitched yet
-   * - Current density at 1.25 x peak against 70% of the LEF's DC limits
+     - ``tests/scanflush`` (``make scanflush-part``, ``make scanflush-top``), on each
+       level's final netlist
+   * - Current density at 1.25 x peak against 70% of the LEF's DC limits, in every
+       strap and via of one level
      - ``scripts/check_current_density.py`` (``make check-current-density``) on sign-off's
        supply currents; a hand-written fixture runs in CI
+   * - Flat timing of the top with every partition copy, from both levels' final
+       netlists and parasitics, in every mode at the slow and fast corners
+     - ``scripts/flat_timing.tcl`` (``make flat-timing``); three negative cases
+   * - TopMetal2 spacing: 5 um where a line wider than 5 um runs beside another for more
+       than 50 um, straps and collectors included
+     - ``scripts/check_top_floorplan.tcl`` on the top's final database
+   * - Clock-pin slew
+     - Not needed: no SDC limits the slew on clock paths, and sign-off holds every pin to
+       the kit's limits
+
+``make signoff`` builds both levels, runs ``signoff`` on the partition and then on the top,
+and runs every check above on the final layouts. Its summary is in
+``build/signoff/summary.txt``.
 
 Mutation
 --------

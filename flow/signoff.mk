@@ -45,6 +45,7 @@ signoff:
 	$(call signoff_step,scanflush_part,$(MAKE) scanflush-part)
 	$(call signoff_step,scanflush_top,$(MAKE) scanflush-top)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
+	$(call signoff_step,flat_timing_cases,THREADS=$(THREADS) tests/negative/run.sh $(NEGATIVE_SIGNOFF_CASES))
 	$(call signoff_step,current_density_part,$(MAKE) check-current-density \
 	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/srb_part CURRENT_DENSITY_DB=$(srb_part_OUT)/6_final.odb)
 	$(call signoff_step,current_density_top,$(MAKE) check-current-density \

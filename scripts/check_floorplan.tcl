@@ -195,7 +195,7 @@ foreach net [$db_block getNets] {
     incr routed
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
-    while {[set opcode [$decoder next]] ne "END_DECODE"} {
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal_level} {
             lappend high_wires "[$net getName] on [$layer getName]"
