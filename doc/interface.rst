@@ -266,8 +266,10 @@ Each access is one four-phase handshake on ``reg_clk``:
 
 1. The host sets ``reg_addr``, ``reg_write`` and ``reg_wdata`` and raises ``reg_req``.
    It holds them until ``reg_ack`` rises.
-2. ``reg_ack`` rises once the access has been performed. For a read, ``reg_rdata`` is
-   valid from that edge until ``reg_ack`` falls.
+2. ``reg_ack`` rises once the access has been performed. ``reg_rdata`` is loaded at
+   that ``reg_clk`` edge and at no other, and holds its value until the next access is
+   acknowledged. Neither reset changes it. After a read it is the data read, and after a
+   write its value is not specified.
 3. The host lowers ``reg_req``.
 4. ``reg_ack`` falls. The host may raise ``reg_req`` again in the next cycle.
 

@@ -12,9 +12,9 @@ Bench runs
 ----------
 
 Every run starts with both resets and a full grid load, checks the port protocols
-throughout (``rd_data`` held while stalled, ``reg_rdata`` held while ``reg_ack`` is high,
-``reg_ack`` changing only at ``reg_clk`` edges, ``ev_ready`` and ``rd_valid`` low in
-reset) and ends in a watchdog if it hangs.
+throughout (``rd_data`` held while stalled, ``reg_rdata`` changing only at the edge where
+``reg_ack`` rises, ``reg_ack`` changing only at ``reg_clk`` edges, ``ev_ready`` and
+``rd_valid`` low in reset) and ends in a watchdog if it hangs.
 
 .. list-table::
    :header-rows: 1

@@ -347,8 +347,8 @@ package srb_bench_pkg;
         endfunction
 
         // REGISTER PORT MONITOR
-        // reg_ack and reg_rdata may change only at reg_clk edges; the asynchronous fall of
-        // reg_ack with reg_rst_n is the one exception.
+        // reg_ack may change only at reg_clk edges, except for its asynchronous fall with
+        // reg_rst_n. reg_rdata may change only at the edge where reg_ack rises.
         bit          reg_checks_on;
         logic        ack_sampled;
         logic [31:0] rdata_sampled;
@@ -360,8 +360,8 @@ package srb_bench_pkg;
         endfunction
 
         function void rdata_changed();
-            if (reg_checks_on && vif.reg_ack === 1'b1 && $realtime != last_reg_edge)
-                fail("reg_rdata changed between reg_clk edges while reg_ack was high");
+            if (reg_checks_on && $realtime != last_reg_edge)
+                fail("reg_rdata changed between reg_clk edges");
         endfunction
 
         bit in_core_reset;
@@ -388,6 +388,9 @@ package srb_bench_pkg;
                 if (ack_sampled === 1'b1 && vif.reg_ack === 1'b1 &&
                     vif.reg_rdata !== rdata_sampled)
                     fail("reg_rdata changed while reg_ack was high");
+                else if (vif.reg_rdata !== rdata_sampled &&
+                         !(ack_sampled === 1'b0 && vif.reg_ack === 1'b1))
+                    fail("reg_rdata changed at a reg_clk edge where reg_ack did not rise");
                 if (vif.reg_rst_n === 1'b0 && vif.reg_ack !== 1'b0)
                     fail("reg_ack high during reg_clk reset");
             end
