@@ -3,7 +3,7 @@ source flow/srb_top/clock_arrivals.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
-load_stage 5_2_route
+load_stage 5_3_repair
 global_connect
 check_supplies
 

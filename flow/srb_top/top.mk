@@ -104,6 +104,19 @@ srb_top_STAMP_grt += flow/srb_top/clock_arrivals.tcl
 srb_top_STAMP_route += flow/srb_part/routing.tcl
 srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl
 
+# REPAIR ON EXTRACTED PARASITICS
+# The routed top is repaired against its own extraction and routed again before the final stage.
+srb_top_STAMP_repair = flow/srb_top/route_repair.tcl flow/srb_part/routing.tcl flow/srb_top/clock_arrivals.tcl \
+    $(srb_top_COMMON)
+
+$(srb_top_OUT)/5_3_repair.odb: $(srb_top_OUT)/repair.stamp $(srb_top_OUT)/5_2_route.odb
+	$(srb_top_OPENROAD) flow/srb_top/route_repair.tcl
+
+$(srb_top_OUT)/6_final.odb: $(srb_top_OUT)/5_3_repair.odb
+
+.PHONY: top-repair
+top-repair: $(srb_top_OUT)/5_3_repair.odb
+
 # PARTITION LAYOUT
 srb_top_KIT_GDS += $(SRB_PART_GDS)
 $(srb_top_OUT)/6_final.gds: $(SRB_PART_GDS)

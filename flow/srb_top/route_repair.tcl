@@ -1,0 +1,107 @@
+source flow/lib/common.tcl
+source flow/srb_part/routing.tcl
+source flow/srb_top/clock_arrivals.tcl
+
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+load_stage 5_2_route
+set db_block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Every signal wire is routed again below, so the router's patches that extraction drops are not
+# needed.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out_dir/5_2_route.spef
+read_spef $out_dir/5_2_route.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_stage route_extracted
+report_clock_arrivals route_extracted
+
+# Every change from here to the end of the incremental route gets guides of its own.
+remove_fillers
+global_route -start_incremental
+
+# CLOCK SINKS ON TRUNKS
+# The tree builder left a few registers on its upper nets, up to 700 um from the driver, where
+# the clock slew read 229 ps at the typical corner against sign-off's 150 ps. Each register
+# farther than a leaf cluster from its driver gets a leaf buffer of its own, beside it.
+set trunk_reach 150.0           ;# um, between a register's clock pin and its net's driver
+set leaf_buffer sg13g2_buf_8
+set trunk_sinks 0
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(s?dfr|dll)} $master]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {[to_um [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $trunk_reach} {
+            lappend far [list $iterm $x $y]
+        }
+    }
+    foreach item $far {
+        lassign $item iterm x y
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set buffer [insert_buffer -buffer_cell $leaf_buffer -net [$net getName] -load_pins $pin \
+            -location [list [to_um $x] [to_um $y]] -buffer_name trunk_leaf -net_name trunk_leaf_net]
+        [[[$db_block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+        incr trunk_sinks
+    }
+}
+puts "clock: $trunk_sinks registers on trunk nets given a leaf buffer"
+
+# REPAIR ON EXTRACTED PARASITICS
+# Long spine nets read up to 3.6 ns of slew extracted against 2.5 ns on the global route, and
+# sign-off takes 1.12 times the extracted capacitance at the slow corner.
+# Sign-off reads 1.12 times the extracted capacitance at the slow corner, and timed flat, a
+# partition's drain outputs reach the top's registers 0.11 ns sooner at the fast corner than its
+# view says. Both margins cover that.
+set routed_margin 30            ;# percent, since the final route moves extracted figures by up to 15%
+set routed_setup_margin 0.3     ;# ns
+set routed_hold_margin 0.15     ;# ns
+repair_design -slew_margin $routed_margin -cap_margin $routed_margin
+repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
+
+# Buffers that the repair added have no extracted wires, so the design is checked once more on
+# placement estimates.
+estimate_parasitics -placement
+global_route -start_incremental
+repair_design -slew_margin $estimate_margin -cap_margin $estimate_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_route_repair_estimate.rpt
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_stage route_repaired
+
+# ROUTE AGAIN
+foreach net [$db_block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+place_fill
+route_with_antennas repair
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+report_design_area
+save_stage 5_3_repair
