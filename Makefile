@@ -137,8 +137,8 @@ test: test-function test-xreset test-current-density test-merged-grid test-flow 
 
 test-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/srb_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(TEST_OUT)/srb_part_function
-	$(SIGNOFF) run signoff/srb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(TEST_OUT)/srb_top_function
+	$(SIGNOFF) run signoff/srb_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/srb_part_function
+	$(SIGNOFF) run signoff/srb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/srb_top_function
 
 test-xreset:
 	BUILD=$(abspath $(BUILD))/xreset tests/xreset/run.sh

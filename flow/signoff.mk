@@ -36,6 +36,16 @@ SIGNOFF_TAPS = $(srb_top_OUT)/reports/power_sources.toml
 SIGNOFF_SOURCES_CHECK = test -s $(SIGNOFF_TAPS) \
     && test "$$(grep -cxF -f $(SIGNOFF_TAPS) signoff/srb_top.toml)" -eq "$$(wc -l < $(SIGNOFF_TAPS))"
 
+# Pictures of each level's final GDS, drawn with the kit's layer colours.
+SIGNOFF_PICTURE = $(KLAYOUT) -zz -rd picture_width=800 \
+    -rd layer_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -r scripts/gds_picture.py
+
+.PHONY: final-pictures
+final-pictures:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_PICTURE) -rd gds_file=$(BUILD)/$(level)/6_final.gds \
+	    -rd png_file=$(SIGNOFF_OUT)/$(level)_final.png &&) true
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -55,6 +65,7 @@ signoff:
 	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(srb_top_OUT)/6_final.odb)
 	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
 	$(call signoff_step,xreset,$(MAKE) test-xreset)
+	$(call signoff_step,pictures,$(MAKE) final-pictures)
 	@cat $(SIGNOFF_SUMMARY)
 	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "SIGNOFF SUMMARY FAIL"; exit 1; fi
 	@echo "SIGNOFF SUMMARY PASS"
