@@ -66,17 +66,59 @@ foreach net [$db_block getNets] {
 puts "clock: $trunk_sinks registers on trunk nets given a leaf buffer"
 
 # REPAIR ON EXTRACTED PARASITICS
-# Long spine nets read up to 3.6 ns of slew extracted against 2.5 ns on the global route, and
-# sign-off takes 1.12 times the extracted capacitance at the slow corner.
-# Sign-off reads 1.12 times the extracted capacitance at the slow corner, and timed flat, a
-# partition's drain outputs reach the top's registers 0.11 ns sooner at the fast corner than its
-# view says. Both margins cover that.
+# Sign-off reads 1.12 times the extracted capacitance at the slow corner, which the setup
+# margin covers. Timed flat, a partition's drain outputs reach the top's registers 0.11 ns
+# sooner at the fast corner than its view says, so hold repair takes the partitions' arcs 10%
+# faster. A hold margin of 0.15 ns everywhere put delay cells on tight port paths instead.
 set routed_margin 30            ;# percent, since the final route moves extracted figures by up to 15%
 set routed_setup_margin 0.3     ;# ns
-set routed_hold_margin 0.15     ;# ns
 repair_design -slew_margin $routed_margin -cap_margin $routed_margin
+
+# SLOW NETS
+# repair_design plans its buffers on its own estimate, so it leaves a net alone where routing
+# detoured: spine nets from single-strength gates read up to 2.96 ns of slew extracted. Every
+# net over the margin on the extracted wires gets a buf_8 beside its driver instead.
+set kit_slew_limit 2.5074       ;# ns, the kit's cell inputs at the slow corner
+set_max_transition [expr {(1 - $routed_margin / 100.0) * $kit_slew_limit}] [current_design]
+tee -quiet -variable slow_report {report_check_types -max_slew -violators -digits 3}
+set_max_transition 1000 [current_design]
+set slow_nets {}
+foreach line [split $slow_report \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set slow_nets [$net getName] $net
+    }
+}
+set slow_buffers 0
+dict for {name net} $slow_nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+        -location [list [to_um $x] [to_um $y]] -buffer_name slow_net_buffer -net_name slow_net
+    incr slow_buffers
+}
+puts "repair: $slow_buffers slow nets buffered at their drivers"
+
 repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $routed_hold_margin
+set_timing_derate -early -cell_delay 0.90 [get_cells $part_insts]
+repair_timing -hold -hold_margin $hold_margin
+set_timing_derate -early -cell_delay [expr {1 - $ocv_derate}] [get_cells $part_insts]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
 
