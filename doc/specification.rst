@@ -297,6 +297,68 @@ box for the chip's TDC array.
 - Plain channels between partitions are at most 30 um wide. The top routes signals on
   Metal1 to Metal5 in the spine, in T and in the channels only.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen from the commit that adds this section. The outlines and
+pin orders below are delivered to chip integration with it, and are fixed from then on. A later RTL change needs a reason from a report, a review or a failing test, and
+is made as an ECO on the frozen design.
+
+Partition outline and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is a rectangle of 1,620 x 797.58 um, at 53% starting utilization (52.95%
+measured at placement). All 243 signal pins and the clock are on the east edge, in one
+band from y = 210.84 to 392.70 um, on Metal3 and Metal5. The supply pins are the
+vertical TopMetal1 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order on the east edge, south to north
+     - Pins
+   * - Event pair
+     - ``pair_valid``, ``pair_data[0]`` to ``pair_data[71]``
+   * - Configuration
+     - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``, ``cfg_done``,
+       ``cfg_rdata[31:0]``
+   * - Test
+     - ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - Clock and reset
+     - ``core_clk``, ``core_rst_n``
+   * - Status
+     - ``idle``, ``retire``, ``retire_counted``
+   * - Drain
+     - ``drain_valid``, ``drain_bin[9:0]``, ``drain_data_valid``, ``drain_data[63:0]``
+
+Top outline and pins
+~~~~~~~~~~~~~~~~~~~~
+
+The top is an L with its vertices at (0, 0), (3528, 0), (3528, 1117.28),
+(1904.16, 1117.28), (1904.16, 2445.66) and (0, 2445.66) um. The notch is 25.0% of the
+3,528 x 2,445.66 um bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order
+     - Pins
+   * - West
+     - South to north, from y = 803 um
+     - ``ev_valid``, ``ev_ready``, ``ev_data[0]`` to ``ev_data[79]``
+   * - South
+     - West to east, from x = 1,694 um
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[4:0]``,
+       ``scan_out[4:0]``, ``rd_valid``, ``rd_ready``, ``rd_data[0]`` to ``rd_data[63]``,
+       ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
+       ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+
+Along the south edge, pins stand in pairs at one position, one on Metal2 and one on
+Metal4, so neighbours in the list may share a position. The floorplan scripts place every
+pin by query, and the exact positions are in the DEF of any stage. The east and north
+edges carry no pins. Supply enters at the five taps per rail listed under Power.
+
 Power
 -----
 

@@ -91,6 +91,56 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - P04
+     - ``srb_part``
+     - commit 1306ada, then 97c9d6c in ``make signoff`` (the same database)
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +0.276
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1.29
+   * - T05
+     - ``srb_top``
+     - commit 012ddb1, on the routed partition's views
+     - placement
+     - -3.133
+     - -199.6
+     - -0.291
+     - not run
+     - not run
+     - 8.63
+   * - T06
+     - ``srb_top``
+     - commit 97c9d6c (``make signoff``, run S1)
+     - routed, GDS, full sign-off: SIGNOFF FAIL
+     - -0.279
+     - -0.279
+     - -0.001
+     - 0
+     - 0
+     - 8.63
+   * - T07
+     - ``srb_top``
+     - commit 0d594d4 (repair stage), whole sign-off by hand
+     - routed, repaired, GDS, full sign-off: SIGNOFF FAIL
+     - -0.497
+     - -2.411
+     - +0.068
+     - 0
+     - 0
+     - 8.63
+   * - T08
+     - ``srb_top``
+     - commit 4fbb05f, whole sign-off by hand
+     - routed, repaired, GDS, full sign-off: SIGNOFF FAIL (setup only)
+     - -0.325
+     - -1.090
+     - +0.070
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -98,4 +148,8 @@ Records
 - ``partition_placement.rst``: P01 and P02, the adders of the histogram increment.
 - ``top_spine.rst``: T01 to T03, the spine width.
 - ``partition_routed_trial.rst``: P03, the first routed partition through sign-off.
+- ``partition_signoff.rst``: P04, the partition signed off.
+- ``top_readout_sum.rst``: T05, the readout sum on the routed partition's views.
+- ``top_signoff.rst``: T06 to T08, the top through sign-off and its repair stage.
+- ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.

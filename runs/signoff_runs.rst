@@ -1,0 +1,86 @@
+Runs of make signoff
+====================
+
+``make signoff`` builds both levels to GDS, runs ``signoff`` on the partition and then on
+the top, and runs the project's own checks beside them. Its summary is
+``build/signoff/summary.txt``.
+
+S1
+--
+
+Commit 97c9d6c, ``THREADS=4``, on the build folder of the working session (so the
+partition's stages were already up to date and only the top was routed). The whole run
+took about 80 minutes. The summary::
+
+    pass  build
+    pass  srb_part  SIGNOFF PASS srb_part: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    FAIL  srb_top  SIGNOFF FAIL srb_top (not signed off): 26 passed; failed: slack, clocks, electrical, record; open: mutants; not applicable: frozen, rebuilt, faults
+    pass  scanflush_part
+    pass  scanflush_top
+    FAIL  flat_timing  (see build/signoff/flat_timing.log)
+    pass  flat_timing_cases
+    pass  current_density_part
+    pass  current_density_top
+    pass  merged_grid
+    pass  floorplan_part
+    pass  floorplan_top
+    pass  power_sources
+    pass  xreset
+    SIGNOFF SUMMARY FAIL
+
+The top's misses are in ``top_signoff.rst`` (T06). Flat timing failed on the same two
+paths that the top's own sign-off failed, each worse when timed flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top sign-off, partition as its views
+     - Flat, every copy with its own parasitics
+   * - ``u_reg_core/cfg_addr[7]_reg`` to ``u_reg_core/read_data[11]_reg``, setup, slow
+     - -0.279 ns
+     - -0.403 ns
+   * - ``u_part0`` drain valid to ``u_sum_south/sum_valid_reg``, hold, fast
+     - -0.001 ns
+     - -0.109 ns
+
+The hold difference lies in the partition's output arc: its fast view gives the drain
+valid 0.11 ns later than the flat netlist does. The top's repair stage now repairs hold
+with 0.15 ns of margin for that reason. Shift mode passed flat at the slow corner, and the
+three negative cases of the flat check failed as they must.
+
+The project's other checks, from their reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Current density at 1.25 x peak, partition alone
+     - worst 31.2% of the DC limit (VDD, Metal1 rail)
+   * - Current density at 1.25 x peak, top alone
+     - worst 22.2% (VDD, Metal1 rail)
+   * - Merged upper grid, drop at 1.25 x peak
+     - 0.209% on the upper grid (share 1.5%); worst copy with its own drop 0.652%
+       (``u_part1``, VDD; limit 2%)
+   * - Merged upper grid, current density
+     - worst 3.4% of the DC limit (VDD, TopVia1 in ``u_part0``); the partitions' own
+       TopMetal1 straps at most 1.15%
+   * - TopMetal2 spacing on the top's final database
+     - 97 shapes, no pair closer than 5 um over a 50 um run
+   * - Scan targets on the top's final database
+     - 5 chains, 2,802 flops, 16 partition chains each used once, 16 lockup latches,
+       own flops 678, 678, 678 and 679 in chains 1 to 4
+
+The merged-grid figures come from both levels' sign-off currents, which sign-off computes
+at the typical corner with the workload's activity.
+
+After S1
+--------
+
+The top's later sign-off runs, T07 and T08, were started by hand on the databases of the
+new repair stage (``signoff run signoff/srb_top.toml`` whole), with the partition's PASS of
+S1 in ``build/signoff/srb_part``. Their records are in ``top_signoff.rst``. Flat timing was
+run again on T08. The current-density and merged-grid checks were not run again on T07 or
+T08, so their figures are those of S1 (T06).
+

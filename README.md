@@ -8,49 +8,63 @@ grids and thresholds through a register port and reads both sinograms out as one
 64-bit stream. The block is one L-shaped top, `srb_top`, with four identical hardened
 partitions, `srb_part`, each holding four SRAM macros.
 
-![Top level after placement](runs/images/srb_top_place.png)
+![Top level, final GDS](runs/images/srb_top_final.png)
 
-The picture shows the top after placement: the west column holds `u_part0`, `u_part2` and
-`u_part3`, the spine runs east of it, `u_part1` sits above block T, and the notch for the
-TDC array is the empty northeast quarter.
+The picture is the top's final GDS with the partitions' own layouts in place: the west
+column holds `u_part0`, `u_part2` and `u_part3`, the spine runs east of it, `u_part1` sits
+above block T, and the notch for the TDC array is the empty northeast quarter.
 
 ## Targets and results
 
-The design is **not signed off**. It has been taken through placement at both levels;
-routing, GDS and the full sign-off runs come next. The figures below come from the runs
-listed in [runs/index.rst](runs/index.rst), at the commit named there.
+The partition `srb_part` is **signed off**: `make signoff` run S1 gave SIGNOFF PASS on it.
+The top `srb_top` is **not signed off** yet; its open items are listed below and in
+`signoff/pending`. Figures name the run that made them; the runs are in
+[runs/index.rst](runs/index.rst) and their records beside it.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at slow corner with OCV | 9.708 ns, slack >= 0 | placed, ideal clocks: partition +0.866 ns, top +0.446 ns | P02, T03 |
-| Hold at slow and fast corners | slack >= 0 | placed, ideal clocks: top +0.091 ns; partition before hold repair -0.578 ns | P02, T03 |
-| Throughput | >= 1000 coincidences per kcycle | 1000 | bench `test=workload` |
-| Drain rate at FIFO_DEPTH 24 | one bin per cycle | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
-| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | early sign-off checks `sdc`, `constrained`, `exceptions` pass; slack not yet measured on a routed layout | CI |
-| Static IR drop at 1.25 x peak | 2% per rail (top 1.5%, partition 0.5%) | not yet measured | |
-| Current density at 1.25 x peak | < 70% of the LEF's DC limit | partition alone, routed trial: 31.4% (Metal1 rail); merged grid not yet measured, so an estimate of the partition's share only | routed partition trial |
-| Partition cells | 17,000 planned, 34,000 ceiling | 11,057 at synthesis | P02 |
-| Top cells (own logic) | 13,000 planned, 26,000 ceiling | 8,765 at synthesis, FIFO_DEPTH 24 | T03 |
-| Partition starting utilization | 53% | 52.95% | P02 |
-| Notch | a quarter of the bounding box | 25.00% | T03 |
-| Channels between partitions | <= 30 um | 30 um and 15 um | T03 |
-| Event channel global route | no overflow | 0 | T03 |
-| Line and branch coverage | >= 90% | top 99.3% and 99.0%, partition 100% and 99.3% | bench |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 24 and 19, partition 25 and 18 (open) | CI |
+| Target | Specification | Partition | Top | Run |
+|---|---|---|---|---|
+| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.276 ns | -0.325 ns on 8 endpoints (readout ready to the FIFO) | P04, T08 |
+| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.059 ns | +0.070 ns | P04, T08 |
+| Flat timing across the hierarchy | slack >= 0 | | hold and shift pass; setup -0.018 ns inside `u_part0` | T08 |
+| Throughput | >= 1000 coincidences per kcycle | 1000 | 1000 | bench `test=workload` |
+| Drain rate at FIFO_DEPTH 24 | one bin per cycle | | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
+| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | event and register port pass; readout ready input misses (the setup row) | P04, T08 |
+| Static IR drop, each level alone, at the workload's power (sign-off's bar is the share at 1.25 x peak divided by 1.25) | partition 0.5%, top 1.5% of the 2% at 1.25 x | 0.355% (0.444% at 1.25 x) | 0.182% from the five taps (0.227% at 1.25 x) | P04, T08 |
+| Static IR drop at 1.25 x peak, merged upper grid fed from the five taps | 2% per rail | 0.444% own + 0.21% upper grid, worst copy 0.652% | 0.209% upper grid | S1 |
+| Current density at 1.25 x peak | < 70% of the LEF's DC limit | 31.2% (Metal1 rail) | 22.2% (Metal1 rail); merged upper grid 3.4% | S1 |
+| Power at the sustained workload | | 8.43 mW | 48.8 mW with the four partitions | P04, T08 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no TopMetal2 | 97 shapes, none closer | S1 |
+| Cells | partition 17,000 planned, 34,000 ceiling; top 13,000 planned | 11,047 | 8,627 own, 52,815 with the partitions | P04, T08 |
+| Partition starting utilization | 53% | 52.95% | | P02 |
+| Notch | a quarter of the bounding box | | 25.00% | S1 |
+| Channels between partitions | <= 30 um | | 30 um and 15 um | S1 |
+| Scan | full scan, every chain flushed | 4 chains of 427, 427, 427, 426 | 5 chains, 16 lockup latches | S1 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | P04, T08 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 19 | P04, T08 |
+| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | P04, T08 |
 
 Both levels are well under their cell estimates: the partition's RTL needs about 65% of
-the planned 17,000 cells, and the top reaches only 8,765 at the deepest accepted readout
-FIFO. The function is complete, so nothing was added to reach a size.
+the planned 17,000 cells, and the top reaches 8,964 at synthesis with the deepest accepted
+readout FIFO. The function is complete, so nothing was added to reach a size. The top is
+mapped for half the period by ABC, since the partitions' outputs reach it 40% into the
+cycle (run T05).
+
+No SDC limits the slew on clock paths, so the project has no clock-slew script; sign-off
+holds every clock pin to its own limit.
 
 ## Status
 
-- Closed: the interface specification, the reference model and the testbench (nine runs),
-  RTL of both levels at full size, constraints for modes `func` and `shift`, and the flow
-  of both levels through placement with the floorplan checks.
-- Open: scan stitching, clock trees, routing, GDS and the full sign-off of both levels;
-  IR drop and current density; six mutants at the top and five in the partition that no
-  legal test can reach
-  (listed in `signoff/pending`).
+- RTL freeze: the RTL of both levels is frozen, with the partition outline and the top's
+  L outline and pin order delivered in the specification (section RTL freeze). Later RTL
+  changes need a reason from a report, a review or a failing test.
+- Signed off: `srb_part` (SIGNOFF PASS, run S1).
+- Open at the top (run T08, `SIGNOFF FAIL`, 29 checks passed): setup misses by 0.325 ns on
+  8 endpoints, all from the readout ready input to the FIFO's output registers; and the
+  record of figures, which waits for a passing run. Flat timing misses by 18 ps on a path
+  inside `u_part0` that meets +0.276 ns in the partition's own sign-off. Each stands in
+  `signoff/pending` with its figure.
+- Mutants: the survivors at both levels change nothing that a legal test can see; both
+  levels meet the bar.
 
 ## Use
 
@@ -60,16 +74,25 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off of lock, design, bench and mutants at both levels, the four-state reset simulation, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
+| `make test` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density and merged-grid fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
+| `make signoff` | Both levels to GDS, `signoff` on the partition and then the top, and every check of the project's own beside them; summary in `build/signoff/summary.txt` |
+| `make part-gds`, `make top-gds` | The flow of one level to its GDS |
+| `make part-views` | The partition's LEF and Liberty (one corner a session) from its routed database |
 | `make part-place`, `make top-place` | The flow of one level through detailed placement |
-| `make check-floorplan`, `make check-top` | Floorplan and scan targets of the placed partition and top |
+| `make check-floorplan`, `make check-top` | Floorplan and scan targets of a partition or top database (TopMetal2 spacing at the top) |
 | `make top-channel` | Global route of the placed top, with the event channel's overflow |
 | `make test-xreset` | Four-state reset simulation in Icarus |
-| `make scanflush-part`, `make scanflush-top` | Scan shift simulation of a stitched netlist through every chain |
+| `make scanflush-part`, `make scanflush-top` | Scan shift simulation of a final netlist through every chain |
+| `make flat-timing` | Flat timing of the top with every partition copy, from both levels' sign-off outputs |
 | `make check-current-density` | Current density of a sign-off run's supply currents at 1.25 x peak |
+| `make check-merged-grid` | IR drop and current density of the merged upper grid of both levels, fed from the taps |
+| `make final-pictures` | Pictures of both final GDS |
 
-Set `THREADS` to pin the thread count of every tool; runs repeat exactly at a fixed
-count.
+`make test-flow` and the negative cases place the top on an abstract of the placed
+partition (`SRB_PART_VIEWS=placed`), so that CI need not route the partition. Every other
+target builds the top on the routed partition's views. Set `THREADS` to pin the thread
+count of every tool; runs repeat exactly at a fixed count, and stamps hold it, so a build
+folder is reused only at the same count.
 
 ## Layout
 

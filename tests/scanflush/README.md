@@ -75,20 +75,16 @@ there.
 
 ## Last run
 
-The partition's routed database of the current flow (`5_2_route.odb`, stitched by the
-scan stage before it), with its chain report, gave this with `make scanflush-part
-SCANFLUSH_PART_DB=build/srb_part/5_2_route.odb`. The build took 13 to 17 s on 4 threads and the
-simulation well under a second.
+`make signoff` at commit 97c9d6c flushed both final netlists (`6_final.v` of each level),
+with the chain reports of their scan stages.
 
-| Chain | Flip-flops in report | Length found | Result |
-|---|---|---|---|
-| 0 | 427 | 427 | PASS |
-| 1 | 427 | 427 | PASS |
-| 2 | 427 | 427 | PASS |
-| 3 | 426 | 426 | PASS |
+| Level | Chain | Flip-flops in report | Length found | Result |
+|---|---|---|---|---|
+| `srb_part` | 0 to 3 | 427, 427, 427, 426 | the same | PASS |
+| `srb_top` | 0 (`reg_clk`) | 89 | 89 | PASS |
+| `srb_top` | 1 to 4 | 2,386, 2,386, 2,386, 2,383 | the same | PASS |
 
-All 1,707 flip-flops are in exactly one chain. The netlists of `4_scan.odb` and `4_cts.odb`
-of the same run passed too, and all eight cases gave their expected result on the routed
-netlist. The final stage had not written a netlist from this run, so `build/srb_part/6_final.v`
-has not been flushed yet. The top is not stitched, so `make scanflush-top` stops at the
-missing chain report.
+Each top chain from 1 to 4 passes its own flops and chain `k - 1` of all four partitions,
+with a lockup latch after each partition's exit (16 latches). All 2,802 flip-flops of the
+top and 4 x 1,707 of the partitions are in exactly one chain. The top's flush took 44 s,
+most of it in the Verilator build.
