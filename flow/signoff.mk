@@ -19,9 +19,11 @@ define signoff_step
 endef
 
 # The command exits 0 on OPEN, so a level passes here only with SIGNOFF PASS as its verdict.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run whose figures have moved.
+SIGNOFF_FLAGS ?=
 define signoff_level
 	@echo "signoff step: $(1)"
-	@$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+	@$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -1); \
 	if echo "$$verdict" | grep -q '^SIGNOFF PASS'; then \
 	    echo "pass  $(1)  $$verdict" >> $(SIGNOFF_SUMMARY); \

@@ -118,6 +118,18 @@ note "top" "$top_dir ($top)"
 note "partition" "$part_dir ($part)"
 note "parasitics" $spef_corner
 note "constraints" $sdc_file
+# The kit's Liberty and the copy that the signoff command reads differ in revision, and so in
+# delay, so each library is named with the revision it states.
+foreach path $liberty_files {
+    set revision "states no revision"
+    if {[file readable $path]} {
+        set channel [open $path]
+        set head [read $channel 4000]
+        close $channel
+        regexp {\$Revision:\s*([^ $]+)} $head -> revision
+    }
+    note "liberty" "$path ($revision)"
+}
 if {[llength $missing]} {
     foreach path $missing {
         miss "missing input $path"

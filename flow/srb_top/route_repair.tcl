@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/srb_part/routing.tcl
 source flow/srb_top/clock_arrivals.tcl
+source flow/srb_top/fanout_trees.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -17,6 +18,10 @@ read_spef $out_dir/5_2_route.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_stage route_extracted
 report_clock_arrivals route_extracted
+
+set routed_setup_margin 0.3     ;# ns
+puts "repair: [take_out_hold_cells $routed_setup_margin] delay cells taken off setup paths"
+set taken_trees [take_out_fanout_trees $routed_setup_margin]
 
 # Every change from here to the end of the incremental route gets guides of its own.
 remove_fillers
@@ -64,6 +69,7 @@ foreach net [$db_block getNets] {
     }
 }
 puts "clock: $trunk_sinks registers on trunk nets given a leaf buffer"
+puts "repair: [build_fanout_trees $taken_trees] fanout trees built again on setup paths"
 
 # REPAIR ON EXTRACTED PARASITICS
 # Sign-off reads 1.12 times the extracted capacitance at the slow corner, which the setup
@@ -71,7 +77,6 @@ puts "clock: $trunk_sinks registers on trunk nets given a leaf buffer"
 # sooner at the fast corner than its view says, so hold repair takes the partitions' arcs 10%
 # faster. A hold margin of 0.15 ns everywhere put delay cells on tight port paths instead.
 set routed_margin 30            ;# percent, since the final route moves extracted figures by up to 15%
-set routed_setup_margin 0.3     ;# ns
 repair_design -slew_margin $routed_margin -cap_margin $routed_margin
 
 # SLOW NETS
@@ -116,17 +121,23 @@ dict for {name net} $slow_nets {
 puts "repair: $slow_buffers slow nets buffered at their drivers"
 
 repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
+# Hold repair keeps the setup margin too: in run T08 it put a 0.66 ns delay cell on the read
+# enable's path to rd_data[8], which sign-off then read 0.325 ns short.
 set_timing_derate -early -cell_delay 0.90 [get_cells $part_insts]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
 set_timing_derate -early -cell_delay [expr {1 - $ocv_derate}] [get_cells $part_insts]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
 
 # Buffers that the repair added have no extracted wires, so the design is checked once more on
-# placement estimates.
+# placement estimates. The rebuilt fanout trees are timed here first: on the extracted wires their
+# new nets read no wire at all, and their single-strength drivers then took 0.12 pF (placement
+# estimate, 1.1 to 2.0 ns of slew). Placement estimates read the read-enable paths 0.12 ns worse
+# than sign-off did in run T08, so setup is repaired on them without margin.
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin $estimate_margin -cap_margin $estimate_margin
+repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair_estimate.rpt
 estimate_parasitics -placement
