@@ -83,7 +83,10 @@ Other checks
        supply currents; a hand-written fixture runs in CI
    * - Flat timing of the top with every partition copy, from both levels' final
        netlists and parasitics, in every mode at the slow and fast corners
-     - ``scripts/flat_timing.tcl`` (``make flat-timing``); three negative cases
+     - ``scripts/flat_timing.tcl`` (``make flat-timing``); three negative cases. It reads
+       the kit's cell Liberty and names each library with its revision; the signoff command
+       reads the flow platform's copy of an earlier revision, whose cells are faster, so a
+       path can meet at each level's sign-off and still miss here
    * - TopMetal2 spacing: 5 um where a line wider than 5 um runs beside another for more
        than 50 um, straps and collectors included
      - ``scripts/check_top_floorplan.tcl`` on the top's final database
@@ -99,7 +102,7 @@ Mutation
 --------
 
 ``signoff`` draws 30 mutants over all modules and 20 in control logic at each level. The
-survivors that remain are listed in ``signoff/pending`` with their nature. A mutant that a
+survivors are named, with their nature, in the notes of each level's ``mutants`` check. A mutant that a
 legal test can reach gets a test; a lost reset on a register that a minimum-length reset
 flushes, or a clock gate's test enable in functional mode, changes nothing that the
 ports can show.

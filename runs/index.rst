@@ -141,6 +141,16 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - T09
+     - ``srb_top``
+     - commit a984d13 (repair stage takes delay cells and buffer chains off setup paths), ``make signoff`` run S2
+     - routed, repaired, GDS, full sign-off: SIGNOFF PASS
+     - +0.218
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -150,6 +160,6 @@ Records
 - ``partition_routed_trial.rst``: P03, the first routed partition through sign-off.
 - ``partition_signoff.rst``: P04, the partition signed off.
 - ``top_readout_sum.rst``: T05, the readout sum on the routed partition's views.
-- ``top_signoff.rst``: T06 to T08, the top through sign-off and its repair stage.
+- ``top_signoff.rst``: T06 to T09, the top through sign-off and its repair stage, to SIGNOFF PASS.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.

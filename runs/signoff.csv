@@ -16,3 +16,20 @@ srb_part,setup_slack_ns,0.276247
 srb_part,synth_cells,11445
 srb_part,timed_endpoints,10878
 srb_part,wire_length_um,960746
+srb_top,bench_acquisition_end_ns,1.25905e+06
+srb_top,bench_acquisition_start_ns,1.1e+06
+srb_top,bench_coincidences_per_kcycle,1000
+srb_top,bench_drain_cycles_per_kbin,1013
+srb_top,cell_area_um2,328699
+srb_top,core_area_um2,8.58289e+06
+srb_top,die_area_um2,8.62829e+06
+srb_top,excepted_endpoints,354
+srb_top,exceptions,25
+srb_top,hold_slack_ns,0.072063
+srb_top,max_delays_ns,14.562
+srb_top,period_ns,9.708
+srb_top,power_mw,48.7546
+srb_top,setup_slack_ns,0.217972
+srb_top,synth_cells,8960
+srb_top,timed_endpoints,14890
+srb_top,wire_length_um,1.63257e+06

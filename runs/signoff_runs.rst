@@ -84,3 +84,57 @@ S1 in ``build/signoff/srb_part``. Their records are in ``top_signoff.rst``. Flat
 run again on T08. The current-density and merged-grid checks were not run again on T07 or
 T08, so their figures are those of S1 (T06).
 
+
+S2
+--
+
+The working tree of commit a984d13 (its summary names the commit it started from, 973f503,
+with the changes that a984d13 then committed), ``THREADS=4``, ``SIGNOFF_FLAGS=--record``, on
+the build folder of the working session: the partition was up to date from S1, and the top
+had been repaired and routed again by the new repair stage (T09). The whole run took about
+45 minutes. The summary::
+
+    pass  build
+    pass  srb_part  SIGNOFF PASS srb_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    pass  srb_top  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    pass  scanflush_part
+    pass  scanflush_top
+    FAIL  flat_timing  (see build/signoff/flat_timing.log)
+    pass  flat_timing_cases
+    pass  current_density_part
+    pass  current_density_top
+    pass  merged_grid
+    pass  floorplan_part
+    pass  floorplan_top
+    pass  power_sources
+    pass  xreset
+    pass  pictures
+    SIGNOFF SUMMARY FAIL
+
+Both levels passed sign-off; ``record`` is not applicable in a run that writes the figures,
+which are in ``runs/signoff.csv``. Flat timing failed on one path only, inside the partition
+copies: func slow setup -0.018 ns from ``u_hist/hit_q[1]`` to ``queue_count_q[42]`` (4
+endpoints); func fast, shift slow and shift fast passed, with hold at least +0.045 ns. The
+cause is the kit Liberty's revision, not the hierarchy (``top_signoff.rst``, T09).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Current density at 1.25 x peak, partition alone
+     - worst 31.2% of the DC limit (VDD, Metal1 rail)
+   * - Current density at 1.25 x peak, top alone
+     - worst 26.9% of the DC limit (VDD, Metal1 pin of a delay cell)
+   * - Merged upper grid, IR drop at 1.25 x peak
+     - upper grid 0.209% (VDD) and 0.209% (VSS); worst copy with its own drop 0.652%
+       (``u_part1``, VDD; limit 2%)
+   * - Merged upper grid, current density
+     - worst 3.4% of the DC limit (VDD, TopVia1 in ``u_part0``)
+   * - TopMetal2 spacing on the top's final database
+     - 97 shapes, no pair closer than 5 um over a 50 um run
+   * - Scan targets on the top's final database
+     - 5 chains of 89, 2,386, 2,386, 2,386 and 2,383 flops, 16 partition chains each used
+       once, 16 lockup latches, own flops 678, 678, 678 and 679 in chains 1 to 4
+   * - Scan flush of both final netlists
+     - every chain returned its pattern

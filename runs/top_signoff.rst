@@ -124,7 +124,7 @@ T08 against T07, whole sign-off each time::
      - not run
      - hold and shift pass; setup -0.018 ns inside ``u_part0``
 
-Left open. Every remaining setup miss runs from ``rd_ready``, which the SDC gives 4.9 ns
+Left open after T08. Every remaining setup miss runs from ``rd_ready``, which the SDC gives 4.9 ns
 of the period, through the FIFO's read enable to its 64 output registers. The enable still
 fans out through five ``buf_1`` and ``buf_2`` (about 2.5 ns), and some of those registers
 keep the delay cells that hold repair put on them. The next step is a repair that sizes that
@@ -132,4 +132,86 @@ tree and keeps hold repair off their setup slack; it was not run in this session
 
 Flat timing finds one more miss that the two levels' own runs do not: 18 ps on five paths
 inside ``u_part0`` (``u_hist/hit_q[1]`` to ``queue_count_q[42]``), which meet by 0.276 ns in
-the partition's own sign-off. Its cause is not yet known. Both stand in ``signoff/pending``.
+the partition's own sign-off. Both stood in ``signoff/pending``.
+
+T09: the read enable's path
+---------------------------
+
+Diagnosis, from T08's own reports and a timing session on its final database.
+
+- At the slow corner, the worst path went ``rd_ready`` (at 7.65 ns, its 4.9 ns budget after
+  the mean clock arrival), two gates, five ``buf_1``/``buf_2`` in a chain (about 2.6 ns), the
+  FIFO's output multiplexer and two ``dlygate4sd3_1`` (0.65 ns each) to ``rd_data[8]``.
+- The delay cells were there for hold of the FIFO words, not of ``rd_ready``: at the fast
+  corner the FIFO entries' gated clocks arrive 0.43 ns before the ``rd_data`` registers'
+  (0.92 against 1.36 ns), while at the slow corner they arrive 0.36 ns after them. The
+  register tree's branches are long wires, whose delay scales less between corners than
+  the gated branches' cells do. Timed at the fast corner without its delay cell,
+  ``rd_data[8]`` still held by +0.056 ns; the cells came from a hold margin of 0.08 ns.
+- Hold repair put the delay at the ``D`` pin, where the words and the read enable meet,
+  and the tree stage's hold repair had done the same before the repair stage saw the path.
+- ``repair_design`` had built the enable's fanout of 83 loads as a chain, each buffer
+  hanging the next one among its eight loads; ``repair_timing`` resizes single cells and
+  left the chain in place.
+
+Fix, in ``flow/srb_top/route_repair.tcl`` and ``flow/srb_top/fanout_trees.tcl``
+(commit a984d13). Ahead of the incremental global route, the stage takes the delay cells
+off every path under its 0.3 ns setup margin, and takes out buffer chains on those paths
+that are deeper than a balanced tree of eight-load buffers; the chains are built again by
+location inside the incremental route. Hold repair keeps the setup margin, so it puts its
+delay where setup allows. Setup is repaired once more on placement estimates after the
+last edits, since new nets have no extracted wires. Taking the buffers out inside the
+incremental route stopped it with GRT-0703, and rebuilding them before it left their new
+nets without wire in the repair's timing (their single-strength drivers then took 0.12 pF);
+both are why the stage is split as it is.
+
+In T09 the stage took 12 delay cells off the read enable's paths. With those gone, the
+FIFO's paths were above the margin and only the register core's read-data tree (18 loads,
+two buffers deep) was rebuilt. Hold repair added 130 delay cells, none of them on a path
+under the setup margin.
+
+T09 through ``make signoff`` (run S2), against T08::
+
+    PASS  slack        42 of 42 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T08
+     - T09
+   * - Setup slack, func, slow
+     - -0.325 ns (8 endpoints)
+     - +0.218 ns
+   * - Hold slack, worst (shift, fast)
+     - +0.070 ns
+     - +0.072 ns
+   * - Clock slew and skew
+     - 63 ps, 0.61 ns
+     - 62 ps, 0.59 ns
+   * - Power, IR drop at the workload's power
+     - 48.8 mW, 0.182%
+     - 48.8 mW, 0.182%
+   * - Current density at 1.25 x peak, top alone
+     - not run
+     - 26.9% of the DC limit (VDD, Metal1 pin of a delay cell)
+   * - Flat timing
+     - setup -0.018 ns inside ``u_part0``
+     - setup -0.018 ns inside the partitions (the same path in ``u_part1``); hold and shift pass
+
+The top is signed off at T09 (commit a984d13), and its figures are recorded in
+``runs/signoff.csv``.
+
+Flat timing. The 18 ps miss is the partition's own path under the kit's Liberty. Timed
+alone on the partition's sign-off extraction (``build/signoff/srb_part``), the path
+``u_hist/hit_q[1]`` to ``queue_count_q[42]`` has +0.276 ns with the flow platform's copy of
+the cell Liberty (revision 0.1.3), which the signoff command reads, and -0.018 ns with the
+kit's own (revision 0.1.4), which the flow and the flat check read. Every cell on the path
+is slower in 0.1.4 and its input pins are larger, so the path from the launching clock pin to D grows from 8.71
+to 8.99 ns at the slow corner with the same wires. The flat check now names each Liberty with
+its revision. It is not a hierarchy effect, and it stays open in ``signoff/pending`` until the
+partition meets against the kit's Liberty too.

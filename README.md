@@ -16,32 +16,33 @@ above block T, and the notch for the TDC array is the empty northeast quarter.
 
 ## Targets and results
 
-The partition `srb_part` is **signed off**: `make signoff` run S1 gave SIGNOFF PASS on it.
-The top `srb_top` is **not signed off** yet; its open items are listed below and in
-`signoff/pending`. Figures name the run that made them; the runs are in
+Both levels are **signed off**: `make signoff` run S2 gave SIGNOFF PASS on the partition
+`srb_part` and on the top `srb_top` (run T09). One check of the project's own is still open:
+flat timing misses by 18 ps on a partition path when timed with the kit's newer Liberty (see
+Status and `signoff/pending`). Figures name the run that made them; the runs are in
 [runs/index.rst](runs/index.rst) and their records beside it.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.276 ns | -0.325 ns on 8 endpoints (readout ready to the FIFO) | P04, T08 |
-| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.059 ns | +0.070 ns | P04, T08 |
-| Flat timing across the hierarchy | slack >= 0 | | hold and shift pass; setup -0.018 ns inside `u_part0` | T08 |
+| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.276 ns | +0.218 ns | P04, T09 |
+| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.059 ns | +0.072 ns | P04, T09 |
+| Flat timing across the hierarchy | slack >= 0 | | hold (+0.045 ns) and shift pass; setup -0.018 ns on one partition path, with the kit's Liberty 0.1.4 | S2 |
 | Throughput | >= 1000 coincidences per kcycle | 1000 | 1000 | bench `test=workload` |
 | Drain rate at FIFO_DEPTH 24 | one bin per cycle | | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
-| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | event and register port pass; readout ready input misses (the setup row) | P04, T08 |
-| Static IR drop, each level alone, at the workload's power (sign-off's bar is the share at 1.25 x peak divided by 1.25) | partition 0.5%, top 1.5% of the 2% at 1.25 x | 0.355% (0.444% at 1.25 x) | 0.182% from the five taps (0.227% at 1.25 x) | P04, T08 |
-| Static IR drop at 1.25 x peak, merged upper grid fed from the five taps | 2% per rail | 0.444% own + 0.21% upper grid, worst copy 0.652% | 0.209% upper grid | S1 |
-| Current density at 1.25 x peak | < 70% of the LEF's DC limit | 31.2% (Metal1 rail) | 22.2% (Metal1 rail); merged upper grid 3.4% | S1 |
-| Power at the sustained workload | | 8.43 mW | 48.8 mW with the four partitions | P04, T08 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no TopMetal2 | 97 shapes, none closer | S1 |
-| Cells | partition 17,000 planned, 34,000 ceiling; top 13,000 planned | 11,047 | 8,627 own, 52,815 with the partitions | P04, T08 |
+| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | P04, T09 |
+| Static IR drop, each level alone, at the workload's power (sign-off's bar is the share at 1.25 x peak divided by 1.25) | partition 0.5%, top 1.5% of the 2% at 1.25 x | 0.355% (0.444% at 1.25 x) | 0.182% from the five taps (0.227% at 1.25 x) | P04, T09 |
+| Static IR drop at 1.25 x peak, merged upper grid fed from the five taps | 2% per rail | 0.444% own + 0.21% upper grid, worst copy 0.652% | 0.209% upper grid | S2 |
+| Current density at 1.25 x peak | < 70% of the LEF's DC limit | 31.2% (Metal1 rail) | 26.9% (Metal1 pin); merged upper grid 3.4% | S2 |
+| Power at the sustained workload | | 8.43 mW | 48.8 mW with the four partitions | P04, T09 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no TopMetal2 | 97 shapes, none closer | S2 |
+| Cells | partition 17,000 planned, 34,000 ceiling; top 13,000 planned | 11,047 | 8,627 own, 52,815 with the partitions | P04, T09 |
 | Partition starting utilization | 53% | 52.95% | | P02 |
-| Notch | a quarter of the bounding box | | 25.00% | S1 |
-| Channels between partitions | <= 30 um | | 30 um and 15 um | S1 |
-| Scan | full scan, every chain flushed | 4 chains of 427, 427, 427, 426 | 5 chains, 16 lockup latches | S1 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | P04, T08 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 19 | P04, T08 |
-| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | P04, T08 |
+| Notch | a quarter of the bounding box | | 25.00% | S2 |
+| Channels between partitions | <= 30 um | | 30 um and 15 um | S2 |
+| Scan | full scan, every chain flushed | 4 chains of 427, 427, 427, 426 | 5 chains, 16 lockup latches | S2 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | P04, T09 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 19 | P04, T09 |
+| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | P04, T09 |
 
 Both levels are well under their cell estimates: the partition's RTL needs about 65% of
 the planned 17,000 cells, and the top reaches 8,964 at synthesis with the deepest accepted
@@ -57,12 +58,15 @@ holds every clock pin to its own limit.
 - RTL freeze: the RTL of both levels is frozen, with the partition outline and the top's
   L outline and pin order delivered in the specification (section RTL freeze). Later RTL
   changes need a reason from a report, a review or a failing test.
-- Signed off: `srb_part` (SIGNOFF PASS, run S1).
-- Open at the top (run T08, `SIGNOFF FAIL`, 29 checks passed): setup misses by 0.325 ns on
-  8 endpoints, all from the readout ready input to the FIFO's output registers; and the
-  record of figures, which waits for a passing run. Flat timing misses by 18 ps on a path
-  inside `u_part0` that meets +0.276 ns in the partition's own sign-off. Each stands in
-  `signoff/pending` with its figure.
+- Signed off: `srb_part` and `srb_top` (SIGNOFF PASS each, run S2; the top is run T09). Both
+  levels' figures are recorded in `runs/signoff.csv`.
+- Open: flat timing (`make flat-timing`) misses setup by 18 ps on one path inside every
+  partition copy (`u_hist/hit_q[1]` to `queue_count_q[42]`), which meets by 0.276 ns in the
+  partition's sign-off. The flat check reads the kit's cell Liberty (revision 0.1.4), as the
+  flow does; the signoff command reads the flow platform's copy (revision 0.1.3), whose cells
+  are faster. Timed alone with 0.1.4 on its sign-off extraction, the partition has the same
+  -0.018 ns, so the miss is the library's, not the hierarchy's. It stands in
+  `signoff/pending` until the partition meets against the kit's Liberty too.
 - Mutants: the survivors at both levels change nothing that a legal test can see; both
   levels meet the bar.
 
