@@ -206,6 +206,14 @@ T09 through ``make signoff`` (run S2), against T08::
 The top is signed off at T09 (commit a984d13), and its figures are recorded in
 ``runs/signoff.csv``.
 
+Stricter antenna deck on T09. The kit's antenna deck passes a gate as soon as any diode sits
+on its net, even one that only a higher metal joins; sign-off does not see the diodes of the
+partition-edge nets either. A copy of the deck that counts a diode only where it protects the
+gate (the substitution given in the signoff command's notes, ``signoff help closing``) was run by hand with KLayout on
+the T09 GDS (about 9 minutes). It flagged one net, at two gate polygons near (1614.8, 470.5)
+um: a cumulative ratio of 200.09 on Metal4 and above, against 200. Those notes let a
+ratio up to 220 stand, so nothing was repaired. The run is not part of ``make signoff``.
+
 Flat timing. The 18 ps miss is the partition's own path under the kit's Liberty. Timed
 alone on the partition's sign-off extraction (``build/signoff/srb_part``), the path
 ``u_hist/hit_q[1]`` to ``queue_count_q[42]`` has +0.276 ns with the flow platform's copy of
