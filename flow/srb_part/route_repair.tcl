@@ -1,17 +1,19 @@
 source flow/lib/common.tcl
 source flow/srb_part/routing.tcl
+source flow/srb_part/parasitics.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 load_stage 5_2_route
-read_spef $out_dir/5_2_route.spef
+write_corner_parasitics 5_2_route
+read_corner_parasitics 5_2_route
 set db_block [ord::get_db_block]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_stage route_extracted
 
 # REPAIR ON EXTRACTED PARASITICS
 # Routed nets carry up to twice the capacitance that the global route estimated, most of all at
-# the SRAM pins, and sign-off takes 1.12 times the extracted figure at the slow corner.
+# the SRAM pins.
 remove_fillers
 global_route -start_incremental
 
@@ -68,9 +70,13 @@ dict for {name net} $slow_nets {
 }
 puts "repair: $slow_buffers slow nets buffered at their drivers"
 
+# Setup keeps a margin for what these SPEFs still miss: the final route moved the worst path
+# (u_hist/hit_q[1] to queue_count_q[42]) by 0.13 ns in run P04, and sign-off then read it 0.06 ns
+# slower than the corner SPEFs do. Hold repair keeps the margin too.
+set routed_setup_margin 0.35    ;# ns
 repair_design -slew_margin $routed_margin -cap_margin $routed_margin
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair.rpt
 

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/srb_part/parasitics.tcl
 
 set corner $::env(FLOW_CORNER)
 
@@ -14,7 +15,8 @@ foreach macro $macros {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_${corner}_[dict get $sram_corners $corner].lib
 }
 read_db $out_dir/6_final.odb
-read_spef $out_dir/6_final.spef
+# Each view is timed on its own corner's parasitics, as sign-off reads them.
+read_spef $out_dir/6_final_$corner.spef
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
 # write_timing_model adds the input driver's delay to every arc from that input, which the top

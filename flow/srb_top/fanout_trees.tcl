@@ -74,6 +74,25 @@ proc buffer_tree {root} {
     return [list $buffers $loads $depth]
 }
 
+# The cell outputs on the worst path to each endpoint whose setup slack is under the margin.
+proc setup_path_outputs {margin} {
+    set outputs {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL"} {
+                lappend outputs $iterm
+            }
+        }
+    }
+    return $outputs
+}
+
 # Buffer levels of a balanced tree: the driver and each buffer take eight loads.
 proc balanced_depth {count} {
     global fanout_limit
@@ -156,17 +175,8 @@ proc build_fanout_tree {root_driver loads} {
 # build_fanout_trees needs to build them again.
 proc take_out_fanout_trees {margin} {
     set roots {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max $margin] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || ![is_plain_buffer [$iterm getInst]]} {
-                continue
-            }
+    foreach iterm [setup_path_outputs $margin] {
+        if {[is_plain_buffer [$iterm getInst]]} {
             set root [chain_root [$iterm getNet]]
             dict set roots [$root getName] $root
         }
@@ -201,17 +211,9 @@ proc take_out_fanout_trees {margin} {
 proc take_out_hold_cells {margin} {
     global db_block
     set cells {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                          -slack_max $margin] {
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm ne "NULL" && [string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
-                dict set cells [[$iterm getInst] getName] [$iterm getInst]
-            }
+    foreach iterm [setup_path_outputs $margin] {
+        if {[string match sg13g2_dlygate* [[[$iterm getInst] getMaster] getName]]} {
+            dict set cells [[$iterm getInst] getName] [$iterm getInst]
         }
     }
     if {[dict size $cells] == 0} {

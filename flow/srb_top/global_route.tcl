@@ -79,10 +79,12 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 # hold, and an incremental route after the jumpers ended in congestion (GRT-0116).
 repair_antennas $diode_cell -iterations 5 -diode_only
 
+# Hold is left to the repair stage, on the extracted wires. Here it added one buffer in run T08,
+# and in run T10, on the partition's corner views, its incremental routes for 83 scan endpoints
+# stopped the global router (GRT-0232).
 estimate_parasitics -global_routing
 repair_design -slew_margin $estimate_margin -cap_margin $estimate_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -150,7 +150,7 @@ set scan_twins {
 set ocv_derate 0.05
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set setup_margin 0.1            ;# ns, repair after the tree
-set hold_margin 0.08            ;# ns, repair after the tree and at global route
+set hold_margin 0.08            ;# ns, repair after the tree and after routing
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most eight sinks.
