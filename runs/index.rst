@@ -151,6 +151,26 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - P05
+     - ``srb_part``
+     - commit 1ddc6c4 (repair and views on sign-off's corner parasitics), ``make signoff`` run S3
+     - routed, GDS, full sign-off: SIGNOFF PASS
+     - +0.529
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 1.29
+   * - T10
+     - ``srb_top``
+     - commit 1ddc6c4, on P05's views, ``make signoff`` run S3
+     - routed, repaired, GDS, full sign-off: SIGNOFF PASS
+     - +0.078
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -158,8 +178,8 @@ Records
 - ``partition_placement.rst``: P01 and P02, the adders of the histogram increment.
 - ``top_spine.rst``: T01 to T03, the spine width.
 - ``partition_routed_trial.rst``: P03, the first routed partition through sign-off.
-- ``partition_signoff.rst``: P04, the partition signed off.
+- ``partition_signoff.rst``: P04, the partition signed off, and P05 on sign-off's corner parasitics.
 - ``top_readout_sum.rst``: T05, the readout sum on the routed partition's views.
-- ``top_signoff.rst``: T06 to T09, the top through sign-off and its repair stage, to SIGNOFF PASS.
+- ``top_signoff.rst``: T06 to T10, the top through sign-off and its repair stage, to SIGNOFF PASS.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.

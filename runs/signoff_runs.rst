@@ -138,3 +138,54 @@ cause is the kit Liberty's revision, not the hierarchy (``top_signoff.rst``, T09
        once, 16 lockup latches, own flops 678, 678, 678 and 679 in chains 1 to 4
    * - Scan flush of both final netlists
      - every chain returned its pattern
+
+S3
+--
+
+Commit 1ddc6c4, ``THREADS=4``, ``SIGNOFF_FLAGS=--record``. The partition (P05) and the top
+(T10) had been built to GDS from that commit's flow in a second checkout, and their build
+folders were copied into this one, where the build step found them up to date (it only wrote
+the top's GDS again, since that stamp holds the checkout's absolute path). The run took about
+55 minutes. The summary::
+
+    pass  build
+    pass  srb_part  SIGNOFF PASS srb_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    pass  srb_top  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    pass  scanflush_part
+    pass  scanflush_top
+    FAIL  flat_timing  (see build/signoff/flat_timing.log)
+    pass  flat_timing_cases
+    pass  current_density_part
+    pass  current_density_top
+    pass  merged_grid
+    pass  floorplan_part
+    pass  floorplan_top
+    pass  power_sources
+    pass  xreset
+    pass  pictures
+    SIGNOFF SUMMARY FAIL
+
+Flat timing failed at func slow only: setup -0.140 ns at ``u_sum_final/sum_data[37]_reg/D``
+from ``g_sum_stage.u_stage/pipe_q[35]_reg`` (2 endpoints), a path of the top's own
+(``top_signoff.rst``, T10). The partition path of S2 passed. Func fast, shift slow and shift
+fast passed, with hold at least +0.021 ns (``u_fifo/rd_data[37]`` at the fast corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - Current density at 1.25 x peak, partition alone
+     - worst 31.2% of the DC limit (VDD, Metal1 rail)
+   * - Current density at 1.25 x peak, top alone
+     - worst 24.1% of the DC limit
+   * - Merged upper grid, IR drop at 1.25 x peak
+     - upper grid 0.208% (VDD) and 0.209% (VSS); worst copy with its own drop 0.651%
+       (``u_part1``, VDD; limit 2%)
+   * - Merged upper grid, current density
+     - worst 3.4% of the DC limit (VDD, TopVia1 in ``u_part0``)
+   * - TopMetal2 spacing on the top's final database
+     - 97 shapes, no pair closer than 5 um over a 50 um run
+   * - Scan targets and flush
+     - 5 chains of 89, 2,386, 2,386, 2,386 and 2,383 flops, 16 lockup latches; every chain
+       of both final netlists returned its pattern

@@ -223,3 +223,64 @@ is slower in 0.1.4 and its input pins are larger, so the path from the launching
 to 8.99 ns at the slow corner with the same wires. The flat check now names each Liberty with
 its revision. It is not a hierarchy effect, and it stays open in ``signoff/pending`` until the
 partition meets against the kit's Liberty too.
+
+T10: on the partition's corner views
+------------------------------------
+
+The partition of P05 changed the top's inputs (its views and GDS), so the top was built again
+from its floorplan (commit 1ddc6c4). The slow view's clock latency rose from 1.512 to 1.567 ns,
+and the tree stage delayed the register tree by six buffers instead of five.
+
+The first attempt stopped at global route: hold repair there found 83 scan endpoints 0.078 ns
+short (``u_sum_final/sum_data[27]_reg/SCD`` the worst), and the incremental routes of its delay
+cells ended in GRT-0232 (congestion too high) after 37 placement rounds. In T08 the same repair
+had added one cell. Hold repair at global route was taken out: the repair stage repairs hold
+on the extracted wires anyway, with the setup margin kept.
+
+The second attempt routed (global route 11 minutes, detailed route 12). Global route left a
+readout pair bit's net to all four partitions on a ``buf_1`` with 1.4 pF (-4.77 ns on its
+global-route parasitics), and the repair stage started from -1.392 ns setup
+and -0.215 ns hold on the extracted wires. It took no delay cell off (none were on a setup
+path), rebuilt four fanout trees (the register core's read data, 18, 19 and 47 loads, and
+the final readout sum's, 31 loads; the deepest was four buffers for 47 loads), buffered 16
+slow nets at their drivers, found no endpoint under the 0.3 ns setup margin afterwards, and
+added 461 delay cells for hold. Setup on placement estimates ended at +0.033 ns.
+
+T10 through ``make signoff`` (run S3), against T09:
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T09 (S2)
+     - T10 (S3)
+   * - Setup slack, func, slow
+     - +0.218 ns
+     - +0.078 ns
+   * - Hold slack, worst
+     - +0.072 ns (shift, fast)
+     - +0.045 ns (func, fast)
+   * - Clock slew and skew
+     - 62 ps, 0.59 ns
+     - 69 ps, 0.61 ns
+   * - Power, IR drop at the workload's power
+     - 48.8 mW, 0.182%
+     - 48.7 mW, 0.179%
+   * - Current density at 1.25 x peak, top alone
+     - 26.9%
+     - 24.1%
+   * - Flat timing, func slow setup
+     - -0.018 ns inside the partitions
+     - -0.140 ns at ``u_sum_final/sum_data[37]`` (2 endpoints); the partition path passes
+
+The partition's path is closed flat, but a path of the top's own now misses flat by 0.14 ns:
+``g_sum_stage`` to ``u_sum_final/sum_data[37]``, whose last net crosses the die through a
+string of repeaters (``wire6800`` to ``wire6810``, 0.73 pF on one of them). It is the path
+that global route had left at -0.746 ns. The top's repair stage still timed the nominal
+extraction, so it closed the path against 12% less wire capacitance than sign-off and the
+flat check read, and the flat check also times it with the kit's slower Liberty.
