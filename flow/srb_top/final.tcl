@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/srb_top/clock_arrivals.tcl
+source flow/srb_part/parasitics.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -14,10 +15,8 @@ write_def $out_dir/6_final.def
 write_verilog -remove_cells $fill_cells $out_dir/6_final.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out_dir/6_final.spef
-read_spef $out_dir/6_final.spef
+write_corner_parasitics 6_final
+read_corner_parasitics 6_final
 
 check_constraints final
 report_stage final

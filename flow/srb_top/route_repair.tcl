@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/srb_part/routing.tcl
+source flow/srb_part/parasitics.tcl
 source flow/srb_top/clock_arrivals.tcl
 source flow/srb_top/fanout_trees.tcl
 
@@ -9,12 +10,12 @@ load_stage 5_2_route
 set db_block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-# Every signal wire is routed again below, so the router's patches that extraction drops are not
-# needed.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out_dir/5_2_route.spef
-read_spef $out_dir/5_2_route.spef
+# One SPEF per corner, scaled as sign-off scales the nominal rules. On the nominal figure the
+# stage left u_sum_final/sum_data[37] 0.14 ns short of setup when timed flat with the kit's
+# Liberty (run T10). Every signal wire is routed again below, so the router's patches that
+# extraction drops are not needed.
+write_corner_parasitics 5_2_route
+read_corner_parasitics 5_2_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_stage route_extracted
 report_clock_arrivals route_extracted
@@ -72,8 +73,7 @@ puts "clock: $trunk_sinks registers on trunk nets given a leaf buffer"
 puts "repair: [build_fanout_trees $taken_trees] fanout trees built again on setup paths"
 
 # REPAIR ON EXTRACTED PARASITICS
-# Sign-off reads 1.12 times the extracted capacitance at the slow corner, which the setup
-# margin covers. Timed flat, a partition's drain outputs reach the top's registers 0.11 ns
+# The setup margin covers the final route, which moves extracted figures. Timed flat, a partition's drain outputs reach the top's registers 0.11 ns
 # sooner at the fast corner than its view says, so hold repair takes the partitions' arcs 10%
 # faster. A hold margin of 0.15 ns everywhere put delay cells on tight port paths instead.
 set routed_margin 30            ;# percent, since the final route moves extracted figures by up to 15%

@@ -102,12 +102,12 @@ top-scan: $(srb_top_OUT)/4_scan.odb
 srb_top_STAMP_cts += flow/srb_top/clock_arrivals.tcl
 srb_top_STAMP_grt += flow/srb_top/clock_arrivals.tcl
 srb_top_STAMP_route += flow/srb_part/routing.tcl
-srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl
+srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl flow/srb_part/parasitics.tcl
 
 # REPAIR ON EXTRACTED PARASITICS
 # The routed top is repaired against its own extraction and routed again before the final stage.
 srb_top_STAMP_repair = flow/srb_top/route_repair.tcl flow/srb_top/fanout_trees.tcl flow/srb_part/routing.tcl \
-    flow/srb_top/clock_arrivals.tcl $(srb_top_COMMON)
+    flow/srb_part/parasitics.tcl flow/srb_top/clock_arrivals.tcl $(srb_top_COMMON)
 
 $(srb_top_OUT)/5_3_repair.odb: $(srb_top_OUT)/repair.stamp $(srb_top_OUT)/5_2_route.odb
 	$(srb_top_OPENROAD) flow/srb_top/route_repair.tcl
