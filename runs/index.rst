@@ -171,6 +171,16 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - T11
+     - ``srb_top``
+     - commit 95508b4 (repair on sign-off's corner parasitics), whole sign-off by hand with S3's partition
+     - routed, repaired, GDS, full sign-off: SIGNOFF PASS; flat timing passes
+     - +0.196
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -180,6 +190,6 @@ Records
 - ``partition_routed_trial.rst``: P03, the first routed partition through sign-off.
 - ``partition_signoff.rst``: P04, the partition signed off, and P05 on sign-off's corner parasitics.
 - ``top_readout_sum.rst``: T05, the readout sum on the routed partition's views.
-- ``top_signoff.rst``: T06 to T10, the top through sign-off and its repair stage, to SIGNOFF PASS.
+- ``top_signoff.rst``: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.

@@ -20,16 +20,16 @@ srb_top,bench_acquisition_end_ns,1.25905e+06
 srb_top,bench_acquisition_start_ns,1.1e+06
 srb_top,bench_coincidences_per_kcycle,1000
 srb_top,bench_drain_cycles_per_kbin,1013
-srb_top,cell_area_um2,326743
+srb_top,cell_area_um2,327203
 srb_top,core_area_um2,8.58289e+06
 srb_top,die_area_um2,8.62829e+06
 srb_top,excepted_endpoints,354
 srb_top,exceptions,25
-srb_top,hold_slack_ns,0.045022
+srb_top,hold_slack_ns,0.030142
 srb_top,max_delays_ns,14.562
 srb_top,period_ns,9.708
-srb_top,power_mw,48.6718
-srb_top,setup_slack_ns,0.078029
+srb_top,power_mw,48.6775
+srb_top,setup_slack_ns,0.196337
 srb_top,synth_cells,8960
 srb_top,timed_endpoints,14890
-srb_top,wire_length_um,1.63464e+06
+srb_top,wire_length_um,1.6341e+06

@@ -189,3 +189,14 @@ fast passed, with hold at least +0.021 ns (``u_fifo/rd_data[37]`` at the fast co
    * - Scan targets and flush
      - 5 chains of 89, 2,386, 2,386, 2,386 and 2,383 flops, 16 lockup latches; every chain
        of both final netlists returned its pattern
+
+After S3
+--------
+
+T11 changed only the top's repair and final stages, so its sign-off was run by hand, whole
+(``signoff run signoff/srb_top.toml --record``), with the partition's PASS of S3 in
+``build/signoff/srb_part``, and the top's checks of the project's own by their make targets:
+flat timing PASS (setup +0.015 ns, hold +0.011 ns), current density of the top 24.7%, merged
+grid PASS (0.208%, worst copy 0.651%, 3.4% of the DC limit), floorplan and scan targets with
+TopMetal2 spacing PASS, scan flush of the top's netlist PASS. The partition's checks of S3
+stand unchanged. ``make signoff`` itself was not run again on commit 95508b4.

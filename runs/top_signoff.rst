@@ -284,3 +284,61 @@ string of repeaters (``wire6800`` to ``wire6810``, 0.73 pF on one of them). It i
 that global route had left at -0.746 ns. The top's repair stage still timed the nominal
 extraction, so it closed the path against 12% less wire capacitance than sign-off and the
 flat check read, and the flat check also times it with the kit's slower Liberty.
+
+T11: the top's repair on sign-off's corner parasitics
+-----------------------------------------------------
+
+Fix (commit 95508b4). The top's repair stage and final stage read the corner SPEFs that the
+partition uses (``flow/srb_part/parasitics.tcl``): the extraction rules' capacitance times 1.12
+at the slow corner and 0.88 at the fast one. Only the repair stage and what follows it ran
+again, on T10's routed database.
+
+On the scaled wires the stage started from -2.418 ns setup and -0.202 ns hold. It rebuilt seven
+fanout trees (six in the register core, one in the final readout sum; the deepest was five
+buffers for 47 loads), buffered 23 slow nets at their drivers, and added 464 delay cells for
+hold; four antenna rounds followed the final route.
+
+Sign-off of T11 was run by hand, whole (``signoff run signoff/srb_top.toml --record``), with the
+partition's PASS of S3 in place, and the project's top-level checks after it by their make
+targets (``flat-timing`` into its own folder, ``check-current-density``, ``check-merged-grid``,
+``check-top`` on the final database, ``scanflush-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T10 (S3)
+     - T11
+   * - Setup slack, func, slow
+     - +0.078 ns
+     - +0.196 ns
+   * - Hold slack, worst
+     - +0.045 ns
+     - +0.030 ns (func, fast)
+   * - Flat timing
+     - FAIL, setup -0.140 ns at ``u_sum_final/sum_data[37]``
+     - PASS: setup +0.015 ns (``u_sum_final/sum_data[37]``), hold +0.011 ns
+       (``u_fifo/rd_data[37]`` at the fast corner), shift passes
+   * - Current density at 1.25 x peak, top alone
+     - 24.1%
+     - 24.7%
+   * - Merged upper grid, IR drop and current at 1.25 x peak
+     - 0.208%, worst copy 0.651%; 3.4%
+     - 0.208%, worst copy 0.651%; 3.4%
+   * - TopMetal2 spacing, scan targets, scan flush
+     - pass
+     - pass (97 shapes; 16 lockup latches; every chain returned its pattern)
+
+Flat timing passes, but with little to spare: 15 ps of setup on the readout sum's long net and
+11 ps of hold at the FIFO's output registers at the fast corner, both with the kit's Liberty.
+
+Its sign-off verdict::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Clock slew 70 ps and skew 0.62 ns; power 48.7 mW and IR drop 0.180% at the workload's power;
+coverage 99.3% of lines and 99.0% of branches; mutants 26 of 30 and 19 of 20. The figures are
+recorded in ``runs/signoff.csv``, and T11 is the top that the README reports.

@@ -17,32 +17,32 @@ above block T, and the notch for the TDC array is the empty northeast quarter.
 ## Targets and results
 
 Both levels are **signed off**: `make signoff` run S3 gave SIGNOFF PASS on the partition
-`srb_part` (run P05) and on the top `srb_top` (run T10). One check of the project's own is
-still open: flat timing misses by 0.14 ns on a path of the top when timed with the kit's newer
-Liberty (see Status and `signoff/pending`). Figures name the run that made them; the runs are in
+`srb_part` (run P05), and the top `srb_top` of run T11 passed its whole sign-off run by hand
+with the partition's S3 result in place. Every check of the project's own passes on T11, flat
+timing included. Figures name the run that made them; the runs are in
 [runs/index.rst](runs/index.rst) and their records beside it.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.529 ns | +0.078 ns | P05, T10 |
-| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.062 ns | +0.045 ns | P05, T10 |
-| Flat timing across the hierarchy | slack >= 0 | | hold (+0.021 ns) and shift pass, the partitions' paths pass; setup -0.140 ns at the top's `u_sum_final/sum_data[37]`, with the kit's Liberty 0.1.4 | S3 |
+| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.529 ns | +0.196 ns | P05, T11 |
+| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.062 ns | +0.030 ns | P05, T11 |
+| Flat timing across the hierarchy | slack >= 0 | | setup +0.015 ns, hold +0.011 ns, shift passes, with the kit's Liberty 0.1.4 | T11 |
 | Throughput | >= 1000 coincidences per kcycle | 1000 | 1000 | bench `test=workload` |
 | Drain rate at FIFO_DEPTH 24 | one bin per cycle | | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
-| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | P05, T10 |
-| Static IR drop, each level alone, at the workload's power (sign-off's bar is the share at 1.25 x peak divided by 1.25) | partition 0.5%, top 1.5% of the 2% at 1.25 x | 0.354% (0.443% at 1.25 x) | 0.179% from the five taps (0.224% at 1.25 x) | P05, T10 |
-| Static IR drop at 1.25 x peak, merged upper grid fed from the five taps | 2% per rail | 0.443% own + 0.21% upper grid, worst copy 0.651% | 0.209% upper grid | S3 |
-| Current density at 1.25 x peak | < 70% of the LEF's DC limit | 31.2% (Metal1 rail) | 24.1% (Metal1); merged upper grid 3.4% | S3 |
-| Power at the sustained workload | | 8.43 mW | 48.7 mW with the four partitions | P05, T10 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no TopMetal2 | 97 shapes, none closer | S3 |
-| Cells | partition 17,000 planned, 34,000 ceiling; top 13,000 planned | 11,047 | 8,627 own, 52,815 with the partitions | P05, T10 |
+| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | P05, T11 |
+| Static IR drop, each level alone, at the workload's power (sign-off's bar is the share at 1.25 x peak divided by 1.25) | partition 0.5%, top 1.5% of the 2% at 1.25 x | 0.354% (0.443% at 1.25 x) | 0.180% from the five taps (0.224% at 1.25 x) | P05, T11 |
+| Static IR drop at 1.25 x peak, merged upper grid fed from the five taps | 2% per rail | 0.443% own + 0.21% upper grid, worst copy 0.651% | 0.209% upper grid | T11 |
+| Current density at 1.25 x peak | < 70% of the LEF's DC limit | 31.2% (Metal1 rail) | 24.7%; merged upper grid 3.4% | S3, T11 |
+| Power at the sustained workload | | 8.43 mW | 48.7 mW with the four partitions | P05, T11 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no TopMetal2 | 97 shapes, none closer | T11 |
+| Cells | partition 17,000 planned, 34,000 ceiling; top 13,000 planned | 11,047 | 8,627 own, 52,815 with the partitions | P05, T11 |
 | Partition starting utilization | 53% | 52.95% | | P02 |
 | Notch | a quarter of the bounding box | | 25.00% | S3 |
 | Channels between partitions | <= 30 um | | 30 um and 15 um | S3 |
-| Scan | full scan, every chain flushed | 4 chains of 427, 427, 427, 426 | 5 chains, 16 lockup latches | S3 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | P05, T10 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 19 | P05, T10 |
-| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | P05, T10 |
+| Scan | full scan, every chain flushed | 4 chains of 427, 427, 427, 426 | 5 chains, 16 lockup latches | S3, T11 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | P05, T11 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 19 | P05, T11 |
+| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | P05, T11 |
 
 Both levels are well under their cell estimates: the partition's RTL needs about 65% of
 the planned 17,000 cells, and the top reaches 8,964 at synthesis with the deepest accepted
@@ -58,15 +58,15 @@ holds every clock pin to its own limit.
 - RTL freeze: the RTL of both levels is frozen, with the partition outline and the top's
   L outline and pin order delivered in the specification (section RTL freeze). Later RTL
   changes need a reason from a report, a review or a failing test.
-- Signed off: `srb_part` and `srb_top` (SIGNOFF PASS each, run S3; the partition is run P05,
-  the top run T10). Both levels' figures are recorded in `runs/signoff.csv`.
-- Open: flat timing (`make flat-timing`) misses setup by 0.14 ns at
-  `u_sum_final/sum_data[37]`, a path of the top's own that meets at the top's sign-off. The
+- Signed off: `srb_part` (SIGNOFF PASS, run S3, partition run P05) and `srb_top` (SIGNOFF
+  PASS, run T11, whole sign-off by hand on commit 95508b4 with the partition of S3). Both
+  levels' figures are recorded in `runs/signoff.csv`.
+- Flat timing passes on T11 with little margin: +0.015 ns of setup and +0.011 ns of hold. The
   flat check reads the kit's cell Liberty (revision 0.1.4), as the flow does; the signoff
-  command reads the flow platform's copy (revision 0.1.3), whose cells are faster. The
-  partition's repair, final reports and views now time each corner on sign-off's scaled
-  extraction, which closed the partition's own flat miss; the top's repair stage still times
-  the nominal extraction. The item stands in `signoff/pending`.
+  command reads the flow platform's copy (revision 0.1.3), whose cells are faster. Both
+  levels' repair stages, final reports and the partition's views time each corner on
+  sign-off's scaled extraction.
+- Nothing stands in `signoff/pending`.
 - Mutants: the survivors at both levels change nothing that a legal test can see; both
   levels meet the bar.
 
