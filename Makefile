@@ -95,14 +95,14 @@ $$($(1)_OUT)/6_final.def $$($(1)_OUT)/6_final.v: $$($(1)_OUT)/6_final.odb
 # database, since make does not see a rewritten DEF that has no recipe of its own.
 $$($(1)_OUT)/6_final.gds: $$($(1)_OUT)/gds.stamp $$($(1)_OUT)/6_final.odb
 	scripts/run_stage.sh $$($(1)_OUT) $(KLAYOUT) -zz -rd def_file=$$($(1)_OUT)/6_final.def -rd gds_file=$$@ \
-	    -rd lef_files="$$($(1)_LEFS)" -rd gds_files="$$($(1)_KIT_GDS)" -rd map_file=$(KIT_MAP) \
+	    -rd lef_files="$$(abspath $$($(1)_LEFS))" -rd gds_files="$$($(1)_KIT_GDS)" -rd map_file=$(KIT_MAP) \
 	    -r scripts/def_to_gds.py
 
 $$($(1)_OUT)/layout.png: $$($(1)_OUT)/picture.stamp $$($(1)_OUT)/3_place.odb
 	$$($(1)_ENV) FLOW_PICTURE_DB=$$($(1)_OUT)/3_place.odb scripts/run_stage.sh $$($(1)_OUT) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl
 	scripts/run_stage.sh $$($(1)_OUT) $(KLAYOUT) -zz -rd def_file=$$($(1)_OUT)/3_place.def -rd png_file=$$@ \
-	    -rd lef_files="$$($(1)_LEFS)" -r $$($(1)_PICTURE)
+	    -rd lef_files="$$(abspath $$($(1)_LEFS))" -r $$($(1)_PICTURE)
 
 .PHONY: $(2)-synth $(2)-floorplan $(2)-gpl $(2)-place $(2)-cts $(2)-eco $(2)-picture
 .PHONY: $(2)-grt $(2)-route $(2)-final $(2)-gds

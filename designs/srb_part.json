@@ -14,7 +14,7 @@
     "rtl/srb_hist_pipe.v",
     "rtl/srb_part.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "core_clk",
@@ -45,7 +45,7 @@
       "tb/srb_bench.sv",
       "tb/srb_tb.sv"
     ],
-    "inc": [],
+    "inc": ["rtl"],
     "data": [],
     "seconds": 40,
     "plusargs": [

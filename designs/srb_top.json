@@ -23,7 +23,7 @@
     "rtl/srb_reg_core.v",
     "rtl/srb_top.v"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {
       "port": "core_clk",
@@ -57,7 +57,7 @@
       "tb/srb_bench.sv",
       "tb/srb_tb.sv"
     ],
-    "inc": [],
+    "inc": ["rtl"],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -87,9 +87,9 @@ First review
      - A 1,620 x 950 um partition gives 38 to 46% utilization, and three of them exceed
        the planned height.
      - Moderate
-     - The height is derived from the synthesized area at 53%; the halo between the
-       grid banks is at most 15 um.
-     - Floorplan check in CI
+     - The height was derived from the synthesized area at 53% and then frozen with the
+       RTL; the halo between the grid banks is at most 15 um.
+     - Floorplan check in CI (outline, macro places and pin order as frozen)
    * - R12
      - 82 event-link nets do not fit one layer of a 30 um channel.
      - Moderate
@@ -172,3 +172,46 @@ Changes to the plan that the implementation called for get the same review.
        grows from 3,408 to 3,528 um wide, and the notch is re-derived to a quarter of
        the bounding box.
      - Top global route (``make top-channel``); floorplan check in CI
+
+Landed design
+-------------
+
+Findings from reading the signed-off design, each with its change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The host grid read captured both banks' 64-bit words (128 flops) where only the
+       addressed 32 bits serve the read, so 96 scan flops per partition (384 in all)
+       did nothing for the function.
+     - Moderate
+     - The bank and half bits of the held host address select the 32 bits ahead of the
+       capture register. The select is static during the read, so the capture path
+       gains one 4:1 multiplexer after the SRAM's clock-to-output.
+     - Grid read-back in ``test=grid_sweep``, ``test=grid_traffic`` and
+       ``test=commands``; partition setup at sign-off
+   * - R14
+     - ``srb_top`` repeated the partition's drain latency by hand, so a change of the
+       partition's pipeline would leave the readout FIFO's credit count wrong without
+       any error.
+     - Moderate
+     - The latency has one source, a header (``rtl/srb_drain_latency.vh``) that both
+       levels include, so the two cannot differ.
+     - ``test=workload`` runs the drain at full rate on the credit count. No bench check
+       measures the partition's latency at its own ports.
+   * - R15
+     - Procedures were repeated across the flow (the net driver three times, the
+       slow-net buffering in both repair stages), the top read shared scripts from the
+       partition's folder, and the top's GDS stamp held the checkout's absolute path,
+       so a build folder could not move between checkouts.
+     - Minor
+     - Shared procedures live in the flow library. Stamps hash file contents and
+       relative paths only.
+     - Both flows in CI; ``make signoff`` from a fresh clone

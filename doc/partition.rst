@@ -111,8 +111,8 @@ Rules
   offered, with no back-pressure, and retires each pair exactly once.
 - The top sends ``drain_valid`` only when no pair is in the partition, at most once a
   cycle. The partition returns ``drain_data_valid`` exactly ``DRAIN_LATENCY`` cycles
-  after the edge that samples ``drain_valid`` (a local parameter of ``srb_part``, now 5,
-  which ``srb_top`` repeats in its own ``DRAIN_LATENCY``), in issue order, and writes zero
+  after the edge that samples ``drain_valid`` (now 5, defined once in a header that
+  ``srb_part`` and ``srb_top`` both include), in issue order, and writes zero
   to the bin in both histograms.
 - The top sends one configuration access at a time and waits for ``cfg_done`` from
   every partition that it addressed. The partition decodes ``PHOTOPEAK``, ``SCATTER``,

@@ -39,6 +39,12 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod A:s
         }
     }
 }
+# Header files hold constants shared by several modules, so every one of them is a source.
+foreach dir $::env(FLOW_RTL_DIRS) {
+    foreach header [lsort [glob -nocomplain -directory $dir *.vh]] {
+        lappend sources $header
+    }
+}
 set deps [open $out_dir/synth.deps w]
 puts $deps [join [lsort $sources] \n]
 close $deps

@@ -216,9 +216,13 @@ module srb_grid_lookup (
         end
     end
 
+    // Only the addressed half-word is captured: host_address is held until done, so its bank
+    // and half bits select the 32 bits that the read returns ahead of the register.
+    wire [63:0] host_word = host_address[10] ? dout_odd : dout_even;
+    wire [31:0] host_half = host_address[0] ? host_word[63:32] : host_word[31:0];
+
     wire clk_capture;
-    reg [63:0] capture_even_q;
-    reg [63:0] capture_odd_q;
+    reg [31:0] capture_half_q;
 
     srb_clock_gate u_gate_capture (
         .clk         (clk),
@@ -229,16 +233,11 @@ module srb_grid_lookup (
 
     always @(posedge clk_capture or negedge rst_n) begin
         if (!rst_n) begin
-            capture_even_q <= 64'd0;
-            capture_odd_q <= 64'd0;
+            capture_half_q <= 32'd0;
         end else begin
-            capture_even_q <= dout_even;
-            capture_odd_q <= dout_odd;
+            capture_half_q <= host_half;
         end
     end
-
-    wire [63:0] capture_word = host_address[10] ? capture_odd_q : capture_even_q;
-    wire [31:0] capture_half = host_address[0] ? capture_word[63:32] : capture_word[31:0];
 
     wire clk_rdata;
     reg [31:0] host_rdata_q;
@@ -254,7 +253,7 @@ module srb_grid_lookup (
         if (!rst_n) begin
             host_rdata_q <= 32'd0;
         end else begin
-            host_rdata_q <= capture_half;
+            host_rdata_q <= capture_half_q;
         end
     end
 

@@ -1,4 +1,6 @@
 // Ouarza-SRB partition: grid correction of both singles, pair classification and histogram update.
+`include "srb_drain_latency.vh"
+
 module srb_part (
     input  wire        core_clk,
     input  wire        core_rst_n,
@@ -27,7 +29,7 @@ module srb_part (
 
     // drain_data_valid is sampled high DRAIN_LATENCY edges after the edge that samples drain_valid
     /* verilator lint_off UNUSEDPARAM */
-    localparam DRAIN_LATENCY = 5;
+    localparam DRAIN_LATENCY = `SRB_DRAIN_LATENCY;
     /* verilator lint_on UNUSEDPARAM */
 
     // RESET

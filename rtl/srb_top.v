@@ -1,7 +1,8 @@
 // Top level of Ouarza-SRB with the event link, spine, readout, register port and four partitions.
+`include "srb_drain_latency.vh"
+
 module srb_top #(
     parameter FIFO_DEPTH = 24,                  // 8 to 24, set by the cell count
-    parameter DRAIN_LATENCY = 5,                // as set in srb_part
     // Spine stages per partition, u_part3 in [15:12], at least one per millimetre of route
     parameter [15:0] DISPATCH_STAGES = 16'h1000,
     parameter [15:0] CONFIG_STAGES = 16'h2100,
@@ -59,6 +60,8 @@ module srb_top #(
         end
     endfunction
 
+    // The partition's drain latency, from its one source.
+    localparam DRAIN_LATENCY = `SRB_DRAIN_LATENCY;
     // Cycles from the issue of a bin until its FIFO credit allows another issue.
     localparam ROUND_TRIP = DRAIN_STAGES_NORTH + SUM_STAGES + DRAIN_LATENCY + 5;
     localparam DRAIN_STAGES_SOUTH = DRAIN_STAGES_NORTH + SUM_STAGES;

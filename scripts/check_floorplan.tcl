@@ -2,6 +2,14 @@ source flow/lib/common.tcl
 
 # TARGETS
 # The specification's figures. The flow's own settings are held to them too.
+set target_die {1620.0 797.58}          ;# um, fixed at RTL freeze
+set target_macros {
+    u_lookup/u_bank_even/u_macro {18.24 3.78 MX}
+    u_lookup/u_bank_odd/u_macro {817.44 3.78 MX}
+    {u_hist/g_window\[0\].u_ram/u_macro} {18.24 408.43 R0}
+    {u_hist/g_window\[1\].u_ram/u_macro} {718.56 408.43 R0}
+}
+set target_pin_band {210.84 392.70}     ;# um, first and last signal pin on the east edge
 set target_utilization 53.0             ;# percent of the core less macros and halos, +-2 points
 set target_bank_halo 15.0               ;# um, also the widest gap between the grid banks
 set target_chains 4
@@ -35,8 +43,26 @@ measure utilization [expr {abs($measured - $target_utilization) <= 2.0}] [format
     "%.2f%% (target %.0f%% +-2): netlist cells %.0f um2 over %.0f um2 (core %.0f less keep-outs %.0f)" \
     $measured $target_utilization [dict get $figures netlist_area] [dict get $figures free_area] \
     [dict get $figures core_area] [dict get $figures keepout_area]]
-measure setting:utilization [expr {abs(100 * $utilization - $target_utilization) < 0.01}] \
-    "the flow sizes the outline for [expr {100 * $utilization}]%"
+
+# OUTLINE
+lassign $target_die target_width target_height
+measure outline [expr {abs($die_x0) < 0.001 && abs($die_y0) < 0.001 && abs($die_x1 - $target_width) < 0.001
+    && abs($die_y1 - $target_height) < 0.001}] [format "die %.2f x %.2f um, frozen %.2f x %.2f" \
+    [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $target_width $target_height]
+measure setting:outline [expr {$die_size eq $target_die && $macro_places eq $target_macros}] \
+    "the flow sets a die of $die_size um and [expr {[dict size $macro_places]}] macro places"
+foreach {name place} $target_macros {
+    set inst [$db_block findInst $name]
+    if {$inst eq "NULL"} {
+        measure macro_place:$name 0 "no such instance"
+        continue
+    }
+    lassign $place x y orient
+    lassign [$inst getLocation] at_x at_y
+    measure macro_place:$name [expr {abs([to_um $at_x] - $x) < 0.001 && abs([to_um $at_y] - $y) < 0.001
+        && [$inst getOrient] eq $orient}] [format "at (%.2f %.2f) %s, frozen (%.2f %.2f) %s" \
+        [to_um $at_x] [to_um $at_y] [$inst getOrient] $x $y $orient]
+}
 measure setting:halo [expr {$macro_halo > 0 && $macro_halo <= $target_bank_halo}] \
     "the flow sets a macro halo of $macro_halo um"
 measure setting:chains [expr {$scan_chains == $target_chains}] "the flow plans $scan_chains scan chains"
@@ -177,6 +203,38 @@ foreach bterm [$db_block getBTerms] {
 measure pin_side [expr {[llength $off_edge] == 0}] [format \
     "%d signal ports, %d off the east edge of the band (y %.2f to %.2f) %s" \
     $signal_count [llength $off_edge] $band_bottom $band_top [lrange $off_edge 0 4]]
+
+# Pin order and band, as frozen
+set east_pins {}
+foreach bterm [$db_block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lassign [box_um $box] x0 y0 x1 y1
+            lappend east_pins [list [$bterm getName] [expr {($y0 + $y1) / 2}]]
+        }
+    }
+}
+set east_pins [lsort -real -index 1 $east_pins]
+set expected {}
+foreach name $pin_order {
+    set bits {}
+    foreach bterm [$db_block getBTerms] {
+        if {[regexp [format {^%s(\[([0-9]+)\])?$} $name] [$bterm getName] -> bus index]} {
+            lappend bits [list [expr {$bus eq "" ? -1 : $index}] [$bterm getName]]
+        }
+    }
+    lappend expected {*}[lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+lassign $target_pin_band band_first band_last
+set first_y [lindex $east_pins 0 1]
+set last_y [lindex $east_pins end 1]
+measure pin_order [expr {[lmap pin $east_pins {lindex $pin 0}] eq $expected && $signal_count == [llength $expected]
+    && abs($first_y - $band_first) < 0.01 && abs($last_y - $band_last) < 0.01}] [format \
+    "%d pins from y %.2f to %.2f in the order of the pin list, frozen %d pins from %.2f to %.2f" \
+    [llength $east_pins] $first_y $last_y [llength $expected] $band_first $band_last]
 measure pin_layers [expr {[llength $off_layer] == 0}] \
     "[llength $off_layer] signal pins above $target_signal_top [lrange $off_layer 0 4]"
 measure supply_pins [expr {[llength $supply_pins] > 0 && [llength $bad_supply] == 0}] \

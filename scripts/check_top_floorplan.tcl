@@ -2,6 +2,19 @@ source flow/lib/common.tcl
 
 # TARGETS
 # The specification's figures. The flow's own settings are held to them too.
+set target_outline {0 0 3528.0 0 3528.0 1117.28 1904.16 1117.28 1904.16 2445.66 0 2445.66}
+set target_part_places {
+    u_part0 {44.16 3.78 R0}
+    u_part2 {44.16 831.36 R0}
+    u_part3 {44.16 1643.94 R0}
+    u_part1 {1904.16 315.92 MY}
+}
+set target_port_order {
+    west {ev_valid ev_ready ev_data}
+    south {core_clk core_rst_n test_mode scan_en scan_in scan_out rd_valid rd_ready rd_data
+        reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata}
+}
+set target_port_start {west 803.0 south 1694.0}   ;# um, first pin on each edge, +-1
 set target_notch_pct 25.0               ;# of the bounding box, +-1 point
 set target_channel 30.0                 ;# um, widest plain channel between partitions
 set target_spine 240.0                  ;# um, +-10%
@@ -74,6 +87,28 @@ measure notch [expr {abs($notch_x1 - $die_x1) < 0.001 && abs($notch_y1 - $die_y1
     && abs($notch_pct - $target_notch_pct) <= 1.0}] [format \
     "%.2f%% of the %.2f x %.2f um box (target %.0f%% +-1), from (%.2f, %.2f) to (%.2f, %.2f)" \
     $notch_pct [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $target_notch_pct {*}$notch]
+
+# Frozen outline and places
+set frozen_points {}
+foreach {x y} $target_outline {
+    lappend frozen_points [list [format %.3f $x] [format %.3f $y]]
+}
+set die_points [lsort -unique [lmap point $points {list [format %.3f [lindex $point 0]] [format %.3f [lindex $point 1]]}]]
+measure outline [expr {$die_points eq [lsort -unique $frozen_points]}] \
+    "die vertices [join $die_points { }], frozen [join [lsort -unique $frozen_points] { }]"
+measure setting:outline [expr {$die_outline eq $target_outline && $part_places eq $target_part_places}] \
+    "the flow sets an outline of [expr {[llength $die_outline] / 2}] vertices and [dict size $part_places] partition places"
+foreach {name place} $target_part_places {
+    set inst [$db_block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    lassign $place x y orient
+    lassign [$inst getLocation] at_x at_y
+    measure part_place:$name [expr {abs([to_um $at_x] - $x) < 0.001 && abs([to_um $at_y] - $y) < 0.001
+        && [$inst getOrient] eq $orient}] [format "at (%.2f %.2f) %s, frozen (%.2f %.2f) %s" \
+        [to_um $at_x] [to_um $at_y] [$inst getOrient] $x $y $orient]
+}
 
 # PARTITIONS
 # The west column is u_part0, u_part2 and u_part3 from south to north, upright. u_part1 is
@@ -268,6 +303,42 @@ foreach bterm [$db_block getBTerms] {
         }
     }
 }
+# Port order along each edge, as frozen
+set order_errors {}
+foreach {edge names} $target_port_order {
+    set previous -1e9
+    set first {}
+    foreach name $names {
+        set bits {}
+        foreach bterm [$db_block getBTerms] {
+            if {[regexp [format {^%s(\[([0-9]+)\])?$} $name] [$bterm getName] -> bus index]} {
+                lappend bits [list [expr {$bus eq "" ? -1 : $index}] $bterm]
+            }
+        }
+        if {[llength $bits] == 0} {
+            lappend order_errors "$name missing"
+            continue
+        }
+        foreach bit [lsort -integer -index 0 $bits] {
+            set bterm [lindex $bit 1]
+            set shape [box_um [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]]
+            set position [expr {$edge eq "west" ? ([lindex $shape 1] + [lindex $shape 3]) / 2
+                : ([lindex $shape 0] + [lindex $shape 2]) / 2}]
+            if {$first eq {}} {
+                set first $position
+            }
+            if {$position < $previous - 0.001} {
+                lappend order_errors "[$bterm getName] before its predecessor on the $edge edge"
+            }
+            set previous $position
+        }
+    }
+    if {$first eq {} || abs($first - [dict get $target_port_start $edge]) > 1.0} {
+        lappend order_errors [format "first %s pin at %s, frozen %.2f" $edge $first [dict get $target_port_start $edge]]
+    }
+}
+measure port_order [expr {[llength $order_errors] == 0}] \
+    "[llength $order_errors] ports out of the frozen order [lrange $order_errors 0 4]"
 measure port_sides [expr {[llength $wrong_side] == 0 && [llength $unlisted] == 0}] \
     "[llength $wrong_side] ports off their edges [lrange $wrong_side 0 4], [llength $unlisted] in no group [lrange $unlisted 0 4]"
 measure port_layers [expr {[llength $wrong_layer] == 0}] \
@@ -526,15 +597,6 @@ proc is_scan_flop {inst} {
     return [string match {sg13g2_sdf*} [[$inst getMaster] getName]]
 }
 
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 # The cell that drives a net, past buffers, or the input port that does.
 proc source_of {net} {
     while {$net ne "NULL"} {
@@ -543,7 +605,7 @@ proc source_of {net} {
                 return [list port [$bterm getName]]
             }
         }
-        set driver [driver_iterm $net]
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return {}
         }

@@ -23,3 +23,8 @@ period_ns = 40.0                   # scan shift at 25 MHz
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"            # outline fixed at RTL freeze: 1,620 x 797.58 um, 53% starting utilization
+min = 1291000
+max = 1293000

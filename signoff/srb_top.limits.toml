@@ -67,3 +67,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_coincidences_per_kcycle"   # sustained acquisition at one coincidence per cycle
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"            # L outline fixed at RTL freeze: bounding box 3,528 x 2,445.66 um, notch a quarter of it
+min = 8620000
+max = 8636000

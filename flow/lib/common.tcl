@@ -115,6 +115,15 @@ proc read_file {path} {
 }
 
 # GEOMETRY
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 proc to_um {value} {
     return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }

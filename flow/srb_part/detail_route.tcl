@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source flow/srb_part/routing.tcl
+source flow/lib/routing.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1

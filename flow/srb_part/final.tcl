@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/srb_part/clock_arrivals.tcl
-source flow/srb_part/parasitics.tcl
+source flow/lib/parasitics.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1

@@ -10,7 +10,7 @@ set_flow_settings
 check_constraints floorplan
 
 # Synthesis asks ABC for no buffering. The buffers that remain, such as those on pass-through
-# nets, are removed too, so that the outline is sized on logic alone.
+# nets, are removed too, so that utilization is measured on logic alone.
 remove_buffers
 
 # CELL AREA WITH SCAN FLOPS
@@ -35,87 +35,18 @@ foreach inst [$db_block getInsts] {
 puts [format "outline: %d cells, %d flops, %.1f um2, %.1f um2 with scan flops" \
     [expr {[llength [$db_block getInsts]] - [llength [macro_insts]]}] $flop_count $plain_area $cell_area]
 
-# MACRO SIZES
-foreach lib [$db getLibs] {
-    if {[set site [$lib findSite CoreSite]] ne "NULL"} {
-        break
-    }
-}
-set site_width [to_um [$site getWidth]]
-set row_height [to_um [$site getHeight]]
-set bank_width [to_um [[$db findMaster $grid_bank_master] getWidth]]
-set bank_height [to_um [[$db findMaster $grid_bank_master] getHeight]]
-set histogram_width [to_um [[$db findMaster $histogram_master] getWidth]]
-set histogram_height [to_um [[$db findMaster $histogram_master] getHeight]]
-
-set banks {}
-set histograms {}
-foreach inst [macro_insts] {
-    switch [[$inst getMaster] getName] \
-        $grid_bank_master {lappend banks $inst} \
-        $histogram_master {lappend histograms $inst} \
-        default {fail "no place planned for macro [$inst getName]"}
-}
-if {[llength $banks] != 2 || [llength $histograms] != 2} {
-    fail "expected two grid banks and two histograms, found [llength $banks] and [llength $histograms]"
-}
-
-proc snap_up {value pitch} {
-    return [expr {ceil($value / $pitch - 1e-9) * $pitch}]
-}
-
-proc snap_down {value pitch} {
-    return [expr {floor($value / $pitch + 1e-9) * $pitch}]
+# MACROS
+set found [lsort [lmap inst [macro_insts] {$inst getName}]]
+if {$found ne [lsort [dict keys $macro_places]]} {
+    fail "the netlist's macros ($found) are not the ones that the floorplan places"
 }
 
 # OUTLINE
-# The width is set by the two grid banks side by side. The banks sit on the south edge of the
-# core and the histograms on the north edge, so the keep-out area does not depend on the height,
-# and the height follows directly from the utilization.
-set die_width [snap_up [expr {2 * $bank_width + $macro_halo + 2 * $edge_clearance}] $site_width]
+lassign $die_size die_width die_height
 set core_x0 $core_margin_x
-set core_x1 [expr {$die_width - $core_margin_x}]
-set core_width [expr {$core_x1 - $core_x0}]
-
-set bank_x [list [snap_up $edge_clearance $site_width] \
-    [snap_down [expr {$die_width - $edge_clearance - $bank_width}] $site_width]]
-set histogram_x [list [lindex $bank_x 0] \
-    [snap_down [expr {[lindex $bank_x 0] + $histogram_width + $macro_halo}] $site_width]]
-set bank_gap [expr {[lindex $bank_x 1] - [lindex $bank_x 0] - $bank_width}]
-if {$bank_gap > $macro_halo || $bank_gap < 0} {
-    fail "grid bank gap of $bank_gap um is outside 0 to $macro_halo um"
-}
-
-set south_keepouts {}
-foreach x $bank_x {
-    lappend south_keepouts [list [expr {$x - $macro_halo}] -1e6 \
-        [expr {$x + $bank_width + $macro_halo}] [expr {$bank_height + $macro_halo}]]
-}
-set north_keepouts {}
-foreach x $histogram_x {
-    lappend north_keepouts [list [expr {$x - $macro_halo}] [expr {-$histogram_height - $macro_halo}] \
-        [expr {$x + $histogram_width + $macro_halo}] 1e6]
-}
-set keepout_area [expr {[union_area $south_keepouts [list $core_x0 0 $core_x1 1e6]] \
-    + [union_area $north_keepouts [list $core_x0 -1e6 $core_x1 0]]}]
-
-set core_height [expr {round(($cell_area / $utilization + $keepout_area) / $core_width / $row_height) * $row_height}]
 set core_y0 $core_margin_y
-set core_y1 [expr {$core_y0 + $core_height}]
-set die_height [expr {$core_y1 + $core_margin_y}]
-
-set free_area [expr {$core_width * $core_height - $keepout_area}]
-set macro_column [expr {$bank_height + $histogram_height}]
-set strip_width [expr {$core_x1 - [lindex $histogram_x 1] - $histogram_width - $macro_halo}]
-set strip_area [expr {$strip_width * ($histogram_height + $macro_halo)}]
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height $core_width $core_height]
-puts [format "outline: keep-outs %.0f um2, free %.0f um2, utilization %.2f%%" \
-    $keepout_area $free_area [expr {100.0 * $cell_area / $free_area}]]
-puts [format "outline: height %.2f = macros %.2f + halos %.2f + (cells / %.2f - strip %.0f) / %.2f = %.2f" \
-    $core_height $macro_column [expr {2 * $macro_halo}] $utilization $strip_area $core_width \
-    [expr {$macro_column + 2 * $macro_halo + ($cell_area / $utilization - $strip_area) / $core_width}]]
-puts [format "outline: grid bank gap %.2f um" $bank_gap]
-
+set core_x1 [expr {$die_width - $core_margin_x}]
+set core_y1 [expr {$die_height - $core_margin_y}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -131,15 +62,22 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_flow_layers
 
-# MACROS
-# Every macro has its pins on the bottom edge of its LEF. The grid banks are flipped (MX) on the
-# south edge and the histograms upright (R0) on the north edge, so all pins face the logic band.
-foreach inst $banks x $bank_x {
-    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation MX -exact
+# MACRO PLACES
+# Every macro has its pins on the bottom edge of its LEF, so the flipped grid banks and the
+# upright histograms all face the logic band.
+set banks {}
+set histograms {}
+foreach {name place} $macro_places {
+    lassign $place x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    set inst [$db_block findInst $name]
+    switch [[$inst getMaster] getName] \
+        $grid_bank_master {lappend banks $inst} \
+        $histogram_master {lappend histograms $inst} \
+        default {fail "no place planned for macro $name"}
 }
-set histogram_y [expr {$core_y1 - $histogram_height}]
-foreach inst $histograms x $histogram_x {
-    place_macro -macro_name [$inst getName] -location [list $x $histogram_y] -orientation R0 -exact
+if {[llength $banks] != 2 || [llength $histograms] != 2} {
+    fail "expected two grid banks and two histograms, found [llength $banks] and [llength $histograms]"
 }
 
 set halo [to_dbu $macro_halo]
@@ -150,6 +88,18 @@ foreach inst [macro_insts] {
     odb::dbBlockage_create $db_block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
 }
 check_macros
+
+set bank_x [lsort -real [lmap inst $banks {to_um [[$inst getBBox] xMin]}]]
+set bank_width [to_um [[$db findMaster $grid_bank_master] getWidth]]
+set bank_gap [expr {[lindex $bank_x 1] - [lindex $bank_x 0] - $bank_width}]
+if {$bank_gap > $macro_halo || $bank_gap < 0} {
+    fail "grid bank gap of $bank_gap um is outside 0 to $macro_halo um"
+}
+set figures [utilization_figures]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, grid bank gap %.2f um" \
+    $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $bank_gap]
+puts [format "outline: cells %.1f um2 with scan flops, free %.0f um2, utilization %.2f%%" \
+    $cell_area [dict get $figures free_area] [expr {100.0 * $cell_area / [dict get $figures free_area]}]]
 
 # ROWS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 20
@@ -186,8 +136,8 @@ if {[llength $unplaced] > 0 || [llength $ordered] != [llength [lsort -unique $or
     fail "pin order leaves out [llength $unplaced] ports ($unplaced) or names one twice"
 }
 
-set band_bottom [expr {$core_y0 + $bank_height + $macro_halo}]
-set band_top [expr {$histogram_y - $macro_halo}]
+set band_bottom [tcl::mathfunc::max {*}[lmap inst $banks {lindex [keepout_box $inst] 3}]]
+set band_top [tcl::mathfunc::min {*}[lmap inst $histograms {lindex [keepout_box $inst] 1}]]
 set pin_pitch [expr {($band_top - $band_bottom) / ([llength $ordered] + 1)}]
 set layer_pitch [expr {$pin_pitch * [llength $pin_layers]}]
 # Rounding to tracks can take one track off the spacing of two ports on one layer.

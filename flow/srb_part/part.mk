@@ -24,8 +24,8 @@ part-scan: $(srb_part_OUT)/4_scan.odb
 # REPAIR ON EXTRACTED PARASITICS
 # The routed database is repaired against its own extraction and routed again before the
 # final stage.
-srb_part_STAMP_route += flow/srb_part/routing.tcl
-srb_part_STAMP_repair = flow/srb_part/route_repair.tcl flow/srb_part/routing.tcl flow/srb_part/parasitics.tcl \
+srb_part_STAMP_route += flow/lib/routing.tcl
+srb_part_STAMP_repair = flow/srb_part/route_repair.tcl flow/lib/routing.tcl flow/lib/parasitics.tcl \
     $(srb_part_COMMON)
 
 $(srb_part_OUT)/5_2_route.spef: $(srb_part_OUT)/5_2_route.odb
@@ -42,14 +42,14 @@ part-repair: $(srb_part_OUT)/5_3_repair.odb
 # CLOCK ARRIVAL REPORTS
 srb_part_STAMP_cts += flow/srb_part/clock_arrivals.tcl
 srb_part_STAMP_grt += flow/srb_part/clock_arrivals.tcl
-srb_part_STAMP_final += flow/srb_part/clock_arrivals.tcl flow/srb_part/parasitics.tcl
+srb_part_STAMP_final += flow/srb_part/clock_arrivals.tcl flow/lib/parasitics.tcl
 
 # ABSTRACT VIEWS
 # One session for each corner, from the routed database and its extracted parasitics.
 srb_part_VIEW_CORNERS = fast typ slow
 srb_part_VIEW_LEF = $(srb_part_OUT)/srb_part.lef
 srb_part_VIEW_LIBS = $(foreach corner,$(srb_part_VIEW_CORNERS),$(srb_part_OUT)/srb_part_$(corner).lib)
-srb_part_STAMP_views = flow/srb_part/views.tcl flow/srb_part/parasitics.tcl $(srb_part_COMMON)
+srb_part_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $(srb_part_COMMON)
 srb_part_FINAL_SPEFS = $(foreach corner,$(srb_part_VIEW_CORNERS),$(srb_part_OUT)/6_final_$(corner).spef)
 
 $(srb_part_FINAL_SPEFS): $(srb_part_OUT)/6_final.odb

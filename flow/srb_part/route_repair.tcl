@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
-source flow/srb_part/routing.tcl
-source flow/srb_part/parasitics.tcl
+source flow/lib/routing.tcl
+source flow/lib/parasitics.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -18,57 +18,8 @@ remove_fillers
 global_route -start_incremental
 
 # SLOW NETS
-# repair_design finds slew misses on the extracted wires but plans its buffers on its own
-# estimate, so it leaves a net alone where routing detoured. One such net read 0.96 ns on the
-# estimate and 2.10 ns extracted. Every net over the margin on the extracted wires gets a buf_4
-# beside its driver instead.
-set kit_slew_limit 2.5074       ;# ns, the kit's cell inputs at the slow corner
-set_max_transition [expr {(1 - $routed_margin / 100.0) * $kit_slew_limit}] [current_design]
-tee -quiet -variable slow_report {report_check_types -max_slew -violators -digits 3}
-set_max_transition 1000 [current_design]
-set slow_nets {}
-foreach line [split $slow_report \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $pin] != 1} {
-        continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set slow_nets [$net getName] $net
-    }
-}
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set slow_buffers 0
-dict for {name net} $slow_nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set buffer [odb::dbInst_create $db_block $buffer_master "slow_net_buffer_$slow_buffers"]
-    set branch [odb::dbNet_create $db_block "slow_net_$slow_buffers"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $branch
-    }
-    lassign [$driver getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr slow_buffers
-}
-puts "repair: $slow_buffers slow nets buffered at their drivers"
+# One net read 0.96 ns of slew on the estimate and 2.10 ns extracted.
+puts "repair: [buffer_slow_nets $routed_margin sg13g2_buf_4] slow nets buffered at their drivers"
 
 # Setup keeps a margin for what these SPEFs still miss: the final route moved the worst path
 # (u_hist/hit_q[1] to queue_count_q[42]) by 0.13 ns in run P04, and sign-off then read it 0.06 ns

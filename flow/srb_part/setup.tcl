@@ -3,11 +3,18 @@ set grid_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set histogram_master RM_IHPSG13_2P_1024x32_c2_bm_bist
 
 # OUTLINE
-set utilization 0.53            ;# cells with scan flops, before repair, over the core less macros and halos
-set macro_halo 15.0             ;# also the widest gap that the grid banks leave between them
-set edge_clearance 18.0         ;# die edge to the grid banks and histograms, west and east
+# Fixed at RTL freeze, in um. The grid banks sit on the south edge, flipped so that their pins
+# face north, and the histograms on the north edge, upright.
+set die_size {1620.0 797.58}
 set core_margin_x 3.84
 set core_margin_y 3.78
+set macro_halo 15.0             ;# also the widest gap that the grid banks leave between them
+set macro_places {
+    u_lookup/u_bank_even/u_macro {18.24 3.78 MX}
+    u_lookup/u_bank_odd/u_macro {817.44 3.78 MX}
+    {u_hist/g_window\[0\].u_ram/u_macro} {18.24 408.43 R0}
+    {u_hist/g_window\[1\].u_ram/u_macro} {718.56 408.43 R0}
+}
 
 # PORTS
 # Listed from south to north along the east edge of the logic band. The pair input sits

@@ -1,5 +1,5 @@
 source flow/lib/common.tcl
-source flow/srb_part/parasitics.tcl
+source flow/lib/parasitics.tcl
 
 set corner $::env(FLOW_CORNER)
 

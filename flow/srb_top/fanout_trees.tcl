@@ -18,15 +18,6 @@ proc is_plain_buffer {inst} {
     regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]
 }
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 # The net that a chain of buffers starts from: the output of the first gate ahead of it.
 proc chain_root {net} {
     while {[$net getSigType] eq "SIGNAL"} {

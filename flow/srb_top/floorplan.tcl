@@ -20,10 +20,6 @@ proc snap_down {value pitch} {
     return [expr {floor($value / $pitch + 1e-9) * $pitch}]
 }
 
-proc snap_grid {value} {
-    return [to_um [expr {[to_dbu $value] / 5 * 5}]]
-}
-
 set db [ord::get_db]
 set db_block [ord::get_db_block]
 foreach lib [$db getLibs] {
@@ -44,23 +40,30 @@ if {$found ne $part_insts} {
 
 # OUTLINE
 # The core is the L inset by one row and a few sites, so that every rail and strap stays inside
-# the die. The partitions, the spine and the channels set the bounding box.
-set west_x [snap_up [expr {$core_margin_x + $west_margin}] $site_width]
+# the die. The spine and the channels follow from the partitions' places.
+lassign $die_outline - - die_width - - notch_y spine_x1 - - die_height
+set core_outline [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] $core_margin_y \
+    [expr {$die_width - $core_margin_x}] [expr {$notch_y - $core_margin_y}] \
+    [expr {$spine_x1 - $core_margin_x}] [expr {$notch_y - $core_margin_y}] \
+    [expr {$spine_x1 - $core_margin_x}] [expr {$die_height - $core_margin_y}] \
+    $core_margin_x [expr {$die_height - $core_margin_y}]]
+initialize_floorplan -site CoreSite -die_area $die_outline -core_area $core_outline
+
+foreach {name place} $part_places {
+    lassign $place x y orient
+    set ${name}_x $x
+    set ${name}_y $y
+}
+set part0_y $u_part0_y
+set part1_y $u_part1_y
+set part2_y $u_part2_y
+set part3_y $u_part3_y
+set west_x $u_part0_x
 set spine_x0 [expr {$west_x + $part_width}]
-set spine_x1 [snap_up [expr {$spine_x0 + $spine_width}] $site_width]
-set die_width [expr {$spine_x1 + $part_width + $core_margin_x}]
-
-set part0_y $core_margin_y
-set part2_y [snap_grid [expr {$part0_y + $part_height + $event_channel}]]
-set part3_y [snap_grid [expr {$part2_y + $part_height + $north_channel}]]
-set die_height [snap_up [expr {$part3_y + $part_height + $core_margin_y}] $row_height]
-
-# The notch takes the width east of the spine, so its height gives the fraction. u_part1 sits
-# right under it and block T fills the rest down to the south edge.
-set notch_height [expr {$notch_fraction * $die_width * $die_height / ($die_width - $spine_x1)}]
-set part1_y [snap_grid [expr {$die_height - $notch_height - $part_height - $core_margin_y}]]
-set notch_y [expr {$part1_y + $part_height + $core_margin_y}]
 set t_top [snap_down [expr {$part1_y - $t_halo}] $row_height]
+if {$u_part1_x != $spine_x1 || abs($part1_y + $part_height + $core_margin_y - $notch_y) > 0.001} {
+    fail "u_part1 at ($u_part1_x, $part1_y) does not sit right under the notch at ($spine_x1, $notch_y)"
+}
 set notch_area [expr {($die_width - $spine_x1) * ($die_height - $notch_y)}]
 puts [format "outline: box %.2f x %.2f um, notch %.2f x %.2f um at (%.2f, %.2f), %.2f%% of the box" \
     $die_width $die_height [expr {$die_width - $spine_x1}] [expr {$die_height - $notch_y}] \
@@ -68,16 +71,6 @@ puts [format "outline: box %.2f x %.2f um, notch %.2f x %.2f um at (%.2f, %.2f),
 puts [format "outline: spine %.2f um wide, block T %.2f um tall, channels %.2f and %.2f um" \
     [expr {$spine_x1 - $spine_x0}] [expr {$t_top - $core_margin_y}] [expr {$part2_y - $part0_y - $part_height}] \
     [expr {$part3_y - $part2_y - $part_height}]]
-
-# The die is the L itself, so OpenROAD builds rows only inside it and obstructs every layer
-# over the notch.
-proc l_outline {x0 y0 x1 y1 notch_x notch_y} {
-    return [list $x0 $y0 $x1 $y0 $x1 $notch_y $notch_x $notch_y $notch_x $y1 $x0 $y1]
-}
-set die_outline [l_outline 0 0 $die_width $die_height $spine_x1 $notch_y]
-set core_outline [l_outline $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] \
-    [expr {$die_height - $core_margin_y}] [expr {$spine_x1 - $core_margin_x}] [expr {$notch_y - $core_margin_y}]]
-initialize_floorplan -site CoreSite -die_area $die_outline -core_area $core_outline
 
 # TRACKS
 set track_x_pitch 0.48
@@ -91,12 +84,8 @@ set_flow_layers
 
 # PARTITIONS
 # The west column faces east onto the spine, and u_part1 is mirrored to face west onto it.
-set placements [list \
-    u_part0 $west_x $part0_y R0 \
-    u_part2 $west_x $part2_y R0 \
-    u_part3 $west_x $part3_y R0 \
-    u_part1 $spine_x1 $part1_y MY]
-foreach {name x y orient} $placements {
+foreach {name place} $part_places {
+    lassign $place x y orient
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$db_block findInst $name] setPlacementStatus FIRM
     puts [format "partition: %s at (%.2f, %.2f) %s" $name $x $y $orient]

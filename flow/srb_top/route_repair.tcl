@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
-source flow/srb_part/routing.tcl
-source flow/srb_part/parasitics.tcl
+source flow/lib/routing.tcl
+source flow/lib/parasitics.tcl
 source flow/srb_top/clock_arrivals.tcl
 source flow/srb_top/fanout_trees.tcl
 
@@ -80,45 +80,8 @@ set routed_margin 30            ;# percent, since the final route moves extracte
 repair_design -slew_margin $routed_margin -cap_margin $routed_margin
 
 # SLOW NETS
-# repair_design plans its buffers on its own estimate, so it leaves a net alone where routing
-# detoured: spine nets from single-strength gates read up to 2.96 ns of slew extracted. Every
-# net over the margin on the extracted wires gets a buf_8 beside its driver instead.
-set kit_slew_limit 2.5074       ;# ns, the kit's cell inputs at the slow corner
-set_max_transition [expr {(1 - $routed_margin / 100.0) * $kit_slew_limit}] [current_design]
-tee -quiet -variable slow_report {report_check_types -max_slew -violators -digits 3}
-set_max_transition 1000 [current_design]
-set slow_nets {}
-foreach line [split $slow_report \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    if {[llength $pin] != 1} {
-        continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set slow_nets [$net getName] $net
-    }
-}
-set slow_buffers 0
-dict for {name net} $slow_nets {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
-    }
-    if {$driver eq "" || [llength [$net getBTerms]] > 0} {
-        continue
-    }
-    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    lassign [$driver getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
-        -location [list [to_um $x] [to_um $y]] -buffer_name slow_net_buffer -net_name slow_net
-    incr slow_buffers
-}
-puts "repair: $slow_buffers slow nets buffered at their drivers"
+# Spine nets from single-strength gates read up to 2.96 ns of slew extracted.
+puts "repair: [buffer_slow_nets $routed_margin sg13g2_buf_8] slow nets buffered at their drivers"
 
 repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
 # Hold repair keeps the setup margin too: in run T08 it put a 0.66 ns delay cell on the read

@@ -6,22 +6,13 @@ load_stage 3_place
 set db_block [ord::get_db_block]
 
 # SCAN FLOPS
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 # The clock port behind a clock pin, through buffers and clock gates.
 proc clock_port {net} {
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
         }
-        set driver [driver_iterm $net]
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
@@ -87,9 +78,9 @@ foreach names $synchronizers {
 
 foreach inst $flops {
     set net [[$inst findITerm D] getNet]
-    set driver [expr {$net eq "NULL" ? "" : [driver_iterm $net]}]
+    set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
     while {$driver ne "" && [string match {sg13g2_buf_*} [[[$driver getInst] getMaster] getName]]} {
-        set driver [driver_iterm [[[$driver getInst] findITerm A] getNet]]
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
     }
     if {$driver eq "" || ![dict exists $domain [set source [$driver getInst]]]} {
         continue

@@ -87,15 +87,18 @@ proc check_macros {} {
 }
 
 # OUTLINE
-# The bounding box is set by the partitions, the spine and the channels. The notch is then cut
-# from the northeast corner to a quarter of the box, and block T fills what is left under u_part1.
+# Fixed at RTL freeze, in um: the L's vertices from the southwest corner, anticlockwise, and
+# the partitions' places. The notch is the northeast quarter of the bounding box, u_part1 sits
+# right under it and block T fills the rest down to the south edge.
+set die_outline {0 0 3528.0 0 3528.0 1117.28 1904.16 1117.28 1904.16 2445.66 0 2445.66}
+set part_places {
+    u_part0 {44.16 3.78 R0}
+    u_part2 {44.16 831.36 R0}
+    u_part3 {44.16 1643.94 R0}
+    u_part1 {1904.16 315.92 MY}
+}
 set core_margin_x 3.84
 set core_margin_y 3.78
-set spine_width 240.0            ;# 120 um overflowed global route by 15,729 (runs, top placement record)
-set event_channel 30.0          ;# u_part0 to u_part2, carries the event link
-set north_channel 15.0          ;# u_part2 to u_part3
-set west_margin 40.0            ;# TopMetal1 collectors for the west taps
-set notch_fraction 0.25
 set part_halo 4.0               ;# rows kept clear of each partition edge
 set t_halo 10.0                 ;# block T to u_part1
 set port_strip 2.0              ;# partition port edge left to the abstract's own obstructions

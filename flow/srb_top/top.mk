@@ -101,13 +101,13 @@ top-scan: $(srb_top_OUT)/4_scan.odb
 # at global route and at the end. Detailed routing shares the partition's fill and antenna rounds.
 srb_top_STAMP_cts += flow/srb_top/clock_arrivals.tcl
 srb_top_STAMP_grt += flow/srb_top/clock_arrivals.tcl
-srb_top_STAMP_route += flow/srb_part/routing.tcl
-srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl flow/srb_part/parasitics.tcl
+srb_top_STAMP_route += flow/lib/routing.tcl
+srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl flow/lib/parasitics.tcl
 
 # REPAIR ON EXTRACTED PARASITICS
 # The routed top is repaired against its own extraction and routed again before the final stage.
-srb_top_STAMP_repair = flow/srb_top/route_repair.tcl flow/srb_top/fanout_trees.tcl flow/srb_part/routing.tcl \
-    flow/srb_part/parasitics.tcl flow/srb_top/clock_arrivals.tcl $(srb_top_COMMON)
+srb_top_STAMP_repair = flow/srb_top/route_repair.tcl flow/srb_top/fanout_trees.tcl flow/lib/routing.tcl \
+    flow/lib/parasitics.tcl flow/srb_top/clock_arrivals.tcl $(srb_top_COMMON)
 
 $(srb_top_OUT)/5_3_repair.odb: $(srb_top_OUT)/repair.stamp $(srb_top_OUT)/5_2_route.odb
 	$(srb_top_OPENROAD) flow/srb_top/route_repair.tcl
@@ -141,8 +141,9 @@ top-channel: $(srb_top_OUT)/reports/channel.rpt
 
 # LAYOUT PICTURE
 # The common picture knows SRAM macros only, so the top draws its own, with the L outline and
-# the partitions.
-srb_top_LEFS += $(abspath $(srb_top_PART_LEF))
+# the partitions. Stamps hash the relative path, and KLayout is given the absolute one, since it
+# reads LEF paths from the DEF's folder.
+srb_top_LEFS += $(srb_top_PART_LEF)
 
 $(srb_top_OUT)/top_picture.stamp: FORCE
 	@scripts/stamp.sh $@ '$(srb_top_SETTINGS)' flow/lib/picture.tcl flow/srb_top/picture.py
@@ -151,7 +152,7 @@ $(srb_top_OUT)/top_layout.png: $(srb_top_OUT)/top_picture.stamp $(srb_top_OUT)/3
 	$(srb_top_ENV) FLOW_PICTURE_DB=$(srb_top_OUT)/3_place.odb scripts/run_stage.sh $(srb_top_OUT) \
 	    $(OPENROAD) -no_init -no_splash -exit flow/lib/picture.tcl
 	scripts/run_stage.sh $(srb_top_OUT) $(KLAYOUT) -zz -rd def_file=$(srb_top_OUT)/3_place.def -rd png_file=$@ \
-	    -rd lef_files="$(srb_top_LEFS)" -r flow/srb_top/picture.py
+	    -rd lef_files="$(abspath $(srb_top_LEFS))" -r flow/srb_top/picture.py
 
 .PHONY: top-layout
 top-layout: $(srb_top_OUT)/top_layout.png

@@ -12,7 +12,7 @@ mkdir -p "$BUILD"
 cd "$ROOT"
 
 # The cell library reports its ifnone paths as unsupported; Icarus runs without timing.
-iverilog -g2012 -DFUNCTIONAL -o "$BUILD/sim" -s srb_xreset_tb \
+iverilog -g2012 -DFUNCTIONAL -I rtl -o "$BUILD/sim" -s srb_xreset_tb \
     tests/xreset/srb_xreset_tb.v $RTL_FILES \
     "$CELLS/sg13g2_stdcell.v" "$CELLS/sg13g2_udp.v" \
     "$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
