@@ -123,9 +123,11 @@ include flow/srb_part/part.mk
 -include flow/srb_top/top.mk
 include flow/checks.mk
 include flow/grid.mk
+include flow/power.mk
 include flow/scanflush.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # TESTS
 # The README's test command. Each signoff run gets its own folder, since a run empties it.
@@ -133,7 +135,7 @@ SIGNOFF ?= signoff
 TEST_OUT = $(BUILD)/test
 
 .PHONY: test test-function test-xreset test-flow test-early test-negative
-test: test-function test-xreset test-current-density test-merged-grid test-flow test-early test-negative
+test: test-function test-xreset test-current-density test-merged-grid test-power-reports test-flow test-early test-negative
 
 test-function:
 	$(SIGNOFF) lock

@@ -4,6 +4,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -48,6 +49,7 @@ parser.add_argument("--lef", action="append", default=[], help="cell or macro LE
 parser.add_argument("--csv", action="append", required=True, help="NET=FILE, or a file named NET.current.csv")
 parser.add_argument("--scale", type=float, required=True)
 parser.add_argument("--bar", type=float, required=True)
+parser.add_argument("--feeds", help="'pins' for the block pins on their highest layer, or a TOML with sources.NET")
 parser.add_argument("--report", required=True)
 args = parser.parse_args()
 if (args.odb is None) == (args.def_file is None):
@@ -257,10 +259,72 @@ def cut_layers(layer0, layer1):
     return [name for name, number in layer_number.items() if low < number < high and layer_type[name] == "CUT"]
 
 
+# FEEDS
+# Sign-off holds every node inside a feed at the supply, so the current that crosses a feed's edge
+# is the current that it gives. A tap is a square as wide as the wire under it, as in sign-off.
+class Feed(Shape):
+    __slots__ = ("layer", "milliamperes", "segments")
+
+    def __init__(self, layer, x0, y0, x1, y1, label):
+        super().__init__(x0, y0, x1, y1, label)
+        self.layer = layer
+        self.milliamperes = 0.0
+        self.segments = 0
+
+    def holds(self, layer, x, y):
+        return layer == self.layer and self.x0 - 1 <= x <= self.x1 + 1 and self.y0 - 1 <= y <= self.y1 + 1
+
+
+tap_table = None
+if args.feeds and args.feeds != "pins":
+    if not os.path.isfile(args.feeds):
+        fail(f"no tap file at {args.feeds}")
+    try:
+        with open(args.feeds, "rb") as stream:
+            tap_data = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"{args.feeds}: {error}")
+    tap_table = tap_data.get("power", {}).get("sources") or tap_data.get("sources")
+    if not isinstance(tap_table, dict):
+        fail(f"{args.feeds} holds no sources table")
+
+
+def collect_feeds(net, wires):
+    feeds = []
+    if tap_table is None:
+        boxes = [box for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()
+                 if box.getTechLayer() is not None]
+        if not boxes:
+            fail(f"{net.getName()} has no block pin to feed it")
+        top = max(layer_number[box.getTechLayer().getName()] for box in boxes)
+        for box in boxes:
+            if layer_number[box.getTechLayer().getName()] == top:
+                feeds.append(Feed(box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                  "pin"))
+        return feeds
+    points = tap_table.get(net.getName())
+    try:
+        points = [(str(layer), round(float(x) * dbu), round(float(y) * dbu)) for layer, x, y in points]
+    except (TypeError, ValueError):
+        fail(f"{args.feeds}: sources.{net.getName()} is not a list of [layer, x, y]")
+    if not points:
+        fail(f"{args.feeds}: no tap for {net.getName()}")
+    for layer, x, y in points:
+        under = [shape for shape in nearby(wires, layer, x, y, x, y)
+                 if shape.x0 <= x <= shape.x1 and shape.y0 <= y <= shape.y1]
+        if not under:
+            fail(f"tap {net.getName()} {layer} ({um(x):.3f}, {um(y):.3f}) lands on no wire of the net")
+        wire = max(under, key=lambda shape: (shape.x1 - shape.x0) * (shape.y1 - shape.y0))
+        half = min(wire.x1 - wire.x0, wire.y1 - wire.y0) // 2
+        feeds.append(Feed(layer, x - half, y - half, x + half, y + half, "tap"))
+    return feeds
+
+
 # SEGMENTS
 results = {}
 problems = []
 distant = {}
+feed_results = {}
 
 
 def record(net_name, layer, ratio, where):
@@ -282,6 +346,10 @@ for argument in args.csv:
     if net is None or net.getSigType() not in ("POWER", "GROUND"):
         fail(f"{net_name} is no supply net of {block.getName()}")
     wires, vias, via_list = collect_shapes(net)
+    feeds = collect_feeds(net, wires) if args.feeds else []
+    feed_grid = {}
+    for feed in feeds:
+        insert(feed_grid, feed.layer, feed)
 
     rows = 0
     with open(path, newline="") as stream:
@@ -308,6 +376,13 @@ for argument in args.csv:
             milliamperes = amperes * 1000.0 * args.scale
             place = f"({um(x0):.3f}, {um(y0):.3f}) to ({um(x1):.3f}, {um(y1):.3f})"
 
+            touched = {id(feed): feed for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1))
+                       for feed in nearby(feed_grid, layer, x - 1, y - 1, x + 1, y + 1)}
+            for feed in touched.values():
+                if feed.holds(layer0, x0, y0) != feed.holds(layer1, x1, y1):
+                    feed.milliamperes += milliamperes
+                    feed.segments += 1
+
             if layer0 == layer1:
                 found = wire_width(wires, layer0, x0, y0, x1, y1)
                 if found is None:
@@ -333,6 +408,12 @@ for argument in args.csv:
                     distant[net_name] = distant.get(net_name, 0) + 1
     if rows == 0:
         fail(f"{path} holds no segment")
+    for feed in feeds:
+        if feed.segments == 0:
+            fail(f"{net_name} {feed.label} on {feed.layer} at ({um(feed.x0):.3f}, {um(feed.y0):.3f}) to "
+                 f"({um(feed.x1):.3f}, {um(feed.y1):.3f}) meets no segment of {path}")
+    if args.feeds:
+        feed_results[net_name] = feeds
 
     # A via that the solver split into several segments carries their sum.
     for via in via_list:
@@ -353,6 +434,17 @@ for (net_name, layer), entry in sorted(results.items(), key=lambda item: (item[0
     lines.append(f"{net_name:<6} {layer:<10} {limits.get(layer, math.nan):>6g} {unit:<6} {entry['count']:>8} "
                  f"{entry['over']:>5} {worst:>8}  {entry['where']}")
 lines.append("")
+if feed_results:
+    source = "the block pins on their highest layer" if tap_table is None else f"the taps of {args.feeds}"
+    lines.append(f"Feeds are {source}, each with the current that crosses its edge.")
+    lines.append(f"{'feed':<6} {'net':<6} {'layer':<10} {'x0_um':>9} {'y0_um':>9} {'x1_um':>9} {'y1_um':>9} {'mA':>10}")
+    for net_name, feeds in feed_results.items():
+        for feed in feeds:
+            lines.append(f"{'feed':<6} {net_name:<6} {feed.layer:<10} {um(feed.x0):>9.3f} {um(feed.y0):>9.3f} "
+                         f"{um(feed.x1):>9.3f} {um(feed.y1):>9.3f} {feed.milliamperes:>10.4f}")
+        lines.append(f"{'feed':<6} {net_name:<6} {'all':<10} {len(feeds):>9} {'':>9} {'':>9} {'':>9} "
+                     f"{sum(feed.milliamperes for feed in feeds):>10.4f}")
+    lines.append("")
 for net_name, count in sorted(distant.items()):
     lines.append(f"{net_name}: {count} via segments end outside their via, within the solver's node pitch")
 lines.extend(problems[:20])

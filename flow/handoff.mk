@@ -1,0 +1,193 @@
+# HAND-OFF
+# make handoff writes what chip integration takes of each level into build/handoff/LEVEL: the
+# final GDS, the LEF abstract, Liberty at each corner, the final netlist with and without the
+# physical-only cells, the SPEF of each corner, the SDC of each mode, and for the top a comparison
+# of its port arcs with its sign-off figures; then a manifest of them all. It builds nothing of
+# the flow: it hands off the final databases that are there, and takes them only as sign-off
+# passed them, unless HANDOFF_REQUIRE_SIGNOFF=0. Each product reruns when the stamp of its
+# sources and scripts changes.
+PYTHON ?= python3
+HANDOFF_OUT = $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF_OUT)/work
+HANDOFF_LEVELS = srb_part srb_top
+# The slow session comes last, since it also writes the LEF.
+HANDOFF_CORNERS = fast typ slow
+HANDOFF_MODES = func shift
+HANDOFF_SIGNOFF = $(BUILD)/signoff
+HANDOFF_REQUIRE_SIGNOFF ?= 1
+# Every product's recipe removes the manifest first, so that a run that stops halfway leaves none.
+HANDOFF_MANIFESTS = $(HANDOFF_OUT)/manifest.json $(HANDOFF_OUT)/manifest.txt
+
+# The top's outline as the specification gives it, in um, and the layers that the top routes on,
+# which its LEF obstructs over the L only.
+HANDOFF_OUTLINE_srb_top = 0 0 3528 0 3528 1117.28 1904.16 1117.28 1904.16 2445.66 0 2445.66
+HANDOFF_LAYERS_srb_top = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
+# The kit's Liberty of each corner, as views.tcl reads it.
+HANDOFF_CELLS_slow = slow_1p08V_125C
+HANDOFF_CELLS_typ = typ_1p20V_25C
+HANDOFF_CELLS_fast = fast_1p32V_m40C
+HANDOFF_SRAMS_slow = slow_1p08V_125C
+HANDOFF_SRAMS_typ = typ_1p20V_25C
+HANDOFF_SRAMS_fast = fast_1p32V_m55C
+# $(call handoff_kit_libs,LEVEL,CORNER)
+handoff_kit_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(2)).lib \
+    $(foreach macro,$($(1)_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(HANDOFF_SRAMS_$(2)).lib)
+
+# The top times its partitions through the partition's own views of each corner, those that it
+# was built and signed off on.
+HANDOFF_ENV_srb_top = FLOW_PART_VIEWS=$(srb_part_OUT)
+HANDOFF_PART_LIB_srb_top = $(srb_part_OUT)/srb_part_$(1).lib
+
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(SRB_PART_VIEWS),routed)
+$(error make handoff takes the top built on the routed partition's views, not SRB_PART_VIEWS=$(SRB_PART_VIEWS))
+endif
+endif
+
+comma := ,
+
+# $(call handoff_level,LEVEL)
+define handoff_level
+$(1)_HANDOFF = $(HANDOFF_OUT)/$(1)
+$(1)_HANDOFF_WORK = $(HANDOFF_WORK)/$(1)
+$(1)_HANDOFF_LEF = $$($(1)_HANDOFF)/$(1).lef
+$(1)_HANDOFF_LIBS = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).lib)
+$(1)_HANDOFF_NETLIST = $$($(1)_HANDOFF)/$(1).v
+$(1)_HANDOFF_PHYSICAL = $$($(1)_HANDOFF)/$(1)_physical.v
+$(1)_HANDOFF_GDS = $$($(1)_HANDOFF)/$(1).gds
+$(1)_HANDOFF_SPEFS = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef)
+$(1)_HANDOFF_SDCS = $$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1)_$$(mode).sdc)
+$(1)_HANDOFF_FILES = $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_LEF) $$($(1)_HANDOFF_LIBS) $$($(1)_HANDOFF_NETLIST) \
+    $$($(1)_HANDOFF_PHYSICAL) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS)
+
+$(1)_HANDOFF_DB = $$($(1)_OUT)/6_final.odb
+$(1)_HANDOFF_SPEF_SOURCES = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/6_final_$$(corner).spef)
+$(1)_HANDOFF_KIT_LIBS = $$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_kit_libs,$(1),$$(corner)))
+$(1)_HANDOFF_ENV = FLOW_BLOCK=$(1) FLOW_OUT=$$($(1)_HANDOFF_WORK) FLOW_VIEW_SOURCE=$$($(1)_OUT) \
+    FLOW_SDC=$$($(1)_SDC) FLOW_MACROS="$$($(1)_MACROS)" $$(HANDOFF_ENV_$(1))
+$(1)_HANDOFF_SETTINGS = $(KIT_SETTINGS) $$($(1)_HANDOFF_ENV) OUTLINE="$$(HANDOFF_OUTLINE_$(1))" \
+    LAYERS="$$(HANDOFF_LAYERS_$(1))"
+$(1)_HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+$$($(1)_HANDOFF_WORK)/%.stamp: FORCE
+	@scripts/stamp.sh $$@ '$$($(1)_HANDOFF_SETTINGS)' $$($(1)_HANDOFF_STAMP_$$*)
+
+$(1)_HANDOFF_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $$($(1)_COMMON) \
+    flow/handoff/outline_lef.py flow/handoff/check_lef.tcl $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_SPEF_SOURCES) $$($(1)_HANDOFF_KIT_LIBS)
+$(1)_HANDOFF_STAMP_netlist = flow/handoff/netlist.tcl $$($(1)_HANDOFF_DB)
+$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$($(1)_OUT)/6_final.gds $$($(1)_HANDOFF_SPEF_SOURCES) \
+    $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc)
+
+# VIEWS
+# One views.tcl session for each corner, from the final database and its SPEF of that corner,
+# into the work folder. The level's own steps then place the LEF, which is read back and checked
+# against the die before it lands, after the Liberty.
+$$($(1)_HANDOFF_LEF): $$($(1)_HANDOFF_WORK)/views.stamp
+	@mkdir -p $$($(1)_HANDOFF)
+	rm -f $$($(1)_HANDOFF_LEF) $$($(1)_HANDOFF_LIBS) $(HANDOFF_MANIFESTS)
+	for corner in $(HANDOFF_CORNERS); do \
+	    $$($(1)_HANDOFF_ENV) FLOW_CORNER=$$$$corner FLOW_VIEW_CLOCKS=$$($(1)_HANDOFF_WORK)/clocks_$$$$corner.txt \
+	        scripts/run_stage.sh $$($(1)_HANDOFF_WORK)/$$$$corner $$($(1)_HANDOFF_OPENROAD) flow/srb_part/views.tcl \
+	        || exit 1; \
+	done
+	$$(call handoff_views_$(1))
+	flow/handoff/copy.sh $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF_WORK)/$(1)_$$(corner).lib \
+	    $$($(1)_HANDOFF)/$(1)_$$(corner).lib)
+	HANDOFF_DB=$$($(1)_HANDOFF_DB) HANDOFF_LEF=$$($(1)_HANDOFF_WORK)/$(1)_handoff.lef HANDOFF_CELL=$(1) \
+	    HANDOFF_OUTLINE="$$(HANDOFF_OUTLINE_$(1))" HANDOFF_OBS_LAYERS="$$(HANDOFF_LAYERS_$(1))" \
+	    HANDOFF_REPORT=$$($(1)_HANDOFF_WORK)/lef_check.rpt \
+	    scripts/run_stage.sh $$($(1)_HANDOFF_WORK) $$($(1)_HANDOFF_OPENROAD) flow/handoff/check_lef.tcl
+	@grep -E '^(fail|LEF CHECK|outline|pins)' $$($(1)_HANDOFF_WORK)/lef_check.rpt
+	flow/handoff/copy.sh $$($(1)_HANDOFF_WORK)/$(1)_handoff.lef $$@
+
+$$($(1)_HANDOFF_LIBS): $$($(1)_HANDOFF_LEF)
+
+# NETLISTS
+$$($(1)_HANDOFF_NETLIST): $$($(1)_HANDOFF_WORK)/netlist.stamp
+	@mkdir -p $$($(1)_HANDOFF)
+	rm -f $$($(1)_HANDOFF_NETLIST) $$($(1)_HANDOFF_PHYSICAL) $$($(1)_HANDOFF_NETLIST).partial \
+	    $$($(1)_HANDOFF_PHYSICAL).partial $(HANDOFF_MANIFESTS)
+	HANDOFF_DB=$$($(1)_HANDOFF_DB) HANDOFF_DIR=$$($(1)_HANDOFF) HANDOFF_CELL=$(1) \
+	    scripts/run_stage.sh $$($(1)_HANDOFF_WORK) $$($(1)_HANDOFF_OPENROAD) flow/handoff/netlist.tcl
+
+$$($(1)_HANDOFF_PHYSICAL): $$($(1)_HANDOFF_NETLIST)
+
+# COPIES
+# The GDS goes last, since the rule stands for all the copies.
+$$($(1)_HANDOFF_GDS): $$($(1)_HANDOFF_WORK)/copies.stamp
+	@mkdir -p $$($(1)_HANDOFF)
+	rm -f $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS) $(HANDOFF_MANIFESTS)
+	flow/handoff/copy.sh \
+	    $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/6_final_$$(corner).spef $$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
+	    $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc $$($(1)_HANDOFF)/$(1)_$$(mode).sdc) \
+	    $$($(1)_OUT)/6_final.gds $$@
+
+$$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS): $$($(1)_HANDOFF_GDS)
+
+# MANIFEST ENTRIES
+# Each file with the sources that it was derived from, or the file that it must still be a copy
+# of, and each view with the Liberty that it rests on.
+$(1)_HANDOFF_MANIFEST = \
+    --copy $(1)/$(1).gds=$$($(1)_OUT)/6_final.gds \
+    --file $(1)/$(1).lef=$$($(1)_HANDOFF_DB) \
+    $$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$$(corner).lib=$$($(1)_HANDOFF_DB)$$(comma)$$($(1)_OUT)/6_final_$$(corner).spef$$(if \
+        $$(HANDOFF_PART_LIB_$(1)),$$(comma)$$(call HANDOFF_PART_LIB_$(1),$$(corner)))) \
+    --file $(1)/$(1).v=$$($(1)_HANDOFF_DB) \
+    --file $(1)/$(1)_physical.v=$$($(1)_HANDOFF_DB) \
+    $$(foreach corner,$(HANDOFF_CORNERS),--copy $(1)/$(1)_$$(corner).spef=$$($(1)_OUT)/6_final_$$(corner).spef) \
+    $$(foreach mode,$(HANDOFF_MODES),--copy $(1)/$(1)_$$(mode).sdc=constraints/$(1)_$$(mode).sdc) \
+    $$(foreach corner,$(HANDOFF_CORNERS),$$(foreach lib,$$(call handoff_kit_libs,$(1),$$(corner)) \
+        $$(if $$(HANDOFF_PART_LIB_$(1)),$$(call HANDOFF_PART_LIB_$(1),$$(corner))),--rests $(1)/$(1)_$$(corner).lib=$$(lib))) \
+    --signoff $(1)=$(HANDOFF_SIGNOFF)/$(1)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The partition's views are the ones that the top was built and signed off on. Those written here
+# with the same script must be the same, byte for byte, or the top would be handed off on views
+# that differ from the partition's own.
+define handoff_views_srb_part
+for file in $(foreach corner,$(HANDOFF_CORNERS),srb_part_$(corner).lib) srb_part.lef; do \
+    cmp -s $(srb_part_HANDOFF_WORK)/$$file $(srb_part_OUT)/$$file \
+        || { echo "handoff: $(srb_part_HANDOFF_WORK)/$$file differs from $(srb_part_OUT)/$$file, which the top was built on"; exit 1; }; \
+done
+cp $(srb_part_HANDOFF_WORK)/srb_part.lef $(srb_part_HANDOFF_WORK)/srb_part_handoff.lef
+endef
+
+# The top's abstract covers its bounding box. Its outline is written in from the specification,
+# and check_lef.tcl holds it to the die.
+define handoff_views_srb_top
+$(PYTHON) flow/handoff/outline_lef.py $(srb_top_HANDOFF_WORK)/srb_top.lef $(srb_top_HANDOFF_WORK)/srb_top_handoff.lef \
+    --outline "$(HANDOFF_OUTLINE_srb_top)" --layers "$(HANDOFF_LAYERS_srb_top)"
+endef
+
+# PORT COMPARISON
+# The top's port arcs at the slow and fast corners against its sign-off port figures.
+HANDOFF_COMPARE_CORNERS = slow fast
+HANDOFF_COMPARE = $(srb_top_HANDOFF)/port_compare.txt
+HANDOFF_COMPARE_TIMING = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_SIGNOFF)/srb_top/timing/func/$(HANDOFF_CELLS_$(corner)))
+srb_top_HANDOFF_STAMP_compare = flow/handoff/port_compare.py constraints/srb_top_func.sdc $(HANDOFF_SIGNOFF)/srb_top/report.json \
+    $(foreach folder,$(HANDOFF_COMPARE_TIMING),$(folder)/effective.sdc $(folder)/sta.tsv $(folder)/sta.tcl)
+
+$(HANDOFF_COMPARE): $(srb_top_HANDOFF_WORK)/compare.stamp $(srb_top_HANDOFF_LEF)
+	rm -f $@ $(HANDOFF_MANIFESTS)
+	$(PYTHON) flow/handoff/port_compare.py --signoff $(HANDOFF_SIGNOFF)/srb_top --sdc constraints/srb_top_func.sdc \
+	    --mode func --out $@ \
+	    $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--view $(corner)=$(srb_top_HANDOFF)/srb_top_$(corner).lib \
+	        --clocks $(corner)=$(srb_top_HANDOFF_WORK)/clocks_$(corner).txt --timing $(corner)=$(HANDOFF_CELLS_$(corner)) \
+	        --kit-lib $(corner)=$(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(HANDOFF_CELLS_$(corner)).lib)
+	@sed -n '/^## Overall/,/^$$/p' $@
+
+srb_top_HANDOFF_FILES += $(HANDOFF_COMPARE)
+srb_top_HANDOFF_MANIFEST += --file srb_top/port_compare.txt=$(HANDOFF_SIGNOFF)/srb_top/report.json
+
+# The manifest is written on every run, since the commit and the state of the tree change without
+# the hand-off's sources. It fails on a missing or empty file and on a sign-off that does not hold.
+.PHONY: handoff
+handoff: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES))
+	@echo "handoff: checking $(HANDOFF_OUT) and writing its manifest"
+	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF_OUT) --threads $(THREADS) \
+	    $(if $(filter 1,$(HANDOFF_REQUIRE_SIGNOFF)),--require-signoff) \
+	    $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_MANIFEST))
+	@head -n 4 $(HANDOFF_OUT)/manifest.txt

@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Checks a hand-off folder and writes its manifest.
+
+Every expected file must exist and hold data, and each level's folder must hold nothing else.
+The manifest lists every file with its sha256 and size, the git commit of the working tree and
+whether the tree is dirty, the sources that each file was copied or derived from, whether those
+sources are the ones that the level's sign-off run hashed, and, for each timing view, the
+Liberty that it rests on with the revision that the Liberty's header states.
+
+usage: manifest.py ROOT --file REL[=SOURCE[,SOURCE...]] ... --copy REL=SOURCE ... [--rests REL=LIB ...]
+           [--signoff LEVEL=DIR ...] [--require-signoff] --threads N
+"""
+import argparse
+import datetime
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as channel:
+        for block in iter(lambda: channel.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def revision(path):
+    """The revision that a Liberty file states in its header, as scripts/flat_timing.tcl reads it."""
+    try:
+        with open(path, errors="replace") as channel:
+            head = channel.read(4000)
+    except OSError:
+        return "unreadable"
+    match = re.search(r"\$Revision:\s*([^ $]+)", head)
+    return match.group(1) if match else "states no revision"
+
+
+def git(*args):
+    try:
+        return subprocess.run(["git", *args], check=True, capture_output=True, text=True).stdout
+    except (OSError, subprocess.CalledProcessError):
+        return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("root")
+    parser.add_argument("--file", action="append", default=[], help="REL[=SOURCE,...] relative to ROOT")
+    parser.add_argument("--copy", action="append", default=[], help="REL=SOURCE: REL must be a copy of SOURCE")
+    parser.add_argument("--rests", action="append", default=[], help="REL=LIB: the view REL rests on LIB")
+    parser.add_argument("--signoff", action="append", default=[], help="LEVEL=DIR of the level's sign-off run")
+    parser.add_argument("--require-signoff", action="store_true",
+                        help="fail unless every sign-off verdict is PASS and every source that it hashed is unchanged")
+    parser.add_argument("--threads", default="")
+    args = parser.parse_args()
+
+    root = args.root
+    errors = []
+    files = {}
+    for item in args.file:
+        rel, _, sources = item.partition("=")
+        files[rel] = [source for source in sources.split(",") if source]
+    copies = {}
+    for item in args.copy:
+        rel, _, source = item.partition("=")
+        files[rel] = [source]
+        copies[rel] = source
+    rests = {}
+    for item in args.rests:
+        rel, _, lib = item.partition("=")
+        rests.setdefault(rel, []).append(lib)
+    signoffs = dict(item.split("=", 1) for item in args.signoff)
+
+    # EXPECTED AND UNEXPECTED FILES
+    for rel in files:
+        path = os.path.join(root, rel)
+        if not os.path.isfile(path):
+            errors.append(f"missing: {path}")
+        elif os.path.getsize(path) == 0:
+            errors.append(f"empty: {path}")
+    levels = sorted({rel.split("/")[0] for rel in files})
+    for level in levels:
+        for folder, _, names in os.walk(os.path.join(root, level)):
+            for name in names:
+                rel = os.path.relpath(os.path.join(folder, name), root)
+                if rel not in files:
+                    errors.append(f"unexpected file in the hand-off: {os.path.join(root, rel)}")
+
+    # SIGN-OFF RECORDS
+    signoff = {}
+    for level, folder in signoffs.items():
+        path = os.path.join(folder, "report.json")
+        try:
+            with open(path) as channel:
+                report = json.load(channel)
+            signoff[level] = {"report": path, "verdict": report.get("verdict", "?"), "inputs": report.get("inputs", {})}
+        except (OSError, ValueError) as error:
+            signoff[level] = {"report": path, "verdict": f"unreadable ({error})", "inputs": {}}
+    source_hashes = {}
+    for sources in list(files.values()) + list(rests.values()):
+        for source in sources:
+            if source not in source_hashes:
+                source_hashes[source] = sha256(source) if os.path.isfile(source) else None
+
+    entries = []
+    hashes = {}
+    for rel in sorted(files):
+        path = os.path.join(root, rel)
+        level = rel.split("/")[0]
+        entry = {"path": rel, "sha256": None, "bytes": None}
+        if os.path.isfile(path):
+            entry["sha256"] = sha256(path)
+            entry["bytes"] = os.path.getsize(path)
+            hashes[entry["sha256"]] = rel
+        entry["sources"] = []
+        for source in files[rel]:
+            record = {"path": os.path.relpath(source), "sha256": source_hashes[source]}
+            recorded = signoff.get(level, {}).get("inputs", {}).get(os.path.relpath(source))
+            if recorded is None:
+                record["signoff"] = "not hashed by sign-off"
+            elif recorded == source_hashes[source]:
+                record["signoff"] = "as signed off"
+            else:
+                record["signoff"] = "CHANGED since sign-off"
+                if args.require_signoff:
+                    errors.append(f"{os.path.relpath(source)} differs from the file that {level}'s sign-off hashed")
+            entry["sources"].append(record)
+        if rel in copies:
+            entry["copy_of"] = os.path.relpath(copies[rel])
+            if entry["sha256"] and entry["sha256"] != source_hashes[copies[rel]]:
+                errors.append(f"{path} is no longer a copy of {copies[rel]}; remove {root} and run make handoff again")
+        entries.append(entry)
+
+    views = []
+    for rel in sorted(rests):
+        basis = []
+        for lib in rests[rel]:
+            item = {"path": lib, "revision": revision(lib), "sha256": source_hashes.get(lib)}
+            same = hashes.get(item["sha256"])
+            if same:
+                item["same_as"] = same
+            basis.append(item)
+        views.append({"view": rel, "rests_on": basis})
+
+    for level, record in signoff.items():
+        if record["verdict"] != "PASS" and args.require_signoff:
+            errors.append(f"{level}'s sign-off verdict is {record['verdict']}, not PASS ({record['report']})")
+
+    commit = (git("rev-parse", "HEAD") or "unknown").strip()
+    status = git("status", "--porcelain", "--untracked-files=normal")
+    changes = [line[3:] for line in (status or "").splitlines()]
+    dirty = None if status is None else bool(changes)
+
+    manifest = {
+        "written": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ"),
+        "commit": commit,
+        "dirty": dirty,
+        "changed": changes,
+        "threads": args.threads,
+        "signoff": {level: {"report": record["report"], "verdict": record["verdict"]}
+                    for level, record in signoff.items()},
+        "files": entries,
+        "timing_views": views,
+        "errors": errors,
+    }
+
+    # TEXT
+    lines = []
+    state = "unknown" if dirty is None else "dirty" if dirty else "clean"
+    lines.append(f"# hand-off {root}, written {manifest['written']}")
+    lines.append(f"commit {commit} ({state}{': ' + ', '.join(changes[:12]) + (' ...' if len(changes) > 12 else '') if dirty else ''})")
+    if args.threads:
+        lines.append(f"threads {args.threads}")
+    for level, record in sorted(signoff.items()):
+        lines.append(f"signoff {level} {record['verdict']} ({record['report']})")
+    lines.append("")
+    lines.append("# sha256 bytes path [sources: sign-off state]")
+    for entry in entries:
+        sources = "; ".join(f"{record['path']}: {record['signoff']}" for record in entry["sources"])
+        lines.append(f"{entry['sha256'] or '-':64} {entry['bytes'] if entry['bytes'] is not None else '-':>10} "
+                     f"{entry['path']}" + (f"  [{sources}]" if sources else ""))
+    lines.append("")
+    lines.append("# timing view: the Liberty it rests on (revision)")
+    for view in views:
+        basis = "; ".join(f"{item['path']} ({item['revision']}"
+                          + (f", same as {item['same_as']}" if "same_as" in item else "") + ")"
+                          for item in view["rests_on"])
+        lines.append(f"{view['view']}: {basis}")
+    if errors:
+        lines.append("")
+        lines.extend(f"error: {error}" for error in errors)
+
+    # A hand-off with errors keeps no manifest, so that none can be taken for a good one; its text
+    # goes to manifest.failed.txt instead.
+    outputs = (("manifest.json", json.dumps(manifest, indent=1) + "\n"), ("manifest.txt", "\n".join(lines) + "\n"))
+    for name in ("manifest.json", "manifest.txt", "manifest.failed.txt"):
+        if os.path.exists(os.path.join(root, name)):
+            os.remove(os.path.join(root, name))
+    if errors:
+        outputs = (("manifest.failed.txt", outputs[1][1]),)
+    for name, text in outputs:
+        with open(os.path.join(root, name + ".partial"), "w") as channel:
+            channel.write(text)
+        os.replace(os.path.join(root, name + ".partial"), os.path.join(root, name))
+
+    for error in errors:
+        print(f"handoff: {error}", file=sys.stderr)
+    print(f"handoff: {len(entries)} files in {os.path.join(root, outputs[-1][0])}, commit {commit[:12]} {state}"
+          + (f", {len(errors)} errors" if errors else ""))
+    sys.exit(1 if errors else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -78,7 +78,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density and merged-grid fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
+| `make test` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density, merged-grid and power-report fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
 | `make signoff` | Both levels to GDS, `signoff` on the partition and then the top, and every check of the project's own beside them; summary in `build/signoff/summary.txt` |
 | `make part-gds`, `make top-gds` | The flow of one level to its GDS |
 | `make part-views` | The partition's LEF and Liberty (one corner a session) from its routed database |
@@ -90,7 +90,9 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make flat-timing` | Flat timing of the top with every partition copy, from both levels' sign-off outputs |
 | `make check-current-density` | Current density of a sign-off run's supply currents at 1.25 x peak |
 | `make check-merged-grid` | IR drop and current density of the merged upper grid of both levels, fed from the taps |
+| `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x the workload's power, from the sign-off outputs; summary in `build/power_reports/summary.txt` |
 | `make final-pictures` | Pictures of both final GDS |
+| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, SDC, the top's port arcs against its sign-off figures, and a manifest |
 
 `make test-flow` and the negative cases place the top on an abstract of the placed
 partition (`SRB_PART_VIEWS=placed`), so that CI need not route the partition. Every other
