@@ -459,6 +459,57 @@ with a minimum of 0. The top then keeps about 2.4 ns of margin on every hop, and
 partition keeps 5.5 ns for its port buffer and register. Scan ports get 25% in ``func``,
 and every port 25% of 40 ns in ``shift``.
 
+Clock skew
+~~~~~~~~~~
+
+Every port budget counts from a mean clock arrival. The block's ports count from the mean
+at the top's port registers, and each partition's ports from the mean at that partition's
+own registers. The partition port budgets above keep 0.50 ns for the distance of a port
+register from that mean, and we use the same 0.50 ns as the window for every clock group
+of the flat block, at both corners and in both modes. Arrivals are nominal, taken midway
+between early and late at each register's active edge, as the mean is taken for the
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar (ns)
+   * - Distance of each of the top's port registers from the mean of the block's port
+       registers of its clock
+     - 0.50
+   * - Offset of the mean of each group (the top's register trees, each gated readout FIFO
+       entry, each partition copy) from that mean
+     - 0.50
+   * - Distance of each register on a path across a partition boundary, on either side,
+       from the copy's mean
+     - 0.50
+   * - Offset of the mean of the spine registers at a copy's ports from the copy's mean
+     - 0.50
+   * - Spread of each group, latest arrival less earliest
+     - 1.00
+   * - Skew of each register pair with a path across a partition boundary, either way
+     - 1.00
+
+Two registers inside one window differ by at most 1.00 ns, so the spread of a group and
+the skew of a boundary pair get twice the window. The top balances its partition branches
+at the slow corner only. How the groups move against each other towards the fast corner
+is held by the window at each corner.
+
+The timer adds its own share to these nominal figures. The 5% derate acts on the clock
+paths of launch and capture beyond their common part, which is short because every branch
+starts at the clock port. At the top's mean insertion delay of 2.76 ns at the slow corner
+and 1.21 ns at the fast corner (sign-off of run T11), that is up to 0.28 ns and 0.12 ns.
+For setup, a boundary pair at the full 1.00 ns, with the derate and the 0.3 ns
+uncertainty, takes 1.58 ns, which the 2.4 ns margin of a spine hop covers. For hold, the
+budgets give 0 ns outside a block, so a capture up to 1.17 ns (1.00 + 0.12 + 0.05) later
+than its launch must be covered by the data path. Each level's hold repair provides that,
+the top's against the partitions' views, which carry their insertion delay, and flat
+timing judges every such path.
+
+``make clock-report`` measures these figures on the flat block, with every partition copy
+in place.
+
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 

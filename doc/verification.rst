@@ -87,6 +87,12 @@ Other checks
        the kit's cell Liberty and names each library with its revision; the signoff command
        reads the flow platform's copy of an earlier revision, whose cells are faster, so a
        path can meet at each level's sign-off and still miss here
+   * - Clock insertion delay and skew, flat: the top's register trees, each gated readout
+       FIFO entry, the top's port registers and every partition copy, and every register
+       pair with a path across a partition boundary, in every mode at the slow and fast
+       corners, against the window of the specification (Sizes and budgets, Clock skew)
+     - ``scripts/clock_report.tcl``, which reads the design as flat timing does, and
+       ``scripts/clock_report.py`` (``make clock-report``); one negative case
    * - TopMetal2 spacing: 5 um where a line wider than 5 um runs beside another for more
        than 50 um, straps and collectors included
      - ``scripts/check_top_floorplan.tcl`` on the top's final database

@@ -22,19 +22,20 @@ FLAT_SPEF_slow = slow_1p08V_125C
 FLAT_SPEF_fast = fast_1p32V_m40C
 
 FLAT_ENV = FLAT_TOP=$(FLAT_TOP) FLAT_PART=$(FLAT_PART) FLAT_TOP_DIR=$(FLAT_TOP_SIGNOFF) \
-    FLAT_PART_DIR=$(FLAT_PART_SIGNOFF) FLAT_OUT=$(FLAT_OUT)
+    FLAT_PART_DIR=$(FLAT_PART_SIGNOFF)
 
-# $(call flat_session,MODE,CORNER): a session counts as passed only with its own PASS line.
+# $(call flat_session,SCRIPT,OUT,REPORT,MODE,CORNER): a session counts as passed only with its own
+# PASS line.
 define flat_session
-echo "flat timing: $(1) $(2)"; \
-$(FLAT_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/$(FLAT_TOP)_$(1).sdc \
-    FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_SPEF_CORNER=$(FLAT_SPEF_$(2)) \
-    $(STA) -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl \
-    > $(FLAT_OUT)/$(1)_$(2).log 2>&1 || status=1; \
-grep -qxF 'result $(1) $(2): PASS' $(FLAT_OUT)/$(1)_$(2).rpt 2>/dev/null || status=1; \
-cat $(FLAT_OUT)/$(1)_$(2).rpt >> $(FLAT_REPORT) 2>/dev/null \
-    || echo 'fail $(1) $(2): no session report, see $(FLAT_OUT)/$(1)_$(2).log' >> $(FLAT_REPORT); \
-echo >> $(FLAT_REPORT);
+echo "$(notdir $(2)): $(4) $(5)"; \
+$(FLAT_ENV) FLAT_OUT=$(2) FLAT_MODE=$(4) FLAT_CORNER=$(5) FLAT_SDC=constraints/$(FLAT_TOP)_$(4).sdc \
+    FLAT_LIBERTY="$(FLAT_LIBERTY_$(5))" FLAT_SPEF_CORNER=$(FLAT_SPEF_$(5)) \
+    $(STA) -no_init -no_splash -exit -threads $(THREADS) $(1) \
+    > $(2)/$(4)_$(5).log 2>&1 || status=1; \
+grep -qxF 'result $(4) $(5): PASS' $(2)/$(4)_$(5).rpt 2>/dev/null || status=1; \
+cat $(2)/$(4)_$(5).rpt >> $(3) 2>/dev/null \
+    || echo 'fail $(4) $(5): no session report, see $(2)/$(4)_$(5).log' >> $(3); \
+echo >> $(3);
 endef
 
 # Every session runs even after one has failed, so that the report is complete.
@@ -46,9 +47,38 @@ flat-timing:
 	@echo >> $(FLAT_REPORT)
 	@status=0; start=$$(date +%s); \
 	$(if $(and $(FLAT_MODES),$(FLAT_CORNERS)),,status=1; echo "fail: no mode or corner to time" >> $(FLAT_REPORT);) \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call \
+	    flat_session,scripts/flat_timing.tcl,$(FLAT_OUT),$(FLAT_REPORT),$(mode),$(corner)))) \
 	echo "run time $$(( $$(date +%s) - start )) s" >> $(FLAT_REPORT); \
 	if [ $$status -eq 0 ]; then echo "FLAT TIMING PASS" >> $(FLAT_REPORT); \
 	else echo "FLAT TIMING FAIL" >> $(FLAT_REPORT); fi; \
 	cat $(FLAT_REPORT); \
+	exit $$status
+
+# CLOCK REPORT
+# Insertion delay and skew at every register and SRAM clock pin, flat, in sessions read as for flat
+# timing. The window, in ns from a mean arrival, is the specification's (Sizes and budgets, Clock
+# skew).
+CLOCK_OUT ?= $(BUILD)/clock_report
+CLOCK_REPORT = $(CLOCK_OUT)/report.txt
+CLOCK_MODES ?= func shift
+CLOCK_CORNERS ?= slow fast
+CLOCK_COPIES ?= u_part0 u_part1 u_part2 u_part3
+CLOCK_WINDOW ?= 0.50
+
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(CLOCK_OUT)
+	@rm -f $(CLOCK_OUT)/*.rpt $(CLOCK_OUT)/*.clock $(CLOCK_OUT)/*.log
+	@echo "Clock arrivals of $(FLAT_TOP), flat, from $(FLAT_TOP_SIGNOFF) and $(FLAT_PART_SIGNOFF)" > $(CLOCK_REPORT)
+	@echo >> $(CLOCK_REPORT)
+	@status=0; start=$$(date +%s); \
+	$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(call \
+	    flat_session,scripts/clock_report.tcl,$(CLOCK_OUT),$(CLOCK_REPORT),$(mode),$(corner)))) \
+	python3 scripts/clock_report.py $(CLOCK_OUT) --window $(CLOCK_WINDOW) --modes "$(CLOCK_MODES)" \
+	    --corners "$(CLOCK_CORNERS)" --copies "$(CLOCK_COPIES)" >> $(CLOCK_REPORT) 2>&1 || status=1; \
+	echo "run time $$(( $$(date +%s) - start )) s" >> $(CLOCK_REPORT); \
+	if [ $$status -eq 0 ]; then echo "CLOCK REPORT PASS" >> $(CLOCK_REPORT); \
+	else echo "CLOCK REPORT FAIL" >> $(CLOCK_REPORT); fi; \
+	cat $(CLOCK_REPORT); \
 	exit $$status

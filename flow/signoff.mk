@@ -1,6 +1,6 @@
 # SIGN-OFF
-# make signoff builds both levels to GDS, runs the sign-off command on the partition and then on
-# the top, and runs the project's own checks beside it. Every step runs even after one has failed,
+# make signoff builds both levels to GDS, runs the sign-off command on the partition while the top
+# is built and then on the top, and runs the project's own checks beside it. Every step runs even after one has failed,
 # so that one run shows every miss. The summary passes only if both verdicts are SIGNOFF PASS and
 # every own check passed.
 SIGNOFF_OUT = $(BUILD)/signoff
@@ -21,15 +21,20 @@ endef
 # The command exits 0 on OPEN, so a level passes here only with SIGNOFF PASS as its verdict.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a run whose figures have moved.
 SIGNOFF_FLAGS ?=
+# $(call signoff_level_run,LEVEL) prints the level's summary line.
+define signoff_level_run
+{ $(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
+verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -1); \
+if echo "$$verdict" | grep -q '^SIGNOFF PASS'; then \
+    echo "pass  $(1)  $$verdict"; \
+else \
+    echo "FAIL  $(1)  $${verdict:-no verdict, see $(SIGNOFF_OUT)/$(1).log}"; \
+fi; }
+endef
+
 define signoff_level
 	@echo "signoff step: $(1)"
-	@$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT)/$(1).log 2>&1; \
-	verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -1); \
-	if echo "$$verdict" | grep -q '^SIGNOFF PASS'; then \
-	    echo "pass  $(1)  $$verdict" >> $(SIGNOFF_SUMMARY); \
-	else \
-	    echo "FAIL  $(1)  $${verdict:-no verdict, see $(SIGNOFF_OUT)/$(1).log}" >> $(SIGNOFF_SUMMARY); \
-	fi
+	@$(call signoff_level_run,$(1)) >> $(SIGNOFF_SUMMARY)
 
 endef
 
@@ -52,11 +57,21 @@ final-pictures:
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "# make signoff, commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with local changes'), THREADS=$(THREADS)" > $(SIGNOFF_SUMMARY)
-	$(call signoff_step,build,$(MAKE) part-gds part-views top-gds)
-	$(foreach level,$(SIGNOFF_LEVELS),$(call signoff_level,$(level)))
+	$(call signoff_step,build_part,$(MAKE) part-gds part-views)
+	@echo "signoff step: srb_part, beside build_top"
+	@$(call signoff_level_run,srb_part) > $(SIGNOFF_OUT)/srb_part.verdict & \
+	if $(MAKE) top-gds > $(SIGNOFF_OUT)/build_top.log 2>&1; then \
+	    echo "pass  build_top" > $(SIGNOFF_OUT)/build_top.verdict; \
+	else \
+	    echo "FAIL  build_top  (see $(SIGNOFF_OUT)/build_top.log)" > $(SIGNOFF_OUT)/build_top.verdict; \
+	fi; \
+	wait; \
+	cat $(SIGNOFF_OUT)/srb_part.verdict $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
+	$(call signoff_level,srb_top)
 	$(call signoff_step,scanflush_part,$(MAKE) scanflush-part)
 	$(call signoff_step,scanflush_top,$(MAKE) scanflush-top)
 	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
+	$(call signoff_step,clock_report,$(MAKE) clock-report)
 	$(call signoff_step,flat_timing_cases,THREADS=$(THREADS) tests/negative/run.sh $(NEGATIVE_SIGNOFF_CASES))
 	$(call signoff_step,current_density_part,$(MAKE) check-current-density \
 	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/srb_part CURRENT_DENSITY_DB=$(srb_part_OUT)/6_final.odb)

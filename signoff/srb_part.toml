@@ -20,6 +20,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after placement, so the synthesised netlist has the scan ports tied"
 
+# Power is the sustained workload's: the acquisition window of the workload run, in which the
+# link delivers one coincidence a cycle. The run's grid loading and drain are left out.
+[power]
+from_ns = "acquisition_start_ns"
+to_ns = "acquisition_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

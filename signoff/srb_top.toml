@@ -30,9 +30,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch after each partition's scan output, open while core_clk is low, so that the top's next scan flop takes the partition's bit half a cycle late whatever the skew between the partition's clock tree and the top's"
 
-# The five taps a rail, as the floorplan places them (its reports/power_sources.toml, which
-# make signoff compares with these lines).
+# Power is the sustained workload's, as at the partition. The five taps a rail are as the
+# floorplan places them (its reports/power_sources.toml, which make signoff compares with these
+# lines).
 [power]
+from_ns = "acquisition_start_ns"
+to_ns = "acquisition_end_ns"
 sources.VDD = [["TopMetal1", 13.00, 402.57], ["TopMetal1", 13.00, 1230.15], ["TopMetal1", 13.00, 2042.73], ["TopMetal2", 1784.16, 13.78], ["TopMetal2", 2716.08, 13.78]]
 sources.VSS = [["TopMetal1", 35.00, 402.57], ["TopMetal1", 35.00, 1230.15], ["TopMetal1", 35.00, 2042.73], ["TopMetal2", 1784.16, 39.78], ["TopMetal2", 2716.08, 39.78]]
 

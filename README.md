@@ -27,6 +27,7 @@ timing included. Figures name the run that made them; the runs are in
 | Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.529 ns | +0.196 ns | P05, T11 |
 | Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.062 ns | +0.030 ns | P05, T11 |
 | Flat timing across the hierarchy | slack >= 0 | | setup +0.015 ns, hold +0.011 ns, shift passes, with the kit's Liberty 0.1.4 | T11 |
+| Clock skew across the hierarchy, flat | every group within 0.50 ns of its mean arrival, spreads and boundary pairs within 1.00 ns | | widest spread 0.620 ns (the top's register tree, slow); boundary pairs -0.500 to +0.481 ns; partition copies 0.129 to 0.291 ns ahead of the port registers at the slow corner | `make clock-report` on T11's outputs |
 | Throughput | >= 1000 coincidences per kcycle | 1000 | 1000 | bench `test=workload` |
 | Drain rate at FIFO_DEPTH 24 | one bin per cycle | | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
 | Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | P05, T11 |
@@ -88,6 +89,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make test-xreset` | Four-state reset simulation in Icarus |
 | `make scanflush-part`, `make scanflush-top` | Scan shift simulation of a final netlist through every chain |
 | `make flat-timing` | Flat timing of the top with every partition copy, from both levels' sign-off outputs |
+| `make clock-report` | Clock insertion delay and skew of every register group, flat, from the same outputs, against the specification's window |
 | `make check-current-density` | Current density of a sign-off run's supply currents at 1.25 x peak |
 | `make check-merged-grid` | IR drop and current density of the merged upper grid of both levels, fed from the taps |
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x the workload's power, from the sign-off outputs; summary in `build/power_reports/summary.txt` |
