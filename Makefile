@@ -128,6 +128,7 @@ include flow/scanflush.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/wire_rc.mk
 
 # TESTS
 # The README's test command. Each signoff run gets its own folder, since a run empties it.

@@ -193,3 +193,5 @@ Records
 - ``top_signoff.rst``: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.
+- ``wire_rc_calibration.rst``: the placement estimate of both levels fitted to the routed
+  extraction of P05 and T11, with each stage's database timed again on the new figures.

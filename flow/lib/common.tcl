@@ -34,11 +34,17 @@ proc read_kit_liberty {} {
     }
 }
 
-# The platform's RC file is sourced at run time, so no copy of it is kept. On-chip variation
-# comes with the block's SDC.
+# The platform's RC file is sourced at run time, so no copy of it is kept. Its figures stand only
+# for the layers that carry no routed signal, since each level's own figures, fitted to its
+# routed extraction at each corner, replace the rest. On-chip variation comes with the SDC.
+source flow/lib/wire_rc.tcl
+
 proc set_flow_settings {} {
-    global platform dont_use
+    global platform dont_use block
     source $platform/setRC.tcl
+    foreach corner [get_scenes *] {
+        set_wire_rc_calibration $block $corner
+    }
     set_dont_use $dont_use
 }
 

@@ -7,7 +7,6 @@ estimate_parasitics -placement
 
 # CLOCK TREE
 # The root sits at the east edge of the band, and the SRAMs are up to 1.6 mm away.
-set_wire_rc -clock -layer Metal4
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \

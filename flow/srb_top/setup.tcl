@@ -162,22 +162,15 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_buffer_distance 200.0
-set clock_wire_layer Metal4
 set branch_buffer sg13g2_buf_16          ;# partition clock branches
 set branch_step 400.0                    ;# um between branch repeaters
 set delay_buffer sg13g2_buf_4            ;# tracks the tree's buffers over the corners
 set balance_tolerance 0.05               ;# ns, partition registers against the top's port registers
 
-# Every stage estimates clock wires as the tree was built, on Metal4, and the router keeps clock
-# nets on Metal4 and Metal5 to match. The platform's clock figure has four times the resistance,
-# and a router free to use Metal2 and Metal3 added 0.16 ns to the tree and 0.15 ns to its skew.
+# The router keeps clock nets on Metal4 and Metal5, where the clock figure of the wire calibration
+# was measured. A router free to use Metal2 and Metal3 added 0.16 ns to the tree and 0.15 ns to
+# its skew.
 set clock_layers Metal4-Metal5
-rename set_flow_settings set_platform_settings
-proc set_flow_settings {} {
-    global clock_wire_layer
-    set_platform_settings
-    set_wire_rc -clock -layer $clock_wire_layer
-}
 
 proc set_flow_layers {} {
     global signal_layers clock_layers

@@ -95,6 +95,8 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x the workload's power, from the sign-off outputs; summary in `build/power_reports/summary.txt` |
 | `make final-pictures` | Pictures of both final GDS |
 | `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, SDC, the top's port arcs against its sign-off figures, and a manifest |
+| `make wire-rc` | Wire figures of the flow's estimates, fitted to both levels' routed extraction, into `flow/lib/wire_rc.tcl` |
+| `make wire-rc-check` | Each level's placed, tree, global route and routed databases timed on the old and the fitted figures against the routed extraction |
 
 `make test-flow` and the negative cases place the top on an abstract of the placed
 partition (`SRB_PART_VIEWS=placed`), so that CI need not route the partition. Every other
@@ -111,7 +113,7 @@ folder is reused only at the same count.
 | `tests/` | Reset simulation, negative cases and hand-worked model cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts: shared library and one folder per level |
-| `scripts/` | Stage runner, stamps, floorplan checks, layout picture |
+| `scripts/` | Stage runner, stamps, floorplan checks, layout picture, wire RC calibration |
 | `signoff/` | Sign-off configurations, the specification's limits and the open items |
 | `designs/` | Design descriptions for sign-off |
 | `doc/` | Specification, interface, partition interface, integration notes, design review |
