@@ -129,6 +129,32 @@ proc port_registers {} {
     return $result
 }
 
+# Clock pins of the registers behind the FIFO's clock gates, through the gates' buffers.
+proc gated_registers {} {
+    set registers [register_clock_pins]
+    set found {}
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
+        set nets [list [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set name [string map {\\ {}} [$inst getName]]
+                if {[dict exists $registers $name]} {
+                    lappend found [dict get $registers $name]
+                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 # ARRIVALS
 # Midway between early and late at the rising edge, as sign-off reads them, in ns.
 proc clock_arrival {pin corner {clock core_clk}} {
@@ -178,6 +204,7 @@ proc report_clock_arrivals {stage} {
     set registers [port_registers]
     set lines {}
     set clocks [::clock_arrival::latencies [::clock_arrival::macros]]
+    set gated [gated_registers]
     foreach corner {slow fast} {
         foreach clock {core_clk reg_clk} {
             set values [lsort -real [lmap {pin corners} [dict get $clocks $clock] {expr {1e9 * [dict get $corners $corner]}}]]
@@ -216,6 +243,11 @@ proc report_clock_arrivals {stage} {
             lappend lines [format "core_clk %s: %s pin %.3f ns + view %.3f = %.3f, %d port registers mean %.3f, registers less partition %+.3f to %+.3f ns" \
                 $corner $part $pin $latency $inside [llength $times] $port_mean $nearest $farthest]
         }
+
+        set times [lsort -real [lmap pin $gated {clock_arrival $pin $corner}]]
+        lappend lines [format "core_clk %s: %d registers behind the clock gates, mean %.3f ns, min %.3f, max %.3f, %+.3f from the mean" \
+            $corner [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times 0] \
+            [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]]
 
         foreach gate [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
             set time [clock_arrival [get_pins [get_full_name $gate]/CLK] $corner]

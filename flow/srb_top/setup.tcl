@@ -159,13 +159,15 @@ set hold_margin 0.08            ;# ns, repair after the tree and after routing
 # The kit's fanout limit of 8 binds the tree too, so leaf clusters hold at most eight sinks.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_16     ;# every level of core_clk's tree
+set clock_leaf_reach 120.0              ;# um, leaf buffer to its farthest register, under the repair stage's 150 um
 set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_buffer_distance 200.0
 set branch_buffer sg13g2_buf_16          ;# partition clock branches
 set branch_step 400.0                    ;# um between branch repeaters
-set delay_buffer sg13g2_buf_4            ;# tracks the tree's buffers over the corners
-set balance_tolerance 0.05               ;# ns, partition registers against the top's port registers
+set delay_buffer sg13g2_buf_16           ;# the tree's own buffer, so that delay tracks the tree over the corners
+set balance_tolerance 0.05               ;# ns, the top's own branches, and partitions against their port registers
 
 # The router keeps clock nets on Metal4 and Metal5, where the clock figure of the wire calibration
 # was measured. A router free to use Metal2 and Metal3 added 0.16 ns to the tree and 0.15 ns to
