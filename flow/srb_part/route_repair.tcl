@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/routing.tcl
 source flow/lib/parasitics.tcl
+source flow/lib/fanout_trees.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -13,18 +14,25 @@ report_stage route_extracted
 
 # REPAIR ON EXTRACTED PARASITICS
 # Routed nets carry up to twice the capacitance that the global route estimated, most of all at
-# the SRAM pins.
+# the SRAM pins. Setup keeps a margin for what these SPEFs still miss: the final route moved the
+# worst path (u_hist/hit_q[1] to queue_count_q[42]) by 0.13 ns in run P04, and sign-off then read
+# it 0.06 ns slower than the corner SPEFs do. Hold repair keeps the margin too.
+set routed_setup_margin 0.35    ;# ns
+
+# FANOUT TREES
+# The placer's repair hung the single-lookup select (u_lookup/second_go_q, 72 loads) on a chain
+# of five buf_1, 3.3 ns at the slow corner, which the final route left 0.167 ns short of setup
+# in run S4. Chains on paths under the margin are rebuilt as balanced trees.
+set taken_trees [take_out_fanout_trees $routed_setup_margin]
+
 remove_fillers
 global_route -start_incremental
+puts "repair: [build_fanout_trees $taken_trees] fanout trees built again on setup paths"
 
 # SLOW NETS
 # One net read 0.96 ns of slew on the estimate and 2.10 ns extracted.
 puts "repair: [buffer_slow_nets $routed_margin sg13g2_buf_4] slow nets buffered at their drivers"
 
-# Setup keeps a margin for what these SPEFs still miss: the final route moved the worst path
-# (u_hist/hit_q[1] to queue_count_q[42]) by 0.13 ns in run P04, and sign-off then read it 0.06 ns
-# slower than the corner SPEFs do. Hold repair keeps the margin too.
-set routed_setup_margin 0.35    ;# ns
 repair_design -slew_margin $routed_margin -cap_margin $routed_margin
 repair_timing -setup -setup_margin $routed_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin

@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/lib/routing.tcl
 source flow/lib/parasitics.tcl
 source flow/srb_top/clock_arrivals.tcl
-source flow/srb_top/fanout_trees.tcl
+source flow/lib/fanout_trees.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1

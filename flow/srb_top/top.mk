@@ -106,7 +106,7 @@ srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl flow/lib/parasitics.tcl
 
 # REPAIR ON EXTRACTED PARASITICS
 # The routed top is repaired against its own extraction and routed again before the final stage.
-srb_top_STAMP_repair = flow/srb_top/route_repair.tcl flow/srb_top/fanout_trees.tcl flow/lib/routing.tcl \
+srb_top_STAMP_repair = flow/srb_top/route_repair.tcl flow/lib/fanout_trees.tcl flow/lib/routing.tcl \
     flow/lib/parasitics.tcl flow/srb_top/clock_arrivals.tcl $(srb_top_COMMON)
 
 $(srb_top_OUT)/5_3_repair.odb: $(srb_top_OUT)/repair.stamp $(srb_top_OUT)/5_2_route.odb
