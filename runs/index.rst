@@ -181,6 +181,16 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - T12
+     - ``srb_top``
+     - working tree of 135982c: Metal2 adjustment 0.5 and margin obstructions, with trials
+     - detailed route; figures from global route
+     - +0.192
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -191,6 +201,7 @@ Records
 - ``partition_signoff.rst``: P04, the partition signed off, and P05 on sign-off's corner parasitics.
 - ``top_readout_sum.rst``: T05, the readout sum on the routed partition's views.
 - ``top_signoff.rst``: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
+- ``top_global_route.rst``: T12, detours of the top's global route and the spine's Metal2 capacity.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.
 - ``wire_rc_calibration.rst``: the placement estimate of both levels fitted to the routed

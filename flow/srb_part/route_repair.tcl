@@ -46,6 +46,11 @@ global_route -end_incremental -congestion_report_file $reports/congestion_route_
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin $estimate_margin -cap_margin $estimate_margin
+
+# The buffers that this adds take load off their drivers. In run S5 one of them made a grid
+# bank's data input (cfg_wdata_q[19] to A_DIN[51]) 0.17 ns faster after hold repair, and sign-off
+# read it 0.046 ns short of hold at the fast corner. Hold is repaired once more here.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $routed_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_route_repair_estimate.rpt
 estimate_parasitics -placement

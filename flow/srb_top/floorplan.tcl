@@ -109,6 +109,25 @@ foreach name $part_insts {
     }
 }
 
+# The top routes in the spine, in block T and in the channels only. The west margin beside the
+# partitions and the core margins around them are obstructed as well, because the global router
+# otherwise cleared overflow in the spine with detours of several millimetres around the
+# partitions (run T12). The event link keeps its way in through the margin.
+set margins [list \
+    [list 0 0 $west_x [expr {$part0_y + $part_height}]] \
+    [list 0 $part2_y $west_x $die_height] \
+    [list $west_x 0 $spine_x0 $part0_y] \
+    [list $west_x [expr {$part3_y + $part_height}] $spine_x0 $die_height] \
+    [list $spine_x1 [expr {$part1_y + $part_height}] $die_width $notch_y] \
+    [list [expr {$die_width - $core_margin_x}] $part1_y $die_width $notch_y]]
+foreach box $margins {
+    lassign $box x0 y0 x1 y1
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create $db_block [[ord::get_db_tech] findLayer $layer] \
+            [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+    }
+}
+
 # ROWS
 # Cells go only in the spine and in block T. The channels and the west margin keep no rows,
 # so the event link crosses its channel on wires alone.

@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/srb_top/clock_arrivals.tcl
+source flow/srb_top/detours.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -61,6 +62,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_unrepaired
 report_clock_arrivals grt_unrepaired
+report_detours grt_unrepaired
 
 # REPAIR
 # Case analysis holds test_mode and scan_en in every mode, and hides their nets from repair.
@@ -100,5 +102,6 @@ estimate_parasitics -global_routing
 check_constraints grt
 report_stage grt
 report_clock_arrivals grt
+report_detours grt
 report_utilization grt
 save_stage 5_1_grt

@@ -184,8 +184,11 @@ set place_density 0.55
 set signal_layers Metal2-Metal5
 
 # ROUTING
-# Global-route capacity held back on each layer for detailed routing, as for the event channel.
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Global-route capacity held back on each layer for detailed routing. The event channel check
+# holds back 65% of Metal2, but the spine keeps half of it. With 65%, and a fifth of the spine's
+# vertical tracks under the TopMetal1 via stacks, the spine between the port bands of u_part0
+# and u_part1 held fewer vertical tracks than the nets that cross it (run T12).
+set layer_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set estimate_margin 20          ;# percent of slew and capacitance limits, repair on estimated wires
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -100,7 +100,7 @@ top-scan: $(srb_top_OUT)/4_scan.odb
 # The tree stage balances the partitions' branches with the arrival procedures, which also report
 # at global route and at the end. Detailed routing shares the partition's fill and antenna rounds.
 srb_top_STAMP_cts += flow/srb_top/clock_arrivals.tcl
-srb_top_STAMP_grt += flow/srb_top/clock_arrivals.tcl
+srb_top_STAMP_grt += flow/srb_top/clock_arrivals.tcl flow/srb_top/detours.tcl
 srb_top_STAMP_route += flow/lib/routing.tcl
 srb_top_STAMP_final += flow/srb_top/clock_arrivals.tcl flow/lib/parasitics.tcl
 
@@ -138,6 +138,16 @@ $(srb_top_OUT)/reports/channel.rpt: $(srb_top_OUT)/channel.stamp $(srb_top_OUT)/
 
 .PHONY: top-channel
 top-channel: $(srb_top_OUT)/reports/channel.rpt
+
+# DETOURED NETS
+# Detoured nets and repeater chains of a globally routed database, the grt stage's by default.
+SRB_TOP_DETOUR_DB ?= $(srb_top_OUT)/5_1_grt.odb
+
+.PHONY: top-detours
+top-detours: $(SRB_TOP_DETOUR_DB)
+	$(srb_top_ENV) FLOW_DETOUR_DB=$< scripts/run_stage.sh $(srb_top_OUT) \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/srb_top/detour_report.tcl
+	@grep '^detours' $(srb_top_OUT)/logs/detour_report.log
 
 # LAYOUT PICTURE
 # The common picture knows SRAM macros only, so the top draws its own, with the L outline and

@@ -86,6 +86,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make part-place`, `make top-place` | The flow of one level through detailed placement |
 | `make check-floorplan`, `make check-top` | Floorplan and scan targets of a partition or top database (TopMetal2 spacing at the top) |
 | `make top-channel` | Global route of the placed top, with the event channel's overflow |
+| `make top-detours` | Nets and repeater chains that the top's global route detours, from its global-route database |
 | `make test-xreset` | Four-state reset simulation in Icarus |
 | `make scanflush-part`, `make scanflush-top` | Scan shift simulation of a final netlist through every chain |
 | `make flat-timing` | Flat timing of the top with every partition copy, from both levels' sign-off outputs |
