@@ -3,24 +3,117 @@ Integration notes
 
 These notes are for the chip team that places ``srb_top`` between the coincidence sorter
 and the host readout DMA. Port behaviour and the register map are in the interface
-specification.
+specification. Figures come from ``make signoff`` run S6 (commit 52ad28a) unless a
+row names another run.
 
-Bring-up sequence
------------------
+Outline and pins
+----------------
 
-1. Hold ``core_rst_n`` and ``reg_rst_n`` low for at least their minimum times (3 and 4
-   ``reg_clk`` cycles) with both clocks running, then release them.
-2. Load every grid word of every block (2,048 word halves, written to all four
-   partitions at once). The grid contents are undefined after each core reset.
-3. Write ``PHOTOPEAK``, ``SCATTER`` and ``AXIAL``.
-4. Poll ``STATUS`` until busy is 0 (the post-reset clear takes about 1,050 core cycles,
-   which normally ends during the grid load), then set ``CONTROL.acquire``.
-5. Each frame: write ``COMMAND.drain`` and read 1,024 words from the readout stream. The
-   link closes for the drain and opens again when its last result is in the readout
-   FIFO.
+The block is an L with its vertices at (0, 0), (3528, 0), (3528, 1117.28),
+(1904.16, 1117.28), (1904.16, 2445.66) and (0, 2445.66) um. The northeast notch,
+1,623.84 x 1,328.38 um, is a quarter of the bounding box and is left to the chip's TDC
+array. Nothing of the block lies in the notch: no cell, wire, pin or supply strap.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layers
+   * - West, south to north from y = 803 um, in the channel between ``u_part0`` and
+       ``u_part2``
+     - ``ev_valid``, ``ev_ready``, ``ev_data[0]`` to ``ev_data[79]``
+     - Metal3 and Metal5, alternating
+   * - South, west to east from x = 1,694 um
+     - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[4:0]``,
+       ``scan_out[4:0]``, ``rd_valid``, ``rd_ready``, ``rd_data[0]`` to ``rd_data[63]``,
+       ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
+       ``reg_addr[11:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - Metal2 and Metal4, in pairs at one position
+   * - East and north
+     - none
+     -
+
+The outline and pin order are frozen (specification, RTL freeze). The exact pin shapes are
+in the hand-off LEF.
+
+Layers
+------
+
+- Signals use Metal1 to Metal5, in the spine, in block T and in the channels. The
+  partitions use Metal1 to Metal5 and TopMetal1 inside their outlines.
+- Supply uses TopMetal1 in the top's own regions and over every partition, and TopMetal2
+  in horizontal straps across the whole L.
+- The hand-off LEF obstructs every routing layer from Metal1 to TopMetal2 over the L, so
+  no layer is free above the block. The chip may route over the notch on any layer.
+- The east and north edges face the TDC and its quiet supply. They carry neither pins nor
+  supply taps.
+
+Supply
+------
+
+Supply enters at five taps per rail, from the chip ring on the south and west edges only.
+Each tap is a square as wide as its strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Layer
+     - Position (um)
+     - Current at 1.25 x the workload's power, merged grid (mA)
+   * - VDD
+     - TopMetal1
+     - (13.00, 402.57)
+     - 24.7
+   * - VDD
+     - TopMetal1
+     - (13.00, 1230.15)
+     - 30.4
+   * - VDD
+     - TopMetal1
+     - (13.00, 2042.73)
+     - 26.2
+   * - VDD
+     - TopMetal2
+     - (1784.16, 13.78)
+     - 21.0
+   * - VDD
+     - TopMetal2
+     - (2716.08, 13.78)
+     - 8.7
+   * - VSS
+     - TopMetal1
+     - (35.00, 402.57)
+     - 25.0
+   * - VSS
+     - TopMetal1
+     - (35.00, 1230.15)
+     - 30.3
+   * - VSS
+     - TopMetal1
+     - (35.00, 2042.73)
+     - 26.2
+   * - VSS
+     - TopMetal2
+     - (1784.16, 39.78)
+     - 20.8
+   * - VSS
+     - TopMetal2
+     - (2716.08, 39.78)
+     - 8.5
+
+The static drop limit is 2% of the supply at 1.25 times the peak workload's power. The
+block's own grid takes 0.86% of it at its worst partition copy (the merged grid of
+the top and all four partitions, fed from these taps alone, run S6), so the chip ring,
+the package and the taps' own feeds may take the remaining 1.14% if the chip holds
+the same 2% to the bumps. The power behind these figures is the sustained workload's:
+105.6 mW for the block with its four partitions, averaged over the acquisition window
+of the workload run (1,100,000 to 1,259,050 ns), at the typical corner. Peak power was not measured
+separately, so 1.25 times this average stands for 1.25 times peak.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -28,16 +121,31 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``core_clk``
-     - 103 MHz, from the chip's core clock tree
+     - 103 MHz (9.708 ns), from the chip's core clock tree
    * - ``reg_clk``
      - 25 MHz, asynchronous to ``core_clk``; at most 25 MHz in scan shift too
-   * - ``core_rst_n``
-     - Asynchronous assertion, at least 3 ``reg_clk`` cycles low
-   * - ``reg_rst_n``
-     - Asynchronous assertion, at least 4 ``reg_clk`` cycles low
 
-In scan, ``test_mode`` bypasses both reset synchronizers, and ``scan_en`` selects shift
-on every scan flop and opens every clock gate.
+Insertion delay from the clock pin to the mean of the block's port registers, as the
+Liberty views count it (no driver on the clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - 2.476 ns
+     - 1.603 ns
+     - 1.126 ns
+   * - ``reg_clk``
+     - 0.376 ns
+     - 0.246 ns
+     - 0.175 ns
+
+The chip balances its tree to these figures at the block's clock pins. The port budgets
+below count from this mean arrival, so a chip timed with the views sees them directly.
 
 Port timing
 -----------
@@ -59,16 +167,129 @@ Port timing
      - South
    * - ``scan_*``, and every port in shift
      - 25% of the period
-     - South and west
+     - South
 
-Budgets count from the mean clock arrival at the block's port registers. Each port is
-assumed driven by an ``sg13g2_buf_4`` and loaded with 10 fF.
+Each port is assumed driven by an ``sg13g2_buf_4`` and loaded with 10 fF. Sign-off holds
+every port to these budgets. The Liberty views differ from sign-off's port figures as
+follows (``port_compare.txt`` in the hand-off, run S6):
 
-Physical
---------
+.. list-table::
+   :header-rows: 1
 
-- The block is an L, notched at the northeast corner for the TDC array. Nothing of the
-  block lies in the notch.
-- Supply enters through five taps per rail on the south and west edges only. The east
-  and north edges face the TDC and carry neither pins nor supply.
-- The block routes signals on Metal1 to Metal5 and supply on TopMetal1 and TopMetal2.
+   * - Check
+     - Slow: view less sign-off (ns)
+     - Fast: view less sign-off (ns)
+     - Main cause
+   * - Input setup (88 ports)
+     - +0.009 to +0.827, median +0.769
+     - +0.005 to +0.260, median +0.246
+     - sign-off's 5% derate and its ``buf_4`` driver on every input, neither in the views
+   * - Input hold (132 ports)
+     - -0.148 to +0.270, median -0.029
+     - +0.010 to +0.111, median +0.025
+     - each arc is the worst over all registers that the input reaches
+   * - Output setup (104 ports)
+     - -0.051 to +0.047, median -0.042
+     - -0.031 to +0.008, median -0.026
+     - the clock driver and the derate nearly cancel
+   * - Output hold (104 ports)
+     - +0.085 to +0.141, median +0.105
+     - +0.037 to +0.065, median +0.051
+     - the view keeps only the latest clock-to-output path, with no early derate
+
+The worst setup port is ``rd_ready`` (view 0.985 ns, sign-off 0.629 ns, slow) and the worst
+hold port ``reg_addr[0]`` (view 0.146 ns, sign-off 0.134 ns, fast). No port reads a negative
+slack from the views. Sign-off's mean arrival includes the ``buf_4`` on the clock port:
+2.782 ns (slow) and 1.220 ns (fast) for ``core_clk``.
+
+Chip timing with the views must apply its own OCV derate (the views carry none) and
+propagated clocks. Output pins carry the block's own net capacitance, which the chip's
+timer adds to its load.
+
+Reset and bring-up
+------------------
+
+1. Hold ``core_rst_n`` low for at least 3 ``reg_clk`` cycles and ``reg_rst_n`` for at
+   least 4, with both clocks running, then release them. Both are asserted
+   asynchronously and released through two-stage synchronizers inside the block.
+2. Load every grid word of every block (2,048 word halves, written to all four
+   partitions at once). The grid contents are undefined after each core reset.
+3. Write ``PHOTOPEAK``, ``SCATTER`` and ``AXIAL``.
+4. Poll ``STATUS`` until busy is 0 (the post-reset clear takes about 1,050 core cycles,
+   which normally ends during the grid load), then set ``CONTROL.acquire``.
+5. Each frame: write ``COMMAND.drain`` and read 1,024 words from the readout stream. The
+   link closes for the drain and opens again when its last result is in the readout
+   FIFO.
+
+Either domain may be reset alone while the other keeps running. While the core is in
+reset the register port does not acknowledge, and a request held across the reset
+completes after it.
+
+Scan
+----
+
+- Full scan with mux-D scan flops. ``test_mode`` high bypasses both reset synchronizers,
+  so the reset ports control every flop. ``scan_en`` high selects shift on every scan flop
+  and opens every clock gate.
+- Five chains, ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the ``reg_clk`` domain
+  (89 flops). Chains 1 to 4 each run through a quarter of the top's own core flops
+  and through chain ``k - 1`` of every partition (403, 403, 403 and 402 flops), 2,290, 2,290,
+  2,290 and 2,287 flops long.
+- A lockup latch (``sg13g2_dllrq_1``) follows every partition's scan output, 16 in all,
+  so the chains shift correctly whatever the skew between a partition's tree and the
+  top's.
+- Shift at 25 MHz on both clocks, with ``core_clk`` and ``reg_clk`` driven from the same
+  tester clock. The shift mode's SDC (``srb_top_shift.sdc`` in the hand-off) holds every
+  port to 25% of the 40 ns period.
+- Every chain was shifted through in simulation on the final netlists (``make
+  scanflush-top`` and ``make scanflush-part``, run S6). No ATPG patterns are
+  delivered.
+
+Hand-off views
+--------------
+
+``make handoff`` writes, for ``srb_part`` and ``srb_top``, from the final databases that
+sign-off passed, into ``build/handoff/LEVEL/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it was made
+   * - GDS
+     - The final GDS, with the kit's cell and SRAM layouts; the top's holds the
+       partitions' own layouts
+   * - LEF
+     - OpenROAD's abstract. The top's has the bounding box as its size, an overlap layer
+       of the two rectangles of the L, and obstructions on every routing layer over the
+       L only. It is read back and checked against the die.
+   * - Liberty, slow, typical and fast
+     - One OpenROAD session per corner, from the final database and the SPEF of that
+       corner, with an SDC without driving cells and no derate. The top's is timed
+       through the partition's own view of the same corner.
+   * - Netlists
+     - Verilog without physical-only cells, and with them (fill, taps, antenna diodes)
+       and their supply connections
+   * - SPEF, slow, typical and fast
+     - The flow's extraction, scaled as sign-off scales it (1.12 slow, 0.88 fast)
+   * - SDC, ``func`` and ``shift``
+     - The constraints of each mode. They source the sign-off command's helper
+       ``/opt/signoff/sdc.tcl``, which the chip's timer needs too.
+
+A manifest lists every file with its checksum, the commit, and the Liberty revision of the
+kit's cells that each timing view rests on (0.1.4). The sign-off command times with the
+flow platform's copy (revision 0.1.3), whose cells are slightly faster.
+
+Open items and estimates
+------------------------
+
+- Run S6 did not sign off. The partition left 11 write mask pins of one grid bank at
+  0.623 ns of slew against the SRAM's 0.595 ns, and the top's ``levels`` check needs the
+  partition's PASS. Every other check of both levels passed, flat timing included. The
+  views and figures here are S6's and will be made again from the signed-off run.
+- Power is the average over the workload's acquisition window, not a measured peak, and the
+  IR and current-density figures at 1.25 x rest on it.
+- The SRAM timing views are the kit's own. The Liberty views of the block are timing models
+  of ports only, so a chip-level flat timing run needs the netlists and SPEF of both levels.
+- The signoff command times with the platform's cell Liberty (revision 0.1.3); the views
+  were written with the kit's (0.1.4), whose cells are slower.

@@ -398,7 +398,8 @@ Cell counts
    * - ``srb_part``
      - 17,000
      - 10,616
-     - 11,057 (1,707 flops, 17 clock gates)
+     - 10,961 (1,611 flops, 17 clock gates) in run S6, after the host grid capture
+       narrowed to 32 bits (design review R13)
    * - ``srb_top``, own logic, FIFO_DEPTH 8 / 16 / 24
      - 13,000
      - 6,140 / 7,675 / 8,795

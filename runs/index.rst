@@ -191,6 +191,76 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - P06
+     - ``srb_part``
+     - commit 8c4ffee (frozen outline, R13 to R15), ``make signoff`` run S4
+     - routed, GDS; sign-off not reached
+     - -0.167
+     - -0.167
+     - +0.073
+     - 0
+     - 0
+     - 1.29
+   * - T13
+     - ``srb_top``
+     - commit e4bd774 (calibrated wires, planned tree) on P06's views, by ``make top-gds``
+     - routed, repaired, GDS; sign-off timing only (slack, clocks, electrical, corners pass)
+     - +0.623
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 8.63
+   * - T14
+     - ``srb_top``
+     - T13 with the Metal2 adjustment and margin obstructions of T12 (commit 52ad28a's top)
+     - routed, repaired, GDS; figures from the flow's final report
+     - +0.426
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 8.63
+   * - P07
+     - ``srb_part``
+     - commit 4e7d82f, ``make signoff`` run S5
+     - routed, GDS, full sign-off: FAIL (hold at fast, grid bank data input)
+     - +0.229
+     - 0
+     - -0.046
+     - 0
+     - 0
+     - 1.29
+   * - T15
+     - ``srb_top``
+     - commit 4e7d82f, on P07's views, ``make signoff`` run S5
+     - routed, GDS, full sign-off: FAIL on ``levels`` alone (the partition's verdict)
+     - +0.595
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 8.63
+   * - P08
+     - ``srb_part``
+     - commit 52ad28a, ``make signoff`` run S6
+     - routed, GDS, full sign-off: FAIL on ``electrical`` (11 SRAM mask pins over their slew limit)
+     - +0.295
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 1.29
+   * - T16
+     - ``srb_top``
+     - commit 52ad28a, on P08's views, ``make signoff`` run S6
+     - routed, GDS, full sign-off: FAIL on ``levels`` alone; flat timing passes
+     - +0.629
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -203,6 +273,9 @@ Records
 - ``top_signoff.rst``: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
 - ``top_global_route.rst``: T12, detours of the top's global route and the spine's Metal2 capacity.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
+- ``power_reports.rst``: power, drop, current density and tap currents of run S6 at 1.25 x.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.
+- ``clock_tree_plan.rst``: the top's clock tree planned from its loads, judged at the tree
+  stage and global route on T11's placement.
 - ``wire_rc_calibration.rst``: the placement estimate of both levels fitted to the routed
   extraction of P05 and T11, with each stage's database timed again on the new figures.

@@ -200,3 +200,156 @@ flat timing PASS (setup +0.015 ns, hold +0.011 ns), current density of the top 2
 grid PASS (0.208%, worst copy 0.651%, 3.4% of the DC limit), floorplan and scan targets with
 TopMetal2 spacing PASS, scan flush of the top's netlist PASS. The partition's checks of S3
 stand unchanged. ``make signoff`` itself was not run again on commit 95508b4.
+
+S4
+--
+
+Commit 8c4ffee (frozen outlines, R13 to R15), ``THREADS=4``, ``SIGNOFF_FLAGS=--record``, from
+a fresh clone with an empty build folder. The build step ran to both GDS, but the run was
+stopped before any sign-off, when a command meant for another run ended it, so S4 has no
+summary. Its builds showed two misses that the next commits fix at their cause:
+
+- The partition (P06) ended 0.167 ns short of setup at ``u_lookup/address_odd_q[1]`` on its
+  final extraction. Its repair stage had started from -1.643 ns there: the placer's repair had
+  hung the single-lookup select ``u_lookup/second_go_q`` (63 loads) on a chain of five
+  ``buf_1``, 3.3 ns at the slow corner, and the repair sized single cells around it. The
+  partition's repair stage now rebuilds such chains as balanced trees, as the top's does.
+- The top, on the old tree and wire figures, ended at +0.231 ns setup and -0.004 ns hold on
+  the flow's final report, with 536 hold delay cells.
+
+S5
+--
+
+Commit 4e7d82f (S4's design with the calibrated wire figures, the planned top clock tree, the
+partition's fanout-tree rebuild, power from the workload's acquisition window, and the
+partition's sign-off beside the top's build), ``THREADS=4``, ``SIGNOFF_FLAGS=--record``, from
+a fresh clone with an empty build folder, 14:23 to 16:35. The summary::
+
+    pass  build_part
+    FAIL  srb_part  SIGNOFF FAIL srb_part (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+    pass  build_top
+    FAIL  srb_top  SIGNOFF FAIL srb_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+    pass  scanflush_part
+    pass  scanflush_top
+    FAIL  flat_timing  (see build/signoff/flat_timing.log)
+    pass  clock_report
+    pass  flat_timing_cases
+    pass  current_density_part
+    pass  current_density_top
+    pass  merged_grid
+    pass  floorplan_part
+    pass  floorplan_top
+    pass  power_sources
+    pass  xreset
+    pass  pictures
+    SIGNOFF SUMMARY FAIL
+
+One miss caused all three failures. The partition (P07) read hold -0.046 ns at the fast
+corner from ``cfg_wdata_q[19]_reg/Q`` to the odd grid bank's ``A_DIN[51]``, whose hold time
+is 0.34 ns; the top failed only ``levels``, which needs the partition's PASS, and flat timing
+failed at func fast on the same path in ``u_part0`` (-0.061 ns, 4 endpoints). The repair stage
+had repaired hold to +0.08 ns on the extracted wires, but its last ``repair_design``, on
+placement estimates, then buffered part of that register's load away: the net's capacitance
+fell from 0.17 to 0.08 pF, the data arrived 0.14 ns sooner, and no hold repair followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P07 (partition)
+     - T15 (top)
+   * - Setup, sign-off (ns)
+     - +0.229
+     - +0.595
+   * - Hold, sign-off (ns)
+     - -0.046
+     - +0.072
+   * - Clock skew, sign-off (ns)
+     - 0.223
+     - 0.266 (T11: 0.62)
+   * - Power, acquisition window (mW)
+     - 22.95
+     - 105.6 with the four partitions
+   * - Static IR drop (limit 0.4% and 1.2%)
+     - 0.328%
+     - 0.309%
+   * - Hold delay cells in the final netlist
+     -
+     - 116 (T11: 464 added by the repair stage)
+
+Current density 36.3% (partition) and 19.9% (top) of the DC limit at 1.25 x, merged grid
+PASS (worst copy 0.859% at 1.25 x, ``u_part1``, VDD), clock report PASS. The partition's
+repair stage now repairs hold once more after that last buffering (commit 52ad28a).
+
+S6
+--
+
+Commit 52ad28a (S5's design with the partition's second hold repair and the top's spine
+routed with more Metal2), ``THREADS=4``, ``SIGNOFF_FLAGS=--record``, from a fresh clone with
+an empty build folder, 15:38 to 17:51. The summary::
+
+    pass  build_part
+    FAIL  srb_part  SIGNOFF FAIL srb_part (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    pass  build_top
+    FAIL  srb_top  SIGNOFF FAIL srb_top (not signed off): 29 passed; failed: levels; not applicable: frozen, rebuilt, faults, record
+    pass  scanflush_part
+    pass  scanflush_top
+    pass  flat_timing
+    pass  clock_report
+    pass  flat_timing_cases
+    pass  current_density_part
+    pass  current_density_top
+    pass  merged_grid
+    pass  floorplan_part
+    pass  floorplan_top
+    pass  power_sources
+    pass  xreset
+    pass  pictures
+    SIGNOFF SUMMARY FAIL
+
+The partition (P08) failed ``electrical`` alone: 11 write mask pins of the odd grid bank
+(``A_BM[49:55]`` and ``A_BM[58:61]``) read up to 0.623 ns of slew at the slow corner against
+the SRAM's own limit of 0.595 ns. Weak repeaters drive them: ``u_lookup/wire5597``, a ``buf_1`` that
+``repair_design`` placed on a long wire, drives four of them with 0.47 ns at its output. The
+repair stage judges those nets on placement estimates, with a 20% margin, before its final
+route, and the final extraction read them slower. S5's partition, with the same nets, had
+passed. The top (T16) failed only ``levels``, which needs the partition's PASS. Hold at the
+partition's grid bank data inputs, S5's miss, now reads +0.023 ns at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T11 (before)
+     - S6
+   * - Top setup / hold at sign-off (ns)
+     - +0.196 / +0.030
+     - +0.629 / +0.066
+   * - Flat timing, worst setup / hold over every corner and mode (ns)
+     - +0.015 / +0.011
+     - +0.248 / +0.075
+   * - Flat setup path at the bend of the L
+     - +0.015 at ``u_sum_final/sum_data[37]``, 11 repeaters
+     - no longer among the worst; the worst is ``u_part3``'s grid bank read (+0.248)
+   * - Top clock skew / port skew at sign-off (ns)
+     - 0.62 / not recorded
+     - 0.215 / 0.061
+   * - Partition copies against the top's port registers, flat, slow (ns)
+     - -0.291 to -0.129
+     - -0.015 to +0.056
+   * - Hold delay cells in the top's final netlist
+     - 464 added by the repair stage
+     - 60
+   * - Top's global route: extra iterations, detoured nets
+     - 48, 49
+     - 5, 2 (619 um in excess)
+
+Power over the acquisition window 22.95 mW per partition and 105.6 mW for the block. IR
+drop 0.328% (partition, limit 0.4%) and 0.442% (top, limit 1.2%). Current density at 1.25 x
+36.2% (partition, Metal1 rail) and 26.5% (top) of the DC limit. Merged upper grid at 1.25 x:
+0.450% (VDD) and 0.455% (VSS), worst copy with its own drop 0.860% (``u_part1``, VDD, limit
+2%). Clock report PASS, scan flush of both netlists PASS, floorplan and scan targets PASS at
+both levels with the frozen outlines, and the die-area goals met (1,292,080 and 8,628,288
+um2). ``make power-reports`` and ``make handoff`` (with ``HANDOFF_REQUIRE_SIGNOFF=0``, since
+the run did not pass) were run on the outputs afterwards; the power summary is in
+``power_reports.rst``.

@@ -16,60 +16,62 @@ above block T, and the notch for the TDC array is the empty northeast quarter.
 
 ## Targets and results
 
-Both levels are **signed off**: `make signoff` run S3 gave SIGNOFF PASS on the partition
-`srb_part` (run P05), and the top `srb_top` of run T11 passed its whole sign-off run by hand
-with the partition's S3 result in place. Every check of the project's own passes on T11, flat
-timing included. Figures name the run that made them; the runs are in
+The reference is `make signoff` run S6: commit 52ad28a, a fresh clone with an empty build
+folder, `THREADS=4`, 2 h 35 min. The top `srb_top` passed every sign-off check but `levels`,
+which needs the partition's own PASS, and every check of the project's own passed, flat timing
+included. The partition `srb_part` failed one check, `electrical`: its final route left 11
+write mask pins of one grid bank at 0.623 ns of slew against the SRAM's limit of 0.595 ns.
+**Neither level is signed off at one commit yet**; both rows stand in `signoff/pending`. The
+last signed-off pair is run P05 (partition, S3) with T11 (top), on earlier commits. Figures
+below are S6's alone unless a row says otherwise; the runs are in
 [runs/index.rst](runs/index.rst) and their records beside it.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.529 ns | +0.196 ns | P05, T11 |
-| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.062 ns | +0.030 ns | P05, T11 |
-| Flat timing across the hierarchy | slack >= 0 | | setup +0.015 ns, hold +0.011 ns, shift passes, with the kit's Liberty 0.1.4 | T11 |
-| Clock skew across the hierarchy, flat | every group within 0.50 ns of its mean arrival, spreads and boundary pairs within 1.00 ns | | widest spread 0.620 ns (the top's register tree, slow); boundary pairs -0.500 to +0.481 ns; partition copies 0.129 to 0.291 ns ahead of the port registers at the slow corner | `make clock-report` on T11's outputs |
+| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.295 ns | +0.629 ns | S6 |
+| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.023 ns | +0.066 ns | S6 |
+| Flat timing across the hierarchy, every corner and mode | slack >= 0; the project aims at 0.05 ns | | setup +0.248 ns, hold +0.075 ns (kit Liberty 0.1.4) | S6 |
+| Clock skew across the hierarchy, flat | every group within 0.50 ns of its mean arrival, spreads and boundary pairs within 1.00 ns | | widest spread 0.247 ns (each partition copy, slow); boundary pairs -0.135 to +0.153 ns; copies -0.015 to +0.056 ns from the port registers | S6 |
+| Clock skew and port skew, sign-off (one level's registers) | | 0.217 ns, 0.132 ns | 0.215 ns, 0.061 ns | S6 |
+| Slew, capacitance, fanout | every pin within its limit | **11 SRAM write mask pins at 0.623 ns, limit 0.595 ns** | pass | S6 |
 | Throughput | >= 1000 coincidences per kcycle | 1000 | 1000 | bench `test=workload` |
 | Drain rate at FIFO_DEPTH 24 | one bin per cycle | | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
-| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | P05, T11 |
-| Static IR drop, each level alone, at the workload's power (sign-off's bar is the share at 1.25 x peak divided by 1.25) | partition 0.5%, top 1.5% of the 2% at 1.25 x | 0.354% (0.443% at 1.25 x) | 0.180% from the five taps (0.224% at 1.25 x) | P05, T11 |
-| Static IR drop at 1.25 x peak, merged upper grid fed from the five taps | 2% per rail | 0.443% own + 0.21% upper grid, worst copy 0.651% | 0.209% upper grid | T11 |
-| Current density at 1.25 x peak | < 70% of the LEF's DC limit | 31.2% (Metal1 rail) | 24.7%; merged upper grid 3.4% | S3, T11 |
-| Power at the sustained workload | | 8.43 mW | 48.7 mW with the four partitions | P05, T11 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no TopMetal2 | 97 shapes, none closer | T11 |
-| Cells | partition 17,000 planned, 34,000 ceiling; top 13,000 planned | 11,047 | 8,627 own, 52,815 with the partitions | P05, T11 |
-| Partition starting utilization | 53% | 52.95% | | P02 |
-| Notch | a quarter of the bounding box | | 25.00% | S3 |
-| Channels between partitions | <= 30 um | | 30 um and 15 um | S3 |
-| Scan | full scan, every chain flushed | 4 chains of 427, 427, 427, 426 | 5 chains, 16 lockup latches | S3, T11 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | P05, T11 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 19 | P05, T11 |
-| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | P05, T11 |
+| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | S6 |
+| Power at the sustained workload (acquisition window of the workload run) | | 22.95 mW | 105.6 mW with the four partitions | S6 |
+| Static IR drop, each level alone, at that power | partition 0.4%, top 1.2% (0.5% and 1.5% at 1.25 x) | 0.328% (0.410% at 1.25 x) | 0.442% from the five taps (0.553% at 1.25 x) | S6 |
+| Static IR drop at 1.25 x, merged upper grid fed from the five taps | 2% per rail | its own 0.410% plus the upper grid: worst copy 0.860% (`u_part1`, VDD) | upper grid 0.450% (VDD) and 0.455% (VSS) | S6 |
+| Current density at 1.25 x | < 70% of the LEF's DC limit | 36.2% | 26.5% | S6 |
+| Cells, measured against the plan | partition 17,000 planned (34,000 ceiling), top 13,000 planned (26,000) | 11,349 at synthesis, 10,951 logic cells placed | 8,960 at synthesis, 8,627 own logic cells, 52,431 with the partitions | S6 |
+| Partition outline and utilization | frozen 1,620 x 797.58 um; 53% starting | 1,292,080 um2; 51.32% at the floorplan | | S6 |
+| Top outline and notch | frozen L, bounding box 3,528 x 2,445.66 um; notch a quarter | | 8,628,288 um2; 25.00% | S6 |
+| Channels between partitions | <= 30 um | | 30 um and 15 um | S6 |
+| Scan | full scan, every chain flushed | 4 chains of 403, 403, 403, 402 | 5 chains of 89, 2,290, 2,290, 2,290, 2,287, 16 lockup latches, both netlists flushed | S6 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | S6 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 18 | S6 |
+| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | S6 |
 
-Both levels are well under their cell estimates: the partition's RTL needs about 65% of
-the planned 17,000 cells, and the top reaches 8,964 at synthesis with the deepest accepted
-readout FIFO. The function is complete, so nothing was added to reach a size. The top is
-mapped for half the period by ABC, since the partitions' outputs reach it 40% into the
-cycle (run T05).
-
-No SDC limits the slew on clock paths, so the project has no clock-slew script; sign-off
-holds every clock pin to its own limit.
+Both levels are well under their planned cell counts with the function complete, so
+nothing was added to reach a size. The partition lost 96 scan flops to the narrower host
+grid capture (design review R13). The top is mapped for half the period by ABC, since the
+partitions' outputs reach it 40% into the cycle (run T05).
 
 ## Status
 
-- RTL freeze: the RTL of both levels is frozen, with the partition outline and the top's
-  L outline and pin order delivered in the specification (section RTL freeze). Later RTL
-  changes need a reason from a report, a review or a failing test.
-- Signed off: `srb_part` (SIGNOFF PASS, run S3, partition run P05) and `srb_top` (SIGNOFF
-  PASS, run T11, whole sign-off by hand on commit 95508b4 with the partition of S3). Both
-  levels' figures are recorded in `runs/signoff.csv`.
-- Flat timing passes on T11 with little margin: +0.015 ns of setup and +0.011 ns of hold. The
-  flat check reads the kit's cell Liberty (revision 0.1.4), as the flow does; the signoff
-  command reads the flow platform's copy (revision 0.1.3), whose cells are faster. Both
-  levels' repair stages, final reports and the partition's views time each corner on
-  sign-off's scaled extraction.
-- Nothing stands in `signoff/pending`.
-- Mutants: the survivors at both levels change nothing that a legal test can see; both
-  levels meet the bar.
+- RTL freeze: the RTL of both levels is frozen, with both outlines, the macro and partition
+  places and the pin orders delivered in the specification (section RTL freeze). The flow
+  takes them as fixed values, and both floorplan checks fail where they differ. R13 and
+  R14 (design review) changed the RTL under the freeze, each for its finding.
+- Not signed off at one commit: run S6 leaves the partition's `electrical` check and, through
+  it, the top's `levels` check open (`signoff/pending`).
+- Closure work of S4 to S6: wire estimates calibrated against the routed extraction, a top
+  clock tree planned from its loads (skew 0.62 to 0.215 ns at sign-off, 60 hold delay cells
+  instead of 464), the top's spine routed with more Metal2 (no detoured nets), the
+  partition's deep fanout chains rebuilt, and power taken over the workload's acquisition
+  window instead of the whole run (22.95 mW instead of 8.43 mW per partition).
+- The flat check and the flow read the kit's cell Liberty (revision 0.1.4); the signoff
+  command reads the flow platform's copy (revision 0.1.3), whose cells are faster.
+- Release 1.0 has not been made: it needs one `make signoff` and `make handoff` that pass at
+  every level, and `signoff run --release` on each level.
 
 ## Use
 
