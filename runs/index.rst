@@ -261,6 +261,16 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - P10
+     - ``srb_part``
+     - P08 with the SRAM pin slew ECO stage, by ``make part-gds part-views``
+     - ECO, routed, GDS; sign-off of the layout checks by hand: all pass
+     - +0.253
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.29
 
 Records
 -------

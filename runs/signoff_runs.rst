@@ -353,3 +353,19 @@ both levels with the frozen outlines, and the die-area goals met (1,292,080 and 
 um2). ``make power-reports`` and ``make handoff`` (with ``HANDOFF_REQUIRE_SIGNOFF=0``, since
 the run did not pass) were run on the outputs afterwards; the power summary is in
 ``power_reports.rst``.
+
+After S6
+--------
+
+The partition's slew miss of S6 is fixed by an ECO stage on the repaired and routed database
+(``flow/srb_part/slew_eco.tcl``, between the repair stage and the final stage): every net that
+brings an SRAM input within 10% of its 0.595 ns limit on the routed wires gets a ``buf_4``
+beside those SRAM pins, and the signal nets are routed again with the repair stage's antenna
+rounds. Run P10 applied it to S6's routed partition (P08) by ``make part-gds part-views``: it
+buffered the 2 nets of the 11 mask pins and routed clean. Sign-off of P10, run by hand on
+the layout checks only (electrical, slack, clocks, corners, parasitics, DRC, LVS, antenna,
+routing, placement, grid, power, IR), passed them all: setup +0.253 ns, hold +0.035 ns.
+The RTL checks were not run again, since nothing above the layout changed.
+
+P10's Liberty views differ from P08's, so the top must be built again on them; no
+``make signoff`` has yet run with the ECO stage, and the pending rows stay until one does.

@@ -4,7 +4,7 @@ source flow/lib/parasitics.tcl
 
 set ::scan_enable_free 1
 set ::clock_tree_built 1
-load_stage 5_3_repair
+load_stage 5_4_slew_eco
 global_connect
 check_supplies
 

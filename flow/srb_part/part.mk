@@ -34,10 +34,18 @@ $(srb_part_OUT)/5_2_route.spef: $(srb_part_OUT)/5_2_route.odb
 $(srb_part_OUT)/5_3_repair.odb: $(srb_part_OUT)/repair.stamp $(srb_part_OUT)/5_2_route.odb
 	$(srb_part_OPENROAD) flow/srb_part/route_repair.tcl
 
-$(srb_part_OUT)/6_final.odb: $(srb_part_OUT)/5_3_repair.odb
-
 .PHONY: part-repair
 part-repair: $(srb_part_OUT)/5_3_repair.odb
+
+# SRAM PIN SLEW
+# An ECO on the repaired and routed database, for SRAM inputs that its final route left near
+# their slew limit.
+srb_part_STAMP_slew_eco = flow/srb_part/slew_eco.tcl $(srb_part_COMMON)
+
+$(srb_part_OUT)/5_4_slew_eco.odb: $(srb_part_OUT)/slew_eco.stamp $(srb_part_OUT)/5_3_repair.odb
+	$(srb_part_OPENROAD) flow/srb_part/slew_eco.tcl
+
+$(srb_part_OUT)/6_final.odb: $(srb_part_OUT)/5_4_slew_eco.odb
 
 # CLOCK ARRIVAL REPORTS
 srb_part_STAMP_cts += flow/srb_part/clock_arrivals.tcl

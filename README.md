@@ -62,7 +62,10 @@ partitions' outputs reach it 40% into the cycle (run T05).
   takes them as fixed values, and both floorplan checks fail where they differ. R13 and
   R14 (design review) changed the RTL under the freeze, each for its finding.
 - Not signed off at one commit: run S6 leaves the partition's `electrical` check and, through
-  it, the top's `levels` check open (`signoff/pending`).
+  it, the top's `levels` check open (`signoff/pending`). An ECO stage on the routed partition
+  (`flow/srb_part/slew_eco.tcl`) fixes the slew miss: on S6's partition (run P10) sign-off's
+  layout checks all pass, with setup +0.253 ns and hold +0.035 ns. The next `make signoff`
+  builds the top again on its views and is the run that can sign both levels off.
 - Closure work of S4 to S6: wire estimates calibrated against the routed extraction, a top
   clock tree planned from its loads (skew 0.62 to 0.215 ns at sign-off, 60 hold delay cells
   instead of 464), the top's spine routed with more Metal2 (no detoured nets), the
