@@ -49,7 +49,7 @@ dict for {name pins} $slow_pins {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $name \
         -load_pins [lmap item $pins {lindex $item 0}] -location [list [to_um $x] [to_um $y]] \
         -buffer_name slew_eco_buffer -net_name slew_eco_net]
     incr buffered
