@@ -21,8 +21,9 @@ folder, `THREADS=4`, 2 h 35 min. The top `srb_top` passed every sign-off check b
 which needs the partition's own PASS, and every check of the project's own passed, flat timing
 included. The partition `srb_part` failed one check, `electrical`: its final route left 11
 write mask pins of one grid bank at 0.623 ns of slew against the SRAM's limit of 0.595 ns.
-**Neither level is signed off at one commit yet**; both rows stand in `signoff/pending`. The
-last signed-off pair is run P05 (partition, S3) with T11 (top), on earlier commits. Figures
+**Neither level is signed off at one commit yet.** The pending rows of S6 were taken out once
+run P10 (below) passed the partition's layout checks with the ECO stage; the next `make signoff`
+judges both levels without them. The last signed-off pair is run P05 (partition, S3) with T11 (top), on earlier commits. Figures
 below are S6's alone unless a row says otherwise; the runs are in
 [runs/index.rst](runs/index.rst) and their records beside it.
 
@@ -61,8 +62,8 @@ partitions' outputs reach it 40% into the cycle (run T05).
   places and the pin orders delivered in the specification (section RTL freeze). The flow
   takes them as fixed values, and both floorplan checks fail where they differ. R13 and
   R14 (design review) changed the RTL under the freeze, each for its finding.
-- Not signed off at one commit: run S6 leaves the partition's `electrical` check and, through
-  it, the top's `levels` check open (`signoff/pending`). An ECO stage on the routed partition
+- Not signed off at one commit: run S6 left the partition's `electrical` check and, through
+  it, the top's `levels` check failing. An ECO stage on the routed partition
   (`flow/srb_part/slew_eco.tcl`) fixes the slew miss: on S6's partition (run P10) sign-off's
   layout checks all pass, with setup +0.253 ns and hold +0.035 ns. The next `make signoff`
   builds the top again on its views and is the run that can sign both levels off.
