@@ -3,33 +3,33 @@ srb_part,bench_acquisition_end_ns,1.25905e+06
 srb_part,bench_acquisition_start_ns,1.1e+06
 srb_part,bench_coincidences_per_kcycle,1000
 srb_part,bench_drain_cycles_per_kbin,1013
-srb_part,cell_area_um2,246426
+srb_part,cell_area_um2,246493
 srb_part,core_area_um2,1.27377e+06
 srb_part,die_area_um2,1.29208e+06
 srb_part,excepted_endpoints,8
 srb_part,exceptions,6
-srb_part,hold_slack_ns,0.022689
+srb_part,hold_slack_ns,0.035334
 srb_part,max_delays_ns,4.854
 srb_part,period_ns,9.708
-srb_part,power_mw,22.9505
-srb_part,setup_slack_ns,0.295492
+srb_part,power_mw,22.9611
+srb_part,setup_slack_ns,0.253039
 srb_part,synth_cells,11349
 srb_part,timed_endpoints,10302
-srb_part,wire_length_um,920707
+srb_part,wire_length_um,921807
 srb_top,bench_acquisition_end_ns,1.25905e+06
 srb_top,bench_acquisition_start_ns,1.1e+06
 srb_top,bench_coincidences_per_kcycle,1000
 srb_top,bench_drain_cycles_per_kbin,1013
-srb_top,cell_area_um2,308902
+srb_top,cell_area_um2,310564
 srb_top,core_area_um2,8.58289e+06
 srb_top,die_area_um2,8.62829e+06
-srb_top,excepted_endpoints,374
+srb_top,excepted_endpoints,354
 srb_top,exceptions,25
-srb_top,hold_slack_ns,0.065615
+srb_top,hold_slack_ns,0.061886
 srb_top,max_delays_ns,14.562
 srb_top,period_ns,9.708
-srb_top,power_mw,105.589
-srb_top,setup_slack_ns,0.629311
+srb_top,power_mw,105.482
+srb_top,setup_slack_ns,0.654952
 srb_top,synth_cells,8960
-srb_top,timed_endpoints,14900
-srb_top,wire_length_um,1.50659e+06
+srb_top,timed_endpoints,14890
+srb_top,wire_length_um,1.50111e+06
