@@ -3,8 +3,9 @@ Integration notes
 
 These notes are for the chip team that places ``srb_top`` between the coincidence sorter
 and the host readout DMA. Port behaviour and the register map are in the interface
-specification. Figures come from ``make signoff`` run S6 (commit 52ad28a) unless a
-row names another run.
+specification. Figures come from release 1.0: ``make signoff`` run S7 (commit d7e8317), in
+which both levels passed sign-off, and ``make handoff`` on its outputs (commit c525dab)
+unless a row names another run.
 
 Outline and pins
 ----------------
@@ -73,15 +74,15 @@ Each tap is a square as wide as its strap.
    * - VDD
      - TopMetal1
      - (13.00, 2042.73)
-     - 26.2
+     - 26.1
    * - VDD
      - TopMetal2
      - (1784.16, 13.78)
-     - 21.0
+     - 20.9
    * - VDD
      - TopMetal2
      - (2716.08, 13.78)
-     - 8.7
+     - 8.6
    * - VSS
      - TopMetal1
      - (35.00, 402.57)
@@ -97,18 +98,18 @@ Each tap is a square as wide as its strap.
    * - VSS
      - TopMetal2
      - (1784.16, 39.78)
-     - 20.8
+     - 20.7
    * - VSS
      - TopMetal2
      - (2716.08, 39.78)
-     - 8.5
+     - 8.4
 
 The static drop limit is 2% of the supply at 1.25 times the peak workload's power. The
 block's own grid takes 0.86% of it at its worst partition copy (the merged grid of
-the top and all four partitions, fed from these taps alone, run S6), so the chip ring,
+the top and all four partitions, fed from these taps alone, run S7), so the chip ring,
 the package and the taps' own feeds may take the remaining 1.14% if the chip holds
 the same 2% to the bumps. The power behind these figures is the sustained workload's:
-105.6 mW for the block with its four partitions, averaged over the acquisition window
+105.5 mW for the block with its four partitions, averaged over the acquisition window
 of the workload run (1,100,000 to 1,259,050 ns), at the typical corner. Peak power was not measured
 separately, so 1.25 times this average stands for 1.25 times peak.
 
@@ -136,13 +137,13 @@ Liberty views count it (no driver on the clock pin):
      - Typical
      - Fast
    * - ``core_clk``
-     - 2.476 ns
-     - 1.603 ns
-     - 1.126 ns
+     - 2.399 ns
+     - 1.556 ns
+     - 1.096 ns
    * - ``reg_clk``
-     - 0.376 ns
-     - 0.246 ns
-     - 0.175 ns
+     - 0.378 ns
+     - 0.248 ns
+     - 0.176 ns
 
 The chip balances its tree to these figures at the block's clock pins. The port budgets
 below count from this mean arrival, so a chip timed with the views sees them directly.
@@ -171,7 +172,7 @@ Port timing
 
 Each port is assumed driven by an ``sg13g2_buf_4`` and loaded with 10 fF. Sign-off holds
 every port to these budgets. The Liberty views differ from sign-off's port figures as
-follows (``port_compare.txt`` in the hand-off, run S6):
+follows (``port_compare.txt`` in the hand-off of release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -181,26 +182,26 @@ follows (``port_compare.txt`` in the hand-off, run S6):
      - Fast: view less sign-off (ns)
      - Main cause
    * - Input setup (88 ports)
-     - +0.009 to +0.827, median +0.769
-     - +0.005 to +0.260, median +0.246
+     - +0.053 to +0.812, median +0.735
+     - +0.018 to +0.260, median +0.240
      - sign-off's 5% derate and its ``buf_4`` driver on every input, neither in the views
-   * - Input hold (132 ports)
-     - -0.148 to +0.270, median -0.029
-     - +0.010 to +0.111, median +0.025
+   * - Input hold (132 ports slow, 133 fast)
+     - -0.156 to +0.263, median -0.038
+     - +0.011 to +0.109, median +0.025
      - each arc is the worst over all registers that the input reaches
    * - Output setup (104 ports)
-     - -0.051 to +0.047, median -0.042
-     - -0.031 to +0.008, median -0.026
+     - -0.053 to +0.045, median -0.043
+     - -0.031 to +0.009, median -0.027
      - the clock driver and the derate nearly cancel
    * - Output hold (104 ports)
-     - +0.085 to +0.141, median +0.105
-     - +0.037 to +0.065, median +0.051
+     - +0.079 to +0.135, median +0.102
+     - +0.035 to +0.063, median +0.048
      - the view keeps only the latest clock-to-output path, with no early derate
 
-The worst setup port is ``rd_ready`` (view 0.985 ns, sign-off 0.629 ns, slow) and the worst
-hold port ``reg_addr[0]`` (view 0.146 ns, sign-off 0.134 ns, fast). No port reads a negative
+The worst setup port is ``rd_ready`` (view 1.011 ns, sign-off 0.655 ns, slow) and the worst
+hold port ``ev_data[56]`` (view 0.145 ns, sign-off 0.104 ns, fast). No port reads a negative
 slack from the views. Sign-off's mean arrival includes the ``buf_4`` on the clock port:
-2.782 ns (slow) and 1.220 ns (fast) for ``core_clk``.
+2.700 ns (slow) and 1.193 ns (fast) for ``core_clk``.
 
 Chip timing with the views must apply its own OCV derate (the views carry none) and
 propagated clocks. Output pins carry the block's own net capacitance, which the chip's
@@ -242,7 +243,7 @@ Scan
   tester clock. The shift mode's SDC (``srb_top_shift.sdc`` in the hand-off) holds every
   port to 25% of the 40 ns period.
 - Every chain was shifted through in simulation on the final netlists (``make
-  scanflush-top`` and ``make scanflush-part``, run S6). No ATPG patterns are
+  scanflush-top`` and ``make scanflush-part``, run S7). No ATPG patterns are
   delivered.
 
 Hand-off views
@@ -283,10 +284,10 @@ flow platform's copy (revision 0.1.3), whose cells are slightly faster.
 Open items and estimates
 ------------------------
 
-- Run S6 did not sign off. The partition left 11 write mask pins of one grid bank at
-  0.623 ns of slew against the SRAM's 0.595 ns, and the top's ``levels`` check needs the
-  partition's PASS. Every other check of both levels passed, flat timing included. The
-  views and figures here are S6's and will be made again from the signed-off run.
+- Nothing of sign-off is open: both levels passed in run S7 and again with ``signoff run
+  --release`` on the hand-off commit.
+- The GDS holds filler cells but no metal or Activ fill, and the kit's density rules were
+  not run on it. The chip's own fill must cover the block's area.
 - Power is the average over the workload's acquisition window, not a measured peak, and the
   IR and current-density figures at 1.25 x rest on it.
 - The SRAM timing views are the kit's own. The Liberty views of the block are timing models

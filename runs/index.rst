@@ -271,6 +271,36 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 1.29
+   * - T17
+     - ``srb_top``
+     - commit d7e8317 in a scratch checkout, on P10's views (P10 copied in); P10's whole sign-off beside it
+     - routed, GDS, full sign-off by hand: FAIL on ``record`` alone (S6's recorded figures); P10 PASS; a preview of S7
+     - +0.655
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 8.63
+   * - P11
+     - ``srb_part``
+     - commit d7e8317, ``make signoff`` run S7
+     - routed, ECO, GDS, full sign-off: PASS
+     - +0.253
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.29
+   * - T18
+     - ``srb_top``
+     - commit d7e8317, on P11's views, ``make signoff`` run S7
+     - routed, GDS, full sign-off: PASS; flat timing passes
+     - +0.655
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -283,7 +313,7 @@ Records
 - ``top_signoff.rst``: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
 - ``top_global_route.rst``: T12, detours of the top's global route and the spine's Metal2 capacity.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
-- ``power_reports.rst``: power, drop, current density and tap currents of run S6 at 1.25 x.
+- ``power_reports.rst``: power, drop, current density and tap currents of run S7 at 1.25 x.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.
 - ``clock_tree_plan.rst``: the top's clock tree planned from its loads, judged at the tree
   stage and global route on T11's placement.

@@ -367,5 +367,120 @@ the layout checks only (electrical, slack, clocks, corners, parasitics, DRC, LVS
 routing, placement, grid, power, IR), passed them all: setup +0.253 ns, hold +0.035 ns.
 The RTL checks were not run again, since nothing above the layout changed.
 
-P10's Liberty views differ from P08's, so the top must be built again on them; no
-``make signoff`` has yet run with the ECO stage, and the pending rows stay until one does.
+P10's Liberty views differ from P08's, so the top must be built again on them. The pending
+rows of S6 were taken out at commit d7e8317, on P10's evidence, so that the next ``make
+signoff`` judges both levels with nothing open.
+
+Before S7's top was built, the top was built once on P10's views in a scratch checkout of
+d7e8317 (T17: P10's partition copied in, ``make top-gds``, both levels' sign-off by hand).
+The partition passed every check; the top passed every check but ``record``, whose
+recorded figures were S6's (excepted endpoints 354 against 374). Its flat timing, clock
+report, merged grid, scan flushes and power reports passed too. T17 was a preview only:
+no figure below comes from it.
+
+S7
+--
+
+Commit d7e8317 (S6's design with the ECO stage, and no pending rows), ``THREADS=4``,
+``SIGNOFF_FLAGS=--record``, from a fresh clone with an empty build folder, 19:12 to 22:06
+(2 h 54 min; the partition's repair stage took 39 minutes and its ECO stage 21). The
+summary::
+
+    # make signoff, commit d7e8317, THREADS=4
+    pass  build_part
+    pass  srb_part  SIGNOFF PASS srb_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    pass  build_top
+    pass  srb_top  SIGNOFF PASS srb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    pass  scanflush_part
+    pass  scanflush_top
+    pass  flat_timing
+    pass  clock_report
+    pass  flat_timing_cases
+    pass  current_density_part
+    pass  current_density_top
+    pass  merged_grid
+    pass  floorplan_part
+    pass  floorplan_top
+    pass  power_sources
+    pass  xreset
+    pass  pictures
+    SIGNOFF SUMMARY PASS
+
+Both levels are signed off at one commit, and every check of the project's own passed.
+``record`` is not applicable in a run that writes the figures; S7's are in
+``runs/signoff.csv``. The partition (P11) is P10 again: its repaired database was
+bit-identical to S6's and P10's at ``THREADS=4``, and the ECO stage buffered the same two
+nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P11 (partition)
+     - T18 (top)
+   * - Setup / hold at sign-off (ns)
+     - +0.253 / +0.035
+     - +0.655 / +0.062
+   * - Clock skew / port skew at sign-off (ns)
+     - 0.233 / 0.140
+     - 0.273 / 0.104
+   * - Power, acquisition window (mW)
+     - 22.96
+     - 105.5 with the four partitions
+   * - Static IR drop (limits 0.4% and 1.2%)
+     - 0.329%
+     - 0.313%
+   * - Current density at 1.25 x (bar 70%)
+     - 36.5% (Metal1 rail)
+     - 27.1%
+   * - Cells: synthesis, logic placed, all
+     - 11,349, 10,951, 14,952
+     - 8,960, 8,627, 52,431 with the partitions
+   * - Hold delay cells in the final netlist
+     -
+     - 90 (S6: 60)
+   * - Coverage (lines, branches) and mutants caught
+     - 100%, 99.3%; 26 of 30 and 18 of 20
+     - 99.3%, 99.0%; 26 of 30 and 18 of 20
+
+Flat timing over every corner and mode: worst setup +0.211 ns (func slow, ``u_part3``'s odd
+grid bank read into ``u_lookup/capture_half_q[6]``), worst hold +0.072 ns (func fast and shift
+fast, a scan path inside ``u_part3``); the project's aim of 0.05 ns is met. Across the
+partition boundary the least hold is +0.098 ns (shift fast, into a lockup latch) and +0.343
+ns into a partition. Clock report: widest spread 0.267 ns (each partition copy, func slow);
+boundary pairs -0.226 to +0.224 ns; copies -0.039 to +0.177 ns from the port registers'
+mean, all against 0.5 and 1.0 ns. The copies' offsets moved from S6's -0.015 to +0.056 ns
+because the top was built again on P11's views; the report judges them, and they pass.
+
+Merged upper grid at 1.25 x: 0.450% (VDD) and 0.455% (VSS), worst copy with its own drop
+0.861% (``u_part1``, VDD, limit 2%). Scan flush of both netlists PASS (chains of 403, 403,
+403 and 402 in the partition; 89, 2,290, 2,290, 2,290 and 2,287 at the top, 16 lockup
+latches). Floorplan and scan targets PASS at both levels with the frozen outlines; die
+areas 1,292,080 and 8,628,288 um2, inside their goals.
+
+
+Release 1.0
+-----------
+
+In S7's clone and build folder, after its summary: the figures that ``--record`` wrote were
+committed as c525dab (``runs/signoff.csv`` only), and on that commit, 22:07 to 22:21:
+
+- ``make handoff THREADS=4`` with its gate on. The manifest's head::
+
+      commit c525dab3be2cbb012d1f51969b601947f0184d60 (clean)
+      threads 4
+      signoff srb_part PASS (build/signoff/srb_part/report.json)
+      signoff srb_top PASS (build/signoff/srb_top/report.json)
+
+  Every product of both levels is marked "as signed off", except the SPEF and the top's
+  port comparison, which sign-off does not hash.
+- ``make power-reports THREADS=4`` (``power_reports.rst``).
+- ``signoff run signoff/LEVEL.toml --release`` on each level, side by side, each with its own
+  ``--out`` under ``build/release``::
+
+      SIGNOFF PASS srb_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      SIGNOFF PASS srb_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+  ``record`` passed at both levels: every figure equals S7's. A release of over 10,000
+  cells leaves out the kit's extra DRC rules (590 rules at the top against S7's 862); S7's
+  own runs had them, clean.

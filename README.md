@@ -16,40 +16,35 @@ above block T, and the notch for the TDC array is the empty northeast quarter.
 
 ## Targets and results
 
-The reference is `make signoff` run S6: commit 52ad28a, a fresh clone with an empty build
-folder, `THREADS=4`, 2 h 35 min. The top `srb_top` passed every sign-off check but `levels`,
-which needs the partition's own PASS, and every check of the project's own passed, flat timing
-included. The partition `srb_part` failed one check, `electrical`: its final route left 11
-write mask pins of one grid bank at 0.623 ns of slew against the SRAM's limit of 0.595 ns.
-**Neither level is signed off at one commit yet.** The pending rows of S6 were taken out once
-run P10 (below) passed the partition's layout checks with the ECO stage; the next `make signoff`
-judges both levels without them. The last signed-off pair is run P05 (partition, S3) with T11 (top), on earlier commits. Figures
-below are S6's alone unless a row says otherwise; the runs are in
+The reference is `make signoff` run S7: commit d7e8317, a fresh clone with an empty build
+folder, `THREADS=4`, 2 h 54 min. **Both levels are signed off at that commit**: `srb_part`
+and `srb_top` each ended SIGNOFF PASS, and every check of the project's own passed, flat
+timing included (`SIGNOFF SUMMARY PASS`). Figures below are S7's alone; the runs are in
 [runs/index.rst](runs/index.rst) and their records beside it.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.295 ns | +0.629 ns | S6 |
-| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.023 ns | +0.066 ns | S6 |
-| Flat timing across the hierarchy, every corner and mode | slack >= 0; the project aims at 0.05 ns | | setup +0.248 ns, hold +0.075 ns (kit Liberty 0.1.4) | S6 |
-| Clock skew across the hierarchy, flat | every group within 0.50 ns of its mean arrival, spreads and boundary pairs within 1.00 ns | | widest spread 0.247 ns (each partition copy, slow); boundary pairs -0.135 to +0.153 ns; copies -0.015 to +0.056 ns from the port registers | S6 |
-| Clock skew and port skew, sign-off (one level's registers) | | 0.217 ns, 0.132 ns | 0.215 ns, 0.061 ns | S6 |
-| Slew, capacitance, fanout | every pin within its limit | **11 SRAM write mask pins at 0.623 ns, limit 0.595 ns** | pass | S6 |
+| Setup at slow corner with OCV, 0.3 ns uncertainty | slack >= 0 at 9.708 ns | +0.253 ns | +0.655 ns | S7 |
+| Hold at slow and fast corners, 50 ps uncertainty | slack >= 0 | +0.035 ns | +0.062 ns | S7 |
+| Flat timing across the hierarchy, every corner and mode | slack >= 0; the project aims at 0.05 ns | | setup +0.211 ns, hold +0.072 ns (kit Liberty 0.1.4) | S7 |
+| Clock skew across the hierarchy, flat | every group within 0.50 ns of its mean arrival, spreads and boundary pairs within 1.00 ns | | widest spread 0.267 ns (each partition copy, slow); boundary pairs -0.226 to +0.224 ns; copies -0.039 to +0.177 ns from the port registers | S7 |
+| Clock skew and port skew, sign-off (one level's registers) | | 0.233 ns, 0.140 ns | 0.273 ns, 0.104 ns | S7 |
+| Slew, capacitance, fanout | every pin within its limit | pass (the SRAM pins through the ECO stage) | pass | S7 |
 | Throughput | >= 1000 coincidences per kcycle | 1000 | 1000 | bench `test=workload` |
 | Drain rate at FIFO_DEPTH 24 | one bin per cycle | | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
-| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | S6 |
-| Power at the sustained workload (acquisition window of the workload run) | | 22.95 mW | 105.6 mW with the four partitions | S6 |
-| Static IR drop, each level alone, at that power | partition 0.4%, top 1.2% (0.5% and 1.5% at 1.25 x) | 0.328% (0.410% at 1.25 x) | 0.442% from the five taps (0.553% at 1.25 x) | S6 |
-| Static IR drop at 1.25 x, merged upper grid fed from the five taps | 2% per rail | its own 0.410% plus the upper grid: worst copy 0.860% (`u_part1`, VDD) | upper grid 0.450% (VDD) and 0.455% (VSS) | S6 |
-| Current density at 1.25 x | < 70% of the LEF's DC limit | 36.2% | 26.5% | S6 |
-| Cells, measured against the plan | partition 17,000 planned (34,000 ceiling), top 13,000 planned (26,000) | 11,349 at synthesis, 10,951 logic cells placed | 8,960 at synthesis, 8,627 own logic cells, 52,431 with the partitions | S6 |
-| Partition outline and utilization | frozen 1,620 x 797.58 um; 53% starting | 1,292,080 um2; 51.32% at the floorplan | | S6 |
-| Top outline and notch | frozen L, bounding box 3,528 x 2,445.66 um; notch a quarter | | 8,628,288 um2; 25.00% | S6 |
-| Channels between partitions | <= 30 um | | 30 um and 15 um | S6 |
-| Scan | full scan, every chain flushed | 4 chains of 403, 403, 403, 402 | 5 chains of 89, 2,290, 2,290, 2,290, 2,287, 16 lockup latches, both netlists flushed | S6 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | S6 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 18 | S6 |
-| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | S6 |
+| Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | S7 |
+| Power at the sustained workload (acquisition window of the workload run) | | 22.96 mW | 105.5 mW with the four partitions | S7 |
+| Static IR drop, each level alone, at that power | partition 0.4%, top 1.2% (0.5% and 1.5% at 1.25 x) | 0.329% (0.412% at 1.25 x) | 0.313% from the five taps (0.391% at 1.25 x) | S7 |
+| Static IR drop at 1.25 x, merged upper grid fed from the five taps | 2% per rail | its own 0.412% plus the upper grid: worst copy 0.861% (`u_part1`, VDD) | upper grid 0.450% (VDD) and 0.455% (VSS) | S7 |
+| Current density at 1.25 x | < 70% of the LEF's DC limit | 36.5% | 27.1% | S7 |
+| Cells, measured against the plan | partition 17,000 planned (34,000 ceiling), top 13,000 planned (26,000) | 11,349 at synthesis, 10,951 logic cells placed | 8,960 at synthesis, 8,627 own logic cells, 52,431 with the partitions | S7 |
+| Partition outline and utilization | frozen 1,620 x 797.58 um; 53% starting | 1,292,080 um2; 51.32% at the floorplan | | S7 |
+| Top outline and notch | frozen L, bounding box 3,528 x 2,445.66 um; notch a quarter | | 8,628,288 um2; 25.00% | S7 |
+| Channels between partitions | <= 30 um | | 30 um and 15 um | S7 |
+| Scan | full scan, every chain flushed | 4 chains of 403, 403, 403, 402 | 5 chains of 89, 2,290, 2,290, 2,290, 2,287, 16 lockup latches, both netlists flushed | S7 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | S7 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 18 | 26 and 18 | S7 |
+| DRC, LVS, antennas | clean | clean | clean, with the partitions' own GDS in place | S7 |
 
 Both levels are well under their planned cell counts with the function complete, so
 nothing was added to reach a size. The partition lost 96 scan flops to the narrower host
@@ -62,20 +57,53 @@ partitions' outputs reach it 40% into the cycle (run T05).
   places and the pin orders delivered in the specification (section RTL freeze). The flow
   takes them as fixed values, and both floorplan checks fail where they differ. R13 and
   R14 (design review) changed the RTL under the freeze, each for its finding.
-- Not signed off at one commit: run S6 left the partition's `electrical` check and, through
-  it, the top's `levels` check failing. An ECO stage on the routed partition
-  (`flow/srb_part/slew_eco.tcl`) fixes the slew miss: on S6's partition (run P10) sign-off's
-  layout checks all pass, with setup +0.253 ns and hold +0.035 ns. The next `make signoff`
-  builds the top again on its views and is the run that can sign both levels off.
-- Closure work of S4 to S6: wire estimates calibrated against the routed extraction, a top
-  clock tree planned from its loads (skew 0.62 to 0.215 ns at sign-off, 60 hold delay cells
-  instead of 464), the top's spine routed with more Metal2 (no detoured nets), the
-  partition's deep fanout chains rebuilt, and power taken over the workload's acquisition
-  window instead of the whole run (22.95 mW instead of 8.43 mW per partition).
+- Signed off at one commit: run S7 (commit d7e8317) passed both levels and every check of
+  the project's own. S6 had left 11 SRAM write mask pins of the partition at 0.623 ns of
+  slew against 0.595 ns; an ECO stage on the routed partition
+  (`flow/srb_part/slew_eco.tcl`) now buffers every net that brings an SRAM input within
+  10% of its limit, and S7's partition passed `electrical`.
+- Closure work of S4 to S7: wire estimates calibrated against the routed extraction, a top
+  clock tree planned from its loads (skew 0.62 ns in T11, 0.273 ns in S7, 90 hold delay
+  cells instead of 464), the top's spine routed with more Metal2 (no detoured nets), the
+  partition's deep fanout chains rebuilt, the SRAM pin slew ECO stage, and power taken
+  over the workload's acquisition window instead of the whole run (22.96 mW instead of
+  8.43 mW per partition).
+- Thinnest margin: the partition's hold slack at sign-off is +0.035 ns, in shift mode at
+  the fast corner, from the port `core_rst_n` into the reset synchronizer (a port path,
+  held to the shift SDC's 25% budget). In func mode it is +0.100 ns.
 - The flat check and the flow read the kit's cell Liberty (revision 0.1.4); the signoff
   command reads the flow platform's copy (revision 0.1.3), whose cells are faster.
-- Release 1.0 has not been made: it needs one `make signoff` and `make handoff` that pass at
-  every level, and `signoff run --release` on each level.
+
+## Release 1.0
+
+Release 1.0 is commit c525dab: the design of commit d7e8317 with the figures that its
+`make signoff` run wrote (`runs/signoff.csv`). In one fresh clone with an empty build
+folder and `THREADS=4`:
+
+- `make signoff SIGNOFF_FLAGS=--record` at d7e8317 (run S7): `SIGNOFF SUMMARY PASS`, both
+  levels SIGNOFF PASS, every check of the project's own passing.
+- The recorded figures committed as c525dab; on it, `make handoff` wrote both levels'
+  views with its gate on (both verdicts PASS), and `make power-reports` the reports in
+  [runs/power_reports.rst](runs/power_reports.rst).
+- `signoff run --release` on each level at c525dab, each with its own output folder:
+  `SIGNOFF PASS srb_part: 30 passed` and `SIGNOFF PASS srb_top: 31 passed`, nothing open
+  (`signoff/pending` is empty).
+
+The targets table above is S7's. Closed: timing at both levels and flat, slew at the SRAM
+pins, clock skew across the hierarchy, IR drop and current density at 1.25 x, the merged
+grid, scan, coverage and mutants, DRC, LVS and antennas, the frozen outlines. Open, each
+with its reason:
+
+- Peak power is not measured. 1.25 x the mean over the workload's acquisition window
+  (105.5 mW for the block) stands for 1.25 x peak in the IR and current-density figures.
+- The signoff command times with the flow platform's cell Liberty (revision 0.1.3); the
+  flow, the flat check and the hand-off views use the kit's (0.1.4), whose cells are
+  slower. Flat timing passes with 0.1.4 (setup +0.211 ns, hold +0.072 ns).
+- `--release` leaves out the kit's extra DRC rules above 10,000 cells; S7's full runs ran
+  them, clean at both levels.
+- No ATPG patterns are delivered; every scan chain is flushed in simulation.
+- The GDS has filler cells but no metal or Activ fill, and the kit's density rules were
+  not run (sign-off notes "density was not checked"): the chip's fill covers the block.
 
 ## Use
 
