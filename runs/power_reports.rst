@@ -47,3 +47,80 @@ checkout, after both levels had passed sign-off (runs/signoff_runs.rst). The sum
 Power is the mean over the workload run's acquisition window at the typical corner, not a
 measured peak, so the figures at 1.25 x rest on that mean. The SRAMs' own power comes from
 the kit's Liberty at the typical corner.
+
+Worst strap and via on every layer, as a share of the LEF's DC limit at 1.25 x
+------------------------------------------------------------------------------
+
+The partition's grid has no straps on Metal2 and Metal3, only the via stacks between its
+Metal1 rails and its Metal4 and Metal5 straps, so those layers have no row of their own there.
+
+``srb_part`` alone (``build/power_reports/srb_part/current_density.rpt``)::
+
+    net    layer              limit  checked  over    worst  where
+    VDD    Metal1          1 mA/um     73966     0   36.51%  (714.940, 393.120) to (717.095, 393.120), 0.1606 mA over 0.440 um of special wire
+    VDD    Via1          0.4 mA/cut      867     0    7.19%  (1013.840, 393.120), 0.2878 mA through 10 cuts of via1_2_4000_440_1_10_410_410
+    VDD    Via2          0.4 mA/cut      867     0    7.19%  (1013.840, 393.120), 0.2878 mA through 10 cuts of via2_3_4000_440_1_10_410_410
+    VDD    Via3          0.4 mA/cut      867     0    7.19%  (1013.840, 393.120), 0.2878 mA through 10 cuts of via3_4_4000_440_1_10_410_410
+    VDD    Metal4          2 mA/um      3360     0    0.43%  (1196.805, 95.780) to (1196.805, 99.450), 0.0240 mA over 2.810 um of via via4_5_2810_2000_4_6_480_480
+    VDD    Via4          0.4 mA/cut     4419     0    7.19%  (1013.840, 393.120), 0.2878 mA through 10 cuts of via4_5_4000_440_1_10_410_410
+    VDD    Metal5          2 mA/um      5676     0    0.46%  (1193.840, 95.780) to (1196.805, 95.780), 0.0185 mA over 2.000 um of special wire
+    VDD    TopVia1       1.4 mA/cut     1707     0    5.14%  (1013.840, 393.120), 0.2878 mA through 4 cuts of via5_6_4000_440_1_4_840_840
+    VDD    TopMetal1      15 mA/um      2300     0    0.00%  (1253.840, 718.560) to (1253.840, 724.430), 0.0000 mA over 4.000 um of special wire
+    VSS    Metal1          1 mA/um     72888     0   22.33%  (1270.740, 389.340) to (1270.840, 389.030), 0.0581 mA over 0.260 um of pin u_hist/_0880_/VSS
+    VSS    Via1          0.4 mA/cut      807     0    2.34%  (1103.840, 389.340), 0.0936 mA through 10 cuts of via1_2_4000_440_1_10_410_410
+    VSS    Via2          0.4 mA/cut      807     0    2.34%  (1103.840, 389.340), 0.0936 mA through 10 cuts of via2_3_4000_440_1_10_410_410
+    VSS    Via3          0.4 mA/cut      807     0    2.34%  (1103.840, 389.340), 0.0936 mA through 10 cuts of via3_4_4000_440_1_10_410_410
+    VSS    Metal4          2 mA/um      3552     0    0.41%  (29.525, 99.450) to (29.525, 103.780), 0.0228 mA over 2.810 um of pin u_lookup/u_bank_even/u_macro/VSS!
+    VSS    Via4          0.4 mA/cut     4359     0    2.34%  (1103.840, 389.340), 0.0936 mA through 10 cuts of via4_5_4000_440_1_10_410_410
+    VSS    Metal5          2 mA/um      5724     0    0.40%  (23.840, 103.780) to (29.525, 103.780), 0.0161 mA over 2.000 um of special wire
+    VSS    TopVia1       1.4 mA/cut     1695     0    1.67%  (1103.840, 389.340), 0.0936 mA through 4 cuts of via5_6_4000_440_1_4_840_840
+    VSS    TopMetal1      15 mA/um      2307     0    0.00%  (983.840, 98.560) to (983.840, 103.780), 0.0000 mA over 4.000 um of special wire
+
+``srb_top`` alone (``build/power_reports/srb_top/current_density.rpt``)::
+
+    net    layer              limit  checked  over    worst  where
+    VDD    Metal1          1 mA/um    106997     0   21.14%  (1897.850, 302.400) to (1898.070, 303.140), 0.0550 mA over 0.260 um of pin u_reg_core/u_rejected/count\[12\]_reg/VDD
+    VDD    Via1          0.4 mA/cut     2368     0    1.88%  (1681.160, 778.680), 0.1054 mA through 14 cuts of via1_2_6000_440_1_14_410_410
+    VDD    Metal2          2 mA/um      4736     0    1.25%  (2158.495, 196.560) to (2160.955, 196.560), 0.0072 mA over 0.290 um of via via2_3_6000_440_1_14_410_410
+    VDD    Via2          0.4 mA/cut     2368     0    1.88%  (1681.160, 778.680), 0.1054 mA through 14 cuts of via2_3_6000_440_1_14_410_410
+    VDD    Metal3          2 mA/um      4736     0    0.20%  (2158.495, 196.560) to (2160.955, 196.560), 0.0008 mA over 0.200 um of via via3_4_6000_440_1_14_410_410
+    VDD    Via3          0.4 mA/cut     2368     0    1.88%  (1681.160, 778.680), 0.1054 mA through 14 cuts of via3_4_6000_440_1_14_410_410
+    VDD    Metal4          2 mA/um      4736     0    0.06%  (1678.495, 778.680) to (1680.955, 778.680), 0.0003 mA over 0.290 um of via via4_5_6000_440_1_14_410_410
+    VDD    Via4          0.4 mA/cut     2368     0    1.88%  (1681.160, 778.680), 0.1054 mA through 14 cuts of via4_5_6000_440_1_14_410_410
+    VDD    Metal5          2 mA/um      4736     0    0.70%  (1678.495, 778.680) to (1680.740, 778.680), 0.0087 mA over 0.620 um of special wire
+    VDD    TopVia1       1.4 mA/cut     2368     0    1.25%  (1681.160, 778.680), 0.1054 mA through 6 cuts of via5_6_6000_440_1_6_840_840
+    VDD    TopMetal1      15 mA/um      7861     0   11.45%  (13.000, 402.570) to (17.900, 388.660), 27.4750 mA over 16.000 um of special wire
+    VDD    TopVia2        10 mA/cut     2135     0    4.87%  (98.000, 1232.780), 6.8131 mA through 14 cuts of via6_7_4000_14000_7_2_1960_1960
+    VDD    TopMetal2      16 mA/um     17258     0    6.65%  (17.900, 1238.660) to (28.840, 1232.780), 14.8875 mA over 14.000 um of special wire
+    VSS    Metal1          1 mA/um    104531     0   27.11%  (1854.980, 374.220) to (1855.040, 374.715), 0.0705 mA over 0.260 um of pin clock_north7904/VSS
+    VSS    Via1          0.4 mA/cut     2372     0    1.47%  (1671.160, 1168.020), 0.0824 mA through 14 cuts of via1_2_6000_440_1_14_410_410
+    VSS    Metal2          2 mA/um      4744     0    1.33%  (1668.495, 774.900) to (1670.955, 774.900), 0.0077 mA over 0.290 um of via via2_3_6000_440_1_14_410_410
+    VSS    Via2          0.4 mA/cut     2372     0    1.47%  (1671.160, 1168.020), 0.0824 mA through 14 cuts of via2_3_6000_440_1_14_410_410
+    VSS    Metal3          2 mA/um      4744     0    0.24%  (1668.495, 774.900) to (1670.955, 774.900), 0.0010 mA over 0.200 um of via via3_4_6000_440_1_14_410_410
+    VSS    Via3          0.4 mA/cut     2372     0    1.47%  (1671.160, 1168.020), 0.0824 mA through 14 cuts of via3_4_6000_440_1_14_410_410
+    VSS    Metal4          2 mA/um      4744     0    0.05%  (1668.495, 336.420) to (1670.955, 336.420), 0.0003 mA over 0.290 um of via via4_5_6000_440_1_14_410_410
+    VSS    Via4          0.4 mA/cut     2372     0    1.47%  (1671.160, 1168.020), 0.0824 mA through 14 cuts of via4_5_6000_440_1_14_410_410
+    VSS    Metal5          2 mA/um      4744     0    0.55%  (1668.495, 1168.020) to (1670.740, 1168.020), 0.0068 mA over 0.620 um of special wire
+    VSS    TopVia1       1.4 mA/cut     2372     0    0.98%  (1671.160, 1168.020), 0.0824 mA through 6 cuts of via5_6_6000_440_1_6_840_840
+    VSS    TopMetal1      15 mA/um      7822     0   11.80%  (35.000, 2042.730) to (39.900, 2056.900), 28.3250 mA over 16.000 um of special wire
+    VSS    TopVia2        10 mA/cut     2076     0    3.96%  (68.000, 1212.780), 5.5500 mA through 14 cuts of via6_7_4000_14000_7_2_1960_1960
+    VSS    TopMetal2      16 mA/um     16840     0    6.39%  (39.900, 1218.660) to (48.840, 1212.780), 14.3125 mA over 14.000 um of special wire
+
+Merged upper grid of the top and the four partitions, fed from the taps
+(``build/power_reports/merged_grid.rpt``; the worst entry of each layer and level)::
+
+    net    layer      level               limit  checked  over    worst  where
+    VDD    TopMetal2  top             16 mA/um      2088     0    3.57%  11.4193 mA, (1741.160, 13.780) to (1784.160, 13.780), top TopMetal2 at y 13.78, 20.00 um
+    VDD    TopVia2    top             10 mA/cut      407     0    1.24%  6.9433 mA, (13.000, 1232.780), 56 cuts, top to top
+    VDD    TopVia2    partitions      10 mA/cut     1728     0    0.96%  1.3505 mA, (98.000, 1232.780), 14 cuts, u_part2 to top
+    VDD    TopMetal1  top             15 mA/um      2746     0    7.46%  17.8951 mA, (13.000, 1230.150) to (13.000, 1232.780), top TopMetal1 at x 13.00, 16.00 um
+    VDD    TopMetal1  partitions      15 mA/um      8448     0    2.31%  1.3863 mA, (1658.000, 282.780) to (1658.000, 283.500), u_part0 TopMetal1 at x 1658.00, 4.00 um
+    VDD    TopVia1    top            1.4 mA/cut     2368     0    1.25%  0.1054 mA, (1681.160, 778.680), 6 cuts, top
+    VDD    TopVia1    partitions     1.4 mA/cut     6828     0    5.14%  0.2878 mA, (1058.000, 396.900), 4 cuts, u_part0
+    VSS    TopMetal2  top             16 mA/um      2030     0    3.35%  10.7201 mA, (1731.160, 39.780) to (1784.160, 39.780), top TopMetal2 at y 39.78, 20.00 um
+    VSS    TopVia2    top             10 mA/cut      402     0    1.18%  6.6123 mA, (35.000, 1212.780), 56 cuts, top to top
+    VSS    TopVia2    partitions      10 mA/cut     1674     0    0.84%  1.1789 mA, (68.000, 1212.780), 14 cuts, u_part2 to top
+    VSS    TopMetal1  top             15 mA/um      2745     0    7.02%  16.8511 mA, (35.000, 1212.780) to (35.000, 1230.150), top TopMetal1 at x 35.00, 16.00 um
+    VSS    TopMetal1  partitions      15 mA/um      8346     0    2.26%  1.3547 mA, (1628.000, 312.780) to (1628.000, 317.520), u_part0 TopMetal1 at x 1628.00, 4.00 um
+    VSS    TopVia1    top            1.4 mA/cut     2372     0    0.98%  0.0824 mA, (1671.160, 1168.020), 6 cuts, top
+    VSS    TopVia1    partitions     1.4 mA/cut     6780     0    1.67%  0.0936 mA, (1148.000, 393.120), 4 cuts, u_part0
