@@ -484,3 +484,9 @@ committed as c525dab (``runs/signoff.csv`` only), and on that commit, 22:07 to 2
   ``record`` passed at both levels: every figure equals S7's. A release of over 10,000
   cells leaves out the kit's extra DRC rules (590 rules at the top against S7's 862); S7's
   own runs had them, clean.
+
+The stricter antenna deck (the kit's antenna deck counting a diode only where it protects
+the gate, as the signoff command's notes give it; ``top_signoff.rst``, T09) was run by hand
+with KLayout on S7's final GDS of both levels, the top's with the partitions' layouts in
+place: no marker at either level (partition 4.5 minutes, top 11). T09's GDS had given one
+net at a ratio of 200.09. This run is not part of ``make signoff``.

@@ -91,7 +91,8 @@ folder and `THREADS=4`:
 
 The targets table above is S7's. Closed: timing at both levels and flat, slew at the SRAM
 pins, clock skew across the hierarchy, IR drop and current density at 1.25 x, the merged
-grid, scan, coverage and mutants, DRC, LVS and antennas, the frozen outlines. Open, each
+grid, scan, coverage and mutants, DRC, LVS and antennas (the stricter antenna deck too,
+run by hand on S7's GDS: no marker), the frozen outlines. Open, each
 with its reason:
 
 - Peak power is not measured. 1.25 x the mean over the workload's acquisition window
