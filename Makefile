@@ -136,7 +136,7 @@ SIGNOFF ?= signoff
 TEST_OUT = $(BUILD)/test
 
 .PHONY: test test-function test-xreset test-flow test-early test-negative
-test: test-function test-xreset test-current-density test-merged-grid test-power-reports test-flow test-early test-negative
+test: test-function test-xreset test-current-density test-merged-grid test-power-reports test-power-runs test-flow test-early test-negative
 
 test-function:
 	$(SIGNOFF) lock

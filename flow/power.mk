@@ -86,3 +86,162 @@ test-power-reports:
 	$(call power_fails,load,VDD.log loads 10.800 mW$(power_comma) the power check 12.000 mW)
 	$(call power_fails,feeds,the VDD feeds give 4.0000 mA$(power_comma) the rail draws 4.5000 mA)
 	@echo "power report fixture cases passed"
+
+# POWER OVER SUB-WINDOWS
+# Each level's own power check, run again on every 1 us sub-window of the window that its sign-off
+# run counted. A copy of the level's configuration sets the sub-window, and the top's copy holds
+# each partition copy at the partition's power in the same sub-window. The databases must be the
+# ones that the sign-off runs were given.
+POWER_WINDOWS_PART_SIGNOFF ?= $(POWER_PART_SIGNOFF)
+POWER_WINDOWS_TOP_SIGNOFF ?= $(POWER_TOP_SIGNOFF)
+POWER_WINDOWS_PART_DB ?= $(POWER_PART_DB)
+POWER_WINDOWS_TOP_DB ?= $(POWER_TOP_DB)
+POWER_WINDOWS_PART_CONFIG ?= signoff/$(notdir $(POWER_WINDOWS_PART_SIGNOFF)).toml
+POWER_WINDOWS_TOP_CONFIG ?= signoff/$(notdir $(POWER_WINDOWS_TOP_SIGNOFF)).toml
+POWER_WINDOWS_BLOCK ?= srb_part
+POWER_WINDOWS_WIDTH_NS ?= 1000
+POWER_WINDOWS_OUT ?= $(BUILD)/power_windows
+
+POWER_WINDOWS_LIST = $(POWER_WINDOWS_OUT)/windows.txt
+POWER_WINDOWS_PART_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_PART_SIGNOFF))
+POWER_WINDOWS_TOP_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_TOP_SIGNOFF))
+POWER_RUNS = python3 scripts/power_runs.py
+
+# $(call power_window,INDEX): the sub-window's start and end in ns
+power_window = $$(sed -n 's/^$(1) //p' $(POWER_WINDOWS_LIST))
+
+# A sub-window is done only when its run passed the power check, since a failed run leaves its
+# report behind.
+$(POWER_WINDOWS_PART_RUNS)/w%.done: $(POWER_WINDOWS_LIST) $(POWER_WINDOWS_PART_DB) \
+        $(POWER_WINDOWS_PART_SIGNOFF)/report.json $(POWER_WINDOWS_PART_CONFIG)
+	$(POWER_RUNS) config --config $(POWER_WINDOWS_PART_CONFIG) --database $(POWER_WINDOWS_PART_DB) \
+	    --window $(call power_window,$*) --out $(@D)/w$*.toml
+	$(SIGNOFF) run $(@D)/w$*.toml --only power -j 1 --out $(@D)/w$* > $(@D)/w$*.log 2>&1
+	touch $@
+
+$(POWER_WINDOWS_TOP_RUNS)/w%.done: $(POWER_WINDOWS_PART_RUNS)/w%.done $(POWER_WINDOWS_TOP_DB) \
+        $(POWER_WINDOWS_TOP_SIGNOFF)/report.json $(POWER_WINDOWS_TOP_CONFIG)
+	$(POWER_RUNS) config --config $(POWER_WINDOWS_TOP_CONFIG) --database $(POWER_WINDOWS_TOP_DB) \
+	    --block-config $(POWER_WINDOWS_PART_CONFIG) --block-database $(POWER_WINDOWS_PART_DB) \
+	    --block-power $(POWER_WINDOWS_BLOCK) $(POWER_WINDOWS_PART_RUNS)/w$* \
+	    --window $(call power_window,$*) --out $(@D)/w$*.toml
+	$(SIGNOFF) run $(@D)/w$*.toml --only power -j 1 --out $(@D)/w$* > $(@D)/w$*.log 2>&1
+	touch $@
+
+.PRECIOUS: $(POWER_WINDOWS_PART_RUNS)/w%.done $(POWER_WINDOWS_TOP_RUNS)/w%.done
+
+# Both levels must have counted the same window. Each run takes one thread, so THREADS runs go at
+# once.
+.PHONY: power-windows
+power-windows:
+	@mkdir -p $(POWER_WINDOWS_PART_RUNS) $(POWER_WINDOWS_TOP_RUNS)
+	$(POWER_RUNS) windows --signoff $(POWER_WINDOWS_PART_SIGNOFF) --width-ns $(POWER_WINDOWS_WIDTH_NS) \
+	    > $(POWER_WINDOWS_LIST).new
+	$(POWER_RUNS) windows --signoff $(POWER_WINDOWS_TOP_SIGNOFF) --width-ns $(POWER_WINDOWS_WIDTH_NS) \
+	    | cmp - $(POWER_WINDOWS_LIST).new
+	cmp -s $(POWER_WINDOWS_LIST).new $(POWER_WINDOWS_LIST) || mv $(POWER_WINDOWS_LIST).new $(POWER_WINDOWS_LIST)
+	rm -f $(POWER_WINDOWS_LIST).new
+	runs=$$(sed 's#^\([0-9]*\) .*#$(POWER_WINDOWS_TOP_RUNS)/w\1.done#' $(POWER_WINDOWS_LIST)) \
+	    && test -n "$$runs" && $(MAKE) --no-print-directory -j $(THREADS) $$runs
+	$(POWER_RUNS) windows-table --windows $(POWER_WINDOWS_LIST) \
+	    --part $(POWER_WINDOWS_PART_SIGNOFF) $(POWER_WINDOWS_PART_RUNS) \
+	    --top $(POWER_WINDOWS_TOP_SIGNOFF) $(POWER_WINDOWS_TOP_RUNS) \
+	    --report $(POWER_WINDOWS_OUT)/windows.rpt --csv $(POWER_WINDOWS_OUT)/windows.csv
+
+# FAST CORNER
+# Power, static drop and current density of both levels at the fast corner, where the cells draw
+# the most, beside the same reports at the typical corner of the sign-off runs. The bench runs
+# too, since the power reports read its figures. This is a sensitivity and no sign-off item.
+POWER_FAST_CORNER ?= fast_1p32V_m40C
+POWER_FAST_VOLTS ?= 1.32
+POWER_FAST_OUT ?= $(BUILD)/power_fast
+POWER_FAST_PART = $(POWER_FAST_OUT)/$(notdir $(POWER_WINDOWS_PART_SIGNOFF))
+POWER_FAST_TOP = $(POWER_FAST_OUT)/$(notdir $(POWER_WINDOWS_TOP_SIGNOFF))
+power_fast_level = $(SIGNOFF) run $(1).toml --only bench,power,ir -j $(THREADS) --out $(1) > $(1).log 2>&1
+
+# $(call power_fast_reports,PART SIGNOFF,TOP SIGNOFF,FOLDER,VOLTS)
+power_fast_reports = $(MAKE) --no-print-directory power-reports POWER_PART_SIGNOFF=$(1) POWER_TOP_SIGNOFF=$(2) \
+    POWER_PART_DB=$(POWER_WINDOWS_PART_DB) POWER_TOP_DB=$(POWER_WINDOWS_TOP_DB) POWER_OUT=$(3) MERGED_GRID_VOLTS=$(4)
+
+.PHONY: power-fast
+power-fast:
+	@mkdir -p $(POWER_FAST_OUT)
+	$(POWER_RUNS) config --config $(POWER_WINDOWS_PART_CONFIG) --database $(POWER_WINDOWS_PART_DB) \
+	    --corner $(POWER_FAST_CORNER) --out $(POWER_FAST_PART).toml
+	$(call power_fast_level,$(POWER_FAST_PART))
+	$(POWER_RUNS) config --config $(POWER_WINDOWS_TOP_CONFIG) --database $(POWER_WINDOWS_TOP_DB) \
+	    --block-config $(POWER_WINDOWS_PART_CONFIG) --block-database $(POWER_WINDOWS_PART_DB) \
+	    --block-power $(POWER_WINDOWS_BLOCK) $(POWER_FAST_PART) --corner $(POWER_FAST_CORNER) --out $(POWER_FAST_TOP).toml
+	$(call power_fast_level,$(POWER_FAST_TOP))
+	$(call power_fast_reports,$(POWER_WINDOWS_PART_SIGNOFF),$(POWER_WINDOWS_TOP_SIGNOFF),$(POWER_FAST_OUT)/typical,$(MERGED_GRID_VOLTS))
+	$(call power_fast_reports,$(POWER_FAST_PART),$(POWER_FAST_TOP),$(POWER_FAST_OUT)/fast,$(POWER_FAST_VOLTS))
+	$(POWER_RUNS) corner-table --typical $(POWER_FAST_OUT)/typical/summary.txt --fast $(POWER_FAST_OUT)/fast/summary.txt \
+	    --fast-signoff $(POWER_FAST_PART) $(POWER_FAST_TOP) --volts $(POWER_FAST_VOLTS) --scale $(POWER_SCALE) \
+	    --report $(POWER_FAST_OUT)/corners.rpt
+
+# FIXTURE CASES
+# Hand-written sign-off folders of two levels, with two sub-window runs each, and the summaries of
+# both corners. The good cases must give the lines in expected.txt, and every broken copy must
+# fail with its message.
+POWER_RUNS_CASES = tests/cases/power_runs
+POWER_RUNS_TEST = $(BUILD)/power_runs_test
+POWER_RUNS_TABLE = $(POWER_RUNS) windows-table --windows $(POWER_RUNS_TEST)/windows.txt
+POWER_RUNS_CORNERS = $(POWER_RUNS) corner-table --typical $(POWER_RUNS_CASES)/typical_summary.txt \
+    --fast-signoff $(POWER_RUNS_CASES)/fast_part $(POWER_RUNS_CASES)/fast_top --scale 1.25
+
+# $(call power_runs_fails,CASE,COMMAND,MESSAGE)
+define power_runs_fails
+	! $(2) > $(POWER_RUNS_TEST)/$(1).log 2>&1
+	grep -F '$(3)' $(POWER_RUNS_TEST)/$(1).log
+endef
+
+.PHONY: test-power-runs
+test-power-runs:
+	rm -rf $(POWER_RUNS_TEST)
+	@mkdir -p $(POWER_RUNS_TEST)/db/srb_part $(POWER_RUNS_TEST)/db/srb_top
+	echo part > $(POWER_RUNS_TEST)/db/srb_part/6_final.odb
+	echo top > $(POWER_RUNS_TEST)/db/srb_top/6_final.odb
+	$(POWER_RUNS) windows --signoff $(POWER_RUNS_CASES)/part --width-ns 1000 > $(POWER_RUNS_TEST)/windows.txt
+	$(POWER_RUNS_TABLE) --part $(POWER_RUNS_CASES)/part $(POWER_RUNS_CASES)/part_runs \
+	    --top $(POWER_RUNS_CASES)/top $(POWER_RUNS_CASES)/top_runs \
+	    --report $(POWER_RUNS_TEST)/windows.rpt --csv $(POWER_RUNS_TEST)/windows.csv
+	$(POWER_RUNS) config --config signoff/srb_top.toml --database $(POWER_RUNS_TEST)/db/srb_top/6_final.odb \
+	    --block-config signoff/srb_part.toml --block-database $(POWER_RUNS_TEST)/db/srb_part/6_final.odb \
+	    --block-power grid_part $(POWER_RUNS_CASES)/part_runs/w000 --window 1000 2000 --out $(POWER_RUNS_TEST)/srb_top.toml
+	$(POWER_RUNS) config --config signoff/srb_part.toml --database $(POWER_RUNS_TEST)/db/srb_part/6_final.odb \
+	    --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/srb_part.toml
+	$(SIGNOFF) validate $(POWER_RUNS_TEST)/srb_top.toml
+	$(SIGNOFF) validate $(POWER_RUNS_TEST)/srb_part.toml
+	! grep -n '"build/' $(POWER_RUNS_TEST)/srb_top.toml $(POWER_RUNS_TEST)/srb_part.toml
+	$(POWER_RUNS_CORNERS) --fast $(POWER_RUNS_CASES)/fast_summary.txt --volts 1.32 --report $(POWER_RUNS_TEST)/corners.rpt
+	grep -v '^#' $(POWER_RUNS_CASES)/expected.txt | sed 's#BUILD#$(abspath $(POWER_RUNS_TEST))#' \
+	    | while read -r file line; do \
+	    tr -s ' ' < $(POWER_RUNS_TEST)/$$file | grep -qxF -- "$$line" || { echo "expected in $$file: $$line"; exit 1; }; \
+	done
+
+	for name in failed shifted missing unwindowed; do cp -r $(POWER_RUNS_CASES) $(POWER_RUNS_TEST)/$$name; done
+	sed -i 's/"status": "pass"/"status": "fail"/g' $(POWER_RUNS_TEST)/failed/part_runs/w001/report.json
+	sed -i 's/so_from_ns=2000.0/so_from_ns=2100.0/' $(POWER_RUNS_TEST)/shifted/top_runs/w001/activity/run.log.cmd
+	rm $(POWER_RUNS_TEST)/missing/top_runs/w000/report.json
+	sed -i 's/ +so_from_ns=.*//' $(POWER_RUNS_TEST)/unwindowed/part/activity/run.log.cmd
+	grep -v '^grid_top  VSS' $(POWER_RUNS_CASES)/fast_summary.txt > $(POWER_RUNS_TEST)/short_summary.txt
+
+	$(call power_runs_fails,failed,$(POWER_RUNS_TABLE) --part $(POWER_RUNS_CASES)/part $(POWER_RUNS_TEST)/failed/part_runs \
+	    --top $(POWER_RUNS_CASES)/top $(POWER_RUNS_CASES)/top_runs --report $(POWER_RUNS_TEST)/failed.rpt \
+	    --csv $(POWER_RUNS_TEST)/failed.csv,the power check did not pass (fail))
+	$(call power_runs_fails,shifted,$(POWER_RUNS_TABLE) --part $(POWER_RUNS_CASES)/part $(POWER_RUNS_CASES)/part_runs \
+	    --top $(POWER_RUNS_CASES)/top $(POWER_RUNS_TEST)/shifted/top_runs --report $(POWER_RUNS_TEST)/shifted.rpt \
+	    --csv $(POWER_RUNS_TEST)/shifted.csv,not the sub-window 2000.0 to 3000.0 ns)
+	$(call power_runs_fails,missing,$(POWER_RUNS_TABLE) --part $(POWER_RUNS_CASES)/part $(POWER_RUNS_CASES)/part_runs \
+	    --top $(POWER_RUNS_CASES)/top $(POWER_RUNS_TEST)/missing/top_runs --report $(POWER_RUNS_TEST)/missing.rpt \
+	    --csv $(POWER_RUNS_TEST)/missing.csv,no sign-off report at)
+	$(call power_runs_fails,unwindowed,$(POWER_RUNS) windows --signoff $(POWER_RUNS_TEST)/unwindowed/part \
+	    --width-ns 1000,gives no window with so_from_ns and so_to_ns)
+	$(call power_runs_fails,short,$(POWER_RUNS) windows --signoff $(POWER_RUNS_CASES)/part --width-ns 5000,holds no 5000 ns sub-window)
+	$(call power_runs_fails,database,$(POWER_RUNS) config --config signoff/srb_part.toml \
+	    --database $(POWER_RUNS_TEST)/db/none.odb --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/none.toml,no database at)
+	$(call power_runs_fails,volts,$(POWER_RUNS_CORNERS) --fast $(POWER_RUNS_CASES)/fast_summary.txt --volts 1.2 \
+	    --report $(POWER_RUNS_TEST)/volts.rpt,ran its drop at 1.32 V$(power_comma) and the merged grid at 1.2 V)
+	$(call power_runs_fails,rows,$(POWER_RUNS_CORNERS) --fast $(POWER_RUNS_TEST)/short_summary.txt --volts 1.32 \
+	    --report $(POWER_RUNS_TEST)/rows.rpt,are not all there)
+	@echo "power run fixture cases passed"

@@ -1,0 +1,1 @@
+cd /project && /project/build/signoff/grid_part/activity/obj/bench +verilator+seed+1 +test=workload +period_ns=9.708 +so_counts=/project/build/signoff/grid_part/activity/counts.txt +so_from_ns=1000.0 +so_to_ns=3500.0

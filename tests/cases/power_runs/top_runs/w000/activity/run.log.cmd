@@ -1,0 +1,1 @@
+cd /project && /project/build/power_windows/grid_top/w000/activity/obj/bench +verilator+seed+1 +test=workload +period_ns=9.708 +so_counts=/project/build/power_windows/grid_top/w000/activity/counts.txt +so_from_ns=1000.0 +so_to_ns=2000.0
