@@ -40,7 +40,6 @@ def power_mw(report, folder):
     if not isinstance(check, dict) or check.get("status") != "pass":
         fail(f"{folder}: the power check did not pass ({'not run' if check is None else check.get('status')})")
     value = report.get("figures", {}).get("power_mw")
-    value = value.get("value") if isinstance(value, dict) else value
     if not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0:
         fail(f"{folder} has no figure power_mw")
     return float(value)
@@ -252,6 +251,7 @@ def supply_volts(folder):
         path = os.path.join(folder, "ir", f"{net}.log")
         volts |= {float(value) for value in re.findall(rf"^Supply voltage\s*:\s*({NUMBER}) V\s*$",
                                                          read_text(path, "drop log"), re.M)}
+    volts.discard(0.0)
     if len(volts) != 1:
         fail(f"{folder}/ir: no single supply voltage")
     return volts.pop()
