@@ -124,3 +124,103 @@ Merged upper grid of the top and the four partitions, fed from the taps
     VSS    TopMetal1  partitions      15 mA/um      8346     0    2.26%  1.3547 mA, (1628.000, 312.780) to (1628.000, 317.520), u_part0 TopMetal1 at x 1628.00, 4.00 um
     VSS    TopVia1    top            1.4 mA/cut     2372     0    0.98%  0.0824 mA, (1671.160, 1168.020), 6 cuts, top
     VSS    TopVia1    partitions     1.4 mA/cut     6780     0    1.67%  0.0936 mA, (1148.000, 393.120), 4 cuts, u_part0
+
+Peak workload: power over 1 us sub-windows, and at the fast corner
+------------------------------------------------------------------
+
+The requirements define the peak workload as the testbench's sustained full-rate acquisition,
+with every coincidence in an energy window (Ouarza-SRB requirements, section 3). That is the
+acquisition window of the bench run ``test=workload``, which both sign-off runs of S7 count
+(1,100,000 to 1,259,046 ns). The power above is therefore the peak workload's power, and the line
+"A peak power" in the summary, like the open item taken from it, misread the definition. Two
+further runs on S7's outputs show how flat the power is over that window and how it moves at the
+fast corner. Both read S7's sign-off folders and final databases, with ``THREADS=3``.
+
+``make power-windows`` (commit 70bc6a5; the table again at 552a169, unchanged) runs each
+level's own power check once more on every whole 1 us sub-window, from a copy of the level's
+configuration with the sub-window as ``power.from_ns`` and ``power.to_ns``. The top's copy holds
+each partition copy at the partition's power in the same sub-window (``power.macro_mw``), where
+sign-off takes the partition's own run. The 318 runs of the command took 5 h 9 min, one thread
+each (about 220 s for a partition sub-window and 125 s for a top one). The table
+(``build/power_windows/windows.rpt``)::
+
+    level        windows   min_mW  min_at_ns  mean_mW   max_mW  max_at_ns spread_% signoff_mW mean/signoff
+    srb_part         159   21.818    1100000   22.982   23.214    1198000     6.07     22.961       1.0009
+    srb_top          159  100.915    1100000  105.583  106.531    1198000     5.32    105.482       1.0010
+
+    srb_part: sign-off counted 1100000.0 to 1259046.0 ns (/var/cache/ouarza-srb/build_s7/signoff/srb_part); 159 sub-windows from 1100000.0 ns, the last 46.0 ns in none
+
+The highest sub-window lies 1.1% above sign-off's figure at the partition and 1.0% at the top,
+far inside the 25% that the IR and current-density figures add. The lowest is the first
+sub-window, which opens with the first event that the link takes. We take its 5% shortfall to be
+its first cycles, while the events are still on their way down the spine and through the
+partitions' pipelines, but did not split it further to show this. Without it the partition
+stays between 22.756 and 23.214 mW. The top's own cells draw 13.57 to 13.77 mW in every
+sub-window, so the top's spread is that of its partitions.
+Every partition figure is ``u_part0``'s activity, as in sign-off, and the top's runs carry the
+command's note that the partition's power is only what ``power.macro_mw`` states.
+
+``make power-fast`` (commit 552a169, 9 min 33 s) runs bench, power and ir on both levels at
+``fast_1p32V_m40C`` from copies of the configurations with ``power.corner`` set, again with the
+partition's run giving the top its partition power, and then the power reports of both corners.
+The corner table (``build/power_fast/corners.rpt``)::
+
+    level        corner            power_mW   VDD_%   VSS_% scaled_% density_%  layer
+    srb_part     typ_1p20V_25C       22.961  0.3293  0.0564   0.4117     36.51  Metal1
+    srb_part     fast_1p32V_m40C     28.377  0.3348  0.0572   0.4185     40.85  Metal1
+    srb_part     fast / typical      1.236
+    srb_top      typ_1p20V_25C      105.482  0.2997  0.3130   0.3912     27.11  Metal1
+    srb_top      fast_1p32V_m40C    130.097  0.3053  0.3162   0.3953     31.20  Metal1
+    srb_top      fast / typical      1.233
+
+    grid         corner           rail  worst copy  total_% density_%
+    merged       typical          VDD   u_part1      0.8613      7.46
+    merged       typical          VSS   u_part1      0.5254      7.02
+    merged       fast             VDD   u_part1      0.8766      8.36
+    merged       fast             VSS   u_part1      0.5350      7.87
+
+    srb_part: CURRENT DENSITY PASS: worst 40.85% of the DC limit, bar 70%
+    srb_top: CURRENT DENSITY PASS: worst 31.20% of the DC limit, bar 70%
+    MERGED GRID PASS: drops within 1.5% and 2%, currents within 70% of the DC limit
+
+The fast corner draws 23% more power, and 12% more current at its 10% higher supply, so the
+drops, taken as a share of 1.32 V, grow by only 1% to 2% of their value. The partition's worst
+VDD drop goes from 3.95 mV to 4.42 mV. Every figure keeps its margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 1.25 x
+     - Limit
+     - Typical (S7)
+     - Fast
+   * - Partition, static drop
+     - 0.5%
+     - 0.4117%
+     - 0.4185%
+   * - Top, static drop
+     - 1.5%
+     - 0.3912%
+     - 0.3953%
+   * - Merged upper grid, worst copy
+     - 2%
+     - 0.8613%
+     - 0.8766%
+   * - Current density, partition
+     - 70%
+     - 36.51%
+     - 40.85%
+   * - Current density, top
+     - 70%
+     - 27.11%
+     - 31.20%
+   * - Block power
+     -
+     - 105.5 mW
+     - 130.1 mW
+
+Not checked here: the sub-windows at the fast corner (the windows ran at the typical corner
+only), glitch power (the activity comes from a simulation without cell delays), and the other
+three partition copies' own activity. The fast corner's SRAM power comes from the kit's
+``fast_1p32V_m55C`` Liberty, the only fast view of the macros, and the grid's resistances are the
+kit's single set at both corners, with no derating to -40 C.
