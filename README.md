@@ -33,7 +33,8 @@ timing included (`SIGNOFF SUMMARY PASS`). Figures below are S7's alone; the runs
 | Throughput | >= 1000 coincidences per kcycle | 1000 | 1000 | bench `test=workload` |
 | Drain rate at FIFO_DEPTH 24 | one bin per cycle | | 1013 cycles per 1024 bins, start-up included | bench `test=workload` |
 | Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns) | in the SDC, both modes | sign-off `slack` and `constrained` pass | sign-off `slack` and `constrained` pass | S7 |
-| Power at the sustained workload (acquisition window of the workload run) | | 22.96 mW | 105.5 mW with the four partitions | S7 |
+| Power at the peak workload (acquisition window of `test=workload`) | | 22.96 mW | 105.5 mW with the four partitions | S7 |
+| Power over 1 us sub-windows of that window | | 21.82 to 23.21 mW | 100.9 to 106.5 mW | `make power-windows` on S7 |
 | Static IR drop, each level alone, at that power | partition 0.4%, top 1.2% (0.5% and 1.5% at 1.25 x) | 0.329% (0.412% at 1.25 x) | 0.313% from the five taps (0.391% at 1.25 x) | S7 |
 | Static IR drop at 1.25 x, merged upper grid fed from the five taps | 2% per rail | its own 0.412% plus the upper grid: worst copy 0.861% (`u_part1`, VDD) | upper grid 0.450% (VDD) and 0.455% (VSS) | S7 |
 | Current density at 1.25 x | < 70% of the LEF's DC limit | 36.5% | 27.1% | S7 |
@@ -89,14 +90,22 @@ folder and `THREADS=4`:
   `SIGNOFF PASS srb_part: 30 passed` and `SIGNOFF PASS srb_top: 31 passed`, nothing open
   (`signoff/pending` is empty).
 
+The requirements define the peak workload as the testbench's sustained full-rate
+acquisition with every coincidence in an energy window. That is the acquisition window of
+the bench run `test=workload`, so sign-off's power over that window is the peak workload's
+power, and the IR and current-density figures at 1.25 x rest on it. No 1 us sub-window of
+it draws more than 1.1% above sign-off's figure (table above). At the fast corner, a
+sensitivity and no sign-off item, the block draws 130.1 mW, and at 1.25 x of that the
+partition's drop is 0.4185% (budget 0.5%), the merged grid's worst copy 0.8766% (2%), and
+current density 40.85% of the DC limit (70%), all from `make power-fast` on S7's outputs
+([runs/power_reports.rst](runs/power_reports.rst)).
+
 The targets table above is S7's. Closed: timing at both levels and flat, slew at the SRAM
 pins, clock skew across the hierarchy, IR drop and current density at 1.25 x, the merged
 grid, scan, coverage and mutants, DRC, LVS and antennas (the stricter antenna deck too,
 run by hand on S7's GDS: no marker), the frozen outlines. Open, each
 with its reason:
 
-- Peak power is not measured. 1.25 x the mean over the workload's acquisition window
-  (105.5 mW for the block) stands for 1.25 x peak in the IR and current-density figures.
 - The signoff command times with the flow platform's cell Liberty (revision 0.1.3); the
   flow, the flat check and the hand-off views use the kit's (0.1.4), whose cells are
   slower. Flat timing passes with 0.1.4 (setup +0.211 ns, hold +0.072 ns).
@@ -114,7 +123,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density, merged-grid and power-report fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
+| `make test` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density, merged-grid, power-report and power-run fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
 | `make signoff` | Both levels to GDS, `signoff` on the partition and then the top, and every check of the project's own beside them; summary in `build/signoff/summary.txt` |
 | `make part-gds`, `make top-gds` | The flow of one level to its GDS |
 | `make part-views` | The partition's LEF and Liberty (one corner a session) from its routed database |
@@ -129,6 +138,8 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make check-current-density` | Current density of a sign-off run's supply currents at 1.25 x peak |
 | `make check-merged-grid` | IR drop and current density of the merged upper grid of both levels, fed from the taps |
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x the workload's power, from the sign-off outputs; summary in `build/power_reports/summary.txt` |
+| `make power-windows` | Each level's power check again on every 1 us sub-window of its sign-off window (`POWER_PART_SIGNOFF`, `POWER_TOP_SIGNOFF`, `POWER_PART_DB`, `POWER_TOP_DB`); table in `build/power_windows/windows.rpt` |
+| `make power-fast` | Bench, power and ir of both levels at the fast corner, and the power reports of both corners, with the same variables; table in `build/power_fast/corners.rpt` |
 | `make final-pictures` | Pictures of both final GDS |
 | `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, SDC, the top's port arcs against its sign-off figures, and a manifest |
 | `make wire-rc` | Wire figures of the flow's estimates, fitted to both levels' routed extraction, into `flow/lib/wire_rc.tcl` |
