@@ -15,6 +15,14 @@ HANDOFF_CORNERS = fast typ slow
 HANDOFF_MODES = func shift
 HANDOFF_SIGNOFF = $(BUILD)/signoff
 HANDOFF_REQUIRE_SIGNOFF ?= 1
+
+# The folders that each level is handed off from: its final database with the SPEF, GDS and views
+# beside it, and its sign-off run. A later build sets them to its own, for example
+# HANDOFF_FROM_srb_part=build/srb_part_eco HANDOFF_SIGNOFF_srb_part=build/signoff/srb_part_eco.
+HANDOFF_FROM_srb_part ?= $(srb_part_OUT)
+HANDOFF_FROM_srb_top ?= $(srb_top_OUT)
+HANDOFF_SIGNOFF_srb_part ?= $(HANDOFF_SIGNOFF)/srb_part
+HANDOFF_SIGNOFF_srb_top ?= $(HANDOFF_SIGNOFF)/srb_top
 # Every product's recipe removes the manifest first, so that a run that stops halfway leaves none.
 HANDOFF_MANIFESTS = $(HANDOFF_OUT)/manifest.json $(HANDOFF_OUT)/manifest.txt
 
@@ -36,8 +44,8 @@ handoff_kit_libs = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_$(HANDOFF_CELLS_
 
 # The top times its partitions through the partition's own views of each corner, those that it
 # was built and signed off on.
-HANDOFF_ENV_srb_top = FLOW_PART_VIEWS=$(srb_part_OUT)
-HANDOFF_PART_LIB_srb_top = $(srb_part_OUT)/srb_part_$(1).lib
+HANDOFF_ENV_srb_top = FLOW_PART_VIEWS=$(HANDOFF_FROM_srb_part)
+HANDOFF_PART_LIB_srb_top = $(HANDOFF_FROM_srb_part)/srb_part_$(1).lib
 
 ifneq ($(filter handoff,$(MAKECMDGOALS)),)
 ifneq ($(SRB_PART_VIEWS),routed)
@@ -61,10 +69,10 @@ $(1)_HANDOFF_SDCS = $$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1)_$$(mo
 $(1)_HANDOFF_FILES = $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_LEF) $$($(1)_HANDOFF_LIBS) $$($(1)_HANDOFF_NETLIST) \
     $$($(1)_HANDOFF_PHYSICAL) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS)
 
-$(1)_HANDOFF_DB = $$($(1)_OUT)/6_final.odb
-$(1)_HANDOFF_SPEF_SOURCES = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/6_final_$$(corner).spef)
+$(1)_HANDOFF_DB = $$(HANDOFF_FROM_$(1))/6_final.odb
+$(1)_HANDOFF_SPEF_SOURCES = $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef)
 $(1)_HANDOFF_KIT_LIBS = $$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_kit_libs,$(1),$$(corner)))
-$(1)_HANDOFF_ENV = FLOW_BLOCK=$(1) FLOW_OUT=$$($(1)_HANDOFF_WORK) FLOW_VIEW_SOURCE=$$($(1)_OUT) \
+$(1)_HANDOFF_ENV = FLOW_BLOCK=$(1) FLOW_OUT=$$($(1)_HANDOFF_WORK) FLOW_VIEW_SOURCE=$$(HANDOFF_FROM_$(1)) \
     FLOW_SDC=$$($(1)_SDC) FLOW_MACROS="$$($(1)_MACROS)" $$(HANDOFF_ENV_$(1))
 $(1)_HANDOFF_SETTINGS = $(KIT_SETTINGS) $$($(1)_HANDOFF_ENV) OUTLINE="$$(HANDOFF_OUTLINE_$(1))" \
     LAYERS="$$(HANDOFF_LAYERS_$(1))"
@@ -74,9 +82,10 @@ $$($(1)_HANDOFF_WORK)/%.stamp: FORCE
 	@scripts/stamp.sh $$@ '$$($(1)_HANDOFF_SETTINGS)' $$($(1)_HANDOFF_STAMP_$$*)
 
 $(1)_HANDOFF_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $$($(1)_COMMON) \
-    flow/handoff/outline_lef.py flow/handoff/check_lef.tcl $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_SPEF_SOURCES) $$($(1)_HANDOFF_KIT_LIBS)
+    flow/handoff/outline_lef.py flow/handoff/check_lef.tcl $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_SPEF_SOURCES) $$($(1)_HANDOFF_KIT_LIBS) \
+    $$(if $$(HANDOFF_PART_LIB_$(1)),$$(foreach corner,$(HANDOFF_CORNERS),$$(call HANDOFF_PART_LIB_$(1),$$(corner))))
 $(1)_HANDOFF_STAMP_netlist = flow/handoff/netlist.tcl $$($(1)_HANDOFF_DB)
-$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$($(1)_OUT)/6_final.gds $$($(1)_HANDOFF_SPEF_SOURCES) \
+$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$(HANDOFF_FROM_$(1))/6_final.gds $$($(1)_HANDOFF_SPEF_SOURCES) \
     $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc)
 
 # VIEWS
@@ -119,9 +128,9 @@ $$($(1)_HANDOFF_GDS): $$($(1)_HANDOFF_WORK)/copies.stamp
 	@mkdir -p $$($(1)_HANDOFF)
 	rm -f $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS) $(HANDOFF_MANIFESTS)
 	flow/handoff/copy.sh \
-	    $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_OUT)/6_final_$$(corner).spef $$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
+	    $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef $$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
 	    $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc $$($(1)_HANDOFF)/$(1)_$$(mode).sdc) \
-	    $$($(1)_OUT)/6_final.gds $$@
+	    $$(HANDOFF_FROM_$(1))/6_final.gds $$@
 
 $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS): $$($(1)_HANDOFF_GDS)
 
@@ -129,17 +138,17 @@ $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS): $$($(1)_HANDOFF_GDS)
 # Each file with the sources that it was derived from, or the file that it must still be a copy
 # of, and each view with the Liberty that it rests on.
 $(1)_HANDOFF_MANIFEST = \
-    --copy $(1)/$(1).gds=$$($(1)_OUT)/6_final.gds \
+    --copy $(1)/$(1).gds=$$(HANDOFF_FROM_$(1))/6_final.gds \
     --file $(1)/$(1).lef=$$($(1)_HANDOFF_DB) \
-    $$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$$(corner).lib=$$($(1)_HANDOFF_DB)$$(comma)$$($(1)_OUT)/6_final_$$(corner).spef$$(if \
+    $$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$$(corner).lib=$$($(1)_HANDOFF_DB)$$(comma)$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef$$(if \
         $$(HANDOFF_PART_LIB_$(1)),$$(comma)$$(call HANDOFF_PART_LIB_$(1),$$(corner)))) \
     --file $(1)/$(1).v=$$($(1)_HANDOFF_DB) \
     --file $(1)/$(1)_physical.v=$$($(1)_HANDOFF_DB) \
-    $$(foreach corner,$(HANDOFF_CORNERS),--copy $(1)/$(1)_$$(corner).spef=$$($(1)_OUT)/6_final_$$(corner).spef) \
+    $$(foreach corner,$(HANDOFF_CORNERS),--copy $(1)/$(1)_$$(corner).spef=$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef) \
     $$(foreach mode,$(HANDOFF_MODES),--copy $(1)/$(1)_$$(mode).sdc=constraints/$(1)_$$(mode).sdc) \
     $$(foreach corner,$(HANDOFF_CORNERS),$$(foreach lib,$$(call handoff_kit_libs,$(1),$$(corner)) \
         $$(if $$(HANDOFF_PART_LIB_$(1)),$$(call HANDOFF_PART_LIB_$(1),$$(corner))),--rests $(1)/$(1)_$$(corner).lib=$$(lib))) \
-    --signoff $(1)=$(HANDOFF_SIGNOFF)/$(1)
+    --signoff $(1)=$$(HANDOFF_SIGNOFF_$(1))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
@@ -149,8 +158,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # that differ from the partition's own.
 define handoff_views_srb_part
 for file in $(foreach corner,$(HANDOFF_CORNERS),srb_part_$(corner).lib) srb_part.lef; do \
-    cmp -s $(srb_part_HANDOFF_WORK)/$$file $(srb_part_OUT)/$$file \
-        || { echo "handoff: $(srb_part_HANDOFF_WORK)/$$file differs from $(srb_part_OUT)/$$file, which the top was built on"; exit 1; }; \
+    cmp -s $(srb_part_HANDOFF_WORK)/$$file $(HANDOFF_FROM_srb_part)/$$file \
+        || { echo "handoff: $(srb_part_HANDOFF_WORK)/$$file differs from $(HANDOFF_FROM_srb_part)/$$file, which the top was built on"; exit 1; }; \
 done
 cp $(srb_part_HANDOFF_WORK)/srb_part.lef $(srb_part_HANDOFF_WORK)/srb_part_handoff.lef
 endef
@@ -166,13 +175,13 @@ endef
 # The top's port arcs at the slow and fast corners against its sign-off port figures.
 HANDOFF_COMPARE_CORNERS = slow fast
 HANDOFF_COMPARE = $(srb_top_HANDOFF)/port_compare.txt
-HANDOFF_COMPARE_TIMING = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_SIGNOFF)/srb_top/timing/func/$(HANDOFF_CELLS_$(corner)))
-srb_top_HANDOFF_STAMP_compare = flow/handoff/port_compare.py constraints/srb_top_func.sdc $(HANDOFF_SIGNOFF)/srb_top/report.json \
+HANDOFF_COMPARE_TIMING = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_SIGNOFF_srb_top)/timing/func/$(HANDOFF_CELLS_$(corner)))
+srb_top_HANDOFF_STAMP_compare = flow/handoff/port_compare.py constraints/srb_top_func.sdc $(HANDOFF_SIGNOFF_srb_top)/report.json \
     $(foreach folder,$(HANDOFF_COMPARE_TIMING),$(folder)/effective.sdc $(folder)/sta.tsv $(folder)/sta.tcl)
 
 $(HANDOFF_COMPARE): $(srb_top_HANDOFF_WORK)/compare.stamp $(srb_top_HANDOFF_LEF)
 	rm -f $@ $(HANDOFF_MANIFESTS)
-	$(PYTHON) flow/handoff/port_compare.py --signoff $(HANDOFF_SIGNOFF)/srb_top --sdc constraints/srb_top_func.sdc \
+	$(PYTHON) flow/handoff/port_compare.py --signoff $(HANDOFF_SIGNOFF_srb_top) --sdc constraints/srb_top_func.sdc \
 	    --mode func --out $@ \
 	    $(foreach corner,$(HANDOFF_COMPARE_CORNERS),--view $(corner)=$(srb_top_HANDOFF)/srb_top_$(corner).lib \
 	        --clocks $(corner)=$(srb_top_HANDOFF_WORK)/clocks_$(corner).txt --timing $(corner)=$(HANDOFF_CELLS_$(corner)) \
@@ -180,7 +189,7 @@ $(HANDOFF_COMPARE): $(srb_top_HANDOFF_WORK)/compare.stamp $(srb_top_HANDOFF_LEF)
 	@sed -n '/^## Overall/,/^$$/p' $@
 
 srb_top_HANDOFF_FILES += $(HANDOFF_COMPARE)
-srb_top_HANDOFF_MANIFEST += --file srb_top/port_compare.txt=$(HANDOFF_SIGNOFF)/srb_top/report.json
+srb_top_HANDOFF_MANIFEST += --file srb_top/port_compare.txt=$(HANDOFF_SIGNOFF_srb_top)/report.json
 
 # The manifest is written on every run, since the commit and the state of the tree change without
 # the hand-off's sources. It fails on a missing or empty file and on a sign-off that does not hold.
