@@ -1,8 +1,8 @@
 # HAND-OFF
 # make handoff writes what chip integration takes of each level into build/handoff/LEVEL: the
 # final GDS, the LEF abstract, Liberty at each corner, the final netlist with and without the
-# physical-only cells, the SPEF of each corner, the SDC of each mode, and for the top a comparison
-# of its port arcs with its sign-off figures; then a manifest of them all. It builds nothing of
+# physical-only cells, the SPEF of each corner, a stand-alone SDC of each mode and corner, and for
+# the top a comparison of its port arcs with its sign-off figures; then a manifest of them all. It builds nothing of
 # the flow: it hands off the final databases that are there, and takes them only as sign-off
 # passed them, unless HANDOFF_REQUIRE_SIGNOFF=0. Each product reruns when the stamp of its
 # sources and scripts changes.
@@ -65,7 +65,7 @@ $(1)_HANDOFF_NETLIST = $$($(1)_HANDOFF)/$(1).v
 $(1)_HANDOFF_PHYSICAL = $$($(1)_HANDOFF)/$(1)_physical.v
 $(1)_HANDOFF_GDS = $$($(1)_HANDOFF)/$(1).gds
 $(1)_HANDOFF_SPEFS = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef)
-$(1)_HANDOFF_SDCS = $$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF)/$(1)_$$(mode).sdc)
+$(1)_HANDOFF_SDCS = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(mode)_$$(corner).sdc))
 $(1)_HANDOFF_FILES = $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_LEF) $$($(1)_HANDOFF_LIBS) $$($(1)_HANDOFF_NETLIST) \
     $$($(1)_HANDOFF_PHYSICAL) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS)
 
@@ -85,8 +85,7 @@ $(1)_HANDOFF_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $$($(
     flow/handoff/outline_lef.py flow/handoff/check_lef.tcl $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_SPEF_SOURCES) $$($(1)_HANDOFF_KIT_LIBS) \
     $$(if $$(HANDOFF_PART_LIB_$(1)),$$(foreach corner,$(HANDOFF_CORNERS),$$(call HANDOFF_PART_LIB_$(1),$$(corner))))
 $(1)_HANDOFF_STAMP_netlist = flow/handoff/netlist.tcl $$($(1)_HANDOFF_DB)
-$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$(HANDOFF_FROM_$(1))/6_final.gds $$($(1)_HANDOFF_SPEF_SOURCES) \
-    $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc)
+$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$(HANDOFF_FROM_$(1))/6_final.gds $$($(1)_HANDOFF_SPEF_SOURCES)
 
 # VIEWS
 # One views.tcl session for each corner, from the final database and its SPEF of that corner,
@@ -126,13 +125,12 @@ $$($(1)_HANDOFF_PHYSICAL): $$($(1)_HANDOFF_NETLIST)
 # The GDS goes last, since the rule stands for all the copies.
 $$($(1)_HANDOFF_GDS): $$($(1)_HANDOFF_WORK)/copies.stamp
 	@mkdir -p $$($(1)_HANDOFF)
-	rm -f $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS) $(HANDOFF_MANIFESTS)
+	rm -f $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_SPEFS) $(HANDOFF_MANIFESTS)
 	flow/handoff/copy.sh \
 	    $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef $$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
-	    $$(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$$(mode).sdc $$($(1)_HANDOFF)/$(1)_$$(mode).sdc) \
 	    $$(HANDOFF_FROM_$(1))/6_final.gds $$@
 
-$$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS): $$($(1)_HANDOFF_GDS)
+$$($(1)_HANDOFF_SPEFS): $$($(1)_HANDOFF_GDS)
 
 # MANIFEST ENTRIES
 # Each file with the sources that it was derived from, or the file that it must still be a copy
@@ -145,13 +143,45 @@ $(1)_HANDOFF_MANIFEST = \
     --file $(1)/$(1).v=$$($(1)_HANDOFF_DB) \
     --file $(1)/$(1)_physical.v=$$($(1)_HANDOFF_DB) \
     $$(foreach corner,$(HANDOFF_CORNERS),--copy $(1)/$(1)_$$(corner).spef=$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef) \
-    $$(foreach mode,$(HANDOFF_MODES),--copy $(1)/$(1)_$$(mode).sdc=constraints/$(1)_$$(mode).sdc) \
+    $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$$(mode)_$$(corner).sdc=constraints/$(1)_$$(mode).sdc$$(comma)$$($(1)_HANDOFF_DB)$$(comma)$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef)) \
     $$(foreach corner,$(HANDOFF_CORNERS),$$(foreach lib,$$(call handoff_kit_libs,$(1),$$(corner)) \
         $$(if $$(HANDOFF_PART_LIB_$(1)),$$(call HANDOFF_PART_LIB_$(1),$$(corner))),--rests $(1)/$(1)_$$(corner).lib=$$(lib))) \
     --signoff $(1)=$$(HANDOFF_SIGNOFF_$(1))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# STAND-ALONE SDC
+# The project's SDC count the port budgets from the mean clock arrival through the sign-off
+# command's helper, which chip integration does not have. Each level's SDC is read here in one
+# session for each mode and corner, on its final database and that corner's SPEF, with the Liberty
+# of sign-off's session for the same mode and corner. sdc.tcl then writes the SDC again with the
+# helper's reference register replaced by its early and late clock arrival as numbers.
+# $(call handoff_signoff_session,LEVEL,MODE,CORNER)
+handoff_signoff_session = $(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(HANDOFF_CELLS_$(3))
+# $(call handoff_inputs,LEVEL,MODE,CORNER,TCL): what sign-off's session read, as Tcl, with the
+# partition's view of the hand-off standing in for the one that sign-off read in another tree.
+handoff_inputs = $(PYTHON) flow/handoff/signoff_inputs.py $(call handoff_signoff_session,$(1),$(2),$(3)) \
+    --out $(4)$(if $(HANDOFF_PART_LIB_$(1)), --candidate $(call HANDOFF_PART_LIB_$(1),$(3)))
+
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
+define handoff_sdc
+$(1)_HANDOFF_STAMP_sdc_$(2)_$(3) = flow/handoff/sdc.tcl flow/handoff/signoff_inputs.py constraints/$(1)_$(2).sdc \
+    $$($(1)_HANDOFF_DB) $$(HANDOFF_FROM_$(1))/6_final_$(3).spef $$(call handoff_signoff_session,$(1),$(2),$(3))/sta.tcl \
+    $$(HANDOFF_SIGNOFF_$(1))/report.json $$(if $$(HANDOFF_PART_LIB_$(1)),$$(call HANDOFF_PART_LIB_$(1),$(3)))
+
+$$($(1)_HANDOFF)/$(1)_$(2)_$(3).sdc: $$($(1)_HANDOFF_WORK)/sdc_$(2)_$(3).stamp
+	@mkdir -p $$($(1)_HANDOFF) $$($(1)_HANDOFF_WORK)/sdc_$(2)_$(3)
+	rm -f $$@ $(HANDOFF_MANIFESTS)
+	$$(call handoff_inputs,$(1),$(2),$(3),$$($(1)_HANDOFF_WORK)/sdc_$(2)_$(3)/signoff.tcl)
+	HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_CORNER=$(3) HANDOFF_DB=$$($(1)_HANDOFF_DB) \
+	    HANDOFF_SPEF=$$(HANDOFF_FROM_$(1))/6_final_$(3).spef HANDOFF_INPUTS=$$($(1)_HANDOFF_WORK)/sdc_$(2)_$(3)/signoff.tcl \
+	    HANDOFF_TARGET=$$@ scripts/run_stage.sh $$($(1)_HANDOFF_WORK)/sdc_$(2)_$(3) $$($(1)_HANDOFF_OPENROAD) flow/handoff/sdc.tcl
+	@grep '^offset' $$($(1)_HANDOFF_WORK)/sdc_$(2)_$(3)/logs/sdc.log | sed 's/^/handoff: $(1) $(2) /'
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # The partition's views are the ones that the top was built and signed off on. Those written here
 # with the same script must be the same, byte for byte, or the top would be handed off on views
