@@ -23,6 +23,9 @@ HANDOFF_FROM_srb_part ?= $(srb_part_OUT)
 HANDOFF_FROM_srb_top ?= $(srb_top_OUT)
 HANDOFF_SIGNOFF_srb_part ?= $(HANDOFF_SIGNOFF)/srb_part
 HANDOFF_SIGNOFF_srb_top ?= $(HANDOFF_SIGNOFF)/srb_top
+# Where they lie in another working tree's build folder, the manifest finds them in sign-off's
+# records as build/... only if that folder is named here.
+HANDOFF_RECORDED_BUILD ?=
 # Every product's recipe removes the manifest first, so that a run that stops halfway leaves none.
 HANDOFF_MANIFESTS = $(HANDOFF_OUT)/manifest.json $(HANDOFF_OUT)/manifest.txt
 
@@ -228,5 +231,6 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES))
 	@echo "handoff: checking $(HANDOFF_OUT) and writing its manifest"
 	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF_OUT) --threads $(THREADS) \
 	    $(if $(filter 1,$(HANDOFF_REQUIRE_SIGNOFF)),--require-signoff) \
+	    $(if $(HANDOFF_RECORDED_BUILD),--recorded-as $(HANDOFF_RECORDED_BUILD)=build) \
 	    $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_MANIFEST))
 	@head -n 4 $(HANDOFF_OUT)/manifest.txt

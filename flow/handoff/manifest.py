@@ -7,8 +7,11 @@ whether the tree is dirty, the sources that each file was copied or derived from
 sources are the ones that the level's sign-off run hashed, and, for each timing view, the
 Liberty that it rests on with the revision that the Liberty's header states.
 
+A source under a folder given with --recorded-as DIR=NAME is looked up in sign-off's records as
+NAME/..., for a hand-off from a build folder that sign-off knew by another path.
+
 usage: manifest.py ROOT --file REL[=SOURCE[,SOURCE...]] ... --copy REL=SOURCE ... [--rests REL=LIB ...]
-           [--signoff LEVEL=DIR ...] [--require-signoff] --threads N
+           [--signoff LEVEL=DIR ...] [--recorded-as DIR=NAME ...] [--require-signoff] --threads N
 """
 import argparse
 import datetime
@@ -53,6 +56,8 @@ def main():
     parser.add_argument("--copy", action="append", default=[], help="REL=SOURCE: REL must be a copy of SOURCE")
     parser.add_argument("--rests", action="append", default=[], help="REL=LIB: the view REL rests on LIB")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=DIR of the level's sign-off run")
+    parser.add_argument("--recorded-as", action="append", default=[],
+                        help="DIR=NAME: sign-off recorded the files under DIR as NAME/...")
     parser.add_argument("--require-signoff", action="store_true",
                         help="fail unless every sign-off verdict is PASS and every source that it hashed is unchanged")
     parser.add_argument("--threads", default="")
@@ -74,6 +79,14 @@ def main():
         rel, _, lib = item.partition("=")
         rests.setdefault(rel, []).append(lib)
     signoffs = dict(item.split("=", 1) for item in args.signoff)
+    moved = [(os.path.abspath(folder), name) for folder, _, name in (item.partition("=") for item in args.recorded_as)]
+
+    def recorded_name(source):
+        path = os.path.abspath(source)
+        for folder, name in moved:
+            if path.startswith(folder + os.sep):
+                return os.path.join(name, os.path.relpath(path, folder))
+        return os.path.relpath(source)
 
     # EXPECTED AND UNEXPECTED FILES
     for rel in files:
@@ -119,7 +132,7 @@ def main():
         entry["sources"] = []
         for source in files[rel]:
             record = {"path": os.path.relpath(source), "sha256": source_hashes[source]}
-            recorded = signoff.get(level, {}).get("inputs", {}).get(os.path.relpath(source))
+            recorded = signoff.get(level, {}).get("inputs", {}).get(recorded_name(source))
             if recorded is None:
                 record["signoff"] = "not hashed by sign-off"
             elif recorded == source_hashes[source]:
