@@ -158,8 +158,10 @@ test-early: test-flow
 	$(SIGNOFF) run signoff/srb_top.toml --early $(srb_top_OUT)/3_place.odb -D part_views=$(srb_top_OUT)/part \
 	    -j $(THREADS) --out $(TEST_OUT)/srb_top_early
 
-# The flat timing and clock cases need both levels' sign-off outputs, so make signoff runs them.
-NEGATIVE_SIGNOFF_CASES = flat_missing_spef flat_short_period flat_unannotated_net clock_tight_window
+# The flat timing, clock and hand-off SDC cases need both levels' sign-off outputs, so make signoff
+# runs them.
+NEGATIVE_SIGNOFF_CASES = flat_missing_spef flat_short_period flat_unannotated_net clock_tight_window \
+    handoff_sdc_offset
 NEGATIVE_CASES = $(filter-out $(NEGATIVE_SIGNOFF_CASES),$(basename $(notdir $(wildcard tests/cases/negative/*.case))))
 
 test-negative:

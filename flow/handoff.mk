@@ -186,6 +186,52 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
+# Both SDC are read in one session of sign-off's own timing (its layout, parasitics, Liberty and
+# settings), each into a scene of its own: the project's through the helper and the hand-off's
+# with its numbers. Every port's worst setup and hold slack must agree within the tolerance.
+HANDOFF_SDC_COMPARE = $(HANDOFF_WORK)/sdc_compare.txt
+HANDOFF_SDC_TOLERANCE = 0.001
+HANDOFF_SDC_LEVELS ?= $(HANDOFF_LEVELS)
+HANDOFF_SDC_MODES ?= $(HANDOFF_MODES)
+HANDOFF_SDC_CORNERS ?= $(HANDOFF_CORNERS)
+
+# $(call handoff_sdc_session,LEVEL,MODE,CORNER): a session counts as passed only with its own PASS line.
+define handoff_sdc_session
+echo "handoff-sdc-compare: $(1) $(2) $(3)"; \
+folder=$($(1)_HANDOFF_WORK)/sdc_compare_$(2)_$(3); \
+mkdir -p $$folder; rm -f $$folder/compare.rpt; \
+if $(call handoff_inputs,$(1),$(2),$(3),$$folder/signoff.tcl) --sdc constraints/$(1)_$(2).sdc; then \
+    HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_STANDALONE=$($(1)_HANDOFF)/$(1)_$(2)_$(3).sdc \
+        HANDOFF_INPUTS=$$folder/signoff.tcl HANDOFF_REPORT=$$folder/compare.rpt HANDOFF_SESSION="$(1) $(2) $(3)" \
+        HANDOFF_TOLERANCE=$(HANDOFF_SDC_TOLERANCE) \
+        $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/handoff/sdc_compare.tcl > $$folder/compare.log 2>&1 \
+        || status=1; \
+else \
+    status=1; \
+fi; \
+grep -qxF 'result $(1) $(2) $(3): PASS' $$folder/compare.rpt 2>/dev/null || status=1; \
+sed -n '1,/^$$/p' $$folder/compare.rpt >> $(HANDOFF_SDC_COMPARE) 2>/dev/null \
+    || echo 'fail $(1) $(2) $(3): no session report, see '$$folder/compare.log >> $(HANDOFF_SDC_COMPARE); \
+grep '^fail ' $$folder/compare.rpt >> $(HANDOFF_SDC_COMPARE) 2>/dev/null; \
+grep '^result ' $$folder/compare.rpt >> $(HANDOFF_SDC_COMPARE) 2>/dev/null; \
+echo >> $(HANDOFF_SDC_COMPARE);
+endef
+
+.PHONY: handoff-sdc-compare
+handoff-sdc-compare: $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach \
+    corner,$(HANDOFF_SDC_CORNERS),$($(level)_HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "Stand-alone SDC against the helper, on sign-off's timing sessions" > $(HANDOFF_SDC_COMPARE)
+	@echo >> $(HANDOFF_SDC_COMPARE)
+	@status=0; start=$$(date +%s); \
+	$(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call \
+	    handoff_sdc_session,$(level),$(mode),$(corner))))) \
+	echo "run time $$(( $$(date +%s) - start )) s" >> $(HANDOFF_SDC_COMPARE); \
+	if [ $$status -eq 0 ]; then echo "HANDOFF SDC COMPARE PASS" >> $(HANDOFF_SDC_COMPARE); \
+	else echo "HANDOFF SDC COMPARE FAIL" >> $(HANDOFF_SDC_COMPARE); fi; \
+	cat $(HANDOFF_SDC_COMPARE); \
+	exit $$status
+
 # The partition's views are the ones that the top was built and signed off on. Those written here
 # with the same script must be the same, byte for byte, or the top would be handed off on views
 # that differ from the partition's own.
