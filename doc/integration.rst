@@ -273,13 +273,124 @@ sign-off passed, into ``build/handoff/LEVEL/``:
        and their supply connections
    * - SPEF, slow, typical and fast
      - The flow's extraction, scaled as sign-off scales it (1.12 slow, 0.88 fast)
-   * - SDC, ``func`` and ``shift``
-     - The constraints of each mode. They source the sign-off command's helper
-       ``/opt/signoff/sdc.tcl``, which the chip's timer needs too.
+   * - SDC, ``func`` and ``shift``, each at slow, typical and fast
+     - The constraints of each mode with the port budgets placed against the final clock
+       tree of that corner, in one file per mode and corner (below)
 
 A manifest lists every file with its checksum, the commit, and the Liberty revision of the
 kit's cells that each timing view rests on (0.1.4). The sign-off command times with the
 flow platform's copy (revision 0.1.3), whose cells are slightly faster.
+
+Hand-off SDC
+------------
+
+Each level is handed off with one SDC for each mode and corner (``srb_top_func_slow.sdc``,
+``srb_top_shift_fast.sdc`` and so on). They stand alone: the budgets are the project's, and
+the mean clock arrival that they count from is written in as numbers, so no helper script is
+needed to read them.
+
+In the project's SDC, the sign-off command's helper takes for every register of a clock the
+midpoint of its early and late arrival, averages these over the level's registers (SRAMs and
+partitions left out) and makes the register nearest that mean the reference pin of every port
+delay on the clock. The timer then counts each ``-max`` delay from the late clock arrival at
+that register and each ``-min`` delay from its early one. The hand-off SDC set these two
+arrivals as variables (``core_outside_early``, ``core_outside_late`` and so on) and add them
+to the budgets. An input's ``-max`` delay becomes its budget plus the late arrival and an
+output's its budget less it, and the ``-min`` delays take the early arrival in the same way.
+Both modes carry the same numbers, since case analysis does not change the trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Reference register
+     - Early (ns)
+     - Late (ns)
+     - Mean of all registers (ns)
+   * - ``srb_top``
+     - ``core_clk``
+     - Slow
+     - ``u_fifo/g_entry[17].word_q[16]_reg``
+     - 2.565
+     - 2.836
+     - 2.700
+   * - ``srb_top``
+     - ``core_clk``
+     - Typical
+     - ``u_fifo/g_entry[0].word_q[6]_reg``
+     - 1.645
+     - 1.818
+     - 1.732
+   * - ``srb_top``
+     - ``core_clk``
+     - Fast
+     - ``u_fifo/g_entry[4].word_q[36]_reg``
+     - 1.134
+     - 1.253
+     - 1.193
+   * - ``srb_top``
+     - ``reg_clk``
+     - Slow
+     - ``u_reg_port/reg_rdata[2]_reg``
+     - 0.442
+     - 0.489
+     - 0.466
+   * - ``srb_top``
+     - ``reg_clk``
+     - Typical
+     - ``u_reg_port/capture_addr[0]_reg``
+     - 0.283
+     - 0.313
+     - 0.298
+   * - ``srb_top``
+     - ``reg_clk``
+     - Fast
+     - ``u_reg_port/capture_write_reg``
+     - 0.195
+     - 0.215
+     - 0.205
+   * - ``srb_part``
+     - ``core_clk``
+     - Slow
+     - ``u_hist/queue_bin_q[1]_reg``
+     - 1.846
+     - 2.040
+     - 1.943
+   * - ``srb_part``
+     - ``core_clk``
+     - Typical
+     - ``u_hist/queue_count_q[115]_reg``
+     - 1.162
+     - 1.285
+     - 1.223
+   * - ``srb_part``
+     - ``core_clk``
+     - Fast
+     - ``u_hist/queue_count_q[108]_reg``
+     - 0.783
+     - 0.865
+     - 0.824
+
+The numbers are the final layout's clock trees at each corner, timed as sign-off times the
+level: propagated from the clock pin with the SDC's ``sg13g2_buf_4`` driving it, 5% early and
+late derates, the flow's SPEF of that corner (as handed off) and sign-off's cell Liberty
+(revision 0.1.3). They count from the clock edge at the block's clock pin. The budgets hold as
+long as the chip clocks the registers on the far side of each port at that corner's reference
+arrival. Where the chip's clock reaches such a register later than that, the difference is
+taken from input setup and output hold and given to input hold and output setup, and an
+earlier clock does the reverse. Since the insertion delay of ``core_clk`` runs from 1.193 ns
+(fast) to 2.700 ns (slow), the chip's tree must match it at every corner, not at one alone.
+The numbers hold for this layout only. An ECO that touches a clock tree needs new ones, which
+``make handoff`` writes from the new databases.
+
+We measured the numbers with ``make handoff`` at commit 6e57c13 on the final databases and
+sign-off outputs of run S7 (``flow/handoff/sdc.tcl``, one session for each level, mode and
+corner). ``make handoff-sdc-compare`` then timed each level in sign-off's own sessions with
+the project's SDC and the hand-off SDC side by side. The helper chose the registers above, as
+in sign-off's run, and every port's worst setup and hold slack agreed within 0.000004 ns at
+every level, mode and corner (1 ps allowed), over 476 to 480 port checks per session.
 
 Open items and estimates
 ------------------------
@@ -293,4 +404,5 @@ Open items and estimates
 - The SRAM timing views are the kit's own. The Liberty views of the block are timing models
   of ports only, so a chip-level flat timing run needs the netlists and SPEF of both levels.
 - The signoff command times with the platform's cell Liberty (revision 0.1.3); the views
-  were written with the kit's (0.1.4), whose cells are slower.
+  were written with the kit's (0.1.4), whose cells are slower. The numbers in the hand-off
+  SDC rest on 0.1.3, as sign-off's budgets do.

@@ -319,3 +319,5 @@ Records
   stage and global route on T11's placement.
 - ``wire_rc_calibration.rst``: the placement estimate of both levels fitted to the routed
   extraction of P05 and T11, with each stage's database timed again on the new figures.
+- ``handoff_sdc.rst``: the stand-alone hand-off SDC written from run S7's databases and timed
+  against the helper in sign-off's own sessions.

@@ -130,7 +130,8 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make check-merged-grid` | IR drop and current density of the merged upper grid of both levels, fed from the taps |
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x the workload's power, from the sign-off outputs; summary in `build/power_reports/summary.txt` |
 | `make final-pictures` | Pictures of both final GDS |
-| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, SDC, the top's port arcs against its sign-off figures, and a manifest |
+| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, a stand-alone SDC for each mode and corner, the top's port arcs against its sign-off figures, and a manifest. `HANDOFF_FROM_LEVEL` and `HANDOFF_SIGNOFF_LEVEL` take another build's folders |
+| `make handoff-sdc-compare` | Every port's setup and hold slack under the hand-off SDC against the project's SDC, in sign-off's own timing sessions of each level, mode and corner; summary in `build/handoff/work/sdc_compare.txt` |
 | `make wire-rc` | Wire figures of the flow's estimates, fitted to both levels' routed extraction, into `flow/lib/wire_rc.tcl` |
 | `make wire-rc-check` | Each level's placed, tree, global route and routed databases timed on the old and the fitted figures against the routed extraction |
 
