@@ -215,3 +215,28 @@ Findings from reading the signed-off design, each with its change.
      - Shared procedures live in the flow library. Stamps hash file contents and
        relative paths only.
      - Both flows in CI; ``make signoff`` from a fresh clone
+
+Release 1.1
+-----------
+
+The change of function in release 1.1 gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A mixed pair, with one single in the photopeak window and the other in the
+       scatter window, was rejected, so scatter coincidences in which one photon kept
+       its full energy were lost.
+     - Moderate
+     - Release 1.1 rule (interface specification, Pair classification): a pair that is
+       not in the photopeak window counts as scatter when each single lies in either
+       window, whether the windows are apart, touching or overlapping.
+     - ``test=windows``, checked against the model bin by bin with ``COUNTED`` and
+       ``REJECTED``; the model's own cases (``make test-model``)

@@ -242,8 +242,10 @@ Pair classification
 With the corrected singles A and B:
 
 - The pair is in the photopeak window if both ``e'`` lie in
-  ``[PHOTOPEAK.low, PHOTOPEAK.high]``, otherwise in the scatter window if both lie in
-  ``[SCATTER.low, SCATTER.high]``, otherwise it is rejected.
+  ``[PHOTOPEAK.low, PHOTOPEAK.high]``. Otherwise it is in the scatter window if each ``e'``
+  lies in ``[PHOTOPEAK.low, PHOTOPEAK.high]`` or in ``[SCATTER.low, SCATTER.high]``.
+  Otherwise it is rejected. A mixed pair, with one single in each window, is therefore
+  counted as scatter, and the windows may be apart, touching or overlapping.
 - The pair is rejected if ``|y'A - y'B| > AXIAL.limit``.
 - The crystals are ``a = 8 kA + (x'A >> 7)`` and ``b = 8 kB + (x'B >> 7)``, on a ring of
   128.
@@ -255,6 +257,10 @@ With the corrected singles A and B:
 
 A pair that is not rejected adds one to the count of its bin in its window, saturating
 at 2\ :sup:`32` - 1. Each partition keeps its own copy of both histograms.
+
+This is the rule of release 1.1. In release 1.0 a pair was in the scatter window only if
+both ``e'`` lay in ``[SCATTER.low, SCATTER.high]``, so a mixed pair was rejected. The
+axial and field-of-view rules and the counters are the same in both releases.
 
 Register port
 -------------

@@ -304,6 +304,36 @@ The RTL of both levels is frozen from the commit that adds this section. The out
 pin orders below are delivered to chip integration with it, and are fixed from then on. A later RTL change needs a reason from a report, a review or a failing test, and
 is made as an ECO on the frozen design.
 
+Releases
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Pair classification
+     - How it is built
+   * - 1.0
+     - Photopeak if both singles lie in the photopeak window, scatter if both lie in the
+       scatter window, otherwise rejected
+     - The frozen RTL, through the whole flow
+   * - 1.1
+     - Photopeak if both singles lie in the photopeak window, scatter if each lies in
+       either window, otherwise rejected
+     - A functional ECO on release 1.0's routed partition
+
+Release 1.1 has one reason, a change request: a mixed pair, with one single in the
+photopeak window and the other in the scatter window, was rejected by release 1.0,
+although one of its photons has scattered, so the scatter estimate lost those
+coincidences. They are now counted in the scatter window. The interface specification
+(Pair classification) gives the rule of both releases.
+
+The change is one gate level in the pair stage, so it is made as an ECO on release 1.0's
+layout rather than by building the block again. Release 1.0's RTL and scripts stay as
+they are, and make still builds release 1.0 exactly. The RTL and bench changes are a
+patch in ``eco/``, which make applies to a copy of the sources. The partition's ports,
+outline, pins, macros and clock tree do not change, nor does the top's RTL or layout.
+
 Partition outline and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

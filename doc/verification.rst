@@ -3,9 +3,10 @@ Verification plan
 
 The reference model and the testbench follow the interface specification. The model
 (``tb/srb_model.sv``) computes every count bit for bit from the events, grids and
-thresholds, and 108 hand-worked cases in ``tests/cases/model_cases.txt`` check it on its
-own. The bench drives ``srb_top`` through its ports only and compares every drained bin,
-counter and register with the model. The same bench tests the partition where it
+thresholds. The hand-worked cases in ``tests/cases/model_cases.txt`` check it on its own
+(``make test-model``, 332 checks), mixed pairs at every window edge among them. The
+bench drives ``srb_top`` through its ports only and compares every drained bin, counter
+and register with the model. The same bench tests the partition where it
 stands, as ``dut.u_part0``.
 
 Bench runs
@@ -15,6 +16,21 @@ Every run starts with both resets and a full grid load, checks the port protocol
 throughout (``rd_data`` held while stalled, ``reg_rdata`` changing only at the edge where
 ``reg_ack`` rises, ``reg_ack`` changing only at ``reg_clk`` edges, ``ev_ready`` and
 ``rd_valid`` low in reset) and ends in a watchdog if it hangs.
+
+The host and the sorter drive every field that the interface leaves free with random
+values:
+
+- ``reg_wdata`` on reads, and the unused bits of every register write;
+- ``reg_addr``, ``reg_write`` and ``reg_wdata`` between accesses, either held or changed,
+  and in the slow-host runs also changed while ``reg_ack`` is high;
+- any data written to the read-only and unlisted addresses;
+- ``ev_data`` while ``ev_valid`` is low, and generated offers withdrawn while
+  ``ev_ready`` is low;
+- ``rd_ready``, except in the acquisition and the drain-rate measurement of
+  ``test=workload``;
+- ``scan_in``, with ``scan_en`` and ``test_mode`` at 0, in every run but
+  ``test=workload``, whose activity sets the power figures;
+- the high half of grid word column 7, which no lookup reads.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +69,14 @@ throughout (``rd_data`` held while stalled, ``reg_rdata`` changing only at the e
    * - ``test=random``
      - Random operations, resets at their minimum length alone and together, random
        back-pressure, a slow host.
+   * - ``test=windows``
+     - Pairs with each single at ``low`` - 1, ``low``, ``high`` and ``high`` + 1 of either
+       window, against every other edge and against a single inside the other window
+       only, in both orders. Seven layouts: apart and touching in both orders, overlapping
+       at either end of the photopeak window, and photopeak inside scatter. Every pair has
+       a bin of its own, so the drain checks each classification against the model.
+       ``COUNTED`` and ``REJECTED`` are read after each layout, and the thresholds are
+       read back with random ``reg_wdata``.
 
 Other checks
 ------------
@@ -107,8 +131,69 @@ and runs every check above on the final layouts. Its summary is in
 Mutation
 --------
 
-``signoff`` draws 30 mutants over all modules and 20 in control logic at each level. The
-survivors are named, with their nature, in the notes of each level's ``mutants`` check. A mutant that a
-legal test can reach gets a test; a lost reset on a register that a minimum-length reset
-flushes, or a clock gate's test enable in functional mode, changes nothing that the
-ports can show.
+``signoff`` draws 30 mutants over all modules and 20 in control logic at each level. A
+mutant that a legal test can reach gets a test. In the release 1.1 function runs
+(``signoff run`` of both levels with ``--only design,bench,coverage,mutants``, bench of
+commit ebb8f63) the bench caught 26 of 30 and 19 of 20 mutants of the partition's draws
+and 26 of 30 and 19 of 20 of the top's. The same runs on the release 1.0 sources caught
+26 of 30 and 18 of 20 at both levels.
+
+No port of ``srb_top`` can show the survivors below. Three of them are lost resets on
+registers that load at every edge and that a minimum-length reset flushes, since both
+clocks run during a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Mutant
+     - Level
+     - Answer
+   * - ``u_correct.done_q`` never reset
+     - Partition
+     - Loaded from ``start`` at every edge, so flushed by the reset.
+   * - ``~test_mode`` stuck at 1 in ``read_access`` of a histogram RAM
+     - Partition
+     - Differs only with ``test_mode`` high, which the interface holds at 0 in
+       functional use.
+   * - ``u_reset_sync.stage1_q`` stuck at 1
+     - Partition
+     - The partition leaves reset one core edge early. The top sends it nothing until
+       ``core_ready``, four edges after its own reset synchronizer releases.
+   * - ``u_pair.first_scatter_q`` never reset
+     - Partition
+     - The first single of every pair loads it before the second single uses it, and a
+       core reset empties the pipeline, so no pair meets a stale value.
+   * - ``u_lookup.host_select_q`` stuck at 0 in ``u_lookup.busy`` (control)
+     - Partition
+     - The partition's ``idle`` rises in the same cycle as ``cfg_done`` at the end of a
+       grid read instead of one cycle later. The top returns both through the same spine
+       stages and reads ``idle`` only into ``STATUS`` at the decode of a later access,
+       when both agree. The partition's own ``idle`` port shows it, but no bench drives
+       the partition alone.
+   * - ``g_drain_north_stage.u_stage.pipe_q`` never reset
+     - Top
+     - Loaded at every edge from the drain sequencer, which the reset holds at zero, so
+       flushed while the partitions are still in reset.
+   * - ``u_part0.u_reset_sync.stage2_q`` never reset
+     - Top
+     - Partition 0 enters reset at the first core edge after ``core_rst_n`` falls instead
+       of at once. The top is already in reset and sends nothing in that edge. A
+       histogram write still in flight is removed by the post-reset clear, and the host
+       reloads every grid word after a core reset.
+   * - ``u_part0.u_lookup.second_due_q`` never reset
+     - Top
+     - Loaded from the port register ``pair_valid_q`` at every edge, so flushed by the
+       reset.
+   * - ``preload_pending_q`` stuck at 0 in ``u_part1.u_hist.busy``
+     - Top
+     - The term is redundant. ``preload_pending_q`` is high only in the cycle after a pair
+       or a drain took the update pipe, when ``address_pair_q`` or ``address_drain_q``
+       holds ``busy`` high anyway. ``signoff`` did not prove it equivalent at the top.
+   * - ``u_part2.cfg_store`` stuck at 1 in ``photopeak_store`` (control)
+     - Top
+     - The register core forwards only writes of ``PHOTOPEAK`` to the partitions and
+       answers a read from its own copy. The partition's held address is therefore
+       ``0x004`` only with the data of that write, which the thresholds already hold. The
+       reads of ``PHOTOPEAK`` with random ``reg_wdata`` in ``test=windows`` leave it
+       alive.

@@ -114,7 +114,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density, merged-grid and power-report fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
+| `make test` | The test command: the model's own cases, sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density, merged-grid and power-report fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
 | `make signoff` | Both levels to GDS, `signoff` on the partition and then the top, and every check of the project's own beside them; summary in `build/signoff/summary.txt` |
 | `make part-gds`, `make top-gds` | The flow of one level to its GDS |
 | `make part-views` | The partition's LEF and Liberty (one corner a session) from its routed database |
@@ -122,6 +122,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make check-floorplan`, `make check-top` | Floorplan and scan targets of a partition or top database (TopMetal2 spacing at the top) |
 | `make top-channel` | Global route of the placed top, with the event channel's overflow |
 | `make top-detours` | Nets and repeater chains that the top's global route detours, from its global-route database |
+| `make test-model` | The reference model against its hand-worked cases, in Verilator |
 | `make test-xreset` | Four-state reset simulation in Icarus |
 | `make scanflush-part`, `make scanflush-top` | Scan shift simulation of a final netlist through every chain |
 | `make flat-timing` | Flat timing of the top with every partition copy, from both levels' sign-off outputs |
