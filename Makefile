@@ -128,6 +128,7 @@ include flow/scanflush.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
+include flow/function_eco.mk
 include flow/wire_rc.mk
 
 # TESTS
@@ -135,16 +136,43 @@ include flow/wire_rc.mk
 SIGNOFF ?= signoff
 TEST_OUT = $(BUILD)/test
 
-.PHONY: test test-function test-xreset test-flow test-early test-negative
-test: test-function test-xreset test-current-density test-merged-grid test-power-reports test-flow test-early test-negative
+.PHONY: test test-model test-function test-xreset test-flow test-early test-negative
+test: test-model test-function test-xreset test-current-density test-merged-grid test-power-reports test-flow test-early test-negative
 
-test-function:
+# The reference model against its hand-worked cases, release 1.0's from the checkout and release
+# 1.1's from the patched copy.
+MODEL_OUT = $(BUILD)/model
+
+# $(call model_cases,NAME,SOURCES)
+define model_cases
+	mkdir -p $(MODEL_OUT)/$(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(MODEL_OUT)/$(1)/obj \
+	    --top-module srb_model_tb -o model_tb $(2)/tb/srb_model.sv $(2)/tb/srb_model_tb.sv > $(MODEL_OUT)/$(1).log 2>&1
+	$(MODEL_OUT)/$(1)/obj/model_tb +cases=$(2)/tests/cases/model_cases.txt > $(MODEL_OUT)/$(1)/cases.log
+	grep -v '^- ' $(MODEL_OUT)/$(1)/cases.log
+	! grep -q 'BENCH FAIL' $(MODEL_OUT)/$(1)/cases.log
+	grep -qx 'BENCH PASS' $(MODEL_OUT)/$(1)/cases.log
+endef
+
+test-model: eco-src
+	$(call model_cases,release_1_0,.)
+	$(call model_cases,release_1_1,$(ECO_SRC))
+
+# Release 1.1's bench carries coverage and mutants. Release 1.0's frozen RTL and bench are run
+# without them, which its own sign-off covers.
+test-function: eco-src
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/srb_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/srb_part_function
-	$(SIGNOFF) run signoff/srb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(TEST_OUT)/srb_top_function
+	$(SIGNOFF) run signoff/srb_part_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(TEST_OUT)/srb_part_eco_function
+	$(SIGNOFF) run signoff/srb_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(TEST_OUT)/srb_top_eco_function
+	$(SIGNOFF) run signoff/srb_part.toml --only lock,design,bench -j $(THREADS) --out $(TEST_OUT)/srb_part_function
+	$(SIGNOFF) run signoff/srb_top.toml --only lock,design,bench -j $(THREADS) --out $(TEST_OUT)/srb_top_function
+
+XRESET_DESIGN ?= designs/srb_top.json
 
 test-xreset:
-	BUILD=$(abspath $(BUILD))/xreset tests/xreset/run.sh
+	BUILD=$(abspath $(BUILD))/xreset DESIGN=$(XRESET_DESIGN) tests/xreset/run.sh
 
 # CI places the top on the placed partition's abstract, since routing the partition takes most
 # of an hour.

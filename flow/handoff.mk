@@ -169,7 +169,7 @@ handoff_inputs = $(PYTHON) flow/handoff/signoff_inputs.py $(call handoff_signoff
 
 # $(call handoff_sdc,LEVEL,MODE,CORNER)
 define handoff_sdc
-$(1)_HANDOFF_STAMP_sdc_$(2)_$(3) = flow/handoff/sdc.tcl flow/handoff/signoff_inputs.py constraints/$(1)_$(2).sdc \
+$(1)_HANDOFF_STAMP_sdc_$(2)_$(3) = flow/handoff/sdc.tcl flow/handoff/signoff_session.tcl flow/handoff/signoff_inputs.py constraints/$(1)_$(2).sdc \
     $$($(1)_HANDOFF_DB) $$(HANDOFF_FROM_$(1))/6_final_$(3).spef $$(call handoff_signoff_session,$(1),$(2),$(3))/sta.tcl \
     $$(HANDOFF_SIGNOFF_$(1))/report.json $$(if $$(HANDOFF_PART_LIB_$(1)),$$(call HANDOFF_PART_LIB_$(1),$(3)))
 

@@ -41,48 +41,103 @@ endef
 # The floorplan writes the taps that the top's configuration lists as its power sources.
 SIGNOFF_TAPS = $(srb_top_OUT)/reports/power_sources.toml
 SIGNOFF_SOURCES_CHECK = test -s $(SIGNOFF_TAPS) \
-    && test "$$(grep -cxF -f $(SIGNOFF_TAPS) signoff/srb_top.toml)" -eq "$$(wc -l < $(SIGNOFF_TAPS))"
+    && test "$$(grep -cxF -f $(SIGNOFF_TAPS) signoff/srb_top_common.toml)" -eq "$$(wc -l < $(SIGNOFF_TAPS))"
 
 # Pictures of each level's final GDS, drawn with the kit's layer colours.
 SIGNOFF_PICTURE = $(KLAYOUT) -zz -rd picture_width=800 \
     -rd layer_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -r scripts/gds_picture.py
 
+SIGNOFF_PICTURE_GDS ?= $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/6_final.gds)
+
 .PHONY: final-pictures
 final-pictures:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_PICTURE) -rd gds_file=$(BUILD)/$(level)/6_final.gds \
-	    -rd png_file=$(SIGNOFF_OUT)/$(level)_final.png &&) true
+	$(foreach gds,$(SIGNOFF_PICTURE_GDS),$(SIGNOFF_PICTURE) -rd gds_file=$(gds) \
+	    -rd png_file=$(SIGNOFF_OUT)/$(notdir $(patsubst %/,%,$(dir $(gds))))_final.png &&) true
+
+# RELEASES
+# make signoff signs off release 1.1: it rebuilds release 1.0's levels as the ECO's start, builds
+# the ECO partition and the top's ECO GDS, runs the command on both ECO levels and every own check
+# on the ECO design. Release 1.0's own sign-off runs only with SIGNOFF_RELEASE=1.0, which signs off
+# release 1.0 alone, as it was released. Each level's configuration and build folder share a name.
+SIGNOFF_RELEASE ?= 1.1
+ifeq ($(SIGNOFF_RELEASE),1.0)
+SIGNOFF_PART = srb_part
+SIGNOFF_TOP = srb_top
+SIGNOFF_TOP_LEFS = $(srb_top_LEFS) $(srb_top_PART_LEF)
+SIGNOFF_XRESET_DESIGN = designs/srb_top.json
+else ifeq ($(SIGNOFF_RELEASE),1.1)
+SIGNOFF_PART = srb_part_eco
+SIGNOFF_TOP = srb_top_eco
+SIGNOFF_TOP_LEFS = $(ECO_TOP_LEFS)
+SIGNOFF_XRESET_DESIGN = $(ECO_SRC)/designs/srb_top.json
+else
+$(error SIGNOFF_RELEASE is 1.0 or 1.1, not $(SIGNOFF_RELEASE))
+endif
+
+# The own checks read both levels' final databases and netlists and their sign-off folders.
+SIGNOFF_PART_DIR = $(BUILD)/$(SIGNOFF_PART)
+SIGNOFF_TOP_DIR = $(BUILD)/$(SIGNOFF_TOP)
+SIGNOFF_CHECK_VARS = SCANFLUSH_PART_NETLIST=$(SIGNOFF_PART_DIR)/6_final.v \
+    SCANFLUSH_TOP_NETLIST=$(SIGNOFF_TOP_DIR)/6_final.v \
+    FLAT_PART_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP) \
+    MERGED_GRID_PART_DB=$(SIGNOFF_PART_DIR)/6_final.odb MERGED_GRID_PART_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) \
+    MERGED_GRID_TOP_DB=$(SIGNOFF_TOP_DIR)/6_final.odb MERGED_GRID_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP) \
+    MERGED_GRID_TOP_LEFS="$(SIGNOFF_TOP_LEFS)"
+
+define signoff_own_checks
+	$(call signoff_step,scanflush_part,$(MAKE) scanflush-part $(SIGNOFF_CHECK_VARS))
+	$(call signoff_step,scanflush_top,$(MAKE) scanflush-top $(SIGNOFF_CHECK_VARS))
+	$(call signoff_step,flat_timing,$(MAKE) flat-timing $(SIGNOFF_CHECK_VARS))
+	$(call signoff_step,clock_report,$(MAKE) clock-report $(SIGNOFF_CHECK_VARS))
+	$(call signoff_step,flat_timing_cases,THREADS=$(THREADS) NEGATIVE_PART=$(SIGNOFF_PART) NEGATIVE_TOP=$(SIGNOFF_TOP) \
+	    tests/negative/run.sh $(NEGATIVE_SIGNOFF_CASES))
+	$(call signoff_step,current_density_part,$(MAKE) check-current-density \
+	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) CURRENT_DENSITY_DB=$(SIGNOFF_PART_DIR)/6_final.odb)
+	$(call signoff_step,current_density_top,$(MAKE) check-current-density \
+	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP) CURRENT_DENSITY_DB=$(SIGNOFF_TOP_DIR)/6_final.odb)
+	$(call signoff_step,merged_grid,$(MAKE) check-merged-grid $(SIGNOFF_CHECK_VARS))
+	$(call signoff_step,floorplan_part,$(MAKE) check-floorplan)
+	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(SIGNOFF_TOP_DIR)/6_final.odb)
+	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
+	$(call signoff_step,xreset,$(MAKE) test-xreset XRESET_DESIGN=$(SIGNOFF_XRESET_DESIGN))
+	$(call signoff_step,pictures,$(MAKE) final-pictures \
+	    SIGNOFF_PICTURE_GDS="$(SIGNOFF_PART_DIR)/6_final.gds $(SIGNOFF_TOP_DIR)/6_final.gds")
+	@cat $(SIGNOFF_SUMMARY)
+	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "SIGNOFF SUMMARY FAIL"; exit 1; fi
+	@echo "SIGNOFF SUMMARY PASS"
+endef
+
+# $(call signoff_beside,NAME,COMMAND,VERDICT): a build step that runs beside another, with its verdict
+# written to a file of its own.
+define signoff_beside
+if $(2) > $(SIGNOFF_OUT)/$(1).log 2>&1; then \
+    echo "pass  $(1)" > $(3); \
+else \
+    echo "FAIL  $(1)  (see $(SIGNOFF_OUT)/$(1).log)" > $(3); \
+fi
+endef
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@echo "# make signoff, commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with local changes'), THREADS=$(THREADS)" > $(SIGNOFF_SUMMARY)
+	@echo "# make signoff, release $(SIGNOFF_RELEASE), commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with local changes'), THREADS=$(THREADS)" > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_part,$(MAKE) part-gds part-views)
+ifeq ($(SIGNOFF_RELEASE),1.0)
 	@echo "signoff step: srb_part, beside build_top"
 	@$(call signoff_level_run,srb_part) > $(SIGNOFF_OUT)/srb_part.verdict & \
-	if $(MAKE) top-gds > $(SIGNOFF_OUT)/build_top.log 2>&1; then \
-	    echo "pass  build_top" > $(SIGNOFF_OUT)/build_top.verdict; \
-	else \
-	    echo "FAIL  build_top  (see $(SIGNOFF_OUT)/build_top.log)" > $(SIGNOFF_OUT)/build_top.verdict; \
-	fi; \
+	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
 	wait; \
 	cat $(SIGNOFF_OUT)/srb_part.verdict $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
-	$(call signoff_level,srb_top)
-	$(call signoff_step,scanflush_part,$(MAKE) scanflush-part)
-	$(call signoff_step,scanflush_top,$(MAKE) scanflush-top)
-	$(call signoff_step,flat_timing,$(MAKE) flat-timing)
-	$(call signoff_step,clock_report,$(MAKE) clock-report)
-	$(call signoff_step,flat_timing_cases,THREADS=$(THREADS) tests/negative/run.sh $(NEGATIVE_SIGNOFF_CASES))
-	$(call signoff_step,current_density_part,$(MAKE) check-current-density \
-	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/srb_part CURRENT_DENSITY_DB=$(srb_part_OUT)/6_final.odb)
-	$(call signoff_step,current_density_top,$(MAKE) check-current-density \
-	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/srb_top CURRENT_DENSITY_DB=$(srb_top_OUT)/6_final.odb)
-	$(call signoff_step,merged_grid,$(MAKE) check-merged-grid)
-	$(call signoff_step,floorplan_part,$(MAKE) check-floorplan)
-	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(srb_top_OUT)/6_final.odb)
-	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
-	$(call signoff_step,xreset,$(MAKE) test-xreset)
-	$(call signoff_step,pictures,$(MAKE) final-pictures)
-	@cat $(SIGNOFF_SUMMARY)
-	@if grep -q '^FAIL' $(SIGNOFF_SUMMARY); then echo "SIGNOFF SUMMARY FAIL"; exit 1; fi
-	@echo "SIGNOFF SUMMARY PASS"
+else
+	@echo "signoff step: build_part_eco and srb_part_eco, beside build_top"
+	@{ $(call signoff_beside,build_part_eco,$(MAKE) eco-part eco-part-views,$(SIGNOFF_OUT)/build_part_eco.verdict); \
+	$(call signoff_level_run,srb_part_eco) > $(SIGNOFF_OUT)/srb_part_eco.verdict; } & \
+	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
+	wait; \
+	cat $(SIGNOFF_OUT)/build_part_eco.verdict $(SIGNOFF_OUT)/srb_part_eco.verdict \
+	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
+	$(call signoff_step,build_top_eco,$(MAKE) eco-top)
+endif
+	$(call signoff_level,$(SIGNOFF_TOP))
+	$(signoff_own_checks)

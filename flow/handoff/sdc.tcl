@@ -4,6 +4,7 @@ set corner $::env(HANDOFF_CORNER)
 set db_file $::env(HANDOFF_DB)
 set spef_file $::env(HANDOFF_SPEF)
 source $::env(HANDOFF_INPUTS)
+source flow/handoff/signoff_session.tcl
 
 proc fail {message} {
     puts "HANDOFF ERROR: $message"
@@ -28,18 +29,12 @@ read_db $db_file
 
 proc read_parasitics {} {
     global spef_file
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef_file] 1]
-    read_spef $spef_file
-    sta::set_path_divider /
+    read_signoff_parasitics $spef_file
 }
 read_parasitics
 
 # PROJECT CONSTRAINTS
-dict for {name value} $signoff_vars {
-    set ::$name $value
-    set ::env($name) $value
-}
-set ::clock_tree_built 1
+set_signoff_vars $signoff_vars
 source $sdc_file
 
 # The arrivals are read as sign-off times the design, with every clock propagated and the

@@ -4,6 +4,7 @@ set report $::env(HANDOFF_REPORT)
 set session $::env(HANDOFF_SESSION)
 set tolerance $::env(HANDOFF_TOLERANCE)
 source $::env(HANDOFF_INPUTS)
+source flow/handoff/signoff_session.tcl
 
 set lines {}
 set failures {}
@@ -45,17 +46,11 @@ read_db $signoff_odb
 
 proc read_parasitics {} {
     global signoff_spef
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $signoff_spef] 1]
-    read_spef -name signoff $signoff_spef
-    sta::set_path_divider /
+    read_signoff_parasitics $signoff_spef -name signoff
 }
 read_parasitics
 
-dict for {name value} $signoff_vars {
-    set ::$name $value
-    set ::env($name) $value
-}
-set ::clock_tree_built 1
+set_signoff_vars $signoff_vars
 
 # TWO SCENES
 # Each SDC is read into a mode of its own, on the same Liberty and parasitics. Once sourced, the

@@ -4,6 +4,9 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/negative
 threads=${THREADS:-4}
+# Cases that read sign-off outputs take them from these levels' folders.
+part=${NEGATIVE_PART:-srb_part}
+top=${NEGATIVE_TOP:-srb_top}
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
     cases=($(cd "$root/tests/cases/negative" && ls *.case | sed 's/\.case$//'))

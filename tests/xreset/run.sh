@@ -1,12 +1,14 @@
 #!/bin/sh
-# Builds and runs the four-state reset simulation; RTL_FILES replaces the design's file list.
+# Builds and runs the four-state reset simulation; DESIGN names another design file, and RTL_FILES
+# replaces its file list.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/xreset}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 if [ -z "$RTL_FILES" ]; then
-    RTL_FILES=$(cd "$ROOT" && python3 -c "import json; print(' '.join(json.load(open('designs/srb_top.json'))['files']))")
+    RTL_FILES=$(cd "$ROOT" && python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+        "${DESIGN:-designs/srb_top.json}")
 fi
 mkdir -p "$BUILD"
 cd "$ROOT"
