@@ -240,3 +240,37 @@ The change of function in release 1.1 gets the same review.
        window, whether the windows are apart, touching or overlapping.
      - ``test=windows``, checked against the model bin by bin with ``COUNTED`` and
        ``REJECTED``; the model's own cases (``make test-model``)
+
+Hand-off of release 1.0
+-----------------------
+
+Findings from reading release 1.0's hand-off, each with its change in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The hand-off SDC sourced the sign-off command's helper for the mean clock arrival,
+       which chip integration does not have, so its port budgets could not be read
+       outside this project.
+     - Serious
+     - One SDC for each level, mode and corner, with the arrivals written as numbers from
+       the final database (integration notes, Hand-off SDC). The project's own SDC are
+       unchanged.
+     - ``make handoff-sdc-compare``: every port's slack under both SDC in sign-off's own
+       sessions, within 1 ps; the negative case ``handoff_sdc_offset``
+   * - R19
+     - Both levels caught 26 of 30 mutants, exactly the bar, and two survivors looked
+       reachable by a legal access, such as a read with ``reg_wdata`` not zero.
+     - Moderate
+     - The release 1.1 bench drives every field that the interface leaves free with random
+       values. Each survivor is answered in the verification plan (Mutation), with the
+       reason that no port of the top shows it.
+     - ``make test`` (mutants at both levels); the partition's ``idle`` port alone is not
+       checked, which the verification plan lists

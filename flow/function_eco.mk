@@ -130,3 +130,17 @@ $(srb_top_eco_OUT)/6_final.gds: $(srb_top_eco_OUT)/gds.stamp $(srb_top_eco_OUT)/
 
 .PHONY: eco-top
 eco-top: $(srb_top_eco_OUT)/6_final.gds
+
+# TOP KEPT
+# The ECO top's database must be release 1.0's, byte for byte. Sign-off's frozen check refuses a
+# start that is the final layout itself, so this comparison stands in for it.
+ECO_TOP_KEPT_START ?= $(srb_top_OUT)/6_final.odb
+ECO_TOP_KEPT_END ?= $(srb_top_eco_OUT)/6_final.odb
+
+.PHONY: check-top-kept
+check-top-kept:
+	@test -s $(ECO_TOP_KEPT_START) && test -s $(ECO_TOP_KEPT_END) \
+	    || { echo "top kept: a database is missing or empty"; exit 1; }
+	@cmp -s $(ECO_TOP_KEPT_START) $(ECO_TOP_KEPT_END) \
+	    || { echo "top kept: $(ECO_TOP_KEPT_END) differs from $(ECO_TOP_KEPT_START)"; exit 1; }
+	@echo "top kept: $(ECO_TOP_KEPT_END) is $(ECO_TOP_KEPT_START), byte for byte"

@@ -15,14 +15,17 @@ HANDOFF_CORNERS = fast typ slow
 HANDOFF_MODES = func shift
 HANDOFF_SIGNOFF = $(BUILD)/signoff
 HANDOFF_REQUIRE_SIGNOFF ?= 1
+# With HANDOFF_ACCEPT_TOOL_OPEN=1 the gate also takes an OPEN verdict whose open items are all rows
+# of signoff/pending that name a fault of the command (tool:), and the manifest lists each one.
+HANDOFF_ACCEPT_TOOL_OPEN ?= 0
 
 # The folders that each level is handed off from: its final database with the SPEF, GDS and views
-# beside it, and its sign-off run. A later build sets them to its own, for example
-# HANDOFF_FROM_srb_part=build/srb_part_eco HANDOFF_SIGNOFF_srb_part=build/signoff/srb_part_eco.
-HANDOFF_FROM_srb_part ?= $(srb_part_OUT)
-HANDOFF_FROM_srb_top ?= $(srb_top_OUT)
-HANDOFF_SIGNOFF_srb_part ?= $(HANDOFF_SIGNOFF)/srb_part
-HANDOFF_SIGNOFF_srb_top ?= $(HANDOFF_SIGNOFF)/srb_top
+# beside it, and its sign-off run. They follow SIGNOFF_RELEASE, release 1.1's ECO folders unless
+# it is 1.0, and another build can name its own.
+HANDOFF_FROM_srb_part ?= $(BUILD)/$(SIGNOFF_PART)
+HANDOFF_FROM_srb_top ?= $(BUILD)/$(SIGNOFF_TOP)
+HANDOFF_SIGNOFF_srb_part ?= $(HANDOFF_SIGNOFF)/$(SIGNOFF_PART)
+HANDOFF_SIGNOFF_srb_top ?= $(HANDOFF_SIGNOFF)/$(SIGNOFF_TOP)
 # Where they lie in another working tree's build folder, the manifest finds them in sign-off's
 # records as build/... only if that folder is named here.
 HANDOFF_RECORDED_BUILD ?=
@@ -277,6 +280,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES))
 	@echo "handoff: checking $(HANDOFF_OUT) and writing its manifest"
 	@$(PYTHON) flow/handoff/manifest.py $(HANDOFF_OUT) --threads $(THREADS) \
 	    $(if $(filter 1,$(HANDOFF_REQUIRE_SIGNOFF)),--require-signoff) \
+	    $(if $(filter 1,$(HANDOFF_ACCEPT_TOOL_OPEN)),--accept-tool-open) \
 	    $(if $(HANDOFF_RECORDED_BUILD),--recorded-as $(HANDOFF_RECORDED_BUILD)=build) \
 	    $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_MANIFEST))
 	@head -n 4 $(HANDOFF_OUT)/manifest.txt

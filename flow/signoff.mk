@@ -118,6 +118,13 @@ else \
 fi
 endef
 
+# The own checks alone, on levels that are built and signed off already.
+.PHONY: signoff-checks
+signoff-checks:
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "# make signoff-checks, release $(SIGNOFF_RELEASE), commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with local changes'), THREADS=$(THREADS)" > $(SIGNOFF_SUMMARY)
+	$(signoff_own_checks)
+
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -138,6 +145,7 @@ else
 	cat $(SIGNOFF_OUT)/build_part_eco.verdict $(SIGNOFF_OUT)/srb_part_eco.verdict \
 	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_top_eco,$(MAKE) eco-top)
+	$(call signoff_step,top_kept,$(MAKE) check-top-kept)
 endif
 	$(call signoff_level,$(SIGNOFF_TOP))
 	$(signoff_own_checks)

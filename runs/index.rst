@@ -301,6 +301,27 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - E1
+     - ``srb_part_eco``
+     - commit 02f3946 and the next commit's changes, release 1.1 ECO on a copy of S7's
+       partition
+     - ECO stage, final, GDS, views, full sign-off: PASS (frozen, equiv and goals in)
+     - +0.253
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.29
+   * - E1
+     - ``srb_top_eco``
+     - the same, release 1.0's top (S7) on E1's partition
+     - GDS streamed again, full sign-off: OPEN (frozen, ``tool:``); every own check passes
+     - +0.655
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -321,3 +342,5 @@ Records
   extraction of P05 and T11, with each stage's database timed again on the new figures.
 - ``handoff_sdc.rst``: the stand-alone hand-off SDC written from run S7's databases and timed
   against the helper in sign-off's own sessions.
+- ``release_1_1_eco.rst``: E1, the release 1.1 ECO on S7's routed partition, the trial of three
+  routing methods, and both ECO levels' sign-off.

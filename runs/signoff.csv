@@ -16,6 +16,23 @@ srb_part,setup_slack_ns,0.253039
 srb_part,synth_cells,11349
 srb_part,timed_endpoints,10302
 srb_part,wire_length_um,921807
+srb_part_eco,bench_acquisition_end_ns,1.25905e+06
+srb_part_eco,bench_acquisition_start_ns,1.1e+06
+srb_part_eco,bench_coincidences_per_kcycle,1000
+srb_part_eco,bench_drain_cycles_per_kbin,1013
+srb_part_eco,cell_area_um2,246503
+srb_part_eco,core_area_um2,1.27377e+06
+srb_part_eco,die_area_um2,1.29208e+06
+srb_part_eco,excepted_endpoints,8
+srb_part_eco,exceptions,6
+srb_part_eco,hold_slack_ns,0.035334
+srb_part_eco,max_delays_ns,4.854
+srb_part_eco,period_ns,9.708
+srb_part_eco,power_mw,22.9695
+srb_part_eco,setup_slack_ns,0.253039
+srb_part_eco,synth_cells,11347
+srb_part_eco,timed_endpoints,10302
+srb_part_eco,wire_length_um,922054
 srb_top,bench_acquisition_end_ns,1.25905e+06
 srb_top,bench_acquisition_start_ns,1.1e+06
 srb_top,bench_coincidences_per_kcycle,1000
@@ -33,3 +50,20 @@ srb_top,setup_slack_ns,0.654952
 srb_top,synth_cells,8960
 srb_top,timed_endpoints,14890
 srb_top,wire_length_um,1.50111e+06
+srb_top_eco,bench_acquisition_end_ns,1.25905e+06
+srb_top_eco,bench_acquisition_start_ns,1.1e+06
+srb_top_eco,bench_coincidences_per_kcycle,1000
+srb_top_eco,bench_drain_cycles_per_kbin,1013
+srb_top_eco,cell_area_um2,310564
+srb_top_eco,core_area_um2,8.58289e+06
+srb_top_eco,die_area_um2,8.62829e+06
+srb_top_eco,excepted_endpoints,354
+srb_top_eco,exceptions,25
+srb_top_eco,hold_slack_ns,0.061886
+srb_top_eco,max_delays_ns,14.562
+srb_top_eco,period_ns,9.708
+srb_top_eco,power_mw,105.523
+srb_top_eco,setup_slack_ns,0.654952
+srb_top_eco,synth_cells,8960
+srb_top_eco,timed_endpoints,14890
+srb_top_eco,wire_length_um,1.50111e+06

@@ -49,6 +49,16 @@ def git(*args):
         return None
 
 
+def open_items(report):
+    """The items that a sign-off run left open, each with its pending row's reason."""
+    found = []
+    for check, body in (report.get("checks") or {}).items():
+        for item in body.get("items", []):
+            if item.get("pending") and item.get("status") not in ("pass", "n/a"):
+                found.append((f"{check}:{item.get('name', '')}", item["pending"]))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root")
@@ -60,6 +70,8 @@ def main():
                         help="DIR=NAME: sign-off recorded the files under DIR as NAME/...")
     parser.add_argument("--require-signoff", action="store_true",
                         help="fail unless every sign-off verdict is PASS and every source that it hashed is unchanged")
+    parser.add_argument("--accept-tool-open", action="store_true",
+                        help="with --require-signoff, take an OPEN verdict whose every open item is a tool: row")
     parser.add_argument("--threads", default="")
     args = parser.parse_args()
 
@@ -110,9 +122,10 @@ def main():
         try:
             with open(path) as channel:
                 report = json.load(channel)
-            signoff[level] = {"report": path, "verdict": report.get("verdict", "?"), "inputs": report.get("inputs", {})}
+            signoff[level] = {"report": path, "verdict": report.get("verdict", "?"), "inputs": report.get("inputs", {}),
+                              "open": open_items(report)}
         except (OSError, ValueError) as error:
-            signoff[level] = {"report": path, "verdict": f"unreadable ({error})", "inputs": {}}
+            signoff[level] = {"report": path, "verdict": f"unreadable ({error})", "inputs": {}, "open": []}
     source_hashes = {}
     for sources in list(files.values()) + list(rests.values()):
         for source in sources:
@@ -160,6 +173,9 @@ def main():
         views.append({"view": rel, "rests_on": basis})
 
     for level, record in signoff.items():
+        tool_only = record["open"] and all(reason.startswith("tool:") for item, reason in record["open"])
+        if record["verdict"] == "OPEN" and tool_only and args.accept_tool_open:
+            continue
         if record["verdict"] != "PASS" and args.require_signoff:
             errors.append(f"{level}'s sign-off verdict is {record['verdict']}, not PASS ({record['report']})")
 
@@ -174,7 +190,8 @@ def main():
         "dirty": dirty,
         "changed": changes,
         "threads": args.threads,
-        "signoff": {level: {"report": record["report"], "verdict": record["verdict"]}
+        "signoff": {level: {"report": record["report"], "verdict": record["verdict"],
+                            "open": [{"item": item, "reason": reason} for item, reason in record["open"]]}
                     for level, record in signoff.items()},
         "files": entries,
         "timing_views": views,
@@ -190,6 +207,8 @@ def main():
         lines.append(f"threads {args.threads}")
     for level, record in sorted(signoff.items()):
         lines.append(f"signoff {level} {record['verdict']} ({record['report']})")
+        for item, reason in record["open"]:
+            lines.append(f"open {level} {item}: {reason}")
     lines.append("")
     lines.append("# sha256 bytes path [sources: sign-off state]")
     for entry in entries:

@@ -74,6 +74,66 @@ partitions' outputs reach it 40% into the cycle (run T05).
 - The flat check and the flow read the kit's cell Liberty (revision 0.1.4); the signoff
   command reads the flow platform's copy (revision 0.1.3), whose cells are faster.
 
+## Release 1.1
+
+Release 1.1 counts a mixed pair, with one single in the photopeak window and the other in
+the scatter window, in the scatter window; release 1.0 rejected it (interface
+specification, Pair classification). The change is made as a functional ECO on release
+1.0's routed partition (specification, Releases):
+
+- The RTL and bench changes are the patch `eco/release_1_1.patch`, which make applies to a
+  copy of the sources in `build/eco_src`. Release 1.0's RTL and scripts are unchanged.
+- `flow/eco/cones.py` finds the one changed register input (`u_pair/counted_q_reg/D`) by
+  simulating release 1.0's routed netlist and the patched synthesis on the same random
+  vectors. The ECO stage (`flow/srb_part/function_eco.tcl`) adds 7 gates for its new cone,
+  sweeps the 6 gates of the old one, places the new gates with every other cell locked (16
+  filler cells give way) and routes the touched nets among the wires of every other net.
+  The router moved 5 neighbouring nets; sign-off counts 33 nets rerouted (20 rerouted, 7
+  added, 6 removed) of 14,974. The method was chosen from a trial of three
+  ([runs/release_1_1_eco.rst](runs/release_1_1_eco.rst)).
+- Kept: the partition's placement, ports, pins, pin order, outline, macros and clock tree,
+  and the top's RTL, database and netlist byte for byte. The top's GDS is streamed again
+  with the ECO partition's GDS.
+- Each ECO level has its own configuration (`signoff/srb_part_eco.toml`,
+  `signoff/srb_top_eco.toml`) with the same locked limits, a `[frozen]` table and, at the
+  partition, goals on cells added, removed and moved and nets rerouted.
+
+`make signoff` signs off release 1.1: it builds release 1.0's levels from the frozen
+sources as the ECO's start, builds the ECO, runs `signoff` on both ECO levels and every
+check of the project's own on the ECO design. Release 1.0's own sign-off does not run
+there. `make signoff SIGNOFF_RELEASE=1.0` builds and signs off release 1.0 exactly as it
+was released.
+
+Run E1 made the ECO and its sign-off on a copy of run S7's build folder, which holds
+release 1.0's databases (commit 02f3946 with the working changes of the next commit; the
+records are in [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst)):
+
+| Target | Specification | Partition | Top | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 30 passed, frozen and equiv included | OPEN: 30 passed, frozen open (below) | E1 |
+| ECO goals | cells added <= 7, removed <= 6, moved 0, nets rerouted <= 33 | 7, 6, 0, 33 | | E1 |
+| Setup, slow corner with OCV | slack >= 0 at 9.708 ns | +0.253 ns | +0.655 ns | E1 |
+| Hold, slow and fast corners | slack >= 0 | +0.035 ns | +0.062 ns | E1 |
+| Flat timing, every corner and mode | slack >= 0; the project aims at 0.05 ns | | setup +0.211 ns, hold +0.072 ns | E1 |
+| Power at the peak workload | | 22.97 mW | 105.5 mW | E1 |
+| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.313% | E1 |
+| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.8615% (`u_part1`, VDD) | | E1 |
+| Current density at 1.25 x | < 70% of the DC limit | 36.5% | 27.1% | E1 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 19 | 26 and 19 | E1 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | E1 |
+| Own checks | all pass | scan flush of both netlists, flat timing, clock report and its case, flat timing cases, current density, merged grid, both floorplan checks, power sources, four-state reset: all pass | | E1 |
+
+Release 1.1 is not signed off yet, and not released:
+
+- The fresh-clone `make signoff` of release 1.1, its hand-off, power reports and
+  `signoff run --release` have not been made. Run R1 started it at commit 02f3946, before
+  the frozen row below was written.
+- The top's `frozen` check stays open with a `tool:` row in `signoff/pending`. The ECO top
+  keeps release 1.0's database byte for byte, and the command stops with "frozen.start is
+  the final layout itself"; release 1.0's DEF as the start cannot be read (ODB-0167).
+  `make check-top-kept` compares the two databases instead, and `make signoff` runs it.
+  With the row open, the top's verdict is OPEN and `signoff run --release` cannot pass.
+
 ## Release 1.0
 
 Release 1.0 is commit c525dab: the design of commit d7e8317 with the figures that its
@@ -114,8 +174,11 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: the model's own cases, sign-off of lock, design, bench, coverage and mutants at both levels, the four-state reset simulation, the current-density, merged-grid and power-report fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
-| `make signoff` | Both levels to GDS, `signoff` on the partition and then the top, and every check of the project's own beside them; summary in `build/signoff/summary.txt` |
+| `make test` | The test command: the model's own cases of both releases, sign-off of lock, design, bench, coverage and mutants at both ECO levels (lock, design and bench of release 1.0), the four-state reset simulation, the current-density, merged-grid and power-report fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
+| `make signoff` | Release 1.1: release 1.0's levels to GDS, the ECO partition and the ECO top's GDS, `signoff` on both ECO levels and every check of the project's own on them; summary in `build/signoff/summary.txt`. `SIGNOFF_RELEASE=1.0` builds and signs off release 1.0 alone |
+| `make signoff-checks` | The checks of the project's own alone, on levels already built and signed off (either release) |
+| `make eco-src`, `make eco-part`, `make eco-part-views`, `make eco-top` | The patched sources, the ECO partition to GDS from release 1.0's final partition, its views, and the top streamed with it |
+| `make check-top-kept` | The ECO top's database against release 1.0's, byte for byte |
 | `make part-gds`, `make top-gds` | The flow of one level to its GDS |
 | `make part-views` | The partition's LEF and Liberty (one corner a session) from its routed database |
 | `make part-place`, `make top-place` | The flow of one level through detailed placement |
@@ -131,7 +194,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make check-merged-grid` | IR drop and current density of the merged upper grid of both levels, fed from the taps |
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x the workload's power, from the sign-off outputs; summary in `build/power_reports/summary.txt` |
 | `make final-pictures` | Pictures of both final GDS |
-| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, a stand-alone SDC for each mode and corner, the top's port arcs against its sign-off figures, and a manifest. `HANDOFF_FROM_LEVEL` and `HANDOFF_SIGNOFF_LEVEL` take another build's folders |
+| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, a stand-alone SDC for each mode and corner, the top's port arcs against its sign-off figures, and a manifest. It hands off the release that `SIGNOFF_RELEASE` names (1.1 unless set), and `HANDOFF_FROM_LEVEL` and `HANDOFF_SIGNOFF_LEVEL` take another build's folders. `HANDOFF_ACCEPT_TOOL_OPEN=1` lets an OPEN verdict through when every open item is a `tool:` row, and the manifest lists them |
 | `make handoff-sdc-compare` | Every port's setup and hold slack under the hand-off SDC against the project's SDC, in sign-off's own timing sessions of each level, mode and corner; summary in `build/handoff/work/sdc_compare.txt` |
 | `make wire-rc` | Wire figures of the flow's estimates, fitted to both levels' routed extraction, into `flow/lib/wire_rc.tcl` |
 | `make wire-rc-check` | Each level's placed, tree, global route and routed databases timed on the old and the fitted figures against the routed extraction |
