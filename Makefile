@@ -129,6 +129,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/wire_rc.mk
+include flow/fill.mk
 
 # TESTS
 # The README's test command. Each signoff run gets its own folder, since a run empties it.
