@@ -1,7 +1,48 @@
+# METAL AND ACTIV FILL
+# make part-fill and make top-fill write each level's final GDS with its fill as 6_final_fill.gds.
+# The top's is streamed again from its DEF with the filled partition in place, and then filled in
+# its own area. FILL_PART_DIR and FILL_TOP_DIR are the build folders that hold each level's final
+# GDS, DEF and (for the partition) abstract, FILL_PART_OUT and FILL_TOP_OUT where the results go.
+# An ECO build sets them to its own folders.
+FILL_PART_DIR ?= $(srb_part_OUT)
+FILL_TOP_DIR ?= $(srb_top_OUT)
+FILL_PART_OUT ?= $(FILL_PART_DIR)
+FILL_TOP_OUT ?= $(FILL_TOP_DIR)
+FILL_PART_GDS = $(FILL_PART_OUT)/6_final_fill.gds
+FILL_TOP_STREAM = $(FILL_TOP_OUT)/6_final_part_fill.gds
+FILL_TOP_GDS = $(FILL_TOP_OUT)/6_final_fill.gds
+FILL_TOP_LEFS = $(filter-out $(srb_top_PART_LEF),$(srb_top_LEFS)) $(FILL_PART_DIR)/srb_part.lef
+FILL_TOP_KIT_GDS = $(filter-out $(SRB_PART_GDS),$(srb_top_KIT_GDS)) $(FILL_PART_GDS)
+
+$(FILL_PART_GDS): $(FILL_PART_DIR)/6_final.gds scripts/gds_fill.py
+	@mkdir -p $(FILL_PART_OUT)
+	scripts/run_stage.sh $(FILL_PART_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
+	    -rd box_file=$(FILL_PART_OUT)/6_final_fill.boxes -rd top_layer=TopMetal1 -r scripts/gds_fill.py
+
+# The stream's log is named apart from the level's own def_to_gds log, which it would overwrite
+# in the level's folder.
+$(FILL_TOP_STREAM): $(FILL_TOP_DIR)/6_final.def $(FILL_PART_GDS) $(FILL_PART_DIR)/srb_part.lef scripts/def_to_gds.py
+	@mkdir -p $(FILL_TOP_OUT)/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd lef_files="$(abspath $(FILL_TOP_LEFS))" \
+	    -rd gds_files="$(FILL_TOP_KIT_GDS)" -rd map_file=$(KIT_MAP) -r scripts/def_to_gds.py \
+	    > $(FILL_TOP_OUT)/logs/part_fill_stream.log 2>&1 || { tail -n 20 $(FILL_TOP_OUT)/logs/part_fill_stream.log; exit 1; }
+
+$(FILL_TOP_GDS): $(FILL_TOP_STREAM) scripts/gds_fill.py
+	scripts/run_stage.sh $(FILL_TOP_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
+	    -rd box_file=$(FILL_TOP_OUT)/6_final_fill.boxes -rd top_layer=TopMetal2 -rd blocks=srb_part \
+	    -r scripts/gds_fill.py
+
+.PHONY: part-fill top-fill
+part-fill: $(FILL_PART_GDS)
+top-fill: $(FILL_TOP_GDS)
+
 # DENSITY
 # The kit's density rules on a GDS, and the density of each layer over the chip area and in its
 # lowest and highest window (scripts/density_windows.py, since the deck marks only the windows that
-# break a rule). make density takes any GDS, such as a release's.
+# break a rule). make density takes any GDS, such as a release's. The deck takes the layout's
+# extent as the chip area unless a prBoundary (189/0) is drawn, so the top is also judged on a
+# copy with its L outline on that layer: the notch is a quarter of the extent, and it is the
+# chip's, so it stays empty.
 DENSITY_DECK = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --density_only \
     --density_thr=$(THREADS)
 
@@ -21,6 +62,21 @@ DENSITY_GDS ?= $(srb_part_OUT)/6_final.gds
 DENSITY_TOP ?= srb_part
 DENSITY_OUT ?= $(BUILD)/density/$(DENSITY_TOP)
 
-.PHONY: density
+$(FILL_TOP_OUT)/6_final_fill_outline.gds: $(FILL_TOP_GDS) scripts/density_outline.py
+	$(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ -r scripts/density_outline.py
+
+# The top's two runs are targets of their own, so that make -j2 runs them side by side.
+.PHONY: density part-density top-density top-density-extent top-density-outline
 density:
 	$(call density_run,$(DENSITY_GDS),$(DENSITY_TOP),$(DENSITY_OUT))
+
+part-density: $(FILL_PART_GDS)
+	$(call density_run,$(FILL_PART_GDS),srb_part,$(FILL_PART_OUT)/density/fill)
+
+top-density: top-density-extent top-density-outline
+
+top-density-extent: $(FILL_TOP_GDS)
+	$(call density_run,$(FILL_TOP_GDS),srb_top,$(FILL_TOP_OUT)/density/fill)
+
+top-density-outline: $(FILL_TOP_OUT)/6_final_fill_outline.gds
+	$(call density_run,$(FILL_TOP_OUT)/6_final_fill_outline.gds,srb_top,$(FILL_TOP_OUT)/density/fill_outline)
