@@ -80,3 +80,74 @@ top-density-extent: $(FILL_TOP_GDS)
 
 top-density-outline: $(FILL_TOP_OUT)/6_final_fill_outline.gds
 	$(call density_run,$(FILL_TOP_OUT)/6_final_fill_outline.gds,srb_top,$(FILL_TOP_OUT)/density/fill_outline)
+
+# DRC
+# The kit's main deck on each filled GDS, as its runner splits it into tables. DRC_FLAGS can
+# take the extra rules in too (DRC_FLAGS=).
+DRC_FLAGS ?= --disable_extra_rules
+DRC_DECK = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --no_density --mp=$(THREADS) $(DRC_FLAGS)
+
+# $(call drc_run,GDS,TOP,FOLDER)
+define drc_run
+	@rm -rf $(3) && mkdir -p $(dir $(3))
+	$(DRC_DECK) --path=$(1) --topcell=$(2) --run_dir=$(3) > $(3).log 2>&1 || true
+	@grep -E 'Violated|Total DRC Run time|No DRC violations' $(3).log
+	@grep -q 'Total DRC Run time' $(3).log || { echo "drc: $(3) did not finish" >&2; exit 1; }
+
+endef
+
+.PHONY: part-fill-drc top-fill-drc
+part-fill-drc: $(FILL_PART_GDS)
+	$(call drc_run,$(FILL_PART_GDS),srb_part,$(FILL_PART_OUT)/drc/fill)
+
+top-fill-drc: $(FILL_TOP_GDS)
+	$(call drc_run,$(FILL_TOP_GDS),srb_top,$(FILL_TOP_OUT)/drc/fill)
+
+# FILL AND TIMING
+# Each level's final database is extracted twice with the flow's procedures, as it stands and
+# with its GDS fill as grounded special wires, and both are timed in each mode. The top's filled
+# run is timed through the partition's views written from the partition's filled extraction.
+FILL_TIMING_OUT ?= $(BUILD)/fill_timing
+FILL_TIMING_MODES = func shift
+FILL_TIMING_SESSION = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+FILL_PART_VIEWS = $(FILL_TIMING_OUT)/srb_part/fill_views
+
+# $(call fill_timing_extract,LEVEL,STATE,DATABASE,BOXES,VIEWS)
+define fill_timing_extract
+	@mkdir -p $(FILL_TIMING_OUT)/$(1)/$(2)
+	$($(1)_ENV) FLOW_OUT=$(FILL_TIMING_OUT)/$(1)/$(2) FLOW_PART_VIEWS=$(5) FILL_TIMING_STEP=extract \
+	    FILL_TIMING_DB=$(3) FILL_TIMING_BOXES=$(4) \
+	    scripts/run_stage.sh $(FILL_TIMING_OUT)/$(1)/$(2) $(FILL_TIMING_SESSION) scripts/fill_timing.tcl
+
+endef
+
+# $(call fill_timing_mode,LEVEL,STATE,DATABASE,VIEWS,MODE)
+define fill_timing_mode
+	$($(1)_ENV) FLOW_OUT=$(FILL_TIMING_OUT)/$(1)/$(2) FLOW_PART_VIEWS=$(4) FLOW_SDC=constraints/$(1)_$(5).sdc \
+	    FILL_TIMING_STEP=time FILL_TIMING_DB=$(3) $(FILL_TIMING_SESSION) scripts/fill_timing.tcl \
+	    > $(FILL_TIMING_OUT)/$(1)/$(2)/timing_$(5).log 2>&1 || { tail -n 20 $(FILL_TIMING_OUT)/$(1)/$(2)/timing_$(5).log; exit 1; }
+
+endef
+
+# $(call fill_timing_level,LEVEL,STATE,DATABASE,BOXES,VIEWS)
+define fill_timing_level
+$(call fill_timing_extract,$(1),$(2),$(3),$(4),$(5))
+$(foreach mode,$(FILL_TIMING_MODES),$(call fill_timing_mode,$(1),$(2),$(3),$(5),$(mode)))
+endef
+
+.PHONY: fill-timing
+fill-timing: $(FILL_PART_GDS) $(FILL_TOP_GDS)
+	$(call fill_timing_level,srb_part,base,$(FILL_PART_DIR)/6_final.odb,,)
+	$(call fill_timing_level,srb_part,fill,$(FILL_PART_DIR)/6_final.odb,$(FILL_PART_OUT)/6_final_fill.boxes,)
+	@mkdir -p $(FILL_PART_VIEWS)
+	for corner in fast typ slow; do \
+	    $(srb_part_ENV) FLOW_OUT=$(FILL_PART_VIEWS) FLOW_VIEW_SOURCE=$(FILL_TIMING_OUT)/srb_part/fill \
+	        FLOW_CORNER=$$corner scripts/run_stage.sh $(FILL_PART_VIEWS) $(FILL_TIMING_SESSION) \
+	        flow/srb_part/views.tcl || exit 1; \
+	done
+	$(call fill_timing_level,srb_top,base,$(FILL_TOP_DIR)/6_final.odb,,$(FILL_PART_DIR))
+	$(call fill_timing_level,srb_top,fill,$(FILL_TOP_DIR)/6_final.odb,$(FILL_TOP_OUT)/6_final_fill.boxes,$(FILL_PART_VIEWS))
+	python3 scripts/fill_timing_compare.py --out $(FILL_TIMING_OUT)/compare.txt \
+	    $(foreach level,srb_part srb_top,$(foreach mode,$(FILL_TIMING_MODES),\
+	        --row $(level) $(mode) $(FILL_TIMING_OUT)/$(level)/base/timing_$(mode).txt \
+	        $(FILL_TIMING_OUT)/$(level)/fill/timing_$(mode).txt))
