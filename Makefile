@@ -130,6 +130,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 include flow/function_eco.mk
 include flow/wire_rc.mk
+include flow/fill.mk
 
 # TESTS
 # The README's test command. Each signoff run gets its own folder, since a run empties it.
