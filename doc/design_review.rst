@@ -274,3 +274,26 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
        reason that no port of the top shows it.
      - ``make test`` (mutants at both levels); the partition's ``idle`` port alone is not
        checked, which the verification plan lists
+   * - R17
+     - Release 1.0's GDS carried no metal or Activ fill and the kit's density rules were
+       never run, so a maximum-density excess inside the hard block, which the chip's fill
+       cannot mend, would have gone unseen, and the chip's fill over the block would add
+       capacitance that sign-off never saw.
+     - Serious
+     - Run D1 found no maximum broken in release 1.0 and every metal under its minimum.
+       Release 1.1's GDS are filled in each level's own free area (``make part-fill``,
+       ``make top-fill``), the cells' outlines kept out and the notch left empty, and both
+       ECO configurations judge the kit's density rules.
+     - Runs D1 and F1 (``runs/density_release_1_0.rst``); ``make fill-timing`` for the
+       effect on the worst paths; sign-off ``drc`` with ``[decks] density``
+   * - R18
+     - The open item "peak power not measured" misread the requirements, which define the
+       peak workload as the bench's sustained full-rate acquisition with every coincidence
+       in a window: that is the acquisition window of ``test=workload``, whose power
+       sign-off already reports.
+     - Minor
+     - The specification and the README say so. The power over 1 us sub-windows of that
+       window shows how flat it is.
+     - Sub-window power of the partition on release 1.0's databases (159 windows, 21.82 to
+       23.21 mW against 22.96 mW over the whole window); the top's and a fast-corner
+       sensitivity are not finished

@@ -398,9 +398,11 @@ chip ring on the south and west edges only, because the east and north edges fac
 TDC and its quiet supply. ``u_part2`` and ``u_part3`` are fed from the west taps over the
 longest runs, so their straps are sized first.
 
-The static IR-drop limit is 2% at 1.25 times the peak workload's power. The drop is
-linear in the load current, so this is 1.6% at the workload's power, which sign-off
-measures. The drops of the two levels add, so we share it out: 1.2% to the top and
+The static IR-drop limit is 2% at 1.25 times the peak workload's power. The peak workload
+is the bench's sustained full-rate acquisition with every coincidence in an energy window,
+which is the acquisition window of ``test=workload``, so the power that sign-off measures
+over that window is the peak workload's power. The drop is linear in the load current, so
+the limit is 1.6% at that power. The drops of the two levels add, so we share it out: 1.2% to the top and
 0.4% to each partition. Supply current density at 1.25 times the peak power stays under
 70% of the technology LEF's DC limit in every strap and via.
 

@@ -3,9 +3,9 @@
 # The top's is streamed again from its DEF with the filled partition in place, and then filled in
 # its own area. FILL_PART_DIR and FILL_TOP_DIR are the build folders that hold each level's final
 # GDS, DEF and (for the partition) abstract, FILL_PART_OUT and FILL_TOP_OUT where the results go.
-# An ECO build sets them to its own folders.
-FILL_PART_DIR ?= $(srb_part_OUT)
-FILL_TOP_DIR ?= $(srb_top_OUT)
+# They follow SIGNOFF_RELEASE, release 1.1's ECO folders unless it is 1.0.
+FILL_PART_DIR ?= $(BUILD)/$(SIGNOFF_PART)
+FILL_TOP_DIR ?= $(BUILD)/$(SIGNOFF_TOP)
 FILL_PART_OUT ?= $(FILL_PART_DIR)
 FILL_TOP_OUT ?= $(FILL_TOP_DIR)
 FILL_PART_GDS = $(FILL_PART_OUT)/6_final_fill.gds

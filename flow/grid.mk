@@ -2,12 +2,12 @@
 # TopMetal2 and TopMetal1 of the top and of every partition copy, solved as one network for each
 # rail. The loads are the TopVia1 currents of both levels' sign-off runs at 1.25 times the peak
 # workload's power, and the taps are the only sources. The databases must be the ones that the
-# sign-off runs were given.
-MERGED_GRID_TOP_DB ?= $(BUILD)/srb_top/6_final.odb
-MERGED_GRID_PART_DB ?= $(BUILD)/srb_part/6_final.odb
-MERGED_GRID_TOP_SIGNOFF ?= $(BUILD)/signoff/srb_top
-MERGED_GRID_PART_SIGNOFF ?= $(BUILD)/signoff/srb_part
-MERGED_GRID_TOP_LEFS ?= $(srb_top_LEFS) $(srb_top_PART_LEF)
+# sign-off runs were given. They follow SIGNOFF_RELEASE, as make power-reports does through them.
+MERGED_GRID_TOP_DB ?= $(BUILD)/$(SIGNOFF_TOP)/6_final.odb
+MERGED_GRID_PART_DB ?= $(BUILD)/$(SIGNOFF_PART)/6_final.odb
+MERGED_GRID_TOP_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_TOP)
+MERGED_GRID_PART_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_PART)
+MERGED_GRID_TOP_LEFS ?= $(SIGNOFF_TOP_LEFS)
 MERGED_GRID_PART_LEFS ?= $(srb_part_LEFS)
 MERGED_GRID_TAPS ?= signoff/srb_top_common.toml
 MERGED_GRID_NETS ?= VDD VSS

@@ -91,7 +91,7 @@ $(1)_HANDOFF_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $$($(
     flow/handoff/outline_lef.py flow/handoff/check_lef.tcl $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_SPEF_SOURCES) $$($(1)_HANDOFF_KIT_LIBS) \
     $$(if $$(HANDOFF_PART_LIB_$(1)),$$(foreach corner,$(HANDOFF_CORNERS),$$(call HANDOFF_PART_LIB_$(1),$$(corner))))
 $(1)_HANDOFF_STAMP_netlist = flow/handoff/netlist.tcl $$($(1)_HANDOFF_DB)
-$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$(HANDOFF_FROM_$(1))/6_final.gds $$($(1)_HANDOFF_SPEF_SOURCES)
+$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$(HANDOFF_FROM_$(1))/$(SIGNOFF_GDS) $$($(1)_HANDOFF_SPEF_SOURCES)
 
 # VIEWS
 # One views.tcl session for each corner, from the final database and its SPEF of that corner,
@@ -134,7 +134,7 @@ $$($(1)_HANDOFF_GDS): $$($(1)_HANDOFF_WORK)/copies.stamp
 	rm -f $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_SPEFS) $(HANDOFF_MANIFESTS)
 	flow/handoff/copy.sh \
 	    $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef $$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
-	    $$(HANDOFF_FROM_$(1))/6_final.gds $$@
+	    $$(HANDOFF_FROM_$(1))/$(SIGNOFF_GDS) $$@
 
 $$($(1)_HANDOFF_SPEFS): $$($(1)_HANDOFF_GDS)
 
@@ -142,7 +142,7 @@ $$($(1)_HANDOFF_SPEFS): $$($(1)_HANDOFF_GDS)
 # Each file with the sources that it was derived from, or the file that it must still be a copy
 # of, and each view with the Liberty that it rests on.
 $(1)_HANDOFF_MANIFEST = \
-    --copy $(1)/$(1).gds=$$(HANDOFF_FROM_$(1))/6_final.gds \
+    --copy $(1)/$(1).gds=$$(HANDOFF_FROM_$(1))/$(SIGNOFF_GDS) \
     --file $(1)/$(1).lef=$$($(1)_HANDOFF_DB) \
     $$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$$(corner).lib=$$($(1)_HANDOFF_DB)$$(comma)$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef$$(if \
         $$(HANDOFF_PART_LIB_$(1)),$$(comma)$$(call HANDOFF_PART_LIB_$(1),$$(corner)))) \

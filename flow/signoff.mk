@@ -60,15 +60,18 @@ final-pictures:
 # the ECO partition and the top's ECO GDS, runs the command on both ECO levels and every own check
 # on the ECO design. Release 1.0's own sign-off runs only with SIGNOFF_RELEASE=1.0, which signs off
 # release 1.0 alone, as it was released. Each level's configuration and build folder share a name.
+# Release 1.1's GDS carry metal and Activ fill, which release 1.0's never had.
 SIGNOFF_RELEASE ?= 1.1
 ifeq ($(SIGNOFF_RELEASE),1.0)
 SIGNOFF_PART = srb_part
 SIGNOFF_TOP = srb_top
+SIGNOFF_GDS = 6_final.gds
 SIGNOFF_TOP_LEFS = $(srb_top_LEFS) $(srb_top_PART_LEF)
 SIGNOFF_XRESET_DESIGN = designs/srb_top.json
 else ifeq ($(SIGNOFF_RELEASE),1.1)
 SIGNOFF_PART = srb_part_eco
 SIGNOFF_TOP = srb_top_eco
+SIGNOFF_GDS = 6_final_fill.gds
 SIGNOFF_TOP_LEFS = $(ECO_TOP_LEFS)
 SIGNOFF_XRESET_DESIGN = $(ECO_SRC)/designs/srb_top.json
 else
@@ -138,13 +141,13 @@ ifeq ($(SIGNOFF_RELEASE),1.0)
 	cat $(SIGNOFF_OUT)/srb_part.verdict $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
 else
 	@echo "signoff step: build_part_eco and srb_part_eco, beside build_top"
-	@{ $(call signoff_beside,build_part_eco,$(MAKE) eco-part eco-part-views,$(SIGNOFF_OUT)/build_part_eco.verdict); \
+	@{ $(call signoff_beside,build_part_eco,$(MAKE) eco-part eco-part-views part-fill,$(SIGNOFF_OUT)/build_part_eco.verdict); \
 	$(call signoff_level_run,srb_part_eco) > $(SIGNOFF_OUT)/srb_part_eco.verdict; } & \
 	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
 	wait; \
 	cat $(SIGNOFF_OUT)/build_part_eco.verdict $(SIGNOFF_OUT)/srb_part_eco.verdict \
 	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
-	$(call signoff_step,build_top_eco,$(MAKE) eco-top)
+	$(call signoff_step,build_top_eco,$(MAKE) eco-top top-fill)
 	$(call signoff_step,top_kept,$(MAKE) check-top-kept)
 endif
 	$(call signoff_level,$(SIGNOFF_TOP))

@@ -126,7 +126,8 @@ file, copied, and the command refuses to compare a layout with itself. A start g
 release 1.0's DEF could not be read (ODB-0167, the grid's via rule ``viaTop1Array``). The
 check stays open with a ``tool:`` row in ``signoff/pending``, and ``make check-top-kept``
 compares the two databases byte for byte instead; a negative case shows it failing on two
-different files. ``levels`` passed on the ECO partition's own report. The top's figures
+different files. Run again with the row in place, the top ended
+``SIGNOFF OPEN srb_top_eco (not signed off): 31 passed; open: frozen``. ``levels`` passed on the ECO partition's own report. The top's figures
 equal S7's: setup +0.655 ns, hold +0.062 ns, IR drop 0.313%, power 105.52 mW.
 
 ``make signoff-checks`` then ran every check of the project's own on the ECO design:
@@ -135,5 +136,24 @@ clock report, the flat timing cases, current density (36.51% and 27.11% of the D
 the merged grid (worst copy 0.8615%, ``u_part1`` VDD), both floorplan checks, the power
 sources and the four-state reset simulation of the patched RTL: ``SIGNOFF SUMMARY PASS``.
 
-Not done in E1: fill and the density rules, the hand-off and the power reports. Run R1
-repeats the whole chain from a fresh clone at commit 02f3946.
+Fill
+----
+
+``make part-fill`` then filled E1's partition GDS (33 s) and ``make top-fill`` streamed the
+top with it and filled the top's own area (106 s). ``signoff run --only drc,lvs`` on the
+filled partition, with ``[decks] density``:
+
+::
+
+    PASS  lvs          11 of 11 items passed, 538 s
+    FAIL  drc          3 of 4 items passed, 759 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (810.00, 398.79) in srb_part
+
+Every other density rule and the main deck pass. The partition carries no TopMetal2, which
+is the top's layer and runs over every copy, so the item stands as a ``tool:`` row and the
+top's density run judges TopMetal2. The partition's full sign-off has not been run again on
+the filled GDS, so the top's ``levels`` check cannot pass on it yet.
+
+``make handoff HANDOFF_ACCEPT_TOOL_OPEN=1`` then handed off E1's ECO levels before the fill
+(manifest: ``signoff srb_part PASS``, ``signoff srb_top OPEN`` with the frozen row listed).
+Run R1 repeats the whole chain from a fresh clone at commit 02f3946, before the fill.

@@ -8,7 +8,7 @@ design = "build/eco_src/designs/srb_part.json"
 [files]
 synth = "build/srb_part_eco/1_synth.v"
 odb = "build/srb_part_eco/6_final.odb"
-gds = "build/srb_part_eco/6_final.gds"
+gds = "build/srb_part_eco/6_final_fill.gds"
 
 # The ECO stage removes these gates of release 1.0's pair stage, which drive nothing once the
 # counted register takes its new cone (build/srb_part_eco/reports/function_eco_cells.txt).
@@ -38,3 +38,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 33
+
+# The GDS carries metal and Activ fill in the level's own free area (make part-fill, top-fill), so
+# the kit's density rules are judged.
+[decks]
+density = true

@@ -12,12 +12,12 @@ part_views = "build/srb_part_eco"
 [files]
 synth = "build/srb_top/1_synth.v"
 odb = "build/srb_top_eco/6_final.odb"
-gds = "build/srb_top_eco/6_final.gds"
+gds = "build/srb_top_eco/6_final_fill.gds"
 
 [[macro]]
 name = "srb_part"
 lef = "$part_views/srb_part.lef"
-gds = "build/srb_part_eco/6_final.gds"
+gds = "build/srb_part_eco/6_final_fill.gds"
 lib = { slow = "$part_views/srb_part_slow.lib", typical = "$part_views/srb_part_typ.lib", fast = "$part_views/srb_part_fast.lib" }
 report = "build/signoff/srb_part_eco/report.json"
 
@@ -25,3 +25,8 @@ report = "build/signoff/srb_part_eco/report.json"
 start = "build/srb_top/6_final.odb"
 keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the top keeps release 1.0's layout, and only its partition views and GDS change"
+
+# The GDS carries metal and Activ fill in the level's own free area (make part-fill, top-fill), so
+# the kit's density rules are judged.
+[decks]
+density = true
