@@ -319,3 +319,7 @@ Records
   stage and global route on T11's placement.
 - ``wire_rc_calibration.rst``: the placement estimate of both levels fitted to the routed
   extraction of P05 and T11, with each stage's database timed again on the new figures.
+- ``density_release_1_0.rst``: D1, the kit's density rules on release 1.0's GDS of both
+  levels.
+- ``fill_trial.rst``: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC
+  and effect on timing.
