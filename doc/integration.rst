@@ -281,13 +281,68 @@ A manifest lists every file with its checksum, the commit, and the Liberty revis
 kit's cells that each timing view rests on (0.1.4). The sign-off command times with the
 flow platform's copy (revision 0.1.3), whose cells are slightly faster.
 
+Fill and density
+----------------
+
+Release 1.0 carries no metal or Activ fill. ``make part-fill`` and ``make top-fill`` add it
+to each level's final GDS as ``6_final_fill.gds``, in the level's top cell on the kit's fill
+datatype (22): Activ, Metal1 to Metal5 and TopMetal1 at both levels, and TopMetal2 at the top.
+A cell keeps fill out of its outline on the layers that it draws (standard cells Activ and
+Metal1, SRAMs Activ to Metal4, the partition copies Activ to TopMetal1), and fill keeps 0.8 um
+from the level's own Metal1 to Metal5 and the kit's distances elsewhere. The top fills only
+inside its L, and the notch stays empty. The top's filled GDS holds the partition's filled
+GDS. GatPoly is not filled.
+
+Run F1 filled the GDS of release 1.0 as a trial. The kit's density deck then passes the
+partition on every rule but TM2.c, since its TopMetal2 belongs to the top. Over the L, the top
+passes every global rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - ``srb_part``
+     - ``srb_top`` over the L
+   * - Activ
+     - 35 to 55%
+     - 36.91%
+     - 35.91%
+   * - GatPoly
+     - at least 15%
+     - 18.90%
+     - 19.91%
+   * - Metal1 to Metal5
+     - 35 to 60%
+     - 37.52, 36.22, 40.24, 47.50, 53.27%
+     - 36.06, 37.55, 40.82, 47.55, 52.53%
+   * - TopMetal1, TopMetal2
+     - 25 to 70%
+     - 35.04%, none
+     - 37.49, 55.54%
+
+Over the L's bounding box, as the deck takes it unless a prBoundary is drawn, the notch counts
+as empty area and the top falls short on Activ, GatPoly and Metal1 to Metal3. Every 800 um
+window that the deck flags touches the notch, and over its part on the L each meets 25%,
+except Metal1 in the window at (1600, 1600), at 19.13%. That window reaches 25% only if the
+chip puts at least 28.6% Metal1 into its part of the notch. No maximum density is broken at
+either level, filled or not (run D1).
+
+Fill adds capacitance that sign-off did not see. Modelled as grounded wires, an upper bound
+for floating fill in timing that counts coupling as ground capacitance, it costs the
+partition's worst setup path 0.036 ns (+0.211 to +0.175 ns in the flow's own timing) and the
+top's 0.134 ns (+0.474 to +0.340 ns, ``rd_ready`` into the readout FIFO). Hold slack rises or
+stays within 0.001 ns. These figures are run F1's, from the flow's timing with the kit's Liberty
+(revision 0.1.4). The filled GDS has not been through ``signoff``.
+
 Open items and estimates
 ------------------------
 
 - Nothing of sign-off is open: both levels passed in run S7 and again with ``signoff run
   --release`` on the hand-off commit.
-- The GDS holds filler cells but no metal or Activ fill, and the kit's density rules were
-  not run on it. The chip's own fill must cover the block's area.
+- The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill. ``make
+  part-fill top-fill`` writes filled GDS beside it (section Fill and density), which has been
+  through the kit's density and main DRC decks but not through ``signoff``.
 - Power is the average over the workload's acquisition window, not a measured peak, and the
   IR and current-density figures at 1.25 x rest on it.
 - The SRAM timing views are the kit's own. The Liberty views of the block are timing models

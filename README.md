@@ -103,8 +103,14 @@ with its reason:
 - `--release` leaves out the kit's extra DRC rules above 10,000 cells; S7's full runs ran
   them, clean at both levels.
 - No ATPG patterns are delivered; every scan chain is flushed in simulation.
-- The GDS has filler cells but no metal or Activ fill, and the kit's density rules were
-  not run (sign-off notes "density was not checked"): the chip's fill covers the block.
+- The delivered GDS has filler cells but no metal or Activ fill. Release 1.0 as delivered
+  falls short of the kit's density minima on Metal1 to TopMetal1 at both levels and breaks
+  no maximum (run D1, [runs/density_release_1_0.rst](runs/density_release_1_0.rst)).
+  `make part-fill top-fill` writes filled GDS beside the final GDS. On release 1.0 (run F1,
+  [runs/fill_trial.rst](runs/fill_trial.rst)) the filled partition passes every density rule
+  but TM2.c (its TopMetal2 is the top's), and the filled top every global rule over its L.
+  One Metal1 window on the notch's edge stays at 19.13% over the L's part of it. The filled
+  GDS has not been through `signoff`.
 
 ## Use
 
@@ -133,6 +139,11 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, SDC, the top's port arcs against its sign-off figures, and a manifest |
 | `make wire-rc` | Wire figures of the flow's estimates, fitted to both levels' routed extraction, into `flow/lib/wire_rc.tcl` |
 | `make wire-rc-check` | Each level's placed, tree, global route and routed databases timed on the old and the fitted figures against the routed extraction |
+| `make part-fill`, `make top-fill` | Metal and Activ fill of each level's final GDS into `6_final_fill.gds`, the top's with the filled partition in place; `FILL_PART_DIR`, `FILL_TOP_DIR`, `FILL_PART_OUT` and `FILL_TOP_OUT` point them at another build |
+| `make density` | The kit's density deck and a report of every layer's lowest and highest window, on `DENSITY_GDS` |
+| `make part-density`, `make top-density` | The same on the filled GDS, the top also over its L outline |
+| `make part-fill-drc`, `make top-fill-drc` | The kit's main DRC deck on the filled GDS |
+| `make fill-timing` | Both levels extracted and timed with and without their fill, the fill as grounded wires |
 
 `make test-flow` and the negative cases place the top on an abstract of the placed
 partition (`SRB_PART_VIEWS=placed`), so that CI need not route the partition. Every other
