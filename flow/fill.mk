@@ -151,3 +151,20 @@ fill-timing: $(FILL_PART_GDS) $(FILL_TOP_GDS)
 	    $(foreach level,srb_part srb_top,$(foreach mode,$(FILL_TIMING_MODES),\
 	        --row $(level) $(mode) $(FILL_TIMING_OUT)/$(level)/base/timing_$(mode).txt \
 	        $(FILL_TIMING_OUT)/$(level)/fill/timing_$(mode).txt))
+
+# WINDOW REPORT CASE
+# The window report on an L with 40% Metal2: 30% over the extent with empty windows in the notch,
+# and 40% in every window once the L is the chip area.
+DENSITY_CASE_OUT = $(BUILD)/test/density_windows
+
+.PHONY: test-density-windows
+test-density-windows:
+	@mkdir -p $(DENSITY_CASE_OUT)
+	$(KLAYOUT) -zz -rd output_dir=$(DENSITY_CASE_OUT) -r tests/cases/density/l_stripes.py
+	for case in extent outline; do \
+	    $(KLAYOUT) -zz -rd input_gds=$(DENSITY_CASE_OUT)/l_$$case.gds -rd output_file=$(DENSITY_CASE_OUT)/$$case.txt \
+	        -rd threads=1 -r scripts/density_windows.py > /dev/null || exit 1; \
+	done
+	grep -Eq '^Metal2 +30\.00% +0\.00% .* 40\.00% ' $(DENSITY_CASE_OUT)/extent.txt
+	grep -Eq '^Metal2 +40\.00% +40\.00% .* 40\.00% ' $(DENSITY_CASE_OUT)/outline.txt
+	@echo "density windows: both cases as expected"

@@ -126,6 +126,7 @@ The window report merges shapes before it measures, as the deck's windows do. Th
 drawn, fill and mask shapes without merging them for its global figure, which therefore reads
 up to 0.05 points higher (Activ 35.18% in the report against 35.23%). On a hand-drawn L with 40% Metal2 stripes, the report
 gave 30% over the extent, 0% in the notch and 40% in every window with a prBoundary drawn,
-as the deck did.
+as the deck did (``make test-density-windows``, whose two expectations each fail on the
+other case's report).
 
 The slit rule Slt.i, which the same deck runs, gave no marker. LBE is not drawn.
