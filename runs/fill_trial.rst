@@ -291,8 +291,10 @@ Not done
 
 - ``signoff`` was not run on the filled GDS. Its configuration names the unfilled GDS, and its
   drc allows fill in the top cell. LVS of the filled GDS was not run either.
-- The kit's extra rules (fill width and space, AFil.a, MFil.a1, MFil.b and the like) were not
-  run. The fill is drawn to them by construction.
+- The kit's extra rules, which hold the fill's own width and space (AFil.a to AFil.i, MnFil.a1,
+  MnFil.b and the like), ran on the filled partition only: ``sg13g2_maximal.drc`` in deep mode
+  with one thread, 292 rules, no error, in 41 min 36 s. On the top they were not run, since
+  that takes hours. Its fill is drawn by the same code to the same figures.
 - The release top's GDS holds every standard cell's shapes twice, and those of the 67 via
   cells that share a name with the partition's: ``def_to_gds.py`` reads the kit's cell GDS and
   then the partition's, which carries the same cells, into one layout. The copies are equal in
