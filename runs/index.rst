@@ -344,3 +344,7 @@ Records
   against the helper in sign-off's own sessions.
 - ``release_1_1_eco.rst``: E1, the release 1.1 ECO on S7's routed partition, the trial of three
   routing methods, and both ECO levels' sign-off.
+- ``density_release_1_0.rst``: D1, the kit's density rules on release 1.0's GDS of both
+  levels.
+- ``fill_trial.rst``: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC
+  and effect on timing.
