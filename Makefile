@@ -138,7 +138,7 @@ SIGNOFF ?= signoff
 TEST_OUT = $(BUILD)/test
 
 .PHONY: test test-model test-function test-xreset test-flow test-early test-negative
-test: test-model test-function test-xreset test-current-density test-merged-grid test-power-reports test-flow test-early test-negative
+test: test-model test-function test-xreset test-current-density test-merged-grid test-power-reports test-density-windows test-flow test-early test-negative
 
 # The reference model against its hand-worked cases, release 1.0's from the checkout and release
 # 1.1's from the patched copy.

@@ -197,7 +197,7 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: the model's own cases of both releases, sign-off of lock, design, bench, coverage and mutants at both ECO levels (lock, design and bench of release 1.0), the four-state reset simulation, the current-density, merged-grid and power-report fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
+| `make test` | The test command: the model's own cases of both releases, sign-off of lock, design, bench, coverage and mutants at both ECO levels (lock, design and bench of release 1.0), the four-state reset simulation, the current-density, merged-grid, power-report and density-window fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the project's own checks |
 | `make signoff` | Release 1.1: release 1.0's levels to GDS, the ECO partition and the ECO top's GDS, `signoff` on both ECO levels and every check of the project's own on them; summary in `build/signoff/summary.txt`. `SIGNOFF_RELEASE=1.0` builds and signs off release 1.0 alone |
 | `make signoff-checks` | The checks of the project's own alone, on levels already built and signed off (either release) |
 | `make eco-src`, `make eco-part`, `make eco-part-views`, `make eco-top` | The patched sources, the ECO partition to GDS from release 1.0's final partition, its views, and the top streamed with it |
