@@ -292,8 +292,6 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
        in a window: that is the acquisition window of ``test=workload``, whose power
        sign-off already reports.
      - Minor
-     - The specification and the README say so. The power over 1 us sub-windows of that
-       window shows how flat it is.
-     - Sub-window power of the partition on release 1.0's databases (159 windows, 21.82 to
-       23.21 mW against 22.96 mW over the whole window); the top's and a fast-corner
-       sensitivity are not finished
+     - The specification and the README say so.
+     - The specification (Power). The power over 1 us sub-windows and a fast-corner
+       sensitivity are not yet reported

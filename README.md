@@ -134,9 +134,9 @@ E1's filled partition, `drc` and `lvs` pass but for TopMetal2's global minimum (
 Peak power: the requirements define the peak workload as the bench's sustained full-rate
 acquisition with every coincidence in an energy window, which is the acquisition window of
 `test=workload`. Sign-off's power over that window is therefore the peak workload's power,
-and release 1.0's open item "peak power not measured" misread the definition. Over 1 us
-sub-windows of that window the partition's power on release 1.0's databases lies between
-21.82 and 23.21 mW (159 windows, 22.96 mW over the whole window).
+and release 1.0's open item "peak power not measured" misread the definition. How flat the
+power is over 1 us sub-windows of that window, and power, drop and current density at the
+fast corner as a sensitivity, are not yet reported.
 
 Release 1.1 is not signed off yet, and not released:
 
