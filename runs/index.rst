@@ -322,6 +322,27 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - R1
+     - ``srb_part_eco``
+     - commit 02f3946, fresh clone, ``make signoff`` of release 1.1; release 1.0's partition
+       rebuilt bit for bit as S7's
+     - ECO stage to full sign-off: PASS, database bit for bit E1's
+     - +0.253
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.29
+   * - R1
+     - ``srb_top_eco``
+     - the same run; release 1.0's top rebuilt bit for bit as S7's
+     - full sign-off: FAIL on frozen alone (the tool row came later); every own check passes
+     - +0.655
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -343,7 +364,8 @@ Records
 - ``handoff_sdc.rst``: the stand-alone hand-off SDC written from run S7's databases and timed
   against the helper in sign-off's own sessions.
 - ``release_1_1_eco.rst``: E1, the release 1.1 ECO on S7's routed partition, the trial of three
-  routing methods, and both ECO levels' sign-off.
+  routing methods, both ECO levels' sign-off and fill, and R1, release 1.1's ``make signoff``
+  from a fresh clone.
 - ``density_release_1_0.rst``: D1, the kit's density rules on release 1.0's GDS of both
   levels.
 - ``fill_trial.rst``: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC

@@ -157,3 +157,28 @@ the filled GDS, so the top's ``levels`` check cannot pass on it yet.
 ``make handoff HANDOFF_ACCEPT_TOOL_OPEN=1`` then handed off E1's ECO levels before the fill
 (manifest: ``signoff srb_part PASS``, ``signoff srb_top OPEN`` with the frozen row listed).
 Run R1 repeats the whole chain from a fresh clone at commit 02f3946, before the fill.
+
+Run R1: make signoff from a fresh clone
+---------------------------------------
+
+R1 is ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 02f3946
+with an empty build folder, from 04:23 to 07:44 (3 h 21 min, beside other work). That commit
+has the ECO flow and both ECO configurations but not yet the frozen row, the fill or the
+density rules.
+
+::
+
+    pass  build_part
+    pass  build_part_eco
+    pass  srb_part_eco  SIGNOFF PASS srb_part_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    pass  build_top
+    pass  build_top_eco
+    FAIL  srb_top_eco  SIGNOFF FAIL srb_top_eco (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, faults, record
+    pass  scanflush_part ... pass  pictures    (all 13 own checks)
+    SIGNOFF SUMMARY FAIL
+
+Release 1.0's partition came out bit for bit as S7's (``5_3_repair.odb`` and ``6_final.odb``
+have the same checksums), and so did release 1.0's top. The ECO partition's final database
+is bit for bit E1's, and its wire report the same, so the frozen exceptions, which name
+release 1.0's gates, hold for a fresh build. The figures that R1 recorded equal E1's. The
+top failed only on ``frozen``, which later commits carry as a ``tool:`` row.

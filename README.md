@@ -140,14 +140,25 @@ fast corner as a sensitivity, are not yet reported.
 
 Release 1.1 is not signed off yet, and not released:
 
-- The fresh-clone `make signoff` of release 1.1, its hand-off, power reports and
-  `signoff run --release` have not been made. Run R1 started it at commit 02f3946, before
-  the frozen row below was written.
+- Run R1, `make signoff THREADS=4 SIGNOFF_FLAGS=--record` of release 1.1 from a fresh clone
+  at commit 02f3946 (3 h 21 min), rebuilt release 1.0 bit for bit as S7 and the ECO
+  partition bit for bit as E1: the ECO partition ended SIGNOFF PASS and every own check
+  passed, and the top failed on `frozen` alone, since that commit predates the row below
+  and the fill. No fresh-clone run of the final commit, hand-off, power reports or
+  `signoff run --release` of release 1.1 have been made.
 - The top's `frozen` check stays open with a `tool:` row in `signoff/pending`. The ECO top
   keeps release 1.0's database byte for byte, and the command stops with "frozen.start is
   the final layout itself"; release 1.0's DEF as the start cannot be read (ODB-0167).
   `make check-top-kept` compares the two databases instead, and `make signoff` runs it.
   With the row open, the top's verdict is OPEN and `signoff run --release` cannot pass.
+- The partition has no TopMetal2 (the top's layer), so sign-off's density rules read 0%
+  against the global 25% there; this stands as a `tool:` row. At the top, sign-off judges
+  density over the L's bounding box, so the empty notch (a quarter of it, kept for the
+  chip's TDC array) pulls Activ, GatPoly and Metal1 to Metal3 under their global minima
+  even with fill (26.9%, 14.9%, 27.1%, 28.2%, 30.6% in E1); over the L alone they pass, with
+  one Metal1 window on the notch's edge at 19.1% (run F1). These items are not yet rows in
+  `signoff/pending`, and the partition has not been signed off again on its filled GDS,
+  which the top's `levels` and `lvs` need.
 
 ## Release 1.0
 
