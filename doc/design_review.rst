@@ -215,3 +215,83 @@ Findings from reading the signed-off design, each with its change.
      - Shared procedures live in the flow library. Stamps hash file contents and
        relative paths only.
      - Both flows in CI; ``make signoff`` from a fresh clone
+
+Release 1.1
+-----------
+
+The change of function in release 1.1 gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A mixed pair, with one single in the photopeak window and the other in the
+       scatter window, was rejected, so scatter coincidences in which one photon kept
+       its full energy were lost.
+     - Moderate
+     - Release 1.1 rule (interface specification, Pair classification): a pair that is
+       not in the photopeak window counts as scatter when each single lies in either
+       window, whether the windows are apart, touching or overlapping.
+     - ``test=windows``, checked against the model bin by bin with ``COUNTED`` and
+       ``REJECTED``; the model's own cases (``make test-model``)
+
+Hand-off of release 1.0
+-----------------------
+
+Findings from reading release 1.0's hand-off, each with its change in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The hand-off SDC sourced the sign-off command's helper for the mean clock arrival,
+       which chip integration does not have, so its port budgets could not be read
+       outside this project.
+     - Serious
+     - One SDC for each level, mode and corner, with the arrivals written as numbers from
+       the final database (integration notes, Hand-off SDC). The project's own SDC are
+       unchanged.
+     - ``make handoff-sdc-compare``: every port's slack under both SDC in sign-off's own
+       sessions, within 1 ps; the negative case ``handoff_sdc_offset``
+   * - R19
+     - Both levels caught 26 of 30 mutants, exactly the bar, and two survivors looked
+       reachable by a legal access, such as a read with ``reg_wdata`` not zero.
+     - Moderate
+     - The release 1.1 bench drives every field that the interface leaves free with random
+       values. Each survivor is answered in the verification plan (Mutation), with the
+       reason that no port of the top shows it.
+     - ``make test`` (mutants at both levels); the partition's ``idle`` port alone is not
+       checked, which the verification plan lists
+   * - R17
+     - Release 1.0's GDS carried no metal or Activ fill and the kit's density rules were
+       never run, so a maximum-density excess inside the hard block, which the chip's fill
+       cannot mend, would have gone unseen, and the chip's fill over the block would add
+       capacitance that sign-off never saw.
+     - Serious
+     - Run D1 found no maximum broken in release 1.0 and every metal under its minimum.
+       Release 1.1's GDS are filled in each level's own free area (``make part-fill``,
+       ``make top-fill``), the cells' outlines kept out and the notch left empty, and both
+       ECO configurations judge the kit's density rules.
+     - Runs D1 and F1 (``runs/density_release_1_0.rst``); ``make fill-timing`` for the
+       effect on the worst paths; sign-off ``drc`` with ``[decks] density``
+   * - R18
+     - The open item "peak power not measured" misread the requirements, which define the
+       peak workload as the bench's sustained full-rate acquisition with every coincidence
+       in a window: that is the acquisition window of ``test=workload``, whose power
+       sign-off already reports.
+     - Minor
+     - The specification and the README say so.
+     - The specification (Power). The power over 1 us sub-windows and a fast-corner
+       sensitivity are not yet reported

@@ -273,24 +273,190 @@ sign-off passed, into ``build/handoff/LEVEL/``:
        and their supply connections
    * - SPEF, slow, typical and fast
      - The flow's extraction, scaled as sign-off scales it (1.12 slow, 0.88 fast)
-   * - SDC, ``func`` and ``shift``
-     - The constraints of each mode. They source the sign-off command's helper
-       ``/opt/signoff/sdc.tcl``, which the chip's timer needs too.
+   * - SDC, ``func`` and ``shift``, each at slow, typical and fast
+     - The constraints of each mode with the port budgets placed against the final clock
+       tree of that corner, in one file per mode and corner (below)
 
 A manifest lists every file with its checksum, the commit, and the Liberty revision of the
 kit's cells that each timing view rests on (0.1.4). The sign-off command times with the
 flow platform's copy (revision 0.1.3), whose cells are slightly faster.
+
+Hand-off SDC
+------------
+
+Each level is handed off with one SDC for each mode and corner (``srb_top_func_slow.sdc``,
+``srb_top_shift_fast.sdc`` and so on). They stand alone: the budgets are the project's, and
+the mean clock arrival that they count from is written in as numbers, so no helper script is
+needed to read them.
+
+In the project's SDC, the sign-off command's helper takes for every register of a clock the
+midpoint of its early and late arrival, averages these over the level's registers (SRAMs and
+partitions left out) and makes the register nearest that mean the reference pin of every port
+delay on the clock. The timer then counts each ``-max`` delay from the late clock arrival at
+that register and each ``-min`` delay from its early one. The hand-off SDC set these two
+arrivals as variables (``core_outside_early``, ``core_outside_late`` and so on) and add them
+to the budgets. An input's ``-max`` delay becomes its budget plus the late arrival and an
+output's its budget less it, and the ``-min`` delays take the early arrival in the same way.
+Both modes carry the same numbers, since case analysis does not change the trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Corner
+     - Reference register
+     - Early (ns)
+     - Late (ns)
+     - Mean of all registers (ns)
+   * - ``srb_top``
+     - ``core_clk``
+     - Slow
+     - ``u_fifo/g_entry[17].word_q[16]_reg``
+     - 2.565
+     - 2.836
+     - 2.700
+   * - ``srb_top``
+     - ``core_clk``
+     - Typical
+     - ``u_fifo/g_entry[0].word_q[6]_reg``
+     - 1.645
+     - 1.818
+     - 1.732
+   * - ``srb_top``
+     - ``core_clk``
+     - Fast
+     - ``u_fifo/g_entry[4].word_q[36]_reg``
+     - 1.134
+     - 1.253
+     - 1.193
+   * - ``srb_top``
+     - ``reg_clk``
+     - Slow
+     - ``u_reg_port/reg_rdata[2]_reg``
+     - 0.442
+     - 0.489
+     - 0.466
+   * - ``srb_top``
+     - ``reg_clk``
+     - Typical
+     - ``u_reg_port/capture_addr[0]_reg``
+     - 0.283
+     - 0.313
+     - 0.298
+   * - ``srb_top``
+     - ``reg_clk``
+     - Fast
+     - ``u_reg_port/capture_write_reg``
+     - 0.195
+     - 0.215
+     - 0.205
+   * - ``srb_part``
+     - ``core_clk``
+     - Slow
+     - ``u_hist/queue_bin_q[1]_reg``
+     - 1.846
+     - 2.040
+     - 1.943
+   * - ``srb_part``
+     - ``core_clk``
+     - Typical
+     - ``u_hist/queue_count_q[115]_reg``
+     - 1.162
+     - 1.285
+     - 1.223
+   * - ``srb_part``
+     - ``core_clk``
+     - Fast
+     - ``u_hist/queue_count_q[108]_reg``
+     - 0.783
+     - 0.865
+     - 0.824
+
+The numbers are the final layout's clock trees at each corner, timed as sign-off times the
+level: propagated from the clock pin with the SDC's ``sg13g2_buf_4`` driving it, 5% early and
+late derates, the flow's SPEF of that corner (as handed off) and sign-off's cell Liberty
+(revision 0.1.3). They count from the clock edge at the block's clock pin. The budgets hold as
+long as the chip clocks the registers on the far side of each port at that corner's reference
+arrival. Where the chip's clock reaches such a register later than that, the difference is
+taken from input setup and output hold and given to input hold and output setup, and an
+earlier clock does the reverse. Since the insertion delay of ``core_clk`` runs from 1.193 ns
+(fast) to 2.700 ns (slow), the chip's tree must match it at every corner, not at one alone.
+The numbers hold for this layout only. An ECO that touches a clock tree needs new ones, which
+``make handoff`` writes from the new databases.
+
+We measured the numbers with ``make handoff`` at commit 6e57c13 on the final databases and
+sign-off outputs of run S7 (``flow/handoff/sdc.tcl``, one session for each level, mode and
+corner). ``make handoff-sdc-compare`` then timed each level in sign-off's own sessions with
+the project's SDC and the hand-off SDC side by side. The helper chose the registers above, as
+in sign-off's run, and every port's worst setup and hold slack agreed within 0.000004 ns at
+every level, mode and corner (1 ps allowed), over 476 to 480 port checks per session.
+
+Fill and density
+----------------
+
+Release 1.0 carries no metal or Activ fill. ``make part-fill`` and ``make top-fill`` add it
+to each level's final GDS as ``6_final_fill.gds``, in the level's top cell on the kit's fill
+datatype (22): Activ, Metal1 to Metal5 and TopMetal1 at both levels, and TopMetal2 at the top.
+A cell keeps fill out of its outline on the layers that it draws (standard cells Activ and
+Metal1, SRAMs Activ to Metal4, the partition copies Activ to TopMetal1), and fill keeps 0.8 um
+from the level's own Metal1 to Metal5 and the kit's distances elsewhere. The top fills only
+inside its L, and the notch stays empty. The top's filled GDS holds the partition's filled
+GDS. GatPoly is not filled.
+
+Run F1 filled the GDS of release 1.0 as a trial. The kit's density deck then passes the
+partition on every rule but TM2.c, since its TopMetal2 belongs to the top. Over the L, the top
+passes every global rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Rule
+     - ``srb_part``
+     - ``srb_top`` over the L
+   * - Activ
+     - 35 to 55%
+     - 36.91%
+     - 35.91%
+   * - GatPoly
+     - at least 15%
+     - 18.90%
+     - 19.91%
+   * - Metal1 to Metal5
+     - 35 to 60%
+     - 37.52, 36.22, 40.24, 47.50, 53.27%
+     - 36.06, 37.55, 40.82, 47.55, 52.53%
+   * - TopMetal1, TopMetal2
+     - 25 to 70%
+     - 35.04%, none
+     - 37.49, 55.54%
+
+Over the L's bounding box, as the deck takes it unless a prBoundary is drawn, the notch counts
+as empty area and the top falls short on Activ, GatPoly and Metal1 to Metal3. Every 800 um
+window that the deck flags touches the notch, and over its part on the L each meets 25%,
+except Metal1 in the window at (1600, 1600), at 19.13%. That window reaches 25% only if the
+chip puts at least 28.6% Metal1 into its part of the notch. No maximum density is broken at
+either level, filled or not (run D1).
+
+Fill adds capacitance that sign-off did not see. Modelled as grounded wires, an upper bound
+for floating fill in timing that counts coupling as ground capacitance, it costs the
+partition's worst setup path 0.036 ns (+0.211 to +0.175 ns in the flow's own timing) and the
+top's 0.134 ns (+0.474 to +0.340 ns, ``rd_ready`` into the readout FIFO). Hold slack rises or
+stays within 0.001 ns. These figures are run F1's, from the flow's timing with the kit's Liberty
+(revision 0.1.4). The filled GDS has not been through ``signoff``.
 
 Open items and estimates
 ------------------------
 
 - Nothing of sign-off is open: both levels passed in run S7 and again with ``signoff run
   --release`` on the hand-off commit.
-- The GDS holds filler cells but no metal or Activ fill, and the kit's density rules were
-  not run on it. The chip's own fill must cover the block's area.
+- The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill. Release
+  1.1's GDS are filled (section Fill and density).
 - Power is the average over the workload's acquisition window, not a measured peak, and the
   IR and current-density figures at 1.25 x rest on it.
 - The SRAM timing views are the kit's own. The Liberty views of the block are timing models
   of ports only, so a chip-level flat timing run needs the netlists and SPEF of both levels.
 - The signoff command times with the platform's cell Liberty (revision 0.1.3); the views
-  were written with the kit's (0.1.4), whose cells are slower.
+  were written with the kit's (0.1.4), whose cells are slower. The numbers in the hand-off
+  SDC rest on 0.1.3, as sign-off's budgets do.

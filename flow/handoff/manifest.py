@@ -7,8 +7,11 @@ whether the tree is dirty, the sources that each file was copied or derived from
 sources are the ones that the level's sign-off run hashed, and, for each timing view, the
 Liberty that it rests on with the revision that the Liberty's header states.
 
+A source under a folder given with --recorded-as DIR=NAME is looked up in sign-off's records as
+NAME/..., for a hand-off from a build folder that sign-off knew by another path.
+
 usage: manifest.py ROOT --file REL[=SOURCE[,SOURCE...]] ... --copy REL=SOURCE ... [--rests REL=LIB ...]
-           [--signoff LEVEL=DIR ...] [--require-signoff] --threads N
+           [--signoff LEVEL=DIR ...] [--recorded-as DIR=NAME ...] [--require-signoff] --threads N
 """
 import argparse
 import datetime
@@ -46,6 +49,16 @@ def git(*args):
         return None
 
 
+def open_items(report):
+    """The items that a sign-off run left open, each with its pending row's reason."""
+    found = []
+    for check, body in (report.get("checks") or {}).items():
+        for item in body.get("items", []):
+            if item.get("pending") and item.get("status") not in ("pass", "n/a"):
+                found.append((f"{check}:{item.get('name', '')}", item["pending"]))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root")
@@ -53,8 +66,12 @@ def main():
     parser.add_argument("--copy", action="append", default=[], help="REL=SOURCE: REL must be a copy of SOURCE")
     parser.add_argument("--rests", action="append", default=[], help="REL=LIB: the view REL rests on LIB")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=DIR of the level's sign-off run")
+    parser.add_argument("--recorded-as", action="append", default=[],
+                        help="DIR=NAME: sign-off recorded the files under DIR as NAME/...")
     parser.add_argument("--require-signoff", action="store_true",
                         help="fail unless every sign-off verdict is PASS and every source that it hashed is unchanged")
+    parser.add_argument("--accept-tool-open", action="store_true",
+                        help="with --require-signoff, take an OPEN verdict whose every open item is a tool: row")
     parser.add_argument("--threads", default="")
     args = parser.parse_args()
 
@@ -74,6 +91,14 @@ def main():
         rel, _, lib = item.partition("=")
         rests.setdefault(rel, []).append(lib)
     signoffs = dict(item.split("=", 1) for item in args.signoff)
+    moved = [(os.path.abspath(folder), name) for folder, _, name in (item.partition("=") for item in args.recorded_as)]
+
+    def recorded_name(source):
+        path = os.path.abspath(source)
+        for folder, name in moved:
+            if path.startswith(folder + os.sep):
+                return os.path.join(name, os.path.relpath(path, folder))
+        return os.path.relpath(source)
 
     # EXPECTED AND UNEXPECTED FILES
     for rel in files:
@@ -97,9 +122,10 @@ def main():
         try:
             with open(path) as channel:
                 report = json.load(channel)
-            signoff[level] = {"report": path, "verdict": report.get("verdict", "?"), "inputs": report.get("inputs", {})}
+            signoff[level] = {"report": path, "verdict": report.get("verdict", "?"), "inputs": report.get("inputs", {}),
+                              "open": open_items(report)}
         except (OSError, ValueError) as error:
-            signoff[level] = {"report": path, "verdict": f"unreadable ({error})", "inputs": {}}
+            signoff[level] = {"report": path, "verdict": f"unreadable ({error})", "inputs": {}, "open": []}
     source_hashes = {}
     for sources in list(files.values()) + list(rests.values()):
         for source in sources:
@@ -119,7 +145,7 @@ def main():
         entry["sources"] = []
         for source in files[rel]:
             record = {"path": os.path.relpath(source), "sha256": source_hashes[source]}
-            recorded = signoff.get(level, {}).get("inputs", {}).get(os.path.relpath(source))
+            recorded = signoff.get(level, {}).get("inputs", {}).get(recorded_name(source))
             if recorded is None:
                 record["signoff"] = "not hashed by sign-off"
             elif recorded == source_hashes[source]:
@@ -147,6 +173,9 @@ def main():
         views.append({"view": rel, "rests_on": basis})
 
     for level, record in signoff.items():
+        tool_only = record["open"] and all(reason.startswith("tool:") for item, reason in record["open"])
+        if record["verdict"] == "OPEN" and tool_only and args.accept_tool_open:
+            continue
         if record["verdict"] != "PASS" and args.require_signoff:
             errors.append(f"{level}'s sign-off verdict is {record['verdict']}, not PASS ({record['report']})")
 
@@ -161,7 +190,8 @@ def main():
         "dirty": dirty,
         "changed": changes,
         "threads": args.threads,
-        "signoff": {level: {"report": record["report"], "verdict": record["verdict"]}
+        "signoff": {level: {"report": record["report"], "verdict": record["verdict"],
+                            "open": [{"item": item, "reason": reason} for item, reason in record["open"]]}
                     for level, record in signoff.items()},
         "files": entries,
         "timing_views": views,
@@ -177,6 +207,8 @@ def main():
         lines.append(f"threads {args.threads}")
     for level, record in sorted(signoff.items()):
         lines.append(f"signoff {level} {record['verdict']} ({record['report']})")
+        for item, reason in record["open"]:
+            lines.append(f"open {level} {item}: {reason}")
     lines.append("")
     lines.append("# sha256 bytes path [sources: sign-off state]")
     for entry in entries:

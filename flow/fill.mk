@@ -1,0 +1,170 @@
+# METAL AND ACTIV FILL
+# make part-fill and make top-fill write each level's final GDS with its fill as 6_final_fill.gds.
+# The top's is streamed again from its DEF with the filled partition in place, and then filled in
+# its own area. FILL_PART_DIR and FILL_TOP_DIR are the build folders that hold each level's final
+# GDS, DEF and (for the partition) abstract, FILL_PART_OUT and FILL_TOP_OUT where the results go.
+# They follow SIGNOFF_RELEASE, release 1.1's ECO folders unless it is 1.0.
+FILL_PART_DIR ?= $(BUILD)/$(SIGNOFF_PART)
+FILL_TOP_DIR ?= $(BUILD)/$(SIGNOFF_TOP)
+FILL_PART_OUT ?= $(FILL_PART_DIR)
+FILL_TOP_OUT ?= $(FILL_TOP_DIR)
+FILL_PART_GDS = $(FILL_PART_OUT)/6_final_fill.gds
+FILL_TOP_STREAM = $(FILL_TOP_OUT)/6_final_part_fill.gds
+FILL_TOP_GDS = $(FILL_TOP_OUT)/6_final_fill.gds
+FILL_TOP_LEFS = $(filter-out $(srb_top_PART_LEF),$(srb_top_LEFS)) $(FILL_PART_DIR)/srb_part.lef
+FILL_TOP_KIT_GDS = $(filter-out $(SRB_PART_GDS),$(srb_top_KIT_GDS)) $(FILL_PART_GDS)
+
+$(FILL_PART_GDS): $(FILL_PART_DIR)/6_final.gds scripts/gds_fill.py
+	@mkdir -p $(FILL_PART_OUT)
+	scripts/run_stage.sh $(FILL_PART_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
+	    -rd box_file=$(FILL_PART_OUT)/6_final_fill.boxes -rd top_layer=TopMetal1 -r scripts/gds_fill.py
+
+# The stream's log is named apart from the level's own def_to_gds log, which it would overwrite
+# in the level's folder.
+$(FILL_TOP_STREAM): $(FILL_TOP_DIR)/6_final.def $(FILL_PART_GDS) $(FILL_PART_DIR)/srb_part.lef scripts/def_to_gds.py
+	@mkdir -p $(FILL_TOP_OUT)/logs
+	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd lef_files="$(abspath $(FILL_TOP_LEFS))" \
+	    -rd gds_files="$(FILL_TOP_KIT_GDS)" -rd map_file=$(KIT_MAP) -r scripts/def_to_gds.py \
+	    > $(FILL_TOP_OUT)/logs/part_fill_stream.log 2>&1 || { tail -n 20 $(FILL_TOP_OUT)/logs/part_fill_stream.log; exit 1; }
+
+$(FILL_TOP_GDS): $(FILL_TOP_STREAM) scripts/gds_fill.py
+	scripts/run_stage.sh $(FILL_TOP_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
+	    -rd box_file=$(FILL_TOP_OUT)/6_final_fill.boxes -rd top_layer=TopMetal2 -rd blocks=srb_part \
+	    -r scripts/gds_fill.py
+
+.PHONY: part-fill top-fill
+part-fill: $(FILL_PART_GDS)
+top-fill: $(FILL_TOP_GDS)
+
+# DENSITY
+# The kit's density rules on a GDS, and the density of each layer over the chip area and in its
+# lowest and highest window (scripts/density_windows.py, since the deck marks only the windows that
+# break a rule). make density takes any GDS, such as a release's. The deck takes the layout's
+# extent as the chip area unless a prBoundary (189/0) is drawn, so the top is also judged on a
+# copy with its L outline on that layer: the notch is a quarter of the extent, and it is the
+# chip's, so it stays empty.
+DENSITY_DECK = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --density_only \
+    --density_thr=$(THREADS)
+
+# $(call density_run,GDS,TOP,FOLDER)
+define density_run
+	@rm -rf $(3) && mkdir -p $(3)
+	$(DENSITY_DECK) --path=$(1) --topcell=$(2) --run_dir=$(3)/deck > $(3)/deck.log 2>&1 || true
+	@grep -q 'density table completed' $(3)/deck.log || { echo "density: the deck did not finish on $(1)" >&2; exit 1; }
+	$(KLAYOUT) -zz -rd input_gds=$(1) -rd output_file=$(3)/windows.txt -rd threads=$(THREADS) \
+	    -r scripts/density_windows.py > $(3)/windows.log 2>&1 || { tail -n 20 $(3)/windows.log; exit 1; }
+	@grep -E 'Density %|Violated|No prBoundary|Using prBoundary' $(3)/deck.log
+	@cat $(3)/windows.txt
+
+endef
+
+DENSITY_GDS ?= $(srb_part_OUT)/6_final.gds
+DENSITY_TOP ?= srb_part
+DENSITY_OUT ?= $(BUILD)/density/$(DENSITY_TOP)
+
+$(FILL_TOP_OUT)/6_final_fill_outline.gds: $(FILL_TOP_GDS) scripts/density_outline.py
+	$(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ -r scripts/density_outline.py
+
+# The top's two runs are targets of their own, so that make -j2 runs them side by side.
+.PHONY: density part-density top-density top-density-extent top-density-outline
+density:
+	$(call density_run,$(DENSITY_GDS),$(DENSITY_TOP),$(DENSITY_OUT))
+
+part-density: $(FILL_PART_GDS)
+	$(call density_run,$(FILL_PART_GDS),srb_part,$(FILL_PART_OUT)/density/fill)
+
+top-density: top-density-extent top-density-outline
+
+top-density-extent: $(FILL_TOP_GDS)
+	$(call density_run,$(FILL_TOP_GDS),srb_top,$(FILL_TOP_OUT)/density/fill)
+
+top-density-outline: $(FILL_TOP_OUT)/6_final_fill_outline.gds
+	$(call density_run,$(FILL_TOP_OUT)/6_final_fill_outline.gds,srb_top,$(FILL_TOP_OUT)/density/fill_outline)
+
+# DRC
+# The kit's main deck on each filled GDS, as its runner splits it into tables. DRC_FLAGS can
+# take the extra rules in too (DRC_FLAGS=).
+DRC_FLAGS ?= --disable_extra_rules
+DRC_DECK = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --no_density --mp=$(THREADS) $(DRC_FLAGS)
+
+# $(call drc_run,GDS,TOP,FOLDER)
+define drc_run
+	@rm -rf $(3) && mkdir -p $(dir $(3))
+	$(DRC_DECK) --path=$(1) --topcell=$(2) --run_dir=$(3) > $(3).log 2>&1 || true
+	@grep -E 'Violated|Total DRC Run time|No DRC violations' $(3).log
+	@grep -q 'Total DRC Run time' $(3).log || { echo "drc: $(3) did not finish" >&2; exit 1; }
+
+endef
+
+.PHONY: part-fill-drc top-fill-drc
+part-fill-drc: $(FILL_PART_GDS)
+	$(call drc_run,$(FILL_PART_GDS),srb_part,$(FILL_PART_OUT)/drc/fill)
+
+top-fill-drc: $(FILL_TOP_GDS)
+	$(call drc_run,$(FILL_TOP_GDS),srb_top,$(FILL_TOP_OUT)/drc/fill)
+
+# FILL AND TIMING
+# Each level's final database is extracted twice with the flow's procedures, as it stands and
+# with its GDS fill as grounded special wires, and both are timed in each mode. The top's filled
+# run is timed through the partition's views written from the partition's filled extraction.
+FILL_TIMING_OUT ?= $(BUILD)/fill_timing
+FILL_TIMING_MODES = func shift
+FILL_TIMING_SESSION = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+FILL_PART_VIEWS = $(FILL_TIMING_OUT)/srb_part/fill_views
+
+# $(call fill_timing_extract,LEVEL,STATE,DATABASE,BOXES,VIEWS)
+define fill_timing_extract
+	@mkdir -p $(FILL_TIMING_OUT)/$(1)/$(2)
+	$($(1)_ENV) FLOW_OUT=$(FILL_TIMING_OUT)/$(1)/$(2) FLOW_PART_VIEWS=$(5) FILL_TIMING_STEP=extract \
+	    FILL_TIMING_DB=$(3) FILL_TIMING_BOXES=$(4) \
+	    scripts/run_stage.sh $(FILL_TIMING_OUT)/$(1)/$(2) $(FILL_TIMING_SESSION) scripts/fill_timing.tcl
+
+endef
+
+# $(call fill_timing_mode,LEVEL,STATE,DATABASE,VIEWS,MODE)
+define fill_timing_mode
+	$($(1)_ENV) FLOW_OUT=$(FILL_TIMING_OUT)/$(1)/$(2) FLOW_PART_VIEWS=$(4) FLOW_SDC=constraints/$(1)_$(5).sdc \
+	    FILL_TIMING_STEP=time FILL_TIMING_DB=$(3) $(FILL_TIMING_SESSION) scripts/fill_timing.tcl \
+	    > $(FILL_TIMING_OUT)/$(1)/$(2)/timing_$(5).log 2>&1 || { tail -n 20 $(FILL_TIMING_OUT)/$(1)/$(2)/timing_$(5).log; exit 1; }
+
+endef
+
+# $(call fill_timing_level,LEVEL,STATE,DATABASE,BOXES,VIEWS)
+define fill_timing_level
+$(call fill_timing_extract,$(1),$(2),$(3),$(4),$(5))
+$(foreach mode,$(FILL_TIMING_MODES),$(call fill_timing_mode,$(1),$(2),$(3),$(5),$(mode)))
+endef
+
+.PHONY: fill-timing
+fill-timing: $(FILL_PART_GDS) $(FILL_TOP_GDS)
+	$(call fill_timing_level,srb_part,base,$(FILL_PART_DIR)/6_final.odb,,)
+	$(call fill_timing_level,srb_part,fill,$(FILL_PART_DIR)/6_final.odb,$(FILL_PART_OUT)/6_final_fill.boxes,)
+	@mkdir -p $(FILL_PART_VIEWS)
+	for corner in fast typ slow; do \
+	    $(srb_part_ENV) FLOW_OUT=$(FILL_PART_VIEWS) FLOW_VIEW_SOURCE=$(FILL_TIMING_OUT)/srb_part/fill \
+	        FLOW_CORNER=$$corner scripts/run_stage.sh $(FILL_PART_VIEWS) $(FILL_TIMING_SESSION) \
+	        flow/srb_part/views.tcl || exit 1; \
+	done
+	$(call fill_timing_level,srb_top,base,$(FILL_TOP_DIR)/6_final.odb,,$(FILL_PART_DIR))
+	$(call fill_timing_level,srb_top,fill,$(FILL_TOP_DIR)/6_final.odb,$(FILL_TOP_OUT)/6_final_fill.boxes,$(FILL_PART_VIEWS))
+	python3 scripts/fill_timing_compare.py --out $(FILL_TIMING_OUT)/compare.txt \
+	    $(foreach level,srb_part srb_top,$(foreach mode,$(FILL_TIMING_MODES),\
+	        --row $(level) $(mode) $(FILL_TIMING_OUT)/$(level)/base/timing_$(mode).txt \
+	        $(FILL_TIMING_OUT)/$(level)/fill/timing_$(mode).txt))
+
+# WINDOW REPORT CASE
+# The window report on an L with 40% Metal2: 30% over the extent with empty windows in the notch,
+# and 40% in every window once the L is the chip area.
+DENSITY_CASE_OUT = $(BUILD)/test/density_windows
+
+.PHONY: test-density-windows
+test-density-windows:
+	@mkdir -p $(DENSITY_CASE_OUT)
+	$(KLAYOUT) -zz -rd output_dir=$(DENSITY_CASE_OUT) -r tests/cases/density/l_stripes.py
+	for case in extent outline; do \
+	    $(KLAYOUT) -zz -rd input_gds=$(DENSITY_CASE_OUT)/l_$$case.gds -rd output_file=$(DENSITY_CASE_OUT)/$$case.txt \
+	        -rd threads=1 -r scripts/density_windows.py > /dev/null || exit 1; \
+	done
+	grep -Eq '^Metal2 +30\.00% +0\.00% .* 40\.00% ' $(DENSITY_CASE_OUT)/extent.txt
+	grep -Eq '^Metal2 +40\.00% +40\.00% .* 40\.00% ' $(DENSITY_CASE_OUT)/outline.txt
+	@echo "density windows: both cases as expected"
