@@ -80,18 +80,101 @@ def windows(args):
 # The committed configuration is copied with its database, its window or corner and any block
 # power replaced. Paths under the database's folder follow the database, so that a block's own
 # GDS, netlist and views stay the ones that were signed off with it.
-def files_folder(text, path):
+def parse(text, path):
     try:
-        files = tomllib.loads(text).get("files", {})
+        return tomllib.loads(text)
     except tomllib.TOMLDecodeError as error:
         fail(f"{path}: {error}")
-    if not isinstance(files.get("odb"), str):
+
+
+def included(table):
+    value = table.get("include", [])
+    return [value] if isinstance(value, str) else list(value)
+
+
+# Read with every included file added in, as sign-off reads it.
+def merged(path):
+    table = parse(read_text(path, "configuration"), path)
+    whole = {}
+    for name in included(table):
+        add_table(whole, merged(name))
+    add_table(whole, table)
+    whole.pop("include", None)
+    return whole
+
+
+def add_table(whole, table):
+    for key, value in table.items():
+        if isinstance(value, dict) and isinstance(whole.get(key), dict):
+            add_table(whole[key], value)
+        elif isinstance(value, list) and isinstance(whole.get(key), list):
+            whole[key] = whole[key] + value
+        else:
+            whole[key] = value
+
+
+def files_folder(path):
+    odb = merged(path).get("files", {}).get("odb")
+    if not isinstance(odb, str):
         fail(f"{path} has no files.odb")
-    return os.path.dirname(files["odb"])
+    return os.path.dirname(odb)
 
 
 def move_folder(text, old, new):
     return re.sub(rf'"{re.escape(old)}(?=[/"])', f'"{new}', text)
+
+
+def strings(value):
+    if isinstance(value, str):
+        yield value
+    elif isinstance(value, dict):
+        for item in value.values():
+            yield from strings(item)
+    elif isinstance(value, list):
+        for item in value:
+            yield from strings(item)
+
+
+HEADER = re.compile(r'^\[\[?[\w.\-" ]+\]\]?\s*(#.*)?$', re.M)
+INCLUDE = re.compile(r'^include\s*=\s*(\[[^\]]*\]|"[^"]*")[^\n]*\n?', re.M)
+
+
+def split_root(text, path):
+    found = HEADER.search(text)
+    root, tables = (text[:found.start()], text[found.start():]) if found else (text, "")
+    root = INCLUDE.sub("", root, count=1)
+    if "include" in parse(root, path):
+        fail(f"{path}: cannot take its include line apart")
+    return root.strip("\n"), tables.strip("\n")
+
+
+# Sign-off lets no file set a key again that an included file sets, even to replace it. An included
+# file that holds the power table or a path that moves is therefore written out in the copy, and
+# the others stay included.
+def flatten(path, folders, kept, roots, tables):
+    root, rest = split_root(read_text(path, "configuration"), path)
+    for name in included(parse(read_text(path, "configuration"), path)):
+        table = merged(name)
+        moves = any(value == folder or value.startswith(folder + "/") for value in strings(table) for folder in folders)
+        if "power" in table or moves:
+            flatten(name, folders, kept, roots, tables)
+            roots[-1] = f"# From {name}\n{roots[-1]}" if roots[-1] else ""
+            tables[-1] = f"# From {name}\n{tables[-1]}" if tables[-1] else ""
+        elif name not in kept:
+            kept.append(name)
+    roots.append(root)
+    tables.append(rest)
+
+
+def flattened(path, folders):
+    kept, roots, tables = [], [], []
+    flatten(path, folders, kept, roots, tables)
+    # The file's own root keys lead, since the included files' root keys follow them.
+    parts = [roots[-1]] + roots[:-1] + tables
+    text = "\n\n".join(part for part in parts if part) + "\n"
+    if kept:
+        text = "include = [" + ", ".join(f'"{name}"' for name in kept) + "]\n" + text
+    return text
 
 
 def set_power_key(text, key, value, path):
@@ -116,24 +199,26 @@ def set_power_key(text, key, value, path):
 
 
 def config(args):
-    text = read_text(args.config, "configuration")
     if not os.path.isfile(args.database):
         fail(f"no database at {args.database}")
     database = os.path.abspath(args.database)
-    old = files_folder(text, args.config)
-    text = re.sub(r'(?m)^odb\s*=\s*"[^"]*"', f'odb = "{database}"', text, count=1)
-    text = move_folder(text, old, os.path.dirname(database))
+    moves = [(files_folder(args.config), os.path.dirname(database))]
     if args.block_config:
         if not os.path.isfile(args.block_database):
             fail(f"no database at {args.block_database}")
-        block = files_folder(read_text(args.block_config, "configuration"), args.block_config)
-        text = move_folder(text, block, os.path.dirname(os.path.abspath(args.block_database)))
+        moves.append((files_folder(args.block_config), os.path.dirname(os.path.abspath(args.block_database))))
+    text = flattened(args.config, [old for old, new in moves])
+    text = re.sub(r'(?m)^odb\s*=\s*"[^"]*"', f'odb = "{database}"', text, count=1)
+    for old, new in moves:
+        text = move_folder(text, old, new)
+    made = f"the configuration made from {args.config}"
+    parse(text, made)
 
     if args.window:
         text = set_power_key(text, "from_ns", f"{args.window[0]:.1f}", args.config)
         text = set_power_key(text, "to_ns", f"{args.window[1]:.1f}", args.config)
     if args.corner:
-        if "corner" in tomllib.loads(text).get("power", {}):
+        if "corner" in parse(text, made).get("power", {}):
             fail(f"{args.config} already sets power.corner")
         text = set_power_key(text, "corner", f'"{args.corner}"', args.config)
     if args.block_power:
@@ -143,15 +228,12 @@ def config(args):
     name = os.path.splitext(os.path.basename(args.config))[0]
     head = (f"# Made by scripts/power_runs.py from {args.config} for {os.path.basename(args.out)}; "
             f"database sha256 {digest(database)}\n")
-    if "name" not in tomllib.loads(text):
+    if "name" not in parse(text, made):
         head += f'name = "{name}"\n'
     text = head + text
-    try:
-        power = tomllib.loads(text).get("power", {})
-    except tomllib.TOMLDecodeError as error:
-        fail(f"the configuration made from {args.config} does not parse: {error}")
+    power = parse(text, made).get("power", {})
     if args.window and (power.get("from_ns"), power.get("to_ns")) != tuple(args.window):
-        fail(f"the configuration made from {args.config} does not hold the window {args.window}")
+        fail(f"{made} does not hold the window {args.window}")
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     if os.path.isfile(args.out) and read_text(args.out, "configuration") == text:
         return
