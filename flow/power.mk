@@ -71,6 +71,8 @@ test-power-reports:
 	grep -v '^#' $(POWER_CASES)/expected.txt | while IFS= read -r line; do \
 	    tr -s ' ' < $(POWER_TEST)/good/summary.txt | grep -qxF -- "$$line" || { echo "expected: $$line"; exit 1; }; \
 	done
+	grep -F "mean over the window; the peak workload's power" $(POWER_TEST)/good/top/power.rpt
+	! grep -F "grid_top's power at the peak workload" $(POWER_TEST)/good/summary.txt
 
 	for name in $(POWER_BROKEN); do \
 	    mkdir -p $(POWER_TEST)/$$name && cp -r $(POWER_CASES)/part $(POWER_CASES)/top $(POWER_TEST)/$$name; \

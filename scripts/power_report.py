@@ -78,7 +78,6 @@ def read_signoff(folder):
 
     # workload
     level["power_mw"] = figure(report, "power_mw", path)
-    level["peak"] = sorted(name for name in report.get("figures", {}) if "peak" in name)
     level["workload_ns"] = figure(report, "workload_ns", path)
     level["acquisition"] = (figure(report, "bench_acquisition_start_ns", path),
                             figure(report, "bench_acquisition_end_ns", path))
@@ -292,6 +291,12 @@ def pct(value):
     return "-" if value is None else f"{value:.4f}"
 
 
+# The requirements define the peak workload as the bench's sustained full-rate acquisition, which is
+# the acquisition window of the run test=workload.
+def peak_workload(level):
+    return level["run"] == "test=workload" and level["window"] == level["acquisition"]
+
+
 def workload_lines(level):
     start, end = level["window"]
     acquisition = max(0.0, min(level["acquisition"][1], end) - max(level["acquisition"][0], start))
@@ -300,7 +305,7 @@ def workload_lines(level):
     else:
         window = f"{start:.2f} to {end:.2f} ns (so_from_ns and so_to_ns of the activity command)"
     copies = f", one of {level['copies']} copies" if level["copies"] > 1 else ""
-    peak = f"peak figures {', '.join(level['peak'])}" if level["peak"] else "sign-off gives no peak power"
+    peak = "the peak workload's power" if peak_workload(level) else "not the peak workload's window"
     return [
         f"power        {level['power_mw']:.3f} mW, the mean over the window; {peak}",
         f"run          {level['run']} ({level['plusargs']}), mode {level['mode']}, corner {level['corner']}, "
@@ -458,10 +463,10 @@ lines += ["", f"Taps at {args.scale:g} times (mA), the top's run alone and the m
 lines += tap_rows()
 
 lines += ["", "Not in the sign-off outputs"]
-if not part["peak"] and not top["peak"]:
-    lines.append("- A peak power. Sign-off gives the mean over the activity window, and the scaled figures rest on it.")
-if any(level["window"] != level["acquisition"] for level in (part, top)):
-    lines.append("- The power of the acquisition alone, since the activity window is not the acquisition.")
+for level in (part, top):
+    if not peak_workload(level):
+        lines.append(f"- {level['name']}'s power at the peak workload, since its activity window is not the acquisition "
+                     f"window of test=workload.")
 lines.append("- The share of nets annotated. Sign-off counts pins.")
 for level in (part, top):
     if level["feed_kind"] == "pins":
