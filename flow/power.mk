@@ -129,7 +129,7 @@ $(POWER_WINDOWS_TOP_RUNS)/w%.done: $(POWER_WINDOWS_PART_RUNS)/w%.done $(POWER_WI
         $(POWER_WINDOWS_TOP_SIGNOFF)/report.json $(POWER_WINDOWS_TOP_CONFIG) | $(POWER_SOURCES)
 	$(POWER_RUNS) config --config $(POWER_WINDOWS_TOP_CONFIG) --database $(POWER_WINDOWS_TOP_DB) \
 	    --block-config $(POWER_WINDOWS_PART_CONFIG) --block-database $(POWER_WINDOWS_PART_DB) \
-	    --block-power $(POWER_WINDOWS_BLOCK) $(POWER_WINDOWS_PART_RUNS)/w$* \
+	    --block-power $(POWER_WINDOWS_BLOCK) $(POWER_WINDOWS_PART_RUNS)/w$* --block-signoff $(POWER_WINDOWS_PART_SIGNOFF) \
 	    --window $(call power_window,$*) --out $(@D)/w$*.toml
 	$(SIGNOFF) run $(@D)/w$*.toml --only power -j 1 --out $(@D)/w$* > $(@D)/w$*.log 2>&1
 	touch $@
@@ -177,7 +177,8 @@ power-fast: $(POWER_SOURCES)
 	$(call power_fast_level,$(POWER_FAST_PART))
 	$(POWER_RUNS) config --config $(POWER_WINDOWS_TOP_CONFIG) --database $(POWER_WINDOWS_TOP_DB) \
 	    --block-config $(POWER_WINDOWS_PART_CONFIG) --block-database $(POWER_WINDOWS_PART_DB) \
-	    --block-power $(POWER_WINDOWS_BLOCK) $(POWER_FAST_PART) --corner $(POWER_FAST_CORNER) --out $(POWER_FAST_TOP).toml
+	    --block-power $(POWER_WINDOWS_BLOCK) $(POWER_FAST_PART) --block-signoff $(POWER_WINDOWS_PART_SIGNOFF) \
+	    --corner $(POWER_FAST_CORNER) --out $(POWER_FAST_TOP).toml
 	$(call power_fast_level,$(POWER_FAST_TOP))
 	$(call power_fast_reports,$(POWER_WINDOWS_PART_SIGNOFF),$(POWER_WINDOWS_TOP_SIGNOFF),$(POWER_FAST_OUT)/typical,$(MERGED_GRID_VOLTS))
 	$(call power_fast_reports,$(POWER_FAST_PART),$(POWER_FAST_TOP),$(POWER_FAST_OUT)/fast,$(POWER_FAST_VOLTS))
@@ -206,6 +207,7 @@ test-power-runs:
 	rm -rf $(POWER_RUNS_TEST)
 	for level in srb_part srb_top srb_part_eco srb_top_eco grid_part; do \
 	    mkdir -p $(POWER_RUNS_TEST)/db/$$level && echo $$level > $(POWER_RUNS_TEST)/db/$$level/6_final.odb; done
+	mkdir -p $(POWER_RUNS_TEST)/signoff && cp -r $(POWER_RUNS_CASES)/part $(POWER_RUNS_TEST)/signoff/srb_part_eco
 	$(POWER_RUNS) windows --signoff $(POWER_RUNS_CASES)/part --width-ns 1000 > $(POWER_RUNS_TEST)/windows.txt
 	$(POWER_RUNS_TABLE) --part $(POWER_RUNS_CASES)/part $(POWER_RUNS_CASES)/part_runs \
 	    --top $(POWER_RUNS_CASES)/top $(POWER_RUNS_CASES)/top_runs \
@@ -217,7 +219,8 @@ test-power-runs:
 	    --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/srb_part.toml
 	$(POWER_RUNS) config --config signoff/srb_top_eco.toml --database $(POWER_RUNS_TEST)/db/srb_top_eco/6_final.odb \
 	    --block-config signoff/srb_part_eco.toml --block-database $(POWER_RUNS_TEST)/db/srb_part_eco/6_final.odb \
-	    --block-power srb_part $(POWER_RUNS_CASES)/part_runs/w000 --window 1000 2000 --out $(POWER_RUNS_TEST)/srb_top_eco.toml
+	    --block-power srb_part $(POWER_RUNS_CASES)/part_runs/w000 --block-signoff $(POWER_RUNS_TEST)/signoff/srb_part_eco \
+	    --window 1000 2000 --out $(POWER_RUNS_TEST)/srb_top_eco.toml
 	$(POWER_RUNS) config --config signoff/srb_part_eco.toml --database $(POWER_RUNS_TEST)/db/srb_part_eco/6_final.odb \
 	    --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/srb_part_eco.toml
 	$(POWER_RUNS) config --config $(POWER_RUNS_CASES)/config/grid_part.toml --database $(POWER_RUNS_TEST)/db/grid_part/6_final.odb \
@@ -257,6 +260,9 @@ test-power-runs:
 	$(call power_runs_fails,short,$(POWER_RUNS) windows --signoff $(POWER_RUNS_CASES)/part --width-ns 5000,holds no 5000 ns sub-window)
 	$(call power_runs_fails,database,$(POWER_RUNS) config --config signoff/srb_part.toml \
 	    --database $(POWER_RUNS_TEST)/db/none.odb --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/none.toml,no database at)
+	$(call power_runs_fails,report,$(POWER_RUNS) config --config signoff/srb_top_eco.toml \
+	    --database $(POWER_RUNS_TEST)/db/srb_top_eco/6_final.odb --block-power srb_part $(POWER_RUNS_CASES)/part_runs/w000 \
+	    --block-signoff $(POWER_RUNS_TEST)/signoff --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/report.toml,no sign-off report at)
 	$(call power_runs_fails,cornered,$(POWER_RUNS) config --config $(POWER_RUNS_TEST)/cornered/grid_part.toml \
 	    --database $(POWER_RUNS_TEST)/db/grid_part/6_final.odb --corner fast_1p32V_m40C \
 	    --out $(POWER_RUNS_TEST)/cornered.toml,grid_part.toml already sets power.corner)

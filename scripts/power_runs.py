@@ -177,6 +177,14 @@ def flattened(path, folders):
     return text
 
 
+# The top reads the block's sign-off report where its macro names one, which must then be the
+# block's own sign-off run beside the database.
+def report_folders(path, block, folder):
+    read_report(folder)
+    reports = [macro["report"] for macro in merged(path).get("macro", []) if macro.get("name") == block and "report" in macro]
+    return [(os.path.dirname(report), os.path.abspath(folder)) for report in reports]
+
+
 def set_power_key(text, key, value, path):
     lines = text.splitlines()
     try:
@@ -207,6 +215,8 @@ def config(args):
         if not os.path.isfile(args.block_database):
             fail(f"no database at {args.block_database}")
         moves.append((files_folder(args.block_config), os.path.dirname(os.path.abspath(args.block_database))))
+    if args.block_signoff:
+        moves += report_folders(args.config, args.block_power[0], args.block_signoff)
     text = flattened(args.config, [old for old, new in moves])
     text = re.sub(r'(?m)^odb\s*=\s*"[^"]*"', f'odb = "{database}"', text, count=1)
     for old, new in moves:
@@ -387,6 +397,7 @@ command.add_argument("--block-database")
 command.add_argument("--window", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"))
 command.add_argument("--corner")
 command.add_argument("--block-power", nargs=2, metavar=("MACRO", "SIGNOFF"), help="power.macro_mw from that run")
+command.add_argument("--block-signoff", help="the block's sign-off run, for a macro report that the top names")
 command.add_argument("--out", required=True)
 command.set_defaults(run=config)
 
@@ -410,6 +421,8 @@ command.set_defaults(run=corner_table)
 args = parser.parse_args()
 if args.command == "config" and bool(args.block_config) != bool(args.block_database):
     fail("give --block-config and --block-database together")
+if args.command == "config" and args.block_signoff and not args.block_power:
+    fail("give --block-signoff with --block-power, which names the macro")
 if args.command == "windows" and not args.width_ns > 0:
     fail(f"width {args.width_ns} out of range")
 args.run(args)
