@@ -292,6 +292,7 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
        in a window: that is the acquisition window of ``test=workload``, whose power
        sign-off already reports.
      - Minor
-     - The specification and the README say so.
-     - The specification (Power). The power over 1 us sub-windows and a fast-corner
-       sensitivity are not yet reported
+     - The specification, the README and the integration notes say so, and the power
+       reports name the peak workload's power where the window is the acquisition window.
+     - The specification (Power); ``make test-power-reports``; the power over 1 us
+       sub-windows (S7) and at the fast corner (S7, E1) in the power reports' run record

@@ -108,10 +108,14 @@ The static drop limit is 2% of the supply at 1.25 times the peak workload's powe
 block's own grid takes 0.86% of it at its worst partition copy (the merged grid of
 the top and all four partitions, fed from these taps alone, run S7), so the chip ring,
 the package and the taps' own feeds may take the remaining 1.14% if the chip holds
-the same 2% to the bumps. The power behind these figures is the sustained workload's:
-105.5 mW for the block with its four partitions, averaged over the acquisition window
-of the workload run (1,100,000 to 1,259,050 ns), at the typical corner. Peak power was not measured
-separately, so 1.25 times this average stands for 1.25 times peak.
+the same 2% to the bumps. The power behind these figures is the peak workload's. The
+requirements define the peak workload as the bench's sustained full-rate acquisition with
+every coincidence in an energy window, which is the acquisition window of the workload run
+(1,100,000 to 1,259,046 ns). Over that window the block with its four partitions draws
+105.5 mW at the typical corner. No 1 us sub-window of it draws more than 1.0% above that
+(``make power-windows`` on S7's outputs). At the fast corner the block draws 130.1 mW, and
+every drop and current density at 1.25 times that stays within its limit (``make
+power-fast`` on S7's outputs, in the run record Power reports of run S7).
 
 Clocks
 ------
@@ -453,8 +457,9 @@ Open items and estimates
   --release`` on the hand-off commit.
 - The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill. Release
   1.1's GDS are filled (section Fill and density).
-- Power is the average over the workload's acquisition window, not a measured peak, and the
-  IR and current-density figures at 1.25 x rest on it.
+- Power is the mean over the workload's acquisition window, which is the peak workload. The
+  activity comes from a simulation without cell delays, so glitch power is left out of it
+  and of the IR and current-density figures at 1.25 x.
 - The SRAM timing views are the kit's own. The Liberty views of the block are timing models
   of ports only, so a chip-level flat timing run needs the netlists and SPEF of both levels.
 - The signoff command times with the platform's cell Liberty (revision 0.1.3); the views

@@ -399,25 +399,23 @@ TDC and its quiet supply. ``u_part2`` and ``u_part3`` are fed from the west taps
 longest runs, so their straps are sized first.
 
 The static IR-drop limit is 2% at 1.25 times the peak workload's power. The peak workload
-is the bench's sustained full-rate acquisition with every coincidence in an energy window,
-which is the acquisition window of ``test=workload``, so the power that sign-off measures
-over that window is the peak workload's power. The drop is linear in the load current, so
-the limit is 1.6% at that power. The drops of the two levels add, so we share it out: 1.2% to the top and
-0.4% to each partition. Supply current density at 1.25 times the peak power stays under
-70% of the technology LEF's DC limit in every strap and via.
+is the bench's sustained full-rate acquisition with every coincidence in an energy window
+(Ouarza-SRB requirements, section 3). That is the acquisition window of ``test=workload``,
+so the power that sign-off measures over that window is the peak workload's power. The drop
+is linear in the load current, so the limit is 1.6% at that power. The drops of the two
+levels add, so we share it out: 1.2% to the top and 0.4% to each partition. Supply current
+density at 1.25 times the peak power stays under 70% of the technology LEF's DC limit in
+every strap and via.
 
-The requirements (Ouarza-SRB requirements, section 3) define the peak workload as the
-testbench's sustained full-rate acquisition, with every coincidence in an energy window.
-That is the acquisition window of the bench run ``test=workload``, over which sign-off
-counts the activity, so sign-off's power is the peak workload's power. It varies little over
-the window. In run S7 sign-off measured 22.96 mW for the partition and 105.5 mW for the
-block, and over the window's 1 us sub-windows (``make power-windows`` on S7's outputs)
-they draw 21.82 to 23.21 mW and 100.9 to 106.5 mW. The lowest is the first microsecond,
-which opens with the first event taken. As a sensitivity we also take the fast corner,
-where the cells draw the most (``make power-fast`` on S7's outputs). There the block
-draws 130.1 mW, and at 1.25 times that the partition's drop is 0.4185%, the top's
-0.3953%, the merged grid's worst copy 0.8766% and the worst current density 40.85% of
-the DC limit, each within its limit above.
+The power varies little over that window. In run S7 sign-off measured 22.96 mW for the
+partition and 105.5 mW for the block, and over the window's 1 us sub-windows (``make
+power-windows`` on S7's outputs) they draw 21.82 to 23.21 mW and 100.9 to 106.5 mW. The
+lowest is the first microsecond, which opens with the first event taken. As a sensitivity
+we also take the fast corner, where the cells draw the most (``make power-fast``). On
+release 1.1's outputs of run E1 the block draws 130.1 mW there, and at 1.25 times that the
+partition's drop is 0.4184%, the top's 0.3954%, the merged grid's worst copy 0.8767% and
+the worst current density 40.82% of the DC limit, each within its limit above. Release
+1.0's outputs of run S7 give the same figures to within 0.03 points.
 
 Each level's sign-off sees only part of the supply path. The partition's run feeds its
 grid at its own TopMetal1 pins, and the top's run sees the partitions as abstracts whose
