@@ -356,7 +356,8 @@ Records
 - ``top_global_route.rst``: T12, detours of the top's global route and the spine's Metal2 capacity.
 - ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
 - ``power_reports.rst``: power, drop, current density and tap currents of run S7 at 1.25 x,
-  the power over 1 us sub-windows of the peak workload, and the fast corner.
+  the power over 1 us sub-windows of the peak workload, and the fast corner of S7 and of
+  release 1.1's E1.
 - ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.
 - ``clock_tree_plan.rst``: the top's clock tree planned from its loads, judged at the tree
   stage and global route on T11's placement.

@@ -44,9 +44,9 @@ checkout, after both levels had passed sign-off (runs/signoff_runs.rst). The sum
     srb_top: CURRENT DENSITY PASS: worst 27.11% of the DC limit, bar 70%
     MERGED GRID PASS: drops within 1.5% and 2%, currents within 70% of the DC limit
 
-Power is the mean over the workload run's acquisition window at the typical corner, not a
-measured peak, so the figures at 1.25 x rest on that mean. The SRAMs' own power comes from
-the kit's Liberty at the typical corner.
+Power is the mean over the workload run's acquisition window at the typical corner, which is
+the peak workload (section Peak workload below), and the figures at 1.25 x rest on it. The
+SRAMs' own power comes from the kit's Liberty at the typical corner.
 
 Worst strap and via on every layer, as a share of the LEF's DC limit at 1.25 x
 ------------------------------------------------------------------------------
@@ -132,7 +132,8 @@ The requirements define the peak workload as the testbench's sustained full-rate
 with every coincidence in an energy window (Ouarza-SRB requirements, section 3). That is the
 acquisition window of the bench run ``test=workload``, which both sign-off runs of S7 count
 (1,100,000 to 1,259,046 ns). The power above is therefore the peak workload's power, and the line
-"A peak power" in the summary, like the open item taken from it, misread the definition. Two
+"A peak power" in the summary, like the open item taken from it, misread the definition.
+``power_report.py`` now names the peak workload's power instead (commit abe086b). Two
 further runs on S7's outputs show how flat the power is over that window and how it moves at the
 fast corner. Both read S7's sign-off folders and final databases, with ``THREADS=3``.
 
@@ -224,3 +225,105 @@ only), glitch power (the activity comes from a simulation without cell delays), 
 three partition copies' own activity. The fast corner's SRAM power comes from the kit's
 ``fast_1p32V_m55C`` Liberty, the only fast view of the macros, and the grid's resistances are the
 kit's single set at both corners, with no derating to -40 C.
+
+E1, fast corner
+---------------
+
+``make power-fast`` on release 1.1's ECO design (commit 3f98d6a, 9 min 1 s, ``THREADS=3``),
+reading the sign-off folders ``srb_part_eco`` and ``srb_top_eco`` and the final databases of
+run E1 in E1's build folder (``$E1`` below), with its output in this checkout's build folder::
+
+    make power-fast THREADS=3 POWER_PART_SIGNOFF=$E1/signoff/srb_part_eco \
+        POWER_TOP_SIGNOFF=$E1/signoff/srb_top_eco POWER_PART_DB=$E1/srb_part_eco/6_final.odb \
+        POWER_TOP_DB=$E1/srb_top_eco/6_final.odb POWER_FAST_OUT=build/power_fast_e1
+
+The copies of ``srb_part_eco.toml`` and ``srb_top_eco.toml`` name E1's databases, the
+partition's views beside its database, and E1's partition sign-off report as the top's macro
+report. Their design files are the patched sources in this checkout's ``build/eco_src``,
+which ``diff -r`` finds equal to those in E1's build folder. The top's netlist and both start
+databases (``frozen.start``) stay under this checkout's ``build/srb_top`` and
+``build/srb_part``, which do not exist, and the GDS paths name the filled GDS, which E1's
+folder predates. Bench, power and ir read none of these, since a check stops on a missing
+file that it reads, as the first attempt did.
+
+That first attempt (commit 912333e, 5 min 15 s) passed the partition, and the top's power and
+ir stopped with::
+
+    error run: macro.report: there is no file build/signoff/srb_part_eco/report.json
+
+The ECO top names its partition's sign-off report, which the copy had left under this
+checkout's build folder. ``power_runs.py config --block-signoff`` now moves it to the
+partition's sign-off run that the top's own run read (commit 3f98d6a).
+
+The corner table (``build/power_fast_e1/corners.rpt``)::
+
+    level        corner            power_mW   VDD_%   VSS_% scaled_% density_%  layer
+    srb_part_eco typ_1p20V_25C       22.970  0.3293  0.0563   0.4117     36.51  Metal1
+    srb_part_eco fast_1p32V_m40C     28.384  0.3347  0.0571   0.4184     40.82  Metal1
+    srb_part_eco fast / typical      1.236
+    srb_top_eco  typ_1p20V_25C      105.523  0.2998  0.3131   0.3914     27.11  Metal1
+    srb_top_eco  fast_1p32V_m40C    130.132  0.3054  0.3163   0.3954     31.20  Metal1
+    srb_top_eco  fast / typical      1.233
+
+    grid         corner           rail  worst copy  total_% density_%
+    merged       typical          VDD   u_part1      0.8615      7.46
+    merged       typical          VSS   u_part1      0.5255      7.02
+    merged       fast             VDD   u_part1      0.8767      8.36
+    merged       fast             VSS   u_part1      0.5351      7.87
+
+    srb_part_eco: CURRENT DENSITY PASS: worst 40.82% of the DC limit, bar 70%
+    srb_top_eco: CURRENT DENSITY PASS: worst 31.20% of the DC limit, bar 70%
+    MERGED GRID PASS: drops within 1.5% and 2%, currents within 70% of the DC limit
+
+The ECO adds 7 gates and removes 6, and every drop and density stays within 0.03 points of
+S7's. The partition draws 0.007 mW more than S7's at the fast corner, yet its worst Metal1
+density reads 40.82% against 40.85%. We did not trace which cells moved that strap's current.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At 1.25 x
+     - Limit
+     - E1, typical
+     - E1, fast
+     - S7, fast
+   * - Partition, static drop
+     - 0.5%
+     - 0.4117%
+     - 0.4184%
+     - 0.4185%
+   * - Top, static drop
+     - 1.5%
+     - 0.3914%
+     - 0.3954%
+     - 0.3953%
+   * - Merged upper grid, worst copy
+     - 2%
+     - 0.8615%
+     - 0.8767%
+     - 0.8766%
+   * - Current density, partition
+     - 70%
+     - 36.51%
+     - 40.82%
+     - 40.85%
+   * - Current density, top
+     - 70%
+     - 27.11%
+     - 31.20%
+     - 31.20%
+   * - Partition power
+     -
+     - 22.970 mW
+     - 28.384 mW
+     - 28.377 mW
+   * - Block power
+     -
+     - 105.5 mW
+     - 130.1 mW
+     - 130.1 mW
+
+The typical column is E1's own sign-off figures read again by the power reports. Not checked
+for E1: the 1 us sub-windows (``make power-windows`` was not run on release 1.1), and the
+items listed for S7 above (glitch power, the other partition copies' own activity, the SRAMs'
+fast view at -55 C and the grid's resistance at -40 C).

@@ -135,9 +135,15 @@ E1's filled partition, `drc` and `lvs` pass but for TopMetal2's global minimum (
 Peak power: the requirements define the peak workload as the bench's sustained full-rate
 acquisition with every coincidence in an energy window, which is the acquisition window of
 `test=workload`. Sign-off's power over that window is therefore the peak workload's power,
-and release 1.0's open item "peak power not measured" misread the definition. How flat the
-power is over 1 us sub-windows of that window, and power, drop and current density at the
-fast corner as a sensitivity, are not yet reported.
+and release 1.0's open item "peak power not measured" misread the definition. Over 1 us
+sub-windows of that window, release 1.0 draws 21.82 to 23.21 mW per partition and 100.9 to
+106.5 mW for the block, at most 1.1% above sign-off's figure (`make power-windows` on S7's
+outputs). At the fast corner, a sensitivity and no sign-off item, E1's block draws 130.1 mW,
+and at 1.25 x of that the partition's drop is 0.4184% (budget 0.5%), the merged grid's worst
+copy 0.8767% (2%) and current density 40.82% of the DC limit (70%), from `make power-fast`
+on E1's outputs. S7's fast-corner figures differ from these by 0.03 points at most. The
+sub-windows have not been run on release 1.1
+([runs/power_reports.rst](runs/power_reports.rst)).
 
 Release 1.1 is not signed off yet, and not released:
 
@@ -175,16 +181,6 @@ folder and `THREADS=4`:
 - `signoff run --release` on each level at c525dab, each with its own output folder:
   `SIGNOFF PASS srb_part: 30 passed` and `SIGNOFF PASS srb_top: 31 passed`, nothing open
   (`signoff/pending` is empty).
-
-The requirements define the peak workload as the testbench's sustained full-rate
-acquisition with every coincidence in an energy window. That is the acquisition window of
-the bench run `test=workload`, so sign-off's power over that window is the peak workload's
-power, and the IR and current-density figures at 1.25 x rest on it. No 1 us sub-window of
-it draws more than 1.1% above sign-off's figure (table above). At the fast corner, a
-sensitivity and no sign-off item, the block draws 130.1 mW, and at 1.25 x of that the
-partition's drop is 0.4185% (budget 0.5%), the merged grid's worst copy 0.8766% (2%), and
-current density 40.85% of the DC limit (70%), all from `make power-fast` on S7's outputs
-([runs/power_reports.rst](runs/power_reports.rst)).
 
 The targets table above is S7's. Closed: timing at both levels and flat, slew at the SRAM
 pins, clock skew across the hierarchy, IR drop and current density at 1.25 x, the merged
@@ -238,8 +234,8 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make check-current-density` | Current density of a sign-off run's supply currents at 1.25 x peak |
 | `make check-merged-grid` | IR drop and current density of the merged upper grid of both levels, fed from the taps |
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x the workload's power, from the sign-off outputs; summary in `build/power_reports/summary.txt` |
-| `make power-windows` | Each level's power check again on every 1 us sub-window of its sign-off window (`POWER_PART_SIGNOFF`, `POWER_TOP_SIGNOFF`, `POWER_PART_DB`, `POWER_TOP_DB`); table in `build/power_windows/windows.rpt` |
-| `make power-fast` | Bench, power and ir of both levels at the fast corner, and the power reports of both corners, with the same variables; table in `build/power_fast/corners.rpt` |
+| `make power-windows` | Each level's power check again on every 1 us sub-window of its sign-off window; table in `build/power_windows/windows.rpt`. It takes the levels of `SIGNOFF_RELEASE` (1.1 unless set), and `POWER_PART_SIGNOFF`, `POWER_TOP_SIGNOFF`, `POWER_PART_DB` and `POWER_TOP_DB` take another build's folders |
+| `make power-fast` | Bench, power and ir of both levels at the fast corner, and the power reports of both corners, with the same levels and variables; table in `build/power_fast/corners.rpt` (`POWER_FAST_OUT`) |
 | `make final-pictures` | Pictures of both final GDS |
 | `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL`, from the final databases as sign-off passed them: GDS, LEF (the top's with its L outline), Liberty at each corner, netlists with and without physical-only cells, SPEF, a stand-alone SDC for each mode and corner, the top's port arcs against its sign-off figures, and a manifest. It hands off the release that `SIGNOFF_RELEASE` names (1.1 unless set), and `HANDOFF_FROM_LEVEL` and `HANDOFF_SIGNOFF_LEVEL` take another build's folders. `HANDOFF_ACCEPT_TOOL_OPEN=1` lets an OPEN verdict through when every open item is a `tool:` row, and the manifest lists them |
 | `make handoff-sdc-compare` | Every port's setup and hold slack under the hand-off SDC against the project's SDC, in sign-off's own timing sessions of each level, mode and corner; summary in `build/handoff/work/sdc_compare.txt` |
