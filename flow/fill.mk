@@ -30,7 +30,7 @@ $(FILL_TOP_STREAM): $(FILL_TOP_DIR)/6_final.def $(FILL_PART_GDS) $(FILL_PART_DIR
 $(FILL_TOP_GDS): $(FILL_TOP_STREAM) scripts/gds_fill.py
 	scripts/run_stage.sh $(FILL_TOP_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
 	    -rd box_file=$(FILL_TOP_OUT)/6_final_fill.boxes -rd top_layer=TopMetal2 -rd blocks=srb_part \
-	    -r scripts/gds_fill.py
+	    -rd boundary=1 -r scripts/gds_fill.py
 
 .PHONY: part-fill top-fill
 part-fill: $(FILL_PART_GDS)
@@ -40,9 +40,8 @@ top-fill: $(FILL_TOP_GDS)
 # The kit's density rules on a GDS, and the density of each layer over the chip area and in its
 # lowest and highest window (scripts/density_windows.py, since the deck marks only the windows that
 # break a rule). make density takes any GDS, such as a release's. The deck takes the layout's
-# extent as the chip area unless a prBoundary (189/0) is drawn, so the top is also judged on a
-# copy with its L outline on that layer: the notch is a quarter of the extent, and it is the
-# chip's, so it stays empty.
+# extent as the chip area unless a prBoundary (189/0) is drawn, as the top's fill step draws its
+# L: the notch is a quarter of the extent, and it is the chip's, so it stays empty.
 DENSITY_DECK = python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --density_only \
     --density_thr=$(THREADS)
 
@@ -62,24 +61,27 @@ DENSITY_GDS ?= $(srb_part_OUT)/6_final.gds
 DENSITY_TOP ?= srb_part
 DENSITY_OUT ?= $(BUILD)/density/$(DENSITY_TOP)
 
-$(FILL_TOP_OUT)/6_final_fill_outline.gds: $(FILL_TOP_GDS) scripts/density_outline.py
-	$(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ -r scripts/density_outline.py
-
-# The top's two runs are targets of their own, so that make -j2 runs them side by side.
-.PHONY: density part-density top-density top-density-extent top-density-outline
+.PHONY: density part-density top-density
 density:
 	$(call density_run,$(DENSITY_GDS),$(DENSITY_TOP),$(DENSITY_OUT))
 
 part-density: $(FILL_PART_GDS)
 	$(call density_run,$(FILL_PART_GDS),srb_part,$(FILL_PART_OUT)/density/fill)
 
-top-density: top-density-extent top-density-outline
-
-top-density-extent: $(FILL_TOP_GDS)
+top-density: $(FILL_TOP_GDS)
 	$(call density_run,$(FILL_TOP_GDS),srb_top,$(FILL_TOP_OUT)/density/fill)
 
-top-density-outline: $(FILL_TOP_OUT)/6_final_fill_outline.gds
-	$(call density_run,$(FILL_TOP_OUT)/6_final_fill_outline.gds,srb_top,$(FILL_TOP_OUT)/density/fill_outline)
+# The deck measures each 800 um window that crosses the notch's edge against its whole area,
+# although its own markers give the window's part inside the prBoundary. The top's windows are
+# checked here over that part, against the kit's window limits.
+FILL_TOP_WINDOWS = $(FILL_TOP_OUT)/density/windows
+
+.PHONY: top-density-windows
+top-density-windows: $(FILL_TOP_GDS)
+	@rm -rf $(FILL_TOP_WINDOWS) && mkdir -p $(FILL_TOP_WINDOWS)
+	$(KLAYOUT) -zz -rd input_gds=$< -rd output_file=$(FILL_TOP_WINDOWS)/windows.txt -rd threads=$(THREADS) \
+	    -r scripts/density_windows.py > $(FILL_TOP_WINDOWS)/windows.log 2>&1 || { tail -n 20 $(FILL_TOP_WINDOWS)/windows.log; exit 1; }
+	python3 scripts/density_limits.py $(FILL_TOP_WINDOWS)/windows.txt --basis prBoundary
 
 # DRC
 # The kit's main deck on each filled GDS, as its runner splits it into tables. DRC_FLAGS can
@@ -167,4 +169,12 @@ test-density-windows:
 	done
 	grep -Eq '^Metal2 +30\.00% +0\.00% .* 40\.00% ' $(DENSITY_CASE_OUT)/extent.txt
 	grep -Eq '^Metal2 +40\.00% +40\.00% .* 40\.00% ' $(DENSITY_CASE_OUT)/outline.txt
+	python3 scripts/density_limits.py $(DENSITY_CASE_OUT)/outline.txt --layers Metal2 --basis prBoundary
+	! python3 scripts/density_limits.py $(DENSITY_CASE_OUT)/extent.txt --layers Metal2 > $(DENSITY_CASE_OUT)/extent_limits.log
+	grep -q 'Metal2 window at (1200, 1200) has 0.00%, under 25%' $(DENSITY_CASE_OUT)/extent_limits.log
+	grep -v '^Metal2 ' $(DENSITY_CASE_OUT)/outline.txt > $(DENSITY_CASE_OUT)/missing.txt
+	! python3 scripts/density_limits.py $(DENSITY_CASE_OUT)/missing.txt --layers Metal2 > $(DENSITY_CASE_OUT)/missing_limits.log
+	grep -q 'Metal2 is not in' $(DENSITY_CASE_OUT)/missing_limits.log
+	! python3 scripts/density_limits.py $(DENSITY_CASE_OUT)/extent.txt --layers Metal2 --basis prBoundary > $(DENSITY_CASE_OUT)/basis_limits.log
+	grep -q 'took the layout extent' $(DENSITY_CASE_OUT)/basis_limits.log
 	@echo "density windows: both cases as expected"

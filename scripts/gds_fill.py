@@ -21,9 +21,9 @@ METAL_CLEARANCE = 0.8
 # The first of these is the layer itself, and cell outlines take its clearance too. Activ and the
 # top metals take the kit's own boxes on a fixed grid. Metal1 to Metal5 are cut into tiles of the
 # kit's largest fill width, since their free area between routes is mostly narrower than the
-# kit's 5 x 2 um box. Metal1 fill lies only in the channels and halos outside the cells, and its
-# tiles are 0.6 um apart there instead of the kit's 1.2 um, which the top's Metal1 needed to
-# reach 35% over the L.
+# kit's 5 x 2 um box. Metal1 fill lies in the channels and halos outside the cells and between
+# the rails of filler cells, and its tiles are 0.6 um apart instead of the kit's 1.2 um, which the
+# top's Metal1 needed to reach 35% over the L.
 layers = [
     ("Activ", 1, ("grid", rules["AFil_size_x"], rules["AFil_size_y"], rules["AFil_space"]),
         [((1, 0), rules["AFil_c"]), ((5, 0), rules["AFil_c"]), ((6, 0), rules["AFil_c"]),
@@ -50,9 +50,13 @@ layers = layers[:names.index(top_layer) + 1]
 
 # OWNERS
 # A cell keeps fill out of its outline on every layer that it draws: standard cells Activ and
-# Metal1, the SRAMs Activ to Metal4, and a partition every layer up to TopMetal1.
+# Metal1, the SRAMs Activ to Metal4, and a partition every layer up to TopMetal1. Filler cells
+# draw no Metal1 but their rails, which Metal1 fill keeps its clearance from. Without fill between
+# them, the rows of filler east of the top's third partition left a Metal1 window on the notch's
+# edge at 19% over its part on the L.
 owned = {
     "standard": {"Activ", "Metal1"},
+    "filler": {"Activ"},
     "sram": {"Activ", "Metal1", "Metal2", "Metal3", "Metal4"},
     "block": {"Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"},
 }
@@ -62,6 +66,8 @@ block_names = set(blocks.split()) if "blocks" in globals() else set()
 def cell_kind(name):
     if name.startswith("VIA"):
         return "via"
+    if name.startswith("sg13g2_fill_"):
+        return "filler"
     if name.startswith("sg13g2_"):
         return "standard"
     if name.startswith("RM_IHPSG13_"):
@@ -98,6 +104,14 @@ outline = pya.Region(top.shapes(outline_index)) if outline_index is not None els
 if outline.is_empty():
     raise RuntimeError("gds_fill: no outline on %d/%d in the top cell %s" % (OUTLINE + (top.name,)))
 outline_area = outline.area() * design.dbu ** 2
+
+# The top's outline is an L, and the notch is the chip's. Drawn as prBoundary (189/0), it is the
+# chip area that the kit's density deck judges, in place of the layout's extent.
+if "boundary" in globals() and boundary == "1":
+    boundary_index = design.find_layer(189, 0)
+    if boundary_index is not None and not top.begin_shapes_rec(boundary_index).at_end():
+        raise RuntimeError("gds_fill: %s already holds prBoundary shapes" % input_gds)
+    top.shapes(design.layer(189, 0)).insert(outline)
 
 # CELL OUTLINES BY KIND
 outlines = {kind: pya.Region() for kind in owned}
