@@ -243,7 +243,8 @@ Verilator, Icarus Verilog, KLayout, make and Python 3, with the IHP SG13G2 kit i
 | `make wire-rc-check` | Each level's placed, tree, global route and routed databases timed on the old and the fitted figures against the routed extraction |
 | `make part-fill`, `make top-fill` | Metal and Activ fill of each level's final GDS into `6_final_fill.gds`, the top's with the filled partition in place; `FILL_PART_DIR`, `FILL_TOP_DIR`, `FILL_PART_OUT` and `FILL_TOP_OUT` point them at another build |
 | `make density` | The kit's density deck and a report of every layer's lowest and highest window, on `DENSITY_GDS` |
-| `make part-density`, `make top-density` | The same on the filled GDS, the top also over its L outline |
+| `make part-density`, `make top-density` | The same on the filled GDS, whose top carries its L outline as prBoundary (the deck's chip area) |
+| `make top-density-windows` | The top's 800 um windows over their part inside the L, against the kit's window limits (`scripts/density_limits.py`); `make signoff` runs it for release 1.1 |
 | `make part-fill-drc`, `make top-fill-drc` | The kit's main DRC deck on the filled GDS |
 | `make fill-timing` | Both levels extracted and timed with and without their fill, the fill as grounded wires |
 
