@@ -282,10 +282,14 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
      - Serious
      - Run D1 found no maximum broken in release 1.0 and every metal under its minimum.
        Release 1.1's GDS are filled in each level's own free area (``make part-fill``,
-       ``make top-fill``), the cells' outlines kept out and the notch left empty, and both
-       ECO configurations judge the kit's density rules.
-     - Runs D1 and F1 (``runs/density_release_1_0.rst``); ``make fill-timing`` for the
-       effect on the worst paths; sign-off ``drc`` with ``[decks] density``
+       ``make top-fill``), the cells' outlines kept out, Metal1 also between filler cells'
+       rails, and the notch left empty. The top's L is drawn as prBoundary, the deck's chip
+       area, and both ECO configurations judge the kit's density rules. The top's windows
+       on the notch's edge are checked over their part inside the L.
+     - Runs D1, F1 and F2 (``runs/density_release_1_0.rst``, ``runs/fill_trial.rst``,
+       ``runs/fill_release_1_1.rst``); ``make fill-timing`` for the effect on the worst
+       paths; sign-off ``drc`` with ``[decks] density``; ``make top-density-windows`` and
+       its cases in ``make test-density-windows``
    * - R18
      - The open item "peak power not measured" misread the requirements, which define the
        peak workload as the bench's sustained full-rate acquisition with every coincidence

@@ -403,14 +403,21 @@ Release 1.0 carries no metal or Activ fill. ``make part-fill`` and ``make top-fi
 to each level's final GDS as ``6_final_fill.gds``, in the level's top cell on the kit's fill
 datatype (22): Activ, Metal1 to Metal5 and TopMetal1 at both levels, and TopMetal2 at the top.
 A cell keeps fill out of its outline on the layers that it draws (standard cells Activ and
-Metal1, SRAMs Activ to Metal4, the partition copies Activ to TopMetal1), and fill keeps 0.8 um
-from the level's own Metal1 to Metal5 and the kit's distances elsewhere. The top fills only
-inside its L, and the notch stays empty. The top's filled GDS holds the partition's filled
-GDS. GatPoly is not filled.
+Metal1, SRAMs Activ to Metal4, the partition copies Activ to TopMetal1). Filler cells keep out
+Activ only, so Metal1 fill also lies between their rails. Fill keeps 0.8 um from the level's
+own Metal1 to Metal5 and the kit's distances elsewhere. The top fills only inside its L, and
+the notch stays empty. The top's filled GDS holds the partition's filled GDS, and its L is
+drawn on prBoundary (189/0), which the kit's density deck takes as the chip area. GatPoly is
+not filled.
 
-Run F1 filled the GDS of release 1.0 as a trial. The kit's density deck then passes the
-partition on every rule but TM2.c, since its TopMetal2 belongs to the top. Over the L, the top
-passes every global rule:
+The chip must keep its own fill out of the block's outline and may fill the notch. The kit's
+800 um density windows that cross the notch's edge are the chip's to judge with the notch's
+content in place. Over their part inside the L every such window already meets the kit's
+25% minimum (``make top-density-windows``).
+
+Run F2 filled release 1.1's ECO levels (run E1's databases). The kit's density deck passes
+the partition on every rule but TM2.c, since its TopMetal2 belongs to the top, and the top
+on every global rule:
 
 .. list-table::
    :header-rows: 1
@@ -418,30 +425,33 @@ passes every global rule:
    * - Layer
      - Rule
      - ``srb_part``
-     - ``srb_top`` over the L
+     - ``srb_top``, over the L
+     - ``srb_top`` windows over the L
    * - Activ
-     - 35 to 55%
+     - 35 to 55%, windows 25 to 65%
      - 36.91%
      - 35.91%
+     - 29.68 to 37.95%
    * - GatPoly
      - at least 15%
      - 18.90%
      - 19.91%
+     - 17.42 to 30.27%
    * - Metal1 to Metal5
-     - 35 to 60%
-     - 37.52, 36.22, 40.24, 47.50, 53.27%
-     - 36.06, 37.55, 40.82, 47.55, 52.53%
+     - 35 to 60%, windows 25 to 75%
+     - 39.56, 36.22, 40.25, 47.50, 53.27%
+     - 41.13, 37.55, 40.82, 47.55, 52.53%
+     - 29.57 to 58.83%
    * - TopMetal1, TopMetal2
      - 25 to 70%
      - 35.04%, none
      - 37.49, 55.54%
+     - 34.45 to 56.00%
 
-Over the L's bounding box, as the deck takes it unless a prBoundary is drawn, the notch counts
-as empty area and the top falls short on Activ, GatPoly and Metal1 to Metal3. Every 800 um
-window that the deck flags touches the notch, and over its part on the L each meets 25%,
-except Metal1 in the window at (1600, 1600), at 19.13%. That window reaches 25% only if the
-chip puts at least 28.6% Metal1 into its part of the notch. No maximum density is broken at
-either level, filled or not (run D1).
+The deck still flags the windows that cross the notch's edge (AFil.g2 and M1Fil.h to
+M5Fil.h), since it measures each against its whole area with the notch counted empty. Its
+own markers give those windows' density over their part inside the L, 29.68% or more. No
+maximum density is broken at either level, filled or not (runs D1 and F2).
 
 Fill adds capacitance that sign-off did not see. Modelled as grounded wires, an upper bound
 for floating fill in timing that counts coupling as ground capacitance, it costs the

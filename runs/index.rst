@@ -372,3 +372,5 @@ Records
   levels.
 - ``fill_trial.rst``: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC
   and effect on timing.
+- ``fill_release_1_1.rst``: F2, the fill of release 1.1's ECO levels with Metal1 between
+  filler rails and the top's L as prBoundary, its density and fill DRC.
