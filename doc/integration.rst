@@ -396,6 +396,24 @@ the project's SDC and the hand-off SDC side by side. The helper chose the regist
 in sign-off's run, and every port's worst setup and hold slack agreed within 0.000004 ns at
 every level, mode and corner (1 ps allowed), over 476 to 480 port checks per session.
 
+Views of release 1.1
+--------------------
+
+Release 1.1 changes seven gates inside the partition and keeps its ports, pins, outline and
+clock tree, and the top's layout and netlist. Its views therefore time as release 1.0's do.
+Against release 1.0's hand-off (run S7), the hand-off views of run E1's ECO levels gave the
+figures below. Run R2 wrote the same views again, byte for byte, before its hand-off gate
+stopped on the top's sign-off verdict, so release 1.1 has no manifest yet.
+
+- The partition's Liberty views differ by at most 0.51 ps in any table value at the slow
+  corner, 0.28 ps at the typical and 0.15 ps at the fast one, and its area by 0.125 um2.
+- The partition's mean clock arrivals in the hand-off SDC move by 0.01 ps at the slow
+  corner (outside arrivals 1.845746 and 2.040035 ns against 1.845736 and 2.040023 ns) and
+  not at all at the typical and fast ones. The top's SDC are unchanged and its Liberty views
+  differ only in area (0.5 um2, four times the partition's), so the insertion delays and
+  port references above stand for release 1.1.
+- The LEF abstracts of both levels are unchanged.
+
 Fill and density
 ----------------
 
@@ -454,11 +472,12 @@ own markers give those windows' density over their part inside the L, 29.68% or 
 maximum density is broken at either level, filled or not (runs D1 and F2).
 
 Fill adds capacitance that sign-off did not see. Modelled as grounded wires, an upper bound
-for floating fill in timing that counts coupling as ground capacitance, it costs the
-partition's worst setup path 0.036 ns (+0.211 to +0.175 ns in the flow's own timing) and the
-top's 0.134 ns (+0.474 to +0.340 ns, ``rd_ready`` into the readout FIFO). Hold slack rises or
-stays within 0.001 ns. These figures are run F1's, from the flow's timing with the kit's Liberty
-(revision 0.1.4). The filled GDS has not been through ``signoff``.
+for floating fill in timing that counts coupling as ground capacitance, release 1.1's fill
+costs the partition's worst setup path 0.037 ns (+0.211 to +0.174 ns in the flow's own
+timing) and the top's 0.142 ns (+0.474 to +0.332 ns, ``rd_ready`` into the readout FIFO).
+Hold slack rises or stays within 0.001 ns. These figures are from ``make fill-timing`` on
+run R2's build, with the flow's timing and the kit's Liberty (revision 0.1.4); release 1.0's
+lighter Metal1 fill of run F1 cost 0.036 and 0.134 ns.
 
 Open items and estimates
 ------------------------

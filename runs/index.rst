@@ -343,6 +343,27 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 8.63
+   * - R2
+     - ``srb_part_eco``
+     - commits 020c891 (builds) and 6acaeb1 (``make signoff``), fresh clone, release 1.1 with
+       fill and density; release 1.0 rebuilt bit for bit as S7's
+     - full sign-off: OPEN on TM2.c (``tool:``); ``--release`` FAIL on it alone
+     - +0.253
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.29
+   * - R2
+     - ``srb_top_eco``
+     - the same run; the top's sign-off again at 56715a4 after an out-of-memory stop
+     - full sign-off: FAIL, ``drc`` killed out of memory; open frozen, lvs, levels (``tool:``); own checks all pass
+     - +0.655
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 8.63
 
 Records
 -------
@@ -366,8 +387,8 @@ Records
 - ``handoff_sdc.rst``: the stand-alone hand-off SDC written from run S7's databases and timed
   against the helper in sign-off's own sessions.
 - ``release_1_1_eco.rst``: E1, the release 1.1 ECO on S7's routed partition, the trial of three
-  routing methods, both ECO levels' sign-off and fill, and R1, release 1.1's ``make signoff``
-  from a fresh clone.
+  routing methods, both ECO levels' sign-off and fill, and R1 and R2, release 1.1's ``make
+  signoff`` from a fresh clone.
 - ``density_release_1_0.rst``: D1, the kit's density rules on release 1.0's GDS of both
   levels.
 - ``fill_trial.rst``: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC

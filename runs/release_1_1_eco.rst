@@ -182,3 +182,73 @@ have the same checksums), and so did release 1.0's top. The ECO partition's fina
 is bit for bit E1's, and its wire report the same, so the frozen exceptions, which name
 release 1.0's gates, hold for a fresh build. The figures that R1 recorded equal E1's. The
 top failed only on ``frozen``, which later commits carry as a ``tool:`` row.
+
+Run R2: release 1.1's make signoff
+----------------------------------
+
+R2 is ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build
+folder. To start early, the clone first built release 1.0's levels and the ECO partition at
+commit 020c891 (``make part-gds part-views``, then ``make eco-part eco-part-views`` beside
+``make top-gds``, 08:59 to 11:19). The clone was then brought to 6acaeb1 and ``make signoff``
+ran from 11:19 to 13:19. The commits between them add the fill of filler rows, the top's
+prBoundary, the density window check, the power runs and pending rows; none is an input of
+release 1.0's levels or of the ECO partition, and the content stamps rebuilt nothing of them.
+
+::
+
+    # make signoff, release 1.1, commit 6acaeb1, THREADS=4
+    pass  build_part
+    pass  build_part_eco
+    FAIL  srb_part_eco  SIGNOFF OPEN srb_part_eco (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults, record
+    pass  build_top
+    pass  build_top_eco
+    pass  top_kept
+    FAIL  srb_top_eco  no verdict, see build/signoff/srb_top_eco.log
+    pass  scanflush_part ... pass  density_windows_top, pass  pictures    (all 14 own checks)
+    SIGNOFF SUMMARY FAIL
+
+- Release 1.0's ``6_final.odb`` of both levels equals S7's byte for byte, and the ECO
+  partition's equals E1's.
+- The partition ended OPEN on ``drc:rule/TM2.c`` alone, its ``tool:`` row. Figures equal E1's
+  (setup +0.253 ns, hold +0.035 ns, 22.97 mW, 0.329%, goals 7, 6, 0 and 33).
+- The top's run was killed by the kernel out of memory, in its ``drc``, while two more top
+  runs (the run below and a ``--release`` run) were loaded beside it: each holds four KLayout
+  processes of 7 to 11 GB. Before that it had shown that the top's ``lvs`` does not take the
+  partition's GDS as clean while the partition's run is OPEN (``inside/srb_part``), which
+  56715a4 adds as ``tool:`` rows with ``drc`` and ``levels``.
+- The own checks ran on the top's sign-off folder as far as it got (its layout, parasitics
+  and ir outputs were written), and all 14 passed.
+
+The top's sign-off ran again at 56715a4 alone in its own folder (``signoff run
+signoff/srb_top_eco.toml -j 4 --record --out build/signoff_rerun/srb_top_eco``, 12:19 to
+13:49)::
+
+    OPEN  frozen       0 of 1 items passed, 6 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    OPEN  lvs          10 of 11 items passed, 1842 s
+            error inside/srb_part: nothing shows that this macro is clean: ... [open: tool: ...]
+    ERROR drc          2 of 3 items passed, 5164 s
+            error run: klayout exited with -9: no output; see .../drc/extra4.log
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail srb_part: build/signoff/srb_part_eco/report.json says OPEN [open: tool: ...]
+    SIGNOFF FAIL srb_top_eco (not signed off): 27 passed; failed: drc; open: frozen, lvs, levels; not applicable: rebuilt, faults, record
+
+Its ``drc`` lost one extra-rule process to the out-of-memory killer, like the first run's,
+since the first run and a ``--release`` run of the top were still loaded when it started.
+The ``--release`` run was stopped then. The deck's density part finished and marked exactly
+F2's windows (AFil.g2 7, M1Fil.h to M5Fil.h 6 or 7 each). Every other check passed with E1's figures: setup +0.655 ns,
+hold +0.062 ns, 105.52 mW, 0.313%, mutants 26 of 30 and 19 of 20, coverage 99.3% and 99.0%.
+A top run with the machine to itself is still needed for its ``drc``.
+
+``make handoff HANDOFF_ACCEPT_TOOL_OPEN=1`` then stopped at its gate on the top's FAIL, as
+it must. ``make power-reports`` ran on both levels' sign-off folders.
+
+The partition's ``signoff run --release`` (at 6acaeb1, whose partition configuration and
+rows 56715a4 leaves as they are) took 15 min 37 s::
+
+    FAIL  drc          3 of 4 items passed, 505 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+    SIGNOFF FAIL srb_part_eco (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+
+Every other check passed under the release bars, ``record`` included (19 figures within
+their recorded values).

@@ -105,32 +105,78 @@ check of the project's own on the ECO design. Release 1.0's own sign-off does no
 there. `make signoff SIGNOFF_RELEASE=1.0` builds and signs off release 1.0 exactly as it
 was released.
 
-Run E1 made the ECO and its sign-off on a copy of run S7's build folder, which holds
-release 1.0's databases (commit 02f3946 with the working changes of the next commit; the
-records are in [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst)):
+Run E1 made the ECO by hand-driven make steps on a copy of run S7's build folder, and
+chose the routing method ([runs/release_1_1_eco.rst](runs/release_1_1_eco.rst)). Run R2 is
+release 1.1's `make signoff THREADS=4 SIGNOFF_FLAGS=--record` from a fresh clone with an
+empty build folder: release 1.0's levels and the ECO partition built from commit 020c891,
+and `make signoff` itself at 6acaeb1, whose later commits change neither's sources, so it
+rebuilt nothing of them (2 h 20 min of builds, then 1 h 59 min of `make signoff`).
+Release 1.0's levels came out bit for bit as S7's and the ECO partition as E1's. The top's
+own sign-off in that run lost its `drc` when the machine ran out of memory (three top runs
+side by side), and so did its second run at 56715a4, which adds only the top's rows below
+to `signoff/pending`. Every figure below is R2's, the top's from that second run:
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 passed, frozen and equiv included | OPEN: 31 passed, frozen open with a `tool:` row (below) | E1 |
-| ECO goals | cells added <= 7, removed <= 6, moved 0, nets rerouted <= 33 | 7, 6, 0, 33 | | E1 |
-| Setup, slow corner with OCV | slack >= 0 at 9.708 ns | +0.253 ns | +0.655 ns | E1 |
-| Hold, slow and fast corners | slack >= 0 | +0.035 ns | +0.062 ns | E1 |
-| Flat timing, every corner and mode | slack >= 0; the project aims at 0.05 ns | | setup +0.211 ns, hold +0.072 ns | E1 |
-| Power at the peak workload | | 22.97 mW | 105.5 mW | E1 |
-| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.313% | E1 |
-| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.8615% (`u_part1`, VDD) | | E1 |
-| Current density at 1.25 x | < 70% of the DC limit | 36.5% | 27.1% | E1 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 19 | 26 and 19 | E1 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | E1 |
-| Own checks | all pass | scan flush of both netlists, flat timing, clock report and its case, flat timing cases, current density, merged grid, both floorplan checks, power sources, four-state reset: all pass | | E1 |
+| Sign-off | SIGNOFF PASS | OPEN: 29 passed, `drc` open on TopMetal2's global density (a `tool:` row) | FAIL: 27 passed; `drc` not judged, its KLayout run killed out of memory (below); open: frozen, lvs, levels (`tool:` rows) | R2 |
+| ECO goals | cells added <= 7, removed <= 6, moved 0, nets rerouted <= 33 | 7, 6, 0, 33 | | R2 |
+| Frozen (release 1.0's final layout) | placement, pins, pin order, outline, clock tree kept | pass, the 6 swept gates excepted | open (`tool:` row); `make check-top-kept` passes | R2 |
+| Equivalence with the patched RTL | | pass | pass | R2 |
+| Setup, slow corner with OCV | slack >= 0 at 9.708 ns | +0.253 ns | +0.655 ns | R2 |
+| Hold, slow and fast corners | slack >= 0 | +0.035 ns | +0.062 ns | R2 |
+| Flat timing, every corner and mode | slack >= 0; the project aims at 0.05 ns | | setup +0.211 ns, hold +0.072 ns | R2 |
+| Power at the peak workload | | 22.97 mW | 105.5 mW | R2 |
+| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.313% | R2 |
+| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.8615% (`u_part1`, VDD) | upper grid 0.450% and 0.455% | R2 |
+| Current density at 1.25 x | < 70% of the DC limit | 36.51% | 27.11% | R2 |
+| Density, filled GDS | the kit's rules | every rule but TM2.c (TopMetal2, the top's layer) | every global rule over the L; windows on the notch's edge flagged by the deck (`tool:` rows), every window over its part on the L within 25 to 65% (Activ) and 25 to 75% (metals) | R2 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 19 | 26 and 19 | R2 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | R2 |
+| Own checks | all pass | all 14 pass: scan flush of both netlists, flat timing, clock report, flat timing cases, current density of both levels, merged grid, both floorplan checks, power sources, four-state reset, density windows of the top, pictures | | R2 |
 
-Fill and density: run D1 ran the kit's density rules on release 1.0's GDS of both levels and
-found no maximum-density excess, and every metal under its minimum
-([runs/density_release_1_0.rst](runs/density_release_1_0.rst)). Release 1.1's GDS are filled
-(`make part-fill`, `make top-fill`) and both ECO configurations judge the density rules. On
-E1's filled partition, `drc` and `lvs` pass but for TopMetal2's global minimum (0% against
-25%): TopMetal2 is the top's layer and runs over the partitions, so that item stands as a
-`tool:` row, and the top's own density run judges TopMetal2 there.
+Release 1.1 is not signed off: neither ECO level ends SIGNOFF PASS. Apart from the top's
+`drc` (below), every item that stays open is a `tool:` row in `signoff/pending`, with the
+smallest own check standing in:
+
+- `srb_part_eco:drc:rule/TM2.c`: the kit's global TopMetal2 density (25% minimum) is
+  judged on the partition alone and reads 0%. TopMetal2 is the top's layer, whose straps
+  run over every partition copy; over the L the top has 55.54% of it (R2's density deck).
+- `srb_top_eco:frozen`: the ECO top keeps release 1.0's database byte for byte, and the
+  command stops with "frozen.start is the final layout itself" (tried again with signoff
+  1.6d); release 1.0's DEF as the start cannot be read (ODB-0167). `make check-top-kept`
+  compares the two databases and passes.
+- `srb_top_eco:drc:rule/AFil.g2` and `rule/M*Fil.h`: the deck decides each 800 um window on
+  its whole area, so the 6 or 7 windows per layer that cross the notch's edge count the
+  notch (the chip's TDC area, outside the L drawn as prBoundary) as empty. Its own markers
+  give those windows 29.68% and more inside the L, and `make top-density-windows` checks
+  every window over its part on the L against the kit's limits; it passes.
+- `srb_top_eco:lvs:inside/srb_part`, `drc:inside/srb_part` and `levels:srb_part`: the
+  command accepts the partition only from a run that says PASS, and the partition's run on
+  the same GDS and RTL is OPEN on TM2.c alone; in it drc passed every other rule and lvs
+  all 11 items.
+
+Still open besides:
+
+- The top's `drc` has no verdict in R2. In both top runs a KLayout process of the deck was
+  killed by the kernel out of memory, while three top runs shared the machine's 47 GB (each
+  runs four deck processes of 7 to 11 GB). Its density deck did finish, with the markers
+  of run F2 alone. A top run on its own is needed.
+- So the top's verdict is FAIL, and `make handoff` refuses it at its gate: release 1.1 has
+  no hand-off. The top's `signoff run --release` was started and stopped to free memory;
+  it cannot pass while rows are open. The partition's `--release` fails on TM2.c alone.
+- The power over 1 us sub-windows was measured on release 1.0 (S7) only.
+- The partition's `idle` port is not timed at its own port.
+- The flow times the partition's shift-mode hold from `core_rst_n` at -0.001 ns with the
+  kit's Liberty 0.1.4, where sign-off (0.1.3) reads +0.035 ns.
+- The top's GDS holds duplicated standard-cell shapes from the stream (identical copies).
+
+Fill and density: run D1 found no maximum-density excess in release 1.0's GDS and every
+metal under its minimum ([runs/density_release_1_0.rst](runs/density_release_1_0.rst)).
+Release 1.1's GDS are filled in each level's own free area, Metal1 also between the rails
+of filler cells, and the top's L is drawn as prBoundary, which the kit's deck takes as the
+chip area (runs F1 and F2, [runs/fill_release_1_1.rst](runs/fill_release_1_1.rst)). Fill
+costs at most 0.037 ns (partition) and 0.142 ns (top) of the worst setup path in the
+flow's timing, with fill as grounded wires (`make fill-timing` on R2's build).
 
 Peak power: the requirements define the peak workload as the bench's sustained full-rate
 acquisition with every coincidence in an energy window, which is the acquisition window of
@@ -141,31 +187,11 @@ sub-windows of that window, release 1.0 draws 21.82 to 23.21 mW per partition an
 outputs). At the fast corner, a sensitivity and no sign-off item, E1's block draws 130.1 mW,
 and at 1.25 x of that the partition's drop is 0.4184% (budget 0.5%), the merged grid's worst
 copy 0.8767% (2%) and current density 40.82% of the DC limit (70%), from `make power-fast`
-on E1's outputs. S7's fast-corner figures differ from these by 0.03 points at most. The
-sub-windows have not been run on release 1.1
-([runs/power_reports.rst](runs/power_reports.rst)).
+on E1's outputs ([runs/power_reports.rst](runs/power_reports.rst)).
 
-Release 1.1 is not signed off yet, and not released:
-
-- Run R1, `make signoff THREADS=4 SIGNOFF_FLAGS=--record` of release 1.1 from a fresh clone
-  at commit 02f3946 (3 h 21 min), rebuilt release 1.0 bit for bit as S7 and the ECO
-  partition bit for bit as E1: the ECO partition ended SIGNOFF PASS and every own check
-  passed, and the top failed on `frozen` alone, since that commit predates the row below
-  and the fill. No fresh-clone run of the final commit, hand-off, power reports or
-  `signoff run --release` of release 1.1 have been made.
-- The top's `frozen` check stays open with a `tool:` row in `signoff/pending`. The ECO top
-  keeps release 1.0's database byte for byte, and the command stops with "frozen.start is
-  the final layout itself"; release 1.0's DEF as the start cannot be read (ODB-0167).
-  `make check-top-kept` compares the two databases instead, and `make signoff` runs it.
-  With the row open, the top's verdict is OPEN and `signoff run --release` cannot pass.
-- The partition has no TopMetal2 (the top's layer), so sign-off's density rules read 0%
-  against the global 25% there; this stands as a `tool:` row. At the top, sign-off judges
-  density over the L's bounding box, so the empty notch (a quarter of it, kept for the
-  chip's TDC array) pulls Activ, GatPoly and Metal1 to Metal3 under their global minima
-  even with fill (26.9%, 14.9%, 27.1%, 28.2%, 30.6% in E1); over the L alone they pass, with
-  one Metal1 window on the notch's edge at 19.1% (run F1). These items are not yet rows in
-  `signoff/pending`, and the partition has not been signed off again on its filled GDS,
-  which the top's `levels` and `lvs` need.
+To build release 1.0 as it was released: `make signoff SIGNOFF_RELEASE=1.0` (its own
+sign-off of both levels and every own check). `make signoff` builds release 1.0's levels
+in either case, as the ECO's start.
 
 ## Release 1.0
 
