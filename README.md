@@ -160,7 +160,9 @@ Still open besides:
 - The top's `drc` has no verdict in R2. In both top runs a KLayout process of the deck was
   killed by the kernel out of memory, while three top runs shared the machine's 47 GB (each
   runs four deck processes of 7 to 11 GB). Its density deck did finish, with the markers
-  of run F2 alone. A top run on its own is needed.
+  of run F2 alone. A top run on its own is needed: a third try of the top's `drc` alone at
+  `-j 4`, started at 13:54 after R2, had its extra-rule processes at 4 to 19 GB each (about
+  42 GB together) and had not ended 45 minutes in.
 - So the top's verdict is FAIL, and `make handoff` refuses it at its gate: release 1.1 has
   no hand-off. The top's `signoff run --release` was started and stopped to free memory;
   it cannot pass while rows are open. The partition's `--release` fails on TM2.c alone.
