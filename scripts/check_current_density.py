@@ -3,24 +3,16 @@ import csv
 import math
 import os
 import re
-import sys
 import tomllib
 
 import odb
+from script_io import Buckets, failer, finish
 
 BUCKET_UM = 20.0
 COLUMNS = ["Node0 Layer", "Node0 X", "Node0 Y", "Node1 Layer", "Node1 X", "Node1 Y", "Current"]
 
 
-# openroad -python turns every sys.exit into status 1, so the status is set here.
-def finish(status):
-    sys.stdout.flush()
-    os._exit(status)
-
-
-def fail(message):
-    print(f"CURRENT DENSITY ERROR: {message}")
-    finish(1)
+fail = failer("CURRENT DENSITY")
 
 
 class Shape:
@@ -116,27 +108,6 @@ def um(value):
     return value / dbu
 
 
-# SPATIAL INDEX
-def buckets(x0, y0, x1, y1):
-    for bx in range(x0 // bucket, x1 // bucket + 1):
-        for by in range(y0 // bucket, y1 // bucket + 1):
-            yield bx, by
-
-
-def insert(grid, layer, shape):
-    for key in buckets(shape.x0, shape.y0, shape.x1, shape.y1):
-        grid.setdefault((layer, *key), []).append(shape)
-
-
-def nearby(grid, layer, x0, y0, x1, y1):
-    seen = set()
-    for key in buckets(x0, y0, x1, y1):
-        for shape in grid.get((layer, *key), ()):
-            if id(shape) not in seen:
-                seen.add(id(shape))
-                yield shape
-
-
 def transformed(transform, x0, y0, x1, y1):
     corners = [odb.Point(x0, y0), odb.Point(x1, y1)]
     for corner in corners:
@@ -150,13 +121,13 @@ def transformed(transform, x0, y0, x1, y1):
 # Wires are the special wires, via enclosures, block pins and the supply pins of every
 # instance, which is the metal that the IR solver meshes. Its vias come from special wires only.
 def collect_shapes(net):
-    wires = {}
-    vias = {}
+    wires = Buckets(bucket)
+    vias = Buckets(bucket)
     via_list = []
     for swire in net.getSWires():
         for box in swire.getWires():
             if not box.isVia():
-                insert(wires, box.getTechLayer().getName(),
+                wires.insert(box.getTechLayer().getName(),
                        Shape(box.xMin(), box.yMin(), box.xMax(), box.yMax(), "special wire"))
                 continue
             via = box.getTechVia() or box.getBlockVia()
@@ -167,20 +138,20 @@ def collect_shapes(net):
                 if layer_type[layer] == "CUT":
                     cuts[layer] = cuts.get(layer, 0) + 1
                 else:
-                    insert(wires, layer, Shape(part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y,
+                    wires.insert(layer, Shape(part.xMin() + x, part.yMin() + y, part.xMax() + x, part.yMax() + y,
                                                f"via {via.getName()}"))
             if not cuts:
                 fail(f"via {via.getName()} at ({um(x):.3f}, {um(y):.3f}) has no cut")
             for cut, count in cuts.items():
                 item = Via(box.xMin(), box.yMin(), box.xMax(), box.yMax(), via.getName(), cut, count, x, y)
-                insert(vias, cut, item)
+                vias.insert(cut, item)
                 via_list.append(item)
     for bterm in net.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 if box.isVia():
                     fail(f"block pin {bterm.getName()} holds a via, which is not read")
-                insert(wires, box.getTechLayer().getName(),
+                wires.insert(box.getTechLayer().getName(),
                        Shape(box.xMin(), box.yMin(), box.xMax(), box.yMax(), f"pin {bterm.getName()}"))
     for iterm in net.getITerms():
         inst = iterm.getInst()
@@ -195,7 +166,7 @@ def collect_shapes(net):
                 layer = geometry.getTechLayer().getName()
                 if layer_type[layer] == "ROUTING":
                     box = transformed(transform, geometry.xMin(), geometry.yMin(), geometry.xMax(), geometry.yMax())
-                    insert(wires, layer, Shape(*box, label))
+                    wires.insert(layer, Shape(*box, label))
     return wires, vias, via_list
 
 
@@ -207,7 +178,7 @@ def collect_shapes(net):
 def wire_width(wires, layer, x0, y0, x1, y1):
     along_x = abs(x1 - x0) >= abs(y1 - y0)
     spans = []
-    for shape in nearby(wires, layer, min(x0, x1) - 1, min(y0, y1) - 1, max(x0, x1) + 1, max(y0, y1) + 1):
+    for shape in wires.nearby(layer, min(x0, x1) - 1, min(y0, y1) - 1, max(x0, x1) + 1, max(y0, y1) + 1):
         low, high = 0.0, 1.0
         for start, end, lower, upper in ((x0, x1, shape.x0 - 1, shape.x1 + 1), (y0, y1, shape.y0 - 1, shape.y1 + 1)):
             if start == end:
@@ -246,7 +217,7 @@ def node_pitch(layer):
 
 def find_via(vias, cut, x0, y0, x1, y1, reach):
     best = None
-    for via in nearby(vias, cut, min(x0, x1) - reach, min(y0, y1) - reach, max(x0, x1) + reach, max(y0, y1) + reach):
+    for via in vias.nearby(cut, min(x0, x1) - reach, min(y0, y1) - reach, max(x0, x1) + reach, max(y0, y1) + reach):
         distance = min(math.hypot(max(via.x0 - x, 0, x - via.x1), max(via.y0 - y, 0, y - via.y1))
                        for x, y in ((x0, y0), (x1, y1)))
         if distance <= reach and (best is None or distance < best[0]):
@@ -310,7 +281,7 @@ def collect_feeds(net, wires):
     if not points:
         fail(f"{args.feeds}: no tap for {net.getName()}")
     for layer, x, y in points:
-        under = [shape for shape in nearby(wires, layer, x, y, x, y)
+        under = [shape for shape in wires.nearby(layer, x, y, x, y)
                  if shape.x0 <= x <= shape.x1 and shape.y0 <= y <= shape.y1]
         if not under:
             fail(f"tap {net.getName()} {layer} ({um(x):.3f}, {um(y):.3f}) lands on no wire of the net")
@@ -347,9 +318,9 @@ for argument in args.csv:
         fail(f"{net_name} is no supply net of {block.getName()}")
     wires, vias, via_list = collect_shapes(net)
     feeds = collect_feeds(net, wires) if args.feeds else []
-    feed_grid = {}
+    feed_grid = Buckets(bucket)
     for feed in feeds:
-        insert(feed_grid, feed.layer, feed)
+        feed_grid.insert(feed.layer, feed)
 
     rows = 0
     with open(path, newline="") as stream:
@@ -377,7 +348,7 @@ for argument in args.csv:
             place = f"({um(x0):.3f}, {um(y0):.3f}) to ({um(x1):.3f}, {um(y1):.3f})"
 
             touched = {id(feed): feed for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1))
-                       for feed in nearby(feed_grid, layer, x - 1, y - 1, x + 1, y + 1)}
+                       for feed in feed_grid.nearby(layer, x - 1, y - 1, x + 1, y + 1)}
             for feed in touched.values():
                 if feed.holds(layer0, x0, y0) != feed.holds(layer1, x1, y1):
                     feed.milliamperes += milliamperes

@@ -5,11 +5,11 @@ import json
 import math
 import os
 import re
-import sys
 import time
 import tomllib
 
 import odb
+from script_io import Buckets, failer, finish
 
 METALS = ("TopMetal1", "TopMetal2")
 FEED_CUT = "TopVia1"
@@ -23,15 +23,7 @@ COLUMNS = ["Node0 Layer", "Node0 X", "Node0 Y", "Node1 Layer", "Node1 X", "Node1
 started = time.time()
 
 
-# openroad -python turns every sys.exit into status 1, so the status is set here.
-def finish(status):
-    sys.stdout.flush()
-    os._exit(status)
-
-
-def fail(message):
-    print(f"MERGED GRID ERROR: {message}")
-    finish(1)
+fail = failer("MERGED GRID")
 
 
 # ARGUMENTS
@@ -140,27 +132,6 @@ def node_pitch(tech, layer):
 reach = max(node_pitch(top_db.getTech(), FEED_BELOW), node_pitch(top_db.getTech(), "TopMetal1"))
 
 
-# SPATIAL INDEX
-def buckets(x0, y0, x1, y1):
-    for bx in range(x0 // bucket, x1 // bucket + 1):
-        for by in range(y0 // bucket, y1 // bucket + 1):
-            yield bx, by
-
-
-def insert(grid, layer, item):
-    for key in buckets(item.x0, item.y0, item.x1, item.y1):
-        grid.setdefault((layer, *key), []).append(item)
-
-
-def nearby(grid, layer, x0, y0, x1, y1):
-    seen = set()
-    for key in buckets(x0, y0, x1, y1):
-        for item in grid.get((layer, *key), ()):
-            if id(item) not in seen:
-                seen.add(id(item))
-                yield item
-
-
 # SHAPES
 class Wire:
     __slots__ = ("layer", "x0", "y0", "x1", "y1", "owner", "horizontal", "width", "nodes")
@@ -260,10 +231,10 @@ def read_net(block, net_name, level):
 def read_feeds(path, vias, level):
     if not os.path.isfile(path):
         fail(f"no current file at {path}")
-    grid = {}
+    grid = Buckets(bucket)
     feeds = [Via(cut, cuts, x, y, pads, level) for cut, cuts, x, y, pads in vias if cut == FEED_CUT]
     for via in feeds:
-        insert(grid, FEED_CUT, via)
+        grid.insert(FEED_CUT, via)
     strays = []
     rows = 0
     with open(path, newline="") as stream:
@@ -287,7 +258,7 @@ def read_feeds(path, vias, level):
             if layers != {FEED_BELOW, "TopMetal1"}:
                 continue
             best = None
-            for via in nearby(grid, FEED_CUT, min(x0, x1) - reach, min(y0, y1) - reach,
+            for via in grid.nearby(FEED_CUT, min(x0, x1) - reach, min(y0, y1) - reach,
                               max(x0, x1) + reach, max(y0, y1) + reach):
                 distance = min(math.hypot(max(via.x0 - x, 0, x - via.x1), max(via.y0 - y, 0, y - via.y1))
                                for x, y in ((x0, y0), (x1, y1)))
@@ -418,7 +389,7 @@ def analyse(net_name):
     problems = []
     notes = []
     wires = []
-    wire_grid = {}
+    wire_grid = Buckets(bucket)
     transforms = [("top", None)] + [(inst.getName(), inst.getTransform()) for inst in copies]
 
     # wires and vias of both levels
@@ -428,7 +399,7 @@ def analyse(net_name):
         for layer, *box in (top_rectangles if transform is None else part_rectangles):
             wire = Wire(layer, *mapped(transform, *box), owner)
             wires.append(wire)
-            insert(wire_grid, layer, wire)
+            wire_grid.insert(layer, wire)
 
     top_feeds, strays = read_feeds(os.path.join(args.top_signoff, "ir", f"{net_name}.current.csv"), top_vias, "top")
     part_feeds, part_strays = read_feeds(os.path.join(args.part_signoff, "ir", f"{net_name}.current.csv"),
@@ -460,7 +431,7 @@ def analyse(net_name):
 
     def landing(layer, box):
         best = None
-        for wire in nearby(wire_grid, layer, *box):
+        for wire in wire_grid.nearby(layer, *box):
             width = min(box[2], wire.x1) - max(box[0], wire.x0)
             height = min(box[3], wire.y1) - max(box[1], wire.y0)
             if width >= 0 and height >= 0 and (best is None or width * height > best[0]):
@@ -469,7 +440,7 @@ def analyse(net_name):
 
     # Overlapping or abutting wires of one layer are joined at the middle of their overlap.
     for wire in wires:
-        for other in nearby(wire_grid, wire.layer, wire.x0, wire.y0, wire.x1, wire.y1):
+        for other in wire_grid.nearby(wire.layer, wire.x0, wire.y0, wire.x1, wire.y1):
             if id(other) <= id(wire):
                 continue
             x0, y0 = max(wire.x0, other.x0), max(wire.y0, other.y0)

@@ -4,22 +4,18 @@ import math
 import os
 import re
 import shlex
-import sys
 
-NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+import script_io
+
+NUMBER = script_io.NUMBER
 BALANCE = 0.01
 
 
-def fail(message):
-    print(f"POWER REPORT ERROR: {message}")
-    sys.exit(1)
+fail = script_io.failer("POWER REPORT")
 
 
 def read_text(path, what):
-    if not os.path.isfile(path):
-        fail(f"no {what} at {path}")
-    with open(path) as stream:
-        return stream.read()
+    return script_io.read_text(path, what, fail)
 
 
 def same_path(first, second):

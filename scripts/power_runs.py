@@ -1,27 +1,22 @@
 import argparse
 import csv
-import hashlib
 import json
 import math
 import os
 import re
 import shlex
-import sys
 import tomllib
 
-NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
+import script_io
+
+NUMBER = script_io.NUMBER
 
 
-def fail(message):
-    print(f"POWER RUNS ERROR: {message}")
-    sys.exit(1)
+fail = script_io.failer("POWER RUNS")
 
 
 def read_text(path, what):
-    if not os.path.isfile(path):
-        fail(f"no {what} at {path}")
-    with open(path) as stream:
-        return stream.read()
+    return script_io.read_text(path, what, fail)
 
 
 def read_report(folder):
@@ -56,14 +51,6 @@ def activity_window(folder):
     if set(window) != {"from", "to"} or not window["to"] > window["from"]:
         fail(f"{path} gives no window with so_from_ns and so_to_ns")
     return window["from"], window["to"]
-
-
-def digest(path):
-    hashed = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            hashed.update(block)
-    return hashed.hexdigest()
 
 
 # SUB-WINDOWS
@@ -237,7 +224,7 @@ def config(args):
 
     name = os.path.splitext(os.path.basename(args.config))[0]
     head = (f"# Made by scripts/power_runs.py from {args.config} for {os.path.basename(args.out)}; "
-            f"database sha256 {digest(database)}\n")
+            f"database sha256 {script_io.sha256(database)}\n")
     if "name" not in parse(text, made):
         head += f'name = "{name}"\n'
     text = head + text
