@@ -121,6 +121,7 @@ endef
 
 include flow/srb_part/part.mk
 -include flow/srb_top/top.mk
+include flow/release.mk
 include flow/checks.mk
 include flow/grid.mk
 include flow/power.mk

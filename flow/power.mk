@@ -105,6 +105,10 @@ POWER_WINDOWS_BLOCK ?= srb_part
 POWER_WINDOWS_WIDTH_NS ?= 1000
 POWER_WINDOWS_OUT ?= $(BUILD)/power_windows
 
+# The rules below name these folders as make reads them, so the release must be known by then.
+ifeq ($(notdir $(POWER_WINDOWS_PART_SIGNOFF))$(notdir $(POWER_WINDOWS_TOP_SIGNOFF)),)
+$(error flow/power.mk is read before the release's sign-off folders are named)
+endif
 POWER_WINDOWS_LIST = $(POWER_WINDOWS_OUT)/windows.txt
 POWER_WINDOWS_PART_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_PART_SIGNOFF))
 POWER_WINDOWS_TOP_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_TOP_SIGNOFF))
