@@ -252,3 +252,69 @@ rows 56715a4 leaves as they are) took 15 min 37 s::
 
 Every other check passed under the release bars, ``record`` included (19 figures within
 their recorded values).
+
+The top's sign-off alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off then ran on R2's build with the machine to itself, at 82ca5d7 (whose
+configuration and rows are 56715a4's), with 16 GB of swap added to the machine's 47 GB:
+``signoff run signoff/srb_top_eco.toml -j 4 --record --out build/signoff/srb_top_eco``,
+14:59 to 17:44 (2 h 45 min), its ``drc`` ending last. The machine held up to 45 GB in memory
+and 10.6 GB in swap, most of it in four KLayout processes of the ``drc`` (up to 17.7 GB
+each), so without the swap it would have been killed a third time. From 16:12 two, then
+five, of the power sub-window runs below shared the machine::
+
+    OPEN  frozen       0 of 1 items passed, 64 s          [open: tool: ...]
+    OPEN  lvs          10 of 11 items passed, 3706 s      inside/srb_part [open: tool: ...]
+    PASS  gatesim      20 of 20 items passed, 8820 s
+    PASS  mutants      2 of 2 items passed, 9749 s
+    FAIL  drc          3 of 10 items passed, 9870 s
+            fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid
+                 (All features are on a drawing grid of 5 nm)' at (1627.16, 1804.86) in srb_top ...
+            fail rule/AFil.g2: 7 ..., rule/M1Fil.h to M5Fil.h: 6 or 7 each  [open: tool: ...]
+            note: nothing fails under the pending row srb_top_eco:drc:inside/srb_part
+    OPEN  levels       0 of 1 items passed, 0 s           [open: tool: ...]
+    SIGNOFF FAIL srb_top_eco (not signed off): 27 passed; failed: drc; open: frozen, lvs, levels;
+        not applicable: rebuilt, faults, record
+
+Every extra rule (six processes) and every other main rule passed; the density markers are
+F2's windows on the notch's edge. Every figure equals R2's second top run: setup +0.655 ns,
+hold +0.062 ns, 105.52 mW, 0.313%, clock skew 0.273 ns, mutants 26 of 30 and 19 of 20,
+coverage 99.25% and 98.97%.
+
+``metal1_pin_Offgrid`` is new, and lies wholly in the kit's SRAM. The command does not
+accept the partition as clean, since its run is OPEN on TM2.c, so it checks the partition's
+inside flat, and with it the inside of the kit's SRAM macros, which it otherwise keeps as
+black boxes (its note at both levels: "black boxes, not checked inside:
+RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)"). Read
+by hand with KLayout's Python module:
+
+- the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist.gds`` holds 256 Metal1 pin boxes (8/2) 1 nm
+  off the 5 nm grid, all in its cell ``RM_IHPSG13_1P_BLDRV`` (``box (1,3900;601,4500)`` in
+  nm); its ``RM_IHPSG13_2P_1024x32_c2_bm_bist.gds`` holds none;
+- the GDS that the deck read (``drc/checked.gds``) holds 2,048 such boxes, those of the 8
+  single-port SRAMs of the four partition copies, and no other off-grid Metal1 pin shape;
+- each of the 8,192 markers lies on an off-grid corner of one of those boxes (8,192 corners,
+  none left over).
+
+So it is one more fault of the partition-acceptance cascade, and ba5698b puts it in
+``signoff/pending`` as ``srb_top_eco:drc:rule/metal1_pin_Offgrid``, a ``tool:`` row, in place
+of ``drc:inside/srb_part``, which the command reports as matching nothing. Release 1.0's
+top never met it, since its partition passed and was kept as a black box whole.
+
+Stricter antenna deck on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO rerouted nets of the partition, and the top's GDS now holds the ECO partition's
+layout, so the stricter antenna deck (the kit's antenna deck counting a diode only where it
+protects the gate, as the signoff command's notes give it; ``top_signoff.rst``, T09) was run
+again by hand with KLayout on R2's filled GDS of both levels, the top's with the filled
+partitions in place (``srb_part_eco/6_final_fill.gds`` and ``srb_top_eco/6_final_fill.gds``
+of R2's build)::
+
+    klayout -b -r strict.drc -rd input=GDS -rd topcell=TOP -rd report=TOP.lyrdb
+
+    srb_part  31 rule categories, 0 markers, 3 min 29 s, 1.4 GB
+    srb_top   31 rule categories, 0 markers, 7 min 50 s, 1.9 GB
+
+No marker at either level. The run is not part of ``make signoff``.
