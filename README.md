@@ -282,6 +282,11 @@ target builds the top on the routed partition's views. Set `THREADS` to pin the 
 count of every tool; runs repeat exactly at a fixed count, and stamps hold it, so a build
 folder is reused only at the same count.
 
+Memory: the top's sign-off at `-j 4` held 45 GB of memory and 10.6 GB of swap while its
+`drc` ran the kit's extra rules (four KLayout processes of up to 18 GB each, the
+partition's inside checked flat). On a 47 GB machine it needs swap and the machine to
+itself: without swap, and beside other runs, it was killed out of memory twice (run R2).
+
 ## Layout
 
 | Folder | Contents |
