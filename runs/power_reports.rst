@@ -324,6 +324,27 @@ density reads 40.82% against 40.85%. We did not trace which cells moved that str
      - 130.1 mW
 
 The typical column is E1's own sign-off figures read again by the power reports. Not checked
-for E1: the 1 us sub-windows (``make power-windows`` was not run on release 1.1), and the
-items listed for S7 above (glitch power, the other partition copies' own activity, the SRAMs'
-fast view at -55 C and the grid's resistance at -40 C).
+for E1: the items listed for S7 above (glitch power, the other partition copies' own
+activity, the SRAMs' fast view at -55 C and the grid's resistance at -40 C).
+
+Release 1.1 over 1 us sub-windows
+---------------------------------
+
+``make power-windows`` ran on run R2's build (release 1.1: the ECO levels with fill), from
+16:40 to 20:00 at commits 54bc046 to ba5698b, which change neither the power scripts nor the
+configurations; the top's sub-windows read the sign-off folder of the top's run alone
+(``release_1_1_eco.rst``). Until 54bc046, make named the sub-window rules with empty folders
+(``flow/power.mk`` was read before the release was set), so S7's table above was made with the
+folders given by hand. The partition's 159 runs went in two make runs side by side; the two
+sub-windows that both started (102 and 103) were stopped and run once more alone. The databases
+were given by absolute path, so that make would not look at the flow's stamps. The table
+(``build/power_windows/windows.rpt``)::
+
+    level        windows   min_mW  min_at_ns  mean_mW   max_mW  max_at_ns spread_% signoff_mW mean/signoff
+    srb_part_eco     159   21.902    1100000   22.989   23.280    1222000     5.99     22.970       1.0009
+    srb_top_eco      159  101.228    1100000  105.617  106.802    1222000     5.28    105.523       1.0009
+
+The highest sub-window lies 1.35% above sign-off's figure at the partition and 1.21% at the
+top, against 1.1% and 1.0% for release 1.0, and the lowest is again the first sub-window.
+Both stay far inside the 25% that the IR and current-density figures add. The mean moved
+by 0.03 mW at the top against release 1.0's table; this run did not look for the cause.

@@ -302,6 +302,15 @@ So it is one more fault of the partition-acceptance cascade, and ba5698b puts it
 of ``drc:inside/srb_part``, which the command reports as matching nothing. Release 1.0's
 top never met it, since its partition passed and was kept as a black box whole.
 
+One mistake touched R2's build folder after the run: a ``make power-windows`` at
+``THREADS=5`` began to rebuild release 1.0's partition there (the stamps hold the thread
+count, and the sub-window rules depend on the ECO partition's database and so on the whole
+flow). It was stopped at the partition's scan stage. The files that it had rewritten (the
+partition's synthesis, floorplan and placement, the top's synthesis) and every stamp of
+both release 1.0 folders were put back from S7's build folder, whose files R2 had repeated;
+no final database, SPEF or GDS was touched, and the sign-off runs read none of the rewritten
+files. The power runs then took the databases by absolute path.
+
 Stricter antenna deck on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
