@@ -356,13 +356,14 @@ top's bounding box; the L itself is 75% of it).
      - 1.29
    * - R2
      - ``srb_top_eco``
-     - the same run; the top's sign-off again at 56715a4 after an out-of-memory stop
-     - full sign-off: FAIL, ``drc`` killed out of memory; open frozen, lvs, levels (``tool:``); own checks all pass
+     - the same run; the top's sign-off again at 56715a4 after an out-of-memory stop, then
+       alone with swap at 82ca5d7 and at ba5698b
+     - full sign-off: OPEN at ba5698b, every open item a ``tool:`` row (frozen, lvs, levels, and drc: density windows on the notch and metal1_pin_Offgrid in the kit's SRAM); hand-off written; own checks all pass
      - +0.655
      - 0
      - +0.062
      - 0
-     - 0
+     - 8,231 markers, all on ``tool:`` rows
      - 8.63
 
 Records

@@ -302,6 +302,38 @@ So it is one more fault of the partition-acceptance cascade, and ba5698b puts it
 of ``drc:inside/srb_part``, which the command reports as matching nothing. Release 1.0's
 top never met it, since its partition passed and was kept as a black box whole.
 
+With that row, the top's sign-off ran once more alone on R2's build, at ba5698b:
+``signoff run signoff/srb_top_eco.toml -j 4 --record --out build/signoff_open/srb_top_eco``,
+17:54 to 20:43 (2 h 49 min, with the power sub-window runs below beside it)::
+
+    OPEN  frozen       0 of 1 items passed, 3 s           [open: tool: ...]
+    OPEN  lvs          10 of 11 items passed, 444 s       inside/srb_part [open: tool: ...]
+    PASS  gatesim      20 of 20 items passed, 9075 s
+    OPEN  drc          3 of 10 items passed, 10150 s      metal1_pin_Offgrid, AFil.g2, M1Fil.h to M5Fil.h [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 10158 s
+    OPEN  levels       0 of 1 items passed, 0 s           [open: tool: ...]
+    SIGNOFF OPEN srb_top_eco (not signed off): 27 passed; open: frozen, drc, lvs, levels;
+        not applicable: rebuilt, faults, record
+
+The same 8,231 drc markers (8,192 in the kit's SRAM pin boxes, 39 density windows), the
+same figures, and ``record`` wrote the same 17 figures to ``runs/signoff.csv`` (the file did
+not change). Every open item is a ``tool:`` row.
+
+Hand-off: ``make handoff THREADS=4 HANDOFF_ACCEPT_TOOL_OPEN=1
+HANDOFF_SIGNOFF_srb_top=build/signoff_open/srb_top_eco`` on R2's build at ba5698b (20:49,
+under two minutes: only the top's SDC and port comparison were written again, the rest
+equalled the products of R2's first attempt). The manifest lists 33 files, both verdicts
+OPEN and each open row. The port comparison of the top's views against its sign-off::
+
+    slow setup inputs :  88 ports, worst view slack 1.011 at rd_ready, worst sign-off slack 0.655 at rd_ready
+    slow hold  inputs : 132 ports, worst view slack 0.435 at reg_addr[5], worst sign-off slack 0.410 at reg_addr[1]
+    fast hold  inputs : 133 ports, worst view slack 0.145 at ev_data[56], worst sign-off slack 0.104 at ev_data[56]
+    fast hold  outputs: 104 ports, worst view slack 0.179 at scan_out[2], worst sign-off slack 0.131 at scan_out[2]
+
+Not run: the top's ``signoff run --release``. It cannot pass while rows are open, and a
+third top run of nearly three hours did not fit the session beside the records. The
+partition's ``--release`` (above) fails on TM2.c alone.
+
 One mistake touched R2's build folder after the run: a ``make power-windows`` at
 ``THREADS=5`` began to rebuild release 1.0's partition there (the stamps hold the thread
 count, and the sub-window rules depend on the ECO partition's database and so on the whole

@@ -114,11 +114,16 @@ rebuilt nothing of them (2 h 20 min of builds, then 1 h 59 min of `make signoff`
 Release 1.0's levels came out bit for bit as S7's and the ECO partition as E1's. The top's
 own sign-off in that run lost its `drc` when the machine ran out of memory (three top runs
 side by side), and so did its second run at 56715a4, which adds only the top's rows below
-to `signoff/pending`. Every figure below is R2's, the top's from that second run:
+to `signoff/pending`. Run alone on R2's build with swap added (82ca5d7), the top's `drc`
+ended FAIL on `metal1_pin_Offgrid`, whose every marker is a corner of a Metal1 pin box 1 nm
+off the grid inside the kit's own single-port SRAM layout, which the command checks at the
+top only because it does not accept the partition (below). With that `tool:` row added
+(ba5698b) the top's sign-off ran again alone on R2's build, 17:54 to 20:43. Every figure
+below is R2's, the top's from that last run:
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | OPEN: 29 passed, `drc` open on TopMetal2's global density (a `tool:` row) | FAIL: 27 passed; `drc` not judged, its KLayout run killed out of memory (below); open: frozen, lvs, levels (`tool:` rows) | R2 |
+| Sign-off | SIGNOFF PASS | OPEN: 29 passed, `drc` open on TopMetal2's global density (a `tool:` row) | OPEN: 27 passed; open: frozen, drc, lvs, levels, each on `tool:` rows (below) | R2 |
 | ECO goals | cells added <= 7, removed <= 6, moved 0, nets rerouted <= 33 | 7, 6, 0, 33 | | R2 |
 | Frozen (release 1.0's final layout) | placement, pins, pin order, outline, clock tree kept | pass, the 6 swept gates excepted | open (`tool:` row); `make check-top-kept` passes | R2 |
 | Equivalence with the patched RTL | | pass | pass | R2 |
@@ -126,17 +131,18 @@ to `signoff/pending`. Every figure below is R2's, the top's from that second run
 | Hold, slow and fast corners | slack >= 0 | +0.035 ns | +0.062 ns | R2 |
 | Flat timing, every corner and mode | slack >= 0; the project aims at 0.05 ns | | setup +0.211 ns, hold +0.072 ns | R2 |
 | Power at the peak workload | | 22.97 mW | 105.5 mW | R2 |
+| Power over 1 us sub-windows of that window | | 21.90 to 23.28 mW | 101.2 to 106.8 mW | `make power-windows` on R2 |
 | Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.313% | R2 |
 | Merged upper grid at 1.25 x | 2% per rail | worst copy 0.8615% (`u_part1`, VDD) | upper grid 0.450% and 0.455% | R2 |
 | Current density at 1.25 x | < 70% of the DC limit | 36.51% | 27.11% | R2 |
 | Density, filled GDS | the kit's rules | every rule but TM2.c (TopMetal2, the top's layer) | every global rule over the L; windows on the notch's edge flagged by the deck (`tool:` rows), every window over its part on the L within 25 to 65% (Activ) and 25 to 75% (metals) | R2 |
+| Stricter antenna deck (by hand, filled GDS) | the kit's antenna rules, a diode counted only where it protects the gate | no marker | no marker, partitions in place | R2's GDS |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 19 | 26 and 19 | R2 |
 | Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | R2 |
 | Own checks | all pass | all 14 pass: scan flush of both netlists, flat timing, clock report, flat timing cases, current density of both levels, merged grid, both floorplan checks, power sources, four-state reset, density windows of the top, pictures | | R2 |
 
-Release 1.1 is not signed off: neither ECO level ends SIGNOFF PASS. Apart from the top's
-`drc` (below), every item that stays open is a `tool:` row in `signoff/pending`, with the
-smallest own check standing in:
+Release 1.1 is not signed off: neither ECO level ends SIGNOFF PASS. Every item that stays
+open is a `tool:` row in `signoff/pending`, with the smallest own check standing in:
 
 - `srb_part_eco:drc:rule/TM2.c`: the kit's global TopMetal2 density (25% minimum) is
   judged on the partition alone and reads 0%. TopMetal2 is the top's layer, whose straps
@@ -150,23 +156,23 @@ smallest own check standing in:
   notch (the chip's TDC area, outside the L drawn as prBoundary) as empty. Its own markers
   give those windows 29.68% and more inside the L, and `make top-density-windows` checks
   every window over its part on the L against the kit's limits; it passes.
-- `srb_top_eco:lvs:inside/srb_part`, `drc:inside/srb_part` and `levels:srb_part`: the
-  command accepts the partition only from a run that says PASS, and the partition's run on
-  the same GDS and RTL is OPEN on TM2.c alone; in it drc passed every other rule and lvs
-  all 11 items.
+- `srb_top_eco:lvs:inside/srb_part` and `levels:srb_part`: the command accepts the
+  partition only from a run that says PASS, and the partition's run on the same GDS and
+  RTL is OPEN on TM2.c alone; in it drc passed every other rule and lvs all 11 items.
+- `srb_top_eco:drc:rule/metal1_pin_Offgrid`: for the same reason the top's `drc` checks
+  the partition's inside flat, and with it the inside of the kit's SRAM macros, which the
+  command otherwise keeps as black boxes. The kit's `RM_IHPSG13_1P_512x64_c2_bm_bist` layout
+  holds 256 Metal1 pin boxes 1 nm off the 5 nm grid (cell `RM_IHPSG13_1P_BLDRV`); the top
+  holds 8 such SRAMs, and each of the 8,192 markers is a corner of one of those 2,048 boxes
+  (read by hand, [runs/release_1_1_eco.rst](runs/release_1_1_eco.rst)). Every other rule,
+  the extra rules included, passes at the top.
 
 Still open besides:
 
-- The top's `drc` has no verdict in R2. In both top runs a KLayout process of the deck was
-  killed by the kernel out of memory, while three top runs shared the machine's 47 GB (each
-  runs four deck processes of 7 to 11 GB). Its density deck did finish, with the markers
-  of run F2 alone. A top run on its own is needed: a third try of the top's `drc` alone at
-  `-j 4`, started at 13:54 after R2, had its extra-rule processes at 4 to 19 GB each (about
-  42 GB together) and had not ended 45 minutes in.
-- So the top's verdict is FAIL, and `make handoff` refuses it at its gate: release 1.1 has
-  no hand-off. The top's `signoff run --release` was started and stopped to free memory;
-  it cannot pass while rows are open. The partition's `--release` fails on TM2.c alone.
-- The power over 1 us sub-windows was measured on release 1.0 (S7) only.
+- The top's `signoff run --release` was not run on release 1.1 (it cannot pass while rows
+  are open, and a top run takes nearly three hours); the partition's `--release` fails on
+  TM2.c alone. `make handoff HANDOFF_ACCEPT_TOOL_OPEN=1` on R2's build wrote both levels'
+  views, its manifest (33 files) naming both verdicts OPEN and every open row.
 - The partition's `idle` port is not timed at its own port.
 - The flow times the partition's shift-mode hold from `core_rst_n` at -0.001 ns with the
   kit's Liberty 0.1.4, where sign-off (0.1.3) reads +0.035 ns.
@@ -186,8 +192,9 @@ acquisition with every coincidence in an energy window, which is the acquisition
 and release 1.0's open item "peak power not measured" misread the definition. Over 1 us
 sub-windows of that window, release 1.0 draws 21.82 to 23.21 mW per partition and 100.9 to
 106.5 mW for the block, at most 1.1% above sign-off's figure (`make power-windows` on S7's
-outputs). At the fast corner, a sensitivity and no sign-off item, E1's block draws 130.1 mW,
-and at 1.25 x of that the partition's drop is 0.4184% (budget 0.5%), the merged grid's worst
+outputs), and release 1.1 21.90 to 23.28 mW and 101.2 to 106.8 mW, at most 1.35% above
+(`make power-windows` on R2's). At the fast corner, a sensitivity and no sign-off item,
+E1's block draws 130.1 mW, and at 1.25 x of that the partition's drop is 0.4184% (budget 0.5%), the merged grid's worst
 copy 0.8767% (2%) and current density 40.82% of the DC limit (70%), from `make power-fast`
 on E1's outputs ([runs/power_reports.rst](runs/power_reports.rst)).
 
