@@ -358,7 +358,7 @@ top's bounding box; the L itself is 75% of it).
      - ``srb_top_eco``
      - the same run; the top's sign-off again at 56715a4 after an out-of-memory stop, then
        alone with swap at 82ca5d7 and at ba5698b
-     - full sign-off: OPEN at ba5698b, every open item a ``tool:`` row (frozen, lvs, levels, and drc: density windows on the notch and metal1_pin_Offgrid in the kit's SRAM); hand-off written; own checks all pass
+     - full sign-off: OPEN at ba5698b, every open item a ``tool:`` row (frozen, lvs, levels, and drc: density windows on the notch and metal1_pin_Offgrid in the kit's SRAM); hand-off written; own checks all pass; ``--release`` at 52ba6dc FAIL on those rows alone
      - +0.655
      - 0
      - +0.062

@@ -330,10 +330,6 @@ OPEN and each open row. The port comparison of the top's views against its sign-
     fast hold  inputs : 133 ports, worst view slack 0.145 at ev_data[56], worst sign-off slack 0.104 at ev_data[56]
     fast hold  outputs: 104 ports, worst view slack 0.179 at scan_out[2], worst sign-off slack 0.131 at scan_out[2]
 
-Not run: the top's ``signoff run --release``. It cannot pass while rows are open, and a
-third top run of nearly three hours did not fit the session beside the records. The
-partition's ``--release`` (above) fails on TM2.c alone.
-
 One mistake touched R2's build folder after the run: a ``make power-windows`` at
 ``THREADS=5`` began to rebuild release 1.0's partition there (the stamps hold the thread
 count, and the sub-window rules depend on the ECO partition's database and so on the whole
@@ -342,6 +338,34 @@ partition's synthesis, floorplan and placement, the top's synthesis) and every s
 both release 1.0 folders were put back from S7's build folder, whose files R2 had repeated;
 no final database, SPEF or GDS was touched, and the sign-off runs read none of the rewritten
 files. The power runs then took the databases by absolute path.
+
+The top's ``signoff run --release`` ran later, alone on R2's build at 52ba6dc
+(whose configurations and rows are ba5698b's):
+``signoff run signoff/srb_top_eco.toml --release -j 4 --out build/release/srb_top_eco``,
+21:14 to 22:22 (1 h 8 min; the largest process held 15.2 GB, a KLayout process of the
+``drc``, and the machine about 30 GB at most). A release leaves out the kit's extra rules
+above 10,000 cells, so its ``drc`` took 3,994 s against 10,150 s. From 21:16 to about 22:12
+the trial below ran beside it, on two threads::
+
+    ERROR frozen       0 of 1 items passed, 78 s          [open: tool: ...]
+    ERROR lvs          10 of 11 items passed, 1182 s      inside/srb_part [open: tool: ...]
+    PASS  power        4 of 4 items passed, 3326 s
+    PASS  gatesim      20 of 20 items passed, 3437 s
+    PASS  ir           2 of 2 items passed, 3447 s
+    FAIL  drc          3 of 10 items passed, 3994 s       AFil.g2 (7), M1Fil.h to M5Fil.h (6 or 7 each),
+                                                          metal1_pin_Offgrid (8,192) [open: tool: ...]
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 4080 s
+    FAIL  levels       0 of 1 items passed, 0 s           [open: tool: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL srb_top_eco (not signed off): 28 passed; failed: frozen, drc, lvs, levels;
+        not applicable: rebuilt, faults
+
+A release takes no ``tool:`` row as open, so every row fails or errs, and nothing else does:
+the drc markers are the same 8,231 as in the full runs, and ``record`` holds all 19 figures
+within their recorded values (setup +0.655 ns, hold +0.062 ns, 105.52 mW). With the
+partition's ``--release`` above, both ECO levels fail their release run on their ``tool:``
+rows alone.
 
 Stricter antenna deck on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,3 +383,32 @@ of R2's build)::
     srb_top   31 rule categories, 0 markers, 7 min 50 s, 1.9 GB
 
 No marker at either level. The run is not part of ``make signoff``.
+
+The partition's SPICE in place of its run (trial)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's ``lvs`` item ``inside/srb_part`` answers "give its SPICE as netlist, or give its gds
+and sign that off first", and the command's help (decks, Macros and pads) allows a macro's
+``netlist`` in place of a passing run. That route was tried on R2's build at 52ba6dc, to see
+whether the top's ``lvs`` could judge the partition's inside itself while the partition's run
+stays OPEN on TM2.c. The SPICE was written by OpenROAD's ``write_cdl`` from the ECO
+partition's ``6_final.odb``, with the kit's cell and SRAM CDL as masters for the pin order
+(14,957 instances, fillers left out), and a scratch copy of ``signoff/srb_top_eco.toml`` in
+the build folder named it as the macro's ``netlist`` in place of ``report``; run with
+``--only lvs -j 2`` beside the top's ``--release`` run above. Nothing of it is committed.
+
+- First try: ``FAIL inside/srb_part``: the SRAM instances use
+  ``rm_ihpsg13_1p_512x64_c2_bm_bist`` and ``rm_ihpsg13_2p_1024x32_c2_bm_bist``, "neither a
+  defined subcircuit nor a device of the kit" (420 s).
+- Second try, with a port-only subcircuit for each of the two SRAMs (their pin lists from
+  the kit's CDL): the command flattened the partition, the SRAMs' insides included, into one
+  2.2 GB GDS for Magic to extract at transistor level, against a netlist in which the SRAMs
+  are black boxes. Magic was still reading that GDS after 40 minutes, on one core, and the
+  run was stopped.
+
+So the route does not serve this design: the SRAMs' transistors would have to be in the
+netlist as well (the kit's CDL, about 6,500 lines for each SRAM), and a flat extraction and
+transistor-level comparison of a partition with four SRAMs would add hours to a top run
+that already takes nearly three; this is reasoned from the trial, which was not run to its
+end. The ``tool:`` rows ``lvs:inside/srb_part`` and ``levels:srb_part`` stand; the levels
+check needs the partition's run to say PASS in any case (the command's help, levels).

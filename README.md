@@ -169,11 +169,16 @@ open is a `tool:` row in `signoff/pending`, with the smallest own check standing
 
 Still open besides:
 
-- The top's `signoff run --release` was not run on release 1.1 (it cannot pass while rows
-  are open, and a top run takes nearly three hours); the partition's `--release` fails on
-  TM2.c alone. `make handoff HANDOFF_ACCEPT_TOOL_OPEN=1` on R2's build wrote both levels'
-  views, its manifest (33 files) naming both verdicts OPEN and every open row.
-- The partition's `idle` port is not timed at its own port.
+- `signoff run --release` fails at both ECO levels on their `tool:` rows alone, which a
+  release does not take as open: the partition's on TM2.c, the top's (run alone on R2's
+  build at 52ba6dc, 1 h 8 min) on frozen, drc (the same 8,231 markers), lvs and levels,
+  with 28 checks passed and `record` holding all 19 figures. `make handoff
+  HANDOFF_ACCEPT_TOOL_OPEN=1` on R2's build wrote both levels' views, its manifest (33
+  files) naming both verdicts OPEN and every open row.
+- No bench checks the partition's `idle` port at the partition's own port, so the control
+  mutant `u_lookup.host_select_q` stuck at 0 in `u_lookup.busy`, which makes `idle` rise
+  one cycle early after a grid read, survives the partition's run (verification plan,
+  Mutation).
 - The flow times the partition's shift-mode hold from `core_rst_n` at -0.001 ns with the
   kit's Liberty 0.1.4, where sign-off (0.1.3) reads +0.035 ns.
 - The top's GDS holds duplicated standard-cell shapes from the stream (identical copies).
