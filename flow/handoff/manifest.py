@@ -15,20 +15,14 @@ usage: manifest.py ROOT --file REL[=SOURCE[,SOURCE...]] ... --copy REL=SOURCE ..
 """
 import argparse
 import datetime
-import hashlib
 import json
 import os
 import re
 import subprocess
 import sys
 
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as channel:
-        for block in iter(lambda: channel.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from script_io import sha256  # noqa: E402
 
 
 def revision(path):

@@ -10,24 +10,18 @@ that the session read.
 usage: signoff_inputs.py SESSION_FOLDER --out FILE [--candidate PATH ...] [--sdc FILE]
 """
 import argparse
-import hashlib
 import json
 import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from script_io import sha256  # noqa: E402
+
 
 def fail(message):
     print(f"signoff_inputs: {message}", file=sys.stderr)
     sys.exit(1)
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as channel:
-        for block in iter(lambda: channel.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def tcl_word(text):
