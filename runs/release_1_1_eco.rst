@@ -330,6 +330,11 @@ OPEN and each open row. The port comparison of the top's views against its sign-
     fast hold  inputs : 133 ports, worst view slack 0.145 at ev_data[56], worst sign-off slack 0.104 at ev_data[56]
     fast hold  outputs: 104 ports, worst view slack 0.179 at scan_out[2], worst sign-off slack 0.131 at scan_out[2]
 
+At 32fcb17, whose hand-off scripts take their SHA-256 from ``scripts/script_io.py``, the same
+``make handoff`` ran again on R2's build (22:38 to 22:40): the change sent its 12 SDC
+sessions through again, and each of the 33 files came out byte for byte as before; only the
+manifest's time and commit changed.
+
 One mistake touched R2's build folder after the run: a ``make power-windows`` at
 ``THREADS=5`` began to rebuild release 1.0's partition there (the stamps hold the thread
 count, and the sub-window rules depend on the ECO partition's database and so on the whole
