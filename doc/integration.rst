@@ -402,8 +402,11 @@ Views of release 1.1
 Release 1.1 changes seven gates inside the partition and keeps its ports, pins, outline and
 clock tree, and the top's layout and netlist. Its views therefore time as release 1.0's do.
 Against release 1.0's hand-off (run S7), the hand-off views of run E1's ECO levels gave the
-figures below. Run R2 wrote the same views again, byte for byte, before its hand-off gate
-stopped on the top's sign-off verdict, so release 1.1 has no manifest yet.
+figures below. Run R2 wrote the same views again, byte for byte. Neither ECO level's
+sign-off says PASS (each ends OPEN, every open item a ``tool:`` row of the signoff command;
+README, section Release 1.1), so release 1.1's hand-off on R2's build was written with
+``HANDOFF_ACCEPT_TOOL_OPEN=1``: 33 files, with a manifest that names both verdicts OPEN and
+each open row.
 
 - The partition's Liberty views differ by at most 0.51 ps in any table value at the slow
   corner, 0.28 ps at the typical and 0.15 ps at the fast one, and its area by 0.125 um2.
@@ -482,8 +485,11 @@ lighter Metal1 fill of run F1 cost 0.036 and 0.134 ns.
 Open items and estimates
 ------------------------
 
-- Nothing of sign-off is open: both levels passed in run S7 and again with ``signoff run
-  --release`` on the hand-off commit.
+- Release 1.0: nothing of sign-off is open. Both levels passed in run S7 and again with
+  ``signoff run --release`` on the hand-off commit.
+- Release 1.1 is not signed off. Both ECO levels end SIGNOFF OPEN in run R2, every open
+  item a ``tool:`` row, and their ``signoff run --release`` fails on those rows alone
+  (README, section Release 1.1).
 - The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill. Release
   1.1's GDS are filled (section Fill and density).
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
