@@ -372,6 +372,10 @@ within their recorded values (setup +0.655 ns, hold +0.062 ns, 105.52 mW). With 
 partition's ``--release`` above, both ECO levels fail their release run on their ``tool:``
 rows alone.
 
+The partition's row was tried again the same evening with the same signoff 1.6d
+(``signoff run signoff/srb_part_eco.toml --only drc -j 4``, 651 s, on R2's build): OPEN,
+3 of 4 items passed, TM2.c alone open, as before.
+
 Stricter antenna deck on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
