@@ -181,10 +181,12 @@ Still open besides:
   Mutation).
 - The flow times the partition's shift-mode hold from `core_rst_n` at -0.001 ns with the
   kit's Liberty 0.1.4, where sign-off (0.1.3) reads +0.035 ns.
-- The top's GDS holds each standard cell's shapes twice (identical copies): the stream
-  (`scripts/def_to_gds.py`, release 1.0's) reads the partition's GDS after the kit's, and
-  KLayout adds the shapes of a cell that both files hold to the cell already read
-  (`sg13g2_inv_1`: 44 shapes in the kit's GDS, 88 in R2's top GDS, read by hand).
+- The top's GDS holds the shapes of every standard cell that the partition's GDS also holds
+  twice (identical copies): the stream (`scripts/def_to_gds.py`, release 1.0's) reads the
+  partition's GDS after the kit's, and KLayout adds the shapes of a cell that both files
+  hold to the cell already read (`sg13g2_inv_1`, `sg13g2_nand2_1`, `sg13g2_buf_4` and
+  `sg13g2_fill_1`: 44, 56, 85 and 18 shapes in the kit's GDS, twice as many in R2's top
+  GDS, read by hand).
   Changing the script would rebuild release 1.0's top GDS, so it stays.
 
 Fill and density: run D1 found no maximum-density excess in release 1.0's GDS and every
