@@ -271,9 +271,10 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
      - Moderate
      - The release 1.1 bench drives every field that the interface leaves free with random
        values. Each survivor is answered in the verification plan (Mutation), with the
-       reason that no port of the top shows it.
-     - ``make test`` (mutants at both levels); the partition's ``idle`` port alone is not
-       checked, which the verification plan lists
+       reason that no port of the top shows it. A bench of the partition alone catches
+       the two that the partition's own ports show.
+     - ``make test`` (mutants at both levels, with the partition bench of release 1.1,
+       which checks ``idle`` and the reset release at the partition's own ports)
    * - R17
      - Release 1.0's GDS carried no metal or Activ fill and the kit's density rules were
        never run, so a maximum-density excess inside the hard block, which the chip's fill

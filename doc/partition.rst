@@ -124,3 +124,14 @@ Rules
 - A preload enters the update pipe in a cycle in which no update or drain enters it.
 - ``retire``, ``drain_data_valid``, ``cfg_done`` and ``idle`` come from registers, and
   all inputs are registered at the port.
+- A pair, drain or access that an edge samples is in flight from the second edge after it
+  (the port register, then ``idle``'s register) through the cycle in which its
+  ``retire``, ``drain_data_valid`` or ``cfg_done`` is 1, and ``idle`` is 0 in all of
+  those cycles. Once nothing is in flight and nothing new is sampled, ``idle`` is 1 within
+  8 cycles.
+- ``core_rst_n`` falling resets the partition at once: ``idle`` is 1 and whatever was in
+  flight is dropped, with no ``retire``, ``drain_data_valid`` or ``cfg_done`` for it.
+  The reset synchronizer releases the partition's logic at the second edge after
+  ``core_rst_n`` rises, and the third edge is the first that takes a pair, drain or
+  access; inputs at the earlier edges are ignored. With ``test_mode`` high the
+  synchronizer is bypassed.

@@ -95,7 +95,9 @@ Cycle by cycle, with E0 the edge that samples ``pair_valid`` at the partition's 
 
 A drain returns its counts five cycles after the edge that samples ``drain_valid``
 (``DRAIN_LATENCY``). A grid write is done three or four cycles after ``cfg_valid``, a
-grid read five or six, a preload seven.
+grid read five or six, and any other access two. A preload is done seven cycles after
+``cfg_valid`` when the update pipe is free, and one cycle later for each cycle in which an
+update or drain takes the pipe first.
 
 Histogram update
 ~~~~~~~~~~~~~~~~

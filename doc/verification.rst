@@ -7,7 +7,10 @@ thresholds. The hand-worked cases in ``tests/cases/model_cases.txt`` check it on
 (``make test-model``, 332 checks), mixed pairs at every window edge among them. The
 bench drives ``srb_top`` through its ports only and compares every drained bin, counter
 and register with the model. The same bench tests the partition where it
-stands, as ``dut.u_part0``.
+stands, as ``dut.u_part0``. Release 1.1 adds a bench of the partition alone
+(``tb/srb_part_tb.sv``, in the release's patch), which drives ``srb_part`` at its own ports
+with the same model and checks the rules of the partition interface note, which no port
+of ``srb_top`` shows.
 
 Bench runs
 ----------
@@ -78,6 +81,58 @@ values:
        ``COUNTED`` and ``REJECTED`` are read after each layout, and the thresholds are
        read back with random ``reg_wdata``.
 
+Partition bench
+---------------
+
+The partition bench is an extra bench of the release 1.1 partition's sign-off, so it
+counts for coverage and mutants there. Every run checks, in every cycle:
+
+- each pair retires exactly once, 20 edges after the edge that samples it, with
+  ``retire_counted`` as the model classifies it;
+- ``drain_data_valid`` exactly ``DRAIN_LATENCY`` edges after its drain, in issue order,
+  with the model's counts, and the bin reads zero afterwards;
+- ``cfg_done`` within the latency that the specification gives for each kind of access,
+  and ``cfg_rdata`` held from a grid read's ``cfg_done`` until the next read;
+- ``idle`` low from the second edge after a pair, drain or access is sampled through its
+  completion, and high once nothing has been in flight for 8 cycles;
+- ``idle`` high and no completion while ``core_rst_n`` is low, nothing dropped by a reset
+  completing later, and registered outputs changing only at a clock edge or as the reset
+  falls.
+
+``test_mode`` and ``scan_en`` stay at 0. ``scan_in`` and every field that no valid
+qualifies are random, ``cfg_wdata`` on reads and unused register bits included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=config``
+     - Full grid load, grid reads back with random write data, reads of the decoded
+       registers, undecoded accesses, preloads in both windows, preloads near
+       2\ :sup:`32` - 1 followed by hits that saturate.
+   * - ``test=windows``
+     - Nine window layouts (apart, touching, overlapping, nested, at 0 and 4095, empty),
+       corrected energies at each window edge and inside and outside them, mixed pairs,
+       and a full drain after each layout.
+   * - ``test=traffic``, two seeds
+     - Pairs 4 to 12 cycles apart with repeats of one bin, beside grid reads and writes,
+       ``HIST_TARGET`` writes, preloads and drain sweeps.
+   * - ``test=reset``
+     - Fifteen core resets in mid-traffic, each followed by a pair, drain or access offered
+       at the first, second or third edge after ``core_rst_n`` rises, of which only the
+       third may be taken.
+
+Each check was seen to fail on a broken copy of the release 1.1 RTL, outside the
+repository: ``host_select_q`` left out of the lookup's ``busy`` (``idle`` high during a
+grid read), the reset synchronizer's first stage stuck at 1 (an input at the second edge
+taken), the release 1.0 rule, an off-by-one window edge, the axial limit compared with
+``<``, ``idle`` gated by ``drain_valid`` and a grid write disturbing ``cfg_rdata``. The
+five runs take about a second together. The bench found that the specification gave the
+preload's latency without its wait for the update pipe (eight cycles when a pair's update
+takes the pipe first) and no latency for other accesses, and the specification now gives
+both.
+
 Other checks
 ------------
 
@@ -136,11 +191,14 @@ mutant that a legal test can reach gets a test. In the release 1.1 function runs
 (``signoff run`` of both levels with ``--only design,bench,coverage,mutants``, bench of
 commit ebb8f63) the bench caught 26 of 30 and 19 of 20 mutants of the partition's draws
 and 26 of 30 and 19 of 20 of the top's. The same runs on the release 1.0 sources caught
-26 of 30 and 18 of 20 at both levels.
+26 of 30 and 18 of 20 at both levels. With the partition bench added, the partition's
+run (``make test-function``, run B1 in ``runs/partition_bench.rst``) catches 27 of 30 and
+20 of 20 of the same draws. A release counts the design's own bench alone, which still
+catches 26 of 30 and 19 of 20.
 
 No port of ``srb_top`` can show the survivors below. Three of them are lost resets on
 registers that load at every edge and that a minimum-length reset flushes, since both
-clocks run during a reset.
+clocks run during a reset. The partition bench catches the two that its own ports show.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +217,9 @@ clocks run during a reset.
    * - ``u_reset_sync.stage1_q`` stuck at 1
      - Partition
      - The partition leaves reset one core edge early. The top sends it nothing until
-       ``core_ready``, four edges after its own reset synchronizer releases.
+       ``core_ready``, four edges after its own reset synchronizer releases. Caught by the
+       partition bench (``test=reset``), which offers an input at the second edge after
+       the release.
    * - ``u_pair.first_scatter_q`` never reset
      - Partition
      - The first single of every pair loads it before the second single uses it, and a
@@ -169,8 +229,8 @@ clocks run during a reset.
      - The partition's ``idle`` rises in the same cycle as ``cfg_done`` at the end of a
        grid read instead of one cycle later. The top returns both through the same spine
        stages and reads ``idle`` only into ``STATUS`` at the decode of a later access,
-       when both agree. The partition's own ``idle`` port shows it, but no bench drives
-       the partition alone.
+       when both agree. Caught by the partition bench (``test=config``), which checks
+       ``idle`` at the partition's port.
    * - ``g_drain_north_stage.u_stage.pipe_q`` never reset
      - Top
      - Loaded at every edge from the drain sequencer, which the reset holds at zero, so

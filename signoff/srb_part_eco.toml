@@ -43,3 +43,13 @@ max = 33
 # the kit's density rules are judged.
 [decks]
 density = true
+
+# The partition's own bench drives srb_part at its ports, whose rules srb_tb cannot see from the
+# top. It comes with the patch, like the rest of release 1.1's bench.
+[[extra_bench]]
+top = "srb_part_tb"
+files = ["build/eco_src/tb/srb_model.sv", "build/eco_src/tb/srb_part_tb.sv"]
+inc = ["build/eco_src/rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=config +seed=1", "+test=windows +seed=2", "+test=traffic +seed=3", "+test=traffic +seed=4",
+            "+test=reset +seed=5"]

@@ -175,10 +175,14 @@ Still open besides:
   with 28 checks passed and `record` holding all 19 figures. `make handoff
   HANDOFF_ACCEPT_TOOL_OPEN=1` on R2's build wrote both levels' views, its manifest (33
   files) naming both verdicts OPEN and every open row.
-- No bench checks the partition's `idle` port at the partition's own port, so the control
-  mutant `u_lookup.host_select_q` stuck at 0 in `u_lookup.busy`, which makes `idle` rise
-  one cycle early after a grid read, survives the partition's run (verification plan,
-  Mutation).
+- A release counts the design's own bench alone for mutants. Since R2 the ECO
+  partition's sign-off also runs a bench of the partition alone (`tb/srb_part_tb.sv`, in
+  the release's patch), which checks the partition's port rules, `idle` and the reset
+  release among them, at its own ports. It catches the partition's survivors
+  `u_lookup.host_select_q` stuck at 0 in `u_lookup.busy` and `u_reset_sync.stage1_q` stuck
+  at 1, so the partition's function run catches 27 of 30 and 20 of 20 (run B1,
+  [runs/partition_bench.rst](runs/partition_bench.rst)), where the table above gives R2's
+  26 and 19 from the design's own bench alone.
 - The flow times the partition's shift-mode hold from `core_rst_n` at -0.001 ns with the
   kit's Liberty 0.1.4, where sign-off (0.1.3) reads +0.035 ns.
 - The top's GDS holds the shapes of every standard cell that the partition's GDS also holds
