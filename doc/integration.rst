@@ -492,6 +492,11 @@ Open items and estimates
   (README, section Release 1.1).
 - The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill. Release
   1.1's GDS are filled (section Fill and density).
+- The GDS of both levels define the kit's standard cells, SRAM subcells and the via cells
+  under their kit names, and some of them hold repeated shapes, exact copies that change no
+  geometry (README, Release 1.1). A chip GDS that reads the kit's own files beside them
+  will merge cells of the same name in the same way, so its tool should keep one
+  definition of each.
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
   activity comes from a simulation without cell delays, so glitch power is left out of it
   and of the IR and current-density figures at 1.25 x.

@@ -185,13 +185,20 @@ Still open besides:
   26 and 19 from the design's own bench alone.
 - The flow times the partition's shift-mode hold from `core_rst_n` at -0.001 ns with the
   kit's Liberty 0.1.4, where sign-off (0.1.3) reads +0.035 ns.
-- The top's GDS holds the shapes of every standard cell that the partition's GDS also holds
-  twice (identical copies): the stream (`scripts/def_to_gds.py`, release 1.0's) reads the
-  partition's GDS after the kit's, and KLayout adds the shapes of a cell that both files
-  hold to the cell already read (`sg13g2_inv_1`, `sg13g2_nand2_1`, `sg13g2_buf_4` and
-  `sg13g2_fill_1`: 44, 56, 85 and 18 shapes in the kit's GDS, twice as many in R2's top
-  GDS, read by hand).
-  Changing the script would rebuild release 1.0's top GDS, so it stays.
+- The GDS of both levels hold repeated shapes, each an exact copy of another in the same
+  cell, so the decks see the same layout. We counted them by hand in R2's filled GDS, per
+  cell and layer:
+  - The kit's GDS holds some already (606 in 42 cells of the standard-cell file, 29 and 60
+    in the two SRAM files), and each level keeps those of the cells that it uses.
+  - The stream (`scripts/def_to_gds.py`, release 1.0's) reads GDS files one after the
+    other, and KLayout adds the shapes of a cell that an earlier file defined to that cell.
+    In the partition the two SRAM files share 36 subcells, whose geometry is the same in
+    both (the XOR of each layer is empty), while their labels differ in text alignment, so
+    those labels appear twice at the same place. At the top the partition's GDS
+    repeats every standard cell and via cell that the top also uses. R2's top GDS holds
+    5,947 repeated shapes in 97 cells and the partition's 2,063 in 75.
+
+  Changing the script would rebuild release 1.0's GDS, so it stays.
 
 Fill and density: run D1 found no maximum-density excess in release 1.0's GDS and every
 metal under its minimum ([runs/density_release_1_0.rst](runs/density_release_1_0.rst)).
