@@ -396,5 +396,6 @@ Records
   and effect on timing.
 - ``fill_release_1_1.rst``: F2, the fill of release 1.1's ECO levels with Metal1 between
   filler rails and the top's L as prBoundary, its density and fill DRC.
-- ``partition_bench.rst``: B1, the release 1.1 partition's function run with the bench of
-  the partition alone, and the broken copies of the RTL that each of its checks caught.
+- ``partition_bench.rst``: B1 and B2, the release 1.1 partition's function run and whole
+  sign-off with the bench of the partition alone, and the broken copies of the RTL that
+  each of its checks caught.

@@ -82,7 +82,27 @@ The bench also found two gaps in the specification, now closed there (Partition
 pipeline): a preload takes eight cycles when a pair's update takes the pipe first, where
 seven were given, and no latency was given for the other accesses, which take two.
 
-Not run: the partition's other sign-off checks with the new bench. The command runs extra
-benches only under coverage and mutants, so ``bench`` and ``gatesim`` are R2's, and the
-layout is unchanged. Not exercised by the bench: preloads during drain sweeps, ``test_mode``
-or ``scan_en`` high, resets shorter than 16 cycles, and ``scan_out``.
+Run B2
+------
+
+The ECO partition's whole sign-off, ``signoff run signoff/srb_part_eco.toml -j 8``, on R2's
+build at commit 1c94cfc after ``make eco-src`` (the ECO's stamps hash the patched RTL
+alone, so nothing was built again), in 10 min 41 s with signoff 1.6d:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 109 s
+   PASS  gatesim      20 of 20 items passed, 271 s
+   PASS  mutants      2 of 2 items passed, 588 s
+   OPEN  drc          3 of 4 items passed, 637 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN srb_part_eco (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, faults
+
+The verdict is R2's, open on the ``tool:`` row TM2.c alone, with the mutants of B1 (27 of
+30 and 20 of 20) and every recorded figure within its bounds. The command runs extra
+benches only under coverage and mutants, so ``bench`` and ``gatesim`` still run the
+design's own bench alone.
+
+Not exercised by the bench: preloads during drain sweeps, ``test_mode`` or ``scan_en``
+high, resets shorter than 16 cycles, and ``scan_out``.

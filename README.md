@@ -182,7 +182,8 @@ Still open besides:
   `u_lookup.host_select_q` stuck at 0 in `u_lookup.busy` and `u_reset_sync.stage1_q` stuck
   at 1, so the partition's function run catches 27 of 30 and 20 of 20 (run B1,
   [runs/partition_bench.rst](runs/partition_bench.rst)), where the table above gives R2's
-  26 and 19 from the design's own bench alone.
+  26 and 19 from the design's own bench alone. The partition's whole sign-off with it
+  (run B2, on R2's build) ends as R2's did, OPEN on TM2.c alone.
 - The flow times the partition's shift-mode hold from `core_rst_n` at -0.001 ns with the
   kit's Liberty 0.1.4, where sign-off (0.1.3) reads +0.035 ns.
 - The GDS of both levels hold repeated shapes, each an exact copy of another in the same
