@@ -287,8 +287,8 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
        rails, and the notch left empty. The top's L is drawn as prBoundary, the deck's chip
        area, and both ECO configurations judge the kit's density rules. The top's windows
        on the notch's edge are checked over their part inside the L.
-     - Runs D1, F1 and F2 (``runs/density_release_1_0.rst``, ``runs/fill_trial.rst``,
-       ``runs/fill_release_1_1.rst``); ``make fill-timing`` for the effect on the worst
+     - Runs D1, F1 and F2 (run records Density of release 1.0, Fill trial on release 1.0,
+       Fill of release 1.1's ECO levels); ``make fill-timing`` for the effect on the worst
        paths; sign-off ``drc`` with ``[decks] density``; ``make top-density-windows`` and
        its cases in ``make test-density-windows``
    * - R18

@@ -192,7 +192,7 @@ mutant that a legal test can reach gets a test. In the release 1.1 function runs
 commit ebb8f63) the bench caught 26 of 30 and 19 of 20 mutants of the partition's draws
 and 26 of 30 and 19 of 20 of the top's. The same runs on the release 1.0 sources caught
 26 of 30 and 18 of 20 at both levels. With the partition bench added, the partition's
-run (``make test-function``, run B1 in ``runs/partition_bench.rst``) catches 27 of 30 and
+run (``make test-function``, run B1 in the run record Partition bench) catches 27 of 30 and
 20 of 20 of the same draws. A release counts the design's own bench alone, which still
 catches 26 of 30 and 19 of 20.
 
