@@ -19,12 +19,13 @@ $(FILL_PART_GDS): $(FILL_PART_DIR)/6_final.gds scripts/gds_fill.py
 	scripts/run_stage.sh $(FILL_PART_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
 	    -rd box_file=$(FILL_PART_OUT)/6_final_fill.boxes -rd top_layer=TopMetal1 -r scripts/gds_fill.py
 
-# The stream's log is named apart from the level's own def_to_gds log, which it would overwrite
-# in the level's folder.
-$(FILL_TOP_STREAM): $(FILL_TOP_DIR)/6_final.def $(FILL_PART_GDS) $(FILL_PART_DIR)/srb_part.lef scripts/def_to_gds.py
+# The stream's log is named apart from the level's own stream log, which it would overwrite in the
+# level's folder. Release 1.1's streams (scripts/stream_gds.py) keep the first definition of a cell
+# that two files hold.
+$(FILL_TOP_STREAM): $(FILL_TOP_DIR)/6_final.def $(FILL_PART_GDS) $(FILL_PART_DIR)/srb_part.lef scripts/stream_gds.py
 	@mkdir -p $(FILL_TOP_OUT)/logs
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd lef_files="$(abspath $(FILL_TOP_LEFS))" \
-	    -rd gds_files="$(FILL_TOP_KIT_GDS)" -rd map_file=$(KIT_MAP) -r scripts/def_to_gds.py \
+	    -rd gds_files="$(FILL_TOP_KIT_GDS)" -rd map_file=$(KIT_MAP) -r scripts/stream_gds.py \
 	    > $(FILL_TOP_OUT)/logs/part_fill_stream.log 2>&1 || { tail -n 20 $(FILL_TOP_OUT)/logs/part_fill_stream.log; exit 1; }
 
 $(FILL_TOP_GDS): $(FILL_TOP_STREAM) scripts/gds_fill.py
@@ -35,6 +36,30 @@ $(FILL_TOP_GDS): $(FILL_TOP_STREAM) scripts/gds_fill.py
 .PHONY: part-fill top-fill
 part-fill: $(FILL_PART_GDS)
 top-fill: $(FILL_TOP_GDS)
+
+# CELLS DEFINED ONCE
+# make gds-cells counts the shapes that repeat another shape of the same cell and layer in each
+# level's filled GDS, and fails on any beyond those that the kit's own GDS files hold. With
+# GDS_CELLS_PART_REF and GDS_CELLS_TOP_REF (another stream of the same databases, such as one by
+# release 1.0's script) it also takes the XOR of every layer against them and fails on any
+# difference.
+GDS_CELLS_OUT ?= $(FILL_TOP_OUT)/gds_cells
+GDS_CELLS_KIT = $(srb_part_KIT_GDS)
+
+# $(call gds_cells_run,GDS,REFERENCE,REPORT)
+define gds_cells_run
+	$(KLAYOUT) -zz -rd input_gds=$(1) -rd kit_gds="$(GDS_CELLS_KIT)" -rd reference_gds=$(2) \
+	    -rd output_file=$(3) -rd threads=$(THREADS) -r scripts/gds_cells.py > $(3).log 2>&1 \
+	    || { tail -n 20 $(3).log; exit 1; }
+	@cat $(3)
+
+endef
+
+.PHONY: gds-cells
+gds-cells: $(FILL_PART_GDS) $(FILL_TOP_GDS)
+	@mkdir -p $(GDS_CELLS_OUT)
+	$(call gds_cells_run,$(FILL_PART_GDS),$(GDS_CELLS_PART_REF),$(GDS_CELLS_OUT)/srb_part.txt)
+	$(call gds_cells_run,$(FILL_TOP_GDS),$(GDS_CELLS_TOP_REF),$(GDS_CELLS_OUT)/srb_top.txt)
 
 # DENSITY
 # The kit's density rules on a GDS, and the density of each layer over the chip area and in its

@@ -48,7 +48,7 @@ ECO_PART_STAMP_cones = flow/eco/netlists.tcl flow/eco/cones.py $(ECO_START_NETLI
 ECO_PART_STAMP_patch = flow/srb_part/function_eco.tcl flow/lib/routing.tcl $(srb_part_COMMON) $(ECO_START_DB)
 ECO_PART_STAMP_final = flow/srb_part/final.tcl flow/srb_part/clock_arrivals.tcl flow/lib/parasitics.tcl \
     $(srb_part_COMMON) $(srb_part_OUT)/scan_chains.txt
-ECO_PART_STAMP_gds = scripts/def_to_gds.py $(KIT_MAP) $(srb_part_LEFS) $(srb_part_KIT_GDS)
+ECO_PART_STAMP_gds = scripts/stream_gds.py $(KIT_MAP) $(srb_part_LEFS) $(srb_part_KIT_GDS)
 ECO_PART_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $(srb_part_COMMON)
 
 $(srb_part_eco_OUT)/1_synth.v: $(srb_part_eco_OUT)/synth.stamp
@@ -88,7 +88,7 @@ $(srb_part_eco_OUT)/6_final.def $(srb_part_eco_OUT)/6_final.v: $(srb_part_eco_OU
 $(srb_part_eco_OUT)/6_final.gds: $(srb_part_eco_OUT)/gds.stamp $(srb_part_eco_OUT)/6_final.odb
 	scripts/run_stage.sh $(srb_part_eco_OUT) $(KLAYOUT) -zz -rd def_file=$(srb_part_eco_OUT)/6_final.def -rd gds_file=$@ \
 	    -rd lef_files="$(abspath $(srb_part_LEFS))" -rd gds_files="$(srb_part_KIT_GDS)" -rd map_file=$(KIT_MAP) \
-	    -r scripts/def_to_gds.py
+	    -r scripts/stream_gds.py
 
 srb_part_eco_VIEW_LEF = $(srb_part_eco_OUT)/srb_part.lef
 srb_part_eco_VIEW_LIBS = $(foreach corner,$(srb_part_VIEW_CORNERS),$(srb_part_eco_OUT)/srb_part_$(corner).lib)
@@ -116,7 +116,7 @@ ECO_TOP_COPIES = 6_final.odb 6_final.def 6_final.v 6_final_fast.spef 6_final_typ
     scan_chains.txt
 
 $(srb_top_eco_OUT)/gds.stamp: FORCE
-	@scripts/stamp.sh $@ '$(KIT_SETTINGS)' scripts/def_to_gds.py $(KIT_MAP) $(ECO_TOP_LEFS)
+	@scripts/stamp.sh $@ '$(KIT_SETTINGS)' scripts/stream_gds.py $(KIT_MAP) $(ECO_TOP_LEFS)
 
 $(srb_top_eco_OUT)/6_final.odb: $(srb_top_OUT)/6_final.odb
 	mkdir -p $(srb_top_eco_OUT)
@@ -126,7 +126,7 @@ $(srb_top_eco_OUT)/6_final.gds: $(srb_top_eco_OUT)/gds.stamp $(srb_top_eco_OUT)/
     $(srb_part_eco_OUT)/6_final.gds $(srb_part_eco_VIEW_LEF)
 	scripts/run_stage.sh $(srb_top_eco_OUT) $(KLAYOUT) -zz -rd def_file=$(srb_top_eco_OUT)/6_final.def -rd gds_file=$@ \
 	    -rd lef_files="$(abspath $(ECO_TOP_LEFS))" -rd gds_files="$(ECO_TOP_GDS_FILES)" -rd map_file=$(KIT_MAP) \
-	    -r scripts/def_to_gds.py
+	    -r scripts/stream_gds.py
 
 .PHONY: eco-top
 eco-top: $(srb_top_eco_OUT)/6_final.gds
