@@ -39,10 +39,12 @@ max = 0
 figure = "nets_rerouted"
 max = 33
 
-# The GDS carries metal and Activ fill in the level's own free area (make part-fill, top-fill), so
-# the kit's density rules are judged.
-[decks]
-density = true
+# The GDS carries metal and Activ fill in the partition's own free area (make part-fill), but the
+# kit's density rules are not judged here: [decks] density runs the kit's density deck as it
+# stands, whose global minimums are the chip's, and the partition carries no TopMetal2 by
+# specification (Layers), so its global TopMetal2 density can only read 0%. The partition's fill
+# is judged in the top's density run (srb_top_eco.toml, make top-density-windows), which holds
+# every partition copy in place.
 
 # The partition's own bench drives srb_part at its ports, whose rules srb_tb cannot see from the
 # top. It comes with the patch, like the rest of release 1.1's bench.
