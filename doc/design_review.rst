@@ -285,8 +285,10 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
        Release 1.1's GDS are filled in each level's own free area (``make part-fill``,
        ``make top-fill``), the cells' outlines kept out, Metal1 also between filler cells'
        rails, and the notch left empty. The top's L is drawn as prBoundary, the deck's chip
-       area, and both ECO configurations judge the kit's density rules. The top's windows
-       on the notch's edge are checked over their part inside the L.
+       area, and the top's ECO configuration judges the kit's density rules with every
+       partition copy in place. The partition's no longer does, since it carries no
+       TopMetal2 and the deck's global minimums are the chip's. The top's windows on the
+       notch's edge are checked over their part inside the L.
      - Runs D1, F1 and F2 (run records Density of release 1.0, Fill trial on release 1.0,
        Fill of release 1.1's ECO levels); ``make fill-timing`` for the effect on the worst
        paths; sign-off ``drc`` with ``[decks] density``; ``make top-density-windows`` and

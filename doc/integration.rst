@@ -404,9 +404,9 @@ clock tree, and the top's layout and netlist. Its views therefore time as releas
 Against release 1.0's hand-off (run S7), the hand-off views of run E1's ECO levels gave the
 figures below. Run R2 wrote the same views again, byte for byte. Neither ECO level's
 sign-off says PASS (each ends OPEN, every open item a ``tool:`` row of the signoff command;
-README, section Release 1.1), so release 1.1's hand-off on R2's build was written with
-``HANDOFF_ACCEPT_TOOL_OPEN=1``: 33 files, with a manifest that names both verdicts OPEN and
-each open row.
+run record Release 1.1 ECO on the routed partition, section Run R2), so release 1.1's
+hand-off on R2's build was written with ``HANDOFF_ACCEPT_TOOL_OPEN=1``: 33 files, with a
+manifest that names both verdicts OPEN and each open row.
 
 - The partition's Liberty views differ by at most 0.51 ps in any table value at the slow
   corner, 0.28 ps at the typical and 0.15 ps at the fast one, and its area by 0.125 um2.
@@ -489,14 +489,22 @@ Open items and estimates
   ``signoff run --release`` on the hand-off commit.
 - Release 1.1 is not signed off. Both ECO levels end SIGNOFF OPEN in run R2, every open
   item a ``tool:`` row, and their ``signoff run --release`` fails on those rows alone
-  (README, section Release 1.1).
-- The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill. Release
+  (run record Release 1.1 ECO on the routed partition, section Run R2). The partition's
+  sign-off has since stopped running the kit's density deck, since its TopMetal2 is the
+  top's. Release 1.1's next ``make signoff`` is expected to pass the partition and to leave
+  the top OPEN on three ``tool:`` rows: ``frozen`` (``make check-top-kept`` stands in) and
+  the density windows on the notch's edge (``make top-density-windows`` stands in). That run
+  has not been made yet (same record, section After R2).
+- The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill, and falls
+  short of the kit's density minima on Metal1 to TopMetal1 at both levels (run D1). Release
   1.1's GDS are filled (section Fill and density).
 - The GDS of both levels define the kit's standard cells, SRAM subcells and the via cells
-  under their kit names, and some of them hold repeated shapes, exact copies that change no
-  geometry (README, Release 1.1). A chip GDS that reads the kit's own files beside them
-  will merge cells of the same name in the same way, so its tool should keep one
-  definition of each.
+  under their kit names, and in run R2 some of them hold repeated shapes, exact copies that
+  change no geometry (run record Release 1.1 ECO on the routed partition, section Repeated
+  shapes in R2's GDS). A chip GDS that reads the kit's own files beside them will merge
+  cells of the same name in the same way, so its tool should keep one definition of each.
+  Release 1.1's stream now keeps the first definition of each cell, which should leave only
+  the kit's own repeats, but no release 1.1 GDS has been streamed that way yet.
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
   activity comes from a simulation without cell delays, so glitch power is left out of it
   and of the IR and current-density figures at 1.25 x.
@@ -504,4 +512,7 @@ Open items and estimates
   of ports only, so a chip-level flat timing run needs the netlists and SPEF of both levels.
 - The signoff command times with the platform's cell Liberty (revision 0.1.3); the views
   were written with the kit's (0.1.4), whose cells are slower. The numbers in the hand-off
-  SDC rest on 0.1.3, as sign-off's budgets do.
+  SDC rest on 0.1.3, as sign-off's budgets do. The partition's shift-mode hold from
+  ``core_rst_n`` into its reset synchronizer reads +0.035 ns at sign-off and -0.001 ns in
+  the flow's timing with 0.1.4 (run F1). It is a port path, held to the shift SDC's 25%
+  budget.

@@ -376,7 +376,8 @@ Records
 - ``top_readout_sum.rst``: T05, the readout sum on the routed partition's views.
 - ``top_signoff.rst``: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
 - ``top_global_route.rst``: T12, detours of the top's global route and the spine's Metal2 capacity.
-- ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries.
+- ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries, and release 1.0
+  against its targets (S7).
 - ``power_reports.rst``: power, drop, current density and tap currents of run S7 at 1.25 x,
   the power over 1 us sub-windows of the peak workload, and the fast corner of S7 and of
   release 1.1's E1.
@@ -389,7 +390,8 @@ Records
   against the helper in sign-off's own sessions.
 - ``release_1_1_eco.rst``: E1, the release 1.1 ECO on S7's routed partition, the trial of three
   routing methods, both ECO levels' sign-off and fill, and R1 and R2, release 1.1's ``make
-  signoff`` from a fresh clone.
+  signoff`` from a fresh clone, with the top's sign-off alone, the repeated shapes in R2's GDS
+  and what has changed since R2.
 - ``density_release_1_0.rst``: D1, the kit's density rules on release 1.0's GDS of both
   levels.
 - ``fill_trial.rst``: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC

@@ -375,6 +375,8 @@ rows alone.
 The partition's row was tried again the same evening with the same signoff 1.6d
 (``signoff run signoff/srb_part_eco.toml --only drc -j 4``, 651 s, on R2's build): OPEN,
 3 of 4 items passed, TM2.c alone open, as before.
+The top's ``frozen`` stopped with the same message in every run on R2's build, the
+``--release`` run with that version included.
 
 Stricter antenna deck on release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,3 +423,57 @@ transistor-level comparison of a partition with four SRAMs would add hours to a 
 that already takes nearly three; this is reasoned from the trial, which was not run to its
 end. The ``tool:`` rows ``lvs:inside/srb_part`` and ``levels:srb_part`` stand; the levels
 check needs the partition's run to say PASS in any case (the command's help, levels).
+
+Repeated shapes in R2's GDS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filled GDS of both levels hold repeated shapes, each an exact copy of another shape of the
+same cell and layer, so the decks see the same layout. We counted them by hand in R2's
+``6_final_fill.gds`` of both levels, per cell and layer:
+
+- The kit's own GDS holds some already: 606 in 42 cells of the standard-cell file, and 29 and
+  60 in the two SRAM files. Each level keeps those of the cells that it uses.
+- Release 1.0's stream (``scripts/def_to_gds.py``) reads the GDS files one after the other,
+  and KLayout adds the shapes of a cell that an earlier file defined to that cell. In the
+  partition the two SRAM files share 36 subcells. Their geometry is the same in both (the XOR
+  of each layer is empty), but their labels differ in text alignment, so those labels appear
+  twice at the same place. At the top the partition's GDS repeats every standard cell and via
+  cell that the top also uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS of R2
+     - Repeated shapes
+     - Cells holding them
+   * - ``srb_part_eco``
+     - 2,063
+     - 75
+   * - ``srb_top_eco``
+     - 5,947
+     - 97
+
+Release 1.0's stream stays as released, since changing it would rebuild release 1.0's GDS.
+
+After R2
+--------
+
+Two changes after R2 alter what release 1.1's next ``make signoff`` will see. Neither has run
+on a release 1.1 build yet, so what follows is expected, not measured.
+
+- The partition's configuration no longer runs the kit's density deck (commit b5ffb7c). The
+  deck's global minimums are the chip's, and the partition carries no TopMetal2 (specification,
+  Power), so its global TopMetal2 density can only read 0%. The partition's fill is judged in
+  the top's density run, which holds every copy in place, and by ``make top-density-windows``.
+  The row ``srb_part_eco:drc:rule/TM2.c`` then matches nothing. The top's rows
+  ``lvs:inside/srb_part``, ``levels:srb_part`` and ``drc:rule/metal1_pin_Offgrid`` follow only
+  from the partition's OPEN verdict (release 1.0's top, whose partition passed, met none of
+  them). With a partition that passes, the top should stay OPEN on ``frozen``,
+  ``drc:rule/AFil.g2`` and ``drc:rule/M*Fil.h`` alone, and its ``--release`` should fail on
+  those three rows alone. ``signoff/pending`` still holds the four rows that this leaves
+  without a failure, and they are to be removed once the release run shows it.
+- Release 1.1's streams keep the first definition of a cell that two GDS files hold
+  (``scripts/stream_gds.py``, commit 8d92d7b), so the only repeated shapes left should be the
+  kit's own. ``make gds-cells`` counts the repeats beyond the kit's in each level's filled
+  GDS, and with a reference stream of the same databases (one by release 1.0's script, for
+  example) it takes the XOR of every layer against it. It has not been run yet.

@@ -490,3 +490,146 @@ the gate, as the signoff command's notes give it; ``top_signoff.rst``, T09) was 
 with KLayout on S7's final GDS of both levels, the top's with the partitions' layouts in
 place: no marker at either level (partition 4.5 minutes, top 11). T09's GDS had given one
 net at a ratio of 200.09. This run is not part of ``make signoff``.
+
+Release 1.0 against its targets
+-------------------------------
+
+Release 1.0's figures against the specification, all from S7 (its bench's ``test=workload``
+run for throughput and drain rate, ``make power-windows`` on S7's outputs for the
+sub-windows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``srb_part``
+     - ``srb_top``
+   * - Setup at the slow corner with OCV, 0.3 ns uncertainty
+     - slack >= 0 at 9.708 ns
+     - +0.253 ns
+     - +0.655 ns
+   * - Hold at the slow and fast corners, 50 ps uncertainty
+     - slack >= 0
+     - +0.035 ns
+     - +0.062 ns
+   * - Flat timing across the hierarchy, every corner and mode
+     - slack >= 0; the project aims at 0.05 ns
+     -
+     - setup +0.211 ns, hold +0.072 ns (kit Liberty 0.1.4)
+   * - Clock skew across the hierarchy, flat
+     - every group within 0.50 ns of its mean arrival, spreads and boundary pairs within
+       1.00 ns
+     -
+     - widest spread 0.267 ns (each partition copy, slow); boundary pairs -0.226 to
+       +0.224 ns; copies -0.039 to +0.177 ns from the port registers
+   * - Clock skew and port skew at sign-off (one level's registers)
+     -
+     - 0.233 ns, 0.140 ns
+     - 0.273 ns, 0.104 ns
+   * - Slew, capacitance, fanout
+     - every pin within its limit
+     - pass (the SRAM pins through the ECO stage)
+     - pass
+   * - Throughput
+     - >= 1000 coincidences per kcycle
+     - 1000
+     - 1000
+   * - Drain rate at ``FIFO_DEPTH`` 24
+     - one bin per cycle
+     -
+     - 1013 cycles per 1024 bins, start-up included
+   * - Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns)
+     - in the SDC, both modes
+     - sign-off ``slack`` and ``constrained`` pass
+     - sign-off ``slack`` and ``constrained`` pass
+   * - Power at the peak workload (acquisition window of ``test=workload``)
+     -
+     - 22.96 mW
+     - 105.5 mW with the four partitions
+   * - Power over 1 us sub-windows of that window
+     -
+     - 21.82 to 23.21 mW
+     - 100.9 to 106.5 mW
+   * - Static IR drop, each level alone, at that power
+     - partition 0.4%, top 1.2% (0.5% and 1.5% at 1.25 x)
+     - 0.329% (0.412% at 1.25 x)
+     - 0.313% from the five taps (0.391% at 1.25 x)
+   * - Static IR drop at 1.25 x, merged upper grid fed from the five taps
+     - 2% per rail
+     - its own 0.412% plus the upper grid: worst copy 0.861% (``u_part1``, VDD)
+     - upper grid 0.450% (VDD) and 0.455% (VSS)
+   * - Current density at 1.25 x
+     - < 70% of the LEF's DC limit
+     - 36.5%
+     - 27.1%
+   * - Cells against the plan
+     - partition 17,000 planned (34,000 ceiling), top 13,000 planned (26,000)
+     - 11,349 at synthesis, 10,951 logic cells placed
+     - 8,960 at synthesis, 8,627 own logic cells, 52,431 with the partitions
+   * - Partition outline and utilization
+     - frozen 1,620 x 797.58 um; 53% starting
+     - 1,292,080 um2; 51.32% at the floorplan
+     -
+   * - Top outline and notch
+     - frozen L, bounding box 3,528 x 2,445.66 um; notch a quarter
+     -
+     - 8,628,288 um2; 25.00%
+   * - Channels between partitions
+     - <= 30 um
+     -
+     - 30 um and 15 um
+   * - Scan
+     - full scan, every chain flushed
+     - 4 chains of 403, 403, 403, 402
+     - 5 chains of 89, 2,290, 2,290, 2,290, 2,287, 16 lockup latches, both netlists flushed
+   * - Line and branch coverage
+     - >= 90%
+     - 100% and 99.3%
+     - 99.3% and 99.0%
+   * - Mutants caught
+     - 26 of 30, and 14 of 20 in control
+     - 26 and 18
+     - 26 and 18
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean, with the partitions' own GDS in place
+
+Both levels are well under their planned cell counts with the function complete, so nothing
+was added to reach a size. The partition lost 96 scan flops to the narrower host grid capture
+(design review, R13). The top is mapped for half the period by ABC, since the partitions'
+outputs reach it 40% into the cycle (run T05).
+
+- The RTL of both levels is frozen, with both outlines, the macro and partition places and
+  the pin orders delivered in the specification (RTL freeze). The flow takes them as fixed
+  values, and both floorplan checks fail where they differ. R13 and R14 of the design review
+  changed the RTL under the freeze, each for its finding.
+- The closure work of S4 to S7: wire estimates calibrated against the routed extraction, a
+  top clock tree planned from its loads (skew 0.62 ns in T11, 0.273 ns in S7, 90 hold delay
+  cells instead of 464), the top's spine routed with more Metal2 (no detoured nets), the
+  partition's deep fanout chains rebuilt, the SRAM pin slew ECO stage, and power taken over
+  the workload's acquisition window instead of the whole run (22.96 mW instead of 8.43 mW
+  per partition).
+- The thinnest margin is the partition's hold slack at sign-off, +0.035 ns in shift mode at
+  the fast corner, from the port ``core_rst_n`` into the reset synchronizer. It is a port
+  path, held to the shift SDC's 25% budget. In func mode the same slack is +0.100 ns.
+- The flat check, the flow and the hand-off views read the kit's cell Liberty (revision
+  0.1.4). The signoff command reads the flow platform's copy (revision 0.1.3), whose cells
+  are faster.
+
+Left open at the release, each with its reason:
+
+- The open item "peak power not measured" misread the requirements. The workload's
+  acquisition window is the peak workload, so its power (105.5 mW for the block) is the peak
+  power, and the IR and current-density figures at 1.25 x stand (run record Power reports
+  of run S7).
+- ``--release`` leaves out the kit's extra DRC rules above 10,000 cells. S7's full runs ran
+  them, clean at both levels.
+- No ATPG patterns are delivered. Every scan chain is flushed in simulation.
+- The delivered GDS has filler cells but no metal or Activ fill. It falls short of the kit's
+  density minima on Metal1 to TopMetal1 at both levels and breaks no maximum (run D1).
+  ``make part-fill top-fill`` writes filled GDS beside the final GDS. On release 1.0 (run F1)
+  the filled partition passes every density rule but TM2.c (its TopMetal2 is the top's) and
+  the filled top every global rule over its L, while one Metal1 window on the notch's edge
+  stays at 19.13% over the L's part of it. The filled GDS has not been through ``signoff``.
