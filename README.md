@@ -16,11 +16,10 @@ it, `u_part1` above block T, and the notch for the chip's TDC array left empty.
 ## Release 1.1 status
 
 Release 1.1 counts a mixed pair in the scatter window (Ouarza-SRB interface, Pair
-classification) and is not signed off. The figures are run R2's, its `make signoff` from a
-fresh clone with the top's sign-off run again alone on that build ([Release 1.1 ECO on the
-routed partition](runs/release_1_1_eco.rst)). Each row is to be replaced by the release
-run's. The verdicts are those expected from the configuration as it now stands, not yet
-measured.
+classification) and is not signed off. The figures are those of run R2, its `make signoff`
+from a fresh clone ([Release 1.1 ECO on the routed partition](runs/release_1_1_eco.rst)),
+row by row until the release run replaces them. The verdicts are those expected from the
+configuration as it now stands, not yet measured.
 
 | Target | Specification | Partition | Top | Run |
 |---|---|---|---|---|
@@ -44,16 +43,17 @@ checks, and every other `drc` and `lvs` item of both levels. Open, each a `tool:
 
 - `srb_top_eco:frozen`. The ECO keeps the top's database byte for byte, and the command
   refuses a start equal to the final layout. `make check-top-kept` stands in and passes.
-- `srb_top_eco:drc:rule/AFil.g2` and `rule/M*Fil.h`. The kit's deck decides a window on the
-  notch's edge over its whole area, and the notch is the chip's TDC area, which the block
-  must leave empty. `make top-density-windows` stands in and passes.
+- `srb_top_eco:drc:rule/AFil.g2` and `rule/M*Fil.h`. The kit's deck judges a window on the
+  notch's edge over its whole area, but the notch is the chip's TDC area, which the block must
+  leave empty. Over their part on the L these windows hold 29.68% or more against 25%, and
+  `make top-density-windows` stands in and passes.
 
 Release 1.1's `signoff run --release` is expected to fail on these three rows alone. R2's
-four other rows are expected to close: `srb_part_eco:drc:rule/TM2.c` because the partition's
-sign-off no longer runs the kit's density deck (the partition carries no TopMetal2, and the
-top's density run judges its fill in place), and the top's `lvs:inside/srb_part`,
-`levels:srb_part` and `drc:rule/metal1_pin_Offgrid` because they follow from the partition's
-OPEN verdict. They stay in `signoff/pending` until the release run shows it.
+four other rows should close, since the partition carries no TopMetal2 and its sign-off no
+longer runs the kit's density deck (the top's density run judges its fill in place). They are
+`srb_part_eco:drc:rule/TM2.c` and the top's `lvs:inside/srb_part`, `levels:srb_part` and
+`drc:rule/metal1_pin_Offgrid`, which follow from the partition's OPEN verdict. They stay in
+`signoff/pending` until the release run shows that nothing fails under them.
 
 ## Known weaknesses
 
@@ -67,8 +67,7 @@ OPEN verdict. They stay in `signoff/pending` until the release run shows it.
   5,947 in 97). Release 1.1's stream now keeps one definition of each cell, not yet run.
 - Fill costs up to 0.037 ns (partition) and 0.142 ns (top) of the worst setup path, which
   sign-off does not see (`make fill-timing` on R2's build, fill as grounded wires).
-- Power comes from a simulation without cell delays, so glitch power is left out of it and
-  of every figure at 1.25 x.
+- Power comes from a simulation without cell delays, so every power figure leaves out glitches.
 - `--release` leaves out the kit's extra DRC rules above 10,000 cells. R2's full top runs
   passed them.
 - No ATPG patterns are delivered. Every scan chain is flushed in simulation.
