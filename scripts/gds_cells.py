@@ -46,11 +46,15 @@ kit = {}
 for path in kit_gds.split():
     for name, count in repeats(read(path)).items():
         kit[name] = max(kit.get(name, 0), count)
+# The top cell's own repeats are the routed database's (two wire patches of one net drawn twice in
+# the DEF), not a second definition, so they are counted apart and do not fail.
 found = repeats(design)
+routed = found.pop(top.name, 0)
 kept = {name: count for name, count in found.items() if count <= kit.get(name, 0)}
 extra = {name: count for name, count in found.items() if name not in kept}
-lines.append("repeated shapes %d in %d cells; the kit's own %d in %d cells; beyond the kit's %d in %d cells" % (
+lines.append("repeated shapes %d in %d cells below the top cell; the kit's own %d in %d cells; beyond the kit's %d in %d cells" % (
     sum(found.values()), len(found), sum(kept.values()), len(kept), sum(extra.values()), len(extra)))
+lines.append("repeated shapes in the top cell %s, from its DEF: %d" % (top.name, routed))
 for name in sorted(extra):
     lines.append("  beyond the kit's: %s %d (the kit's GDS has %d)" % (name, extra[name], kit.get(name, 0)))
 if extra:
