@@ -285,10 +285,9 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
        Release 1.1's GDS are filled in each level's own free area (``make part-fill``,
        ``make top-fill``), the cells' outlines kept out, Metal1 also between filler cells'
        rails, and the notch left empty. The top's L is drawn as prBoundary, the deck's chip
-       area, and the top's ECO configuration judges the kit's density rules with every
-       partition copy in place. The partition's no longer does, since it carries no
-       TopMetal2 and the deck's global minimums are the chip's. The top's windows on the
-       notch's edge are checked over their part inside the L.
+       area, and the top's ECO configuration judges the kit's density rules over every
+       partition copy in place (R20). The top's windows on the notch's edge are checked
+       over their part inside the L.
      - Runs D1, F1 and F2 (run records Density of release 1.0, Fill trial on release 1.0,
        Fill of release 1.1's ECO levels); ``make fill-timing`` for the effect on the worst
        paths; sign-off ``drc`` with ``[decks] density``; ``make top-density-windows`` and
@@ -303,3 +302,68 @@ Findings from reading release 1.0's hand-off, each with its change in release 1.
        reports name the peak workload's power where the window is the acquisition window.
      - The specification (Power); ``make test-power-reports``; the power over 1 us
        sub-windows (S7) and at the fast corner (S7, E1) in the power reports' run record
+
+Hand-off of release 1.1
+-----------------------
+
+Findings from reading release 1.1's hand-off and its open rows, each with its ruling or change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The partition's sign-off ran the kit's density deck, whose global minimums are the
+       chip's. The partition carries no TopMetal2 (specification, Layers), so its TopMetal2
+       density read 0% against 25% (``TM2.c``) and its run could never pass.
+     - Moderate
+     - The partition's configuration no longer asks for the density deck, with the reason
+       beside it. Its fill is judged in the top's density run, which holds every copy in
+       place, and the ``tool:`` row is removed.
+     - The partition's sign-off; the top's ``drc`` with ``[decks] density`` and
+       ``make top-density-windows`` over every window of a footprint (integration notes,
+       Fill and density)
+   * - R21
+     - The top's rows ``lvs:inside/srb_part``, ``levels:srb_part`` and
+       ``drc:rule/metal1_pin_Offgrid`` stood only because the command accepts the partition
+       from a run that says PASS, and the partition's said OPEN.
+     - Moderate
+     - With the partition's run at SIGNOFF PASS on the same GDS, the three rows are
+       removed.
+     - The top's sign-off in the release run
+   * - R22
+     - The command refuses the top's ``frozen`` check, since the ECO keeps the top's
+       database byte for byte and a start equal to the final layout is not accepted.
+     - Minor
+     - The row stays as a ``tool:`` row, and ``make check-top-kept`` compares both
+       databases in its place.
+     - ``make check-top-kept`` in ``make signoff``
+   * - R23
+     - The kit's density deck decides a window on the notch's edge over its whole area, so
+       it counts the notch, the chip's TDC area, as empty and flags ``AFil.g2`` and
+       ``M*Fil.h``. The block must leave the notch empty.
+     - Minor
+     - Both rows stay as ``tool:`` rows, and release 1.1 is released with the top OPEN on
+       these and ``frozen`` alone. Each such window is judged over its part inside the L.
+     - ``make top-density-windows`` in ``make signoff``
+   * - R24
+     - Both levels' GDS repeated the shapes of every cell that two of the streamed files
+       held (5,947 repeated shapes in 97 cells at the top, 2,063 in 75 in the partition),
+       and a chip team merging the block would meet the same conflict again.
+     - Moderate
+     - Release 1.1's streams keep the first definition of such a cell and skip the later
+       copy. Release 1.0's stream is kept as released.
+     - ``make gds-cells``: no repeated shape beyond the kit's own, and an empty XOR of
+       every layer against run R2's GDS at both levels
+   * - R25
+     - Flat timing, the figure the chip team relies on, was run only without fill, while
+       the fill costs the top 0.142 ns of setup in the flow's own timing.
+     - Moderate
+     - Flat timing is also run with both levels' fill in the extraction. The hand-off
+       parasitics stay without fill, and the integration notes give the fill's effect.
+     - ``make flat-fill-timing``

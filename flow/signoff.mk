@@ -82,6 +82,7 @@ define signoff_own_checks
 	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
 	$(call signoff_step,xreset,$(MAKE) test-xreset XRESET_DESIGN=$(SIGNOFF_XRESET_DESIGN))
 	$(if $(filter 1.1,$(SIGNOFF_RELEASE)),$(call signoff_step,density_windows_top,$(MAKE) top-density-windows))
+	$(if $(filter 1.1,$(SIGNOFF_RELEASE)),$(call signoff_step,gds_cells,$(MAKE) gds-cells))
 	$(call signoff_step,pictures,$(MAKE) final-pictures \
 	    SIGNOFF_PICTURE_GDS="$(SIGNOFF_PART_DIR)/6_final.gds $(SIGNOFF_TOP_DIR)/6_final.gds")
 	@cat $(SIGNOFF_SUMMARY)
