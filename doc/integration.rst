@@ -482,6 +482,34 @@ Hold slack rises or stays within 0.001 ns. These figures are from ``make fill-ti
 run R2's build, with the flow's timing and the kit's Liberty (revision 0.1.4); release 1.0's
 lighter Metal1 fill of run F1 cost 0.036 and 0.134 ns.
 
+Cell definitions
+----------------
+
+Both levels' GDS define the kit's standard cells, the SRAMs with their subcells and the via
+cells under their kit names, and the top's GDS holds the partition's. Release 1.1's streams
+keep one definition of each cell, the first that the stream reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Definition kept
+   * - Standard cells, at both levels
+     - the kit's ``sg13g2_stdcell.gds``
+   * - The 36 subcells that both SRAM macros share (``RSC_IHPSG13_*`` and others)
+     - the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist.gds``, whose geometry equals the 2P file's
+       (its labels differ in text alignment only)
+   * - Vias at the top that the partition also uses
+     - the top's own, written from its DEF with the same names and shapes
+
+The only repeated shapes left are the kit's own, 506 in 40 standard cells of the partition
+and 560 in 42 at the top, and two wire patches drawn twice in the top's routed database. A
+chip GDS that reads the kit's files beside the block's will meet the same names, and its tool
+should keep one definition of each. Release 1.0's stream, kept as released, adds a later
+file's copy to a cell already defined, which in run R2's GDS of release 1.1 left 5,949
+repeated shapes at the top and 2,063 in the partition. Release 1.0's delivered GDS are
+streamed that way (run record Release 1.1 streams and the partition's density rules, run G1).
+
 Open items and estimates
 ------------------------
 
@@ -498,13 +526,8 @@ Open items and estimates
 - The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill, and falls
   short of the kit's density minima on Metal1 to TopMetal1 at both levels (run D1). Release
   1.1's GDS are filled (section Fill and density).
-- The GDS of both levels define the kit's standard cells, SRAM subcells and the via cells
-  under their kit names, and in run R2 some of them hold repeated shapes, exact copies that
-  change no geometry (run record Release 1.1 ECO on the routed partition, section Repeated
-  shapes in R2's GDS). A chip GDS that reads the kit's own files beside them will merge
-  cells of the same name in the same way, so its tool should keep one definition of each.
-  Release 1.1's stream now keeps the first definition of each cell, which should leave only
-  the kit's own repeats, but no release 1.1 GDS has been streamed that way yet.
+- Release 1.0's GDS of both levels hold repeated shapes, exact copies that change no
+  geometry, in the cells that two of the streamed files define (section Cell definitions).
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
   activity comes from a simulation without cell delays, so glitch power is left out of it
   and of the IR and current-density figures at 1.25 x.

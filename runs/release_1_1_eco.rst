@@ -428,8 +428,9 @@ Repeated shapes in R2's GDS
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The filled GDS of both levels hold repeated shapes, each an exact copy of another shape of the
-same cell and layer, so the decks see the same layout. We counted them by hand in R2's
-``6_final_fill.gds`` of both levels, per cell and layer:
+same cell and layer, so the decks see the same layout. We counted them in R2's
+``6_final_fill.gds`` of both levels, per cell and layer, first by hand and then with ``make
+gds-cells`` (run G1, whose figures the table gives):
 
 - The kit's own GDS holds some already: 606 in 42 cells of the standard-cell file, and 29 and
   60 in the two SRAM files. Each level keeps those of the cells that it uses.
@@ -448,10 +449,10 @@ same cell and layer, so the decks see the same layout. We counted them by hand i
      - Cells holding them
    * - ``srb_part_eco``
      - 2,063
-     - 75
+     - 74
    * - ``srb_top_eco``
-     - 5,947
-     - 97
+     - 5,949
+     - 97 (2 shapes in the top cell itself)
 
 Release 1.0's stream stays as released, since changing it would rebuild release 1.0's GDS.
 
