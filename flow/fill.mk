@@ -108,6 +108,47 @@ top-density-windows: $(FILL_TOP_GDS)
 	    -r scripts/density_windows.py > $(FILL_TOP_WINDOWS)/windows.log 2>&1 || { tail -n 20 $(FILL_TOP_WINDOWS)/windows.log; exit 1; }
 	python3 scripts/density_limits.py $(FILL_TOP_WINDOWS)/windows.txt --basis prBoundary
 
+# FOOTPRINT DENSITY
+# Each layer's density over each copy of the partition in the top's filled GDS, placed as the top's
+# DEF says, and in every window of the kit's deck that overlaps it (scripts/footprint_density.py).
+# Windows are taken over their part inside the L. The check fails on a window under the kit's
+# window minimum (AFil.g2, MnFil.h, open at the top as whole rules), on a window across the notch's
+# edge over the maximum (AFil.g3, MnFil.k, which the deck decides only inside the L), and on any
+# part of a footprint that no window inside the L covers.
+FOOTPRINT_GDS ?= $(FILL_TOP_GDS)
+FOOTPRINT_DEF ?= $(FILL_TOP_DIR)/6_final.def
+FOOTPRINT_OUT ?= $(FILL_TOP_OUT)/density/footprints
+FOOTPRINT_RUN = $(KLAYOUT) -zz -rd block=srb_part -rd threads=$(THREADS)
+
+.PHONY: top-footprint-density
+top-footprint-density: $(FOOTPRINT_GDS) $(FOOTPRINT_DEF)
+	@rm -rf $(FOOTPRINT_OUT) && mkdir -p $(FOOTPRINT_OUT)
+	$(FOOTPRINT_RUN) -rd input_gds=$(FOOTPRINT_GDS) -rd def_file=$(FOOTPRINT_DEF) -rd output_file=$(FOOTPRINT_OUT)/footprints.txt \
+	    -r scripts/footprint_density.py > $(FOOTPRINT_OUT)/footprints.log 2>&1 || { tail -n 20 $(FOOTPRINT_OUT)/footprints.log; exit 1; }
+	@cat $(FOOTPRINT_OUT)/footprints.txt
+
+# The case takes every fill shape over the window at (2000, 400) out of the top and out of a copy
+# of the partition placed as u_part1, and moves u_part3 300 um east in the DEF, across the notch's
+# edge.
+FOOTPRINT_CASE_OUT = $(BUILD)/test/footprint_density
+
+.PHONY: test-footprint-density
+test-footprint-density: $(FOOTPRINT_GDS) $(FOOTPRINT_DEF)
+	@rm -rf $(FOOTPRINT_CASE_OUT) && mkdir -p $(FOOTPRINT_CASE_OUT)
+	$(KLAYOUT) -zz -rd input_gds=$(FOOTPRINT_GDS) -rd output_gds=$(FOOTPRINT_CASE_OUT)/unfilled.gds -rd block=srb_part \
+	    -rd window="2000 400" -r tests/cases/density/footprint_unfilled.py
+	sed 's/- u_part3 srb_part + FIXED ( 44160 /- u_part3 srb_part + FIXED ( 344160 /' $(FOOTPRINT_DEF) > $(FOOTPRINT_CASE_OUT)/moved.def
+	grep -qF -- '- u_part3 srb_part + FIXED ( 344160 1643940 ) N' $(FOOTPRINT_CASE_OUT)/moved.def
+	! $(FOOTPRINT_RUN) -rd input_gds=$(FOOTPRINT_CASE_OUT)/unfilled.gds -rd def_file=$(FOOTPRINT_CASE_OUT)/moved.def \
+	    -rd output_file=$(FOOTPRINT_CASE_OUT)/footprints.txt -r scripts/footprint_density.py > $(FOOTPRINT_CASE_OUT)/footprints.log 2>&1
+	! grep -q '^ERROR' $(FOOTPRINT_CASE_OUT)/footprints.log
+	grep -E '^miss: ' $(FOOTPRINT_CASE_OUT)/footprints.txt
+	grep -Eq '^miss: u_part1 Metal5 window at \(2000, 400\) \(edge\) has [0-9.]+%, under M5Fil.h 25%' $(FOOTPRINT_CASE_OUT)/footprints.txt
+	grep -Eq '^miss: u_part3: [0-9]+ um2 of its footprint in no window inside the prBoundary' $(FOOTPRINT_CASE_OUT)/footprints.txt
+	grep -Eq '^miss: u_part3: no copy of srb_part' $(FOOTPRINT_CASE_OUT)/footprints.txt
+	grep -q 'footprint_density: FAIL' $(FOOTPRINT_CASE_OUT)/footprints.log
+	@echo "footprint density: the case fails as expected"
+
 # DRC
 # The kit's main deck on each filled GDS, as its runner splits it into tables. DRC_FLAGS can
 # take the extra rules in too (DRC_FLAGS=).
