@@ -396,6 +396,9 @@ Records
   and effect on timing.
 - ``fill_release_1_1.rst``: F2, the fill of release 1.1's ECO levels with Metal1 between
   filler rails and the top's L as prBoundary, its density and fill DRC.
+- ``footprint_density.rst``: F4, the deck's windows over each copy of the partition in R2's
+  filled top, which of them the deck decides, and each layer's density over the footprints and
+  in those windows.
 - ``partition_bench.rst``: B1 and B2, the release 1.1 partition's function run and whole
   sign-off with the bench of the partition alone, and the broken copies of the RTL that
   each of its checks caught.
