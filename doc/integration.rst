@@ -437,8 +437,8 @@ content in place. Over their part inside the L every such window already meets t
 25% minimum (``make top-density-windows``).
 
 Run F2 filled release 1.1's ECO levels (run E1's databases). The kit's density deck passes
-the partition on every rule but TM2.c, since its TopMetal2 belongs to the top, and the top
-on every global rule:
+the top on every global rule. The partition passes every rule but TM2.c, since its TopMetal2
+belongs to the top, and from run G1 on its own sign-off no longer runs the deck:
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +473,75 @@ The deck still flags the windows that cross the notch's edge (AFil.g2 and M1Fil.
 M5Fil.h), since it measures each against its whole area with the notch counted empty. Its
 own markers give those windows' density over their part inside the L, 29.68% or more. No
 maximum density is broken at either level, filled or not (runs D1 and F2).
+
+The partition's fill is therefore judged in the top's density run, with the four copies in
+place. Each of the deck's 800 um windows that meets the L overlaps a footprint: 23 lie wholly
+inside the L, where the deck decides them, and 16 cross the notch's edge, where
+``make top-density-windows`` judges them over their part inside the L. No part of a
+footprint lies outside every window on the L (run F4). The pending rows for ``AFil.g2`` and
+``M*Fil.h`` hold whole rules, so the 25% window minimum is enforced in every window by
+``make top-density-windows`` and not by the top's verdict. The deck still decides the window
+maximums inside the L. Over ``u_part1`` in run R2's filled top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over the footprint
+     - Lowest window
+     - Highest window
+     - Window rule
+   * - Activ
+     - 36.86%
+     - 33.37%
+     - 37.95%
+     - 25 to 65%
+   * - GatPoly
+     - 18.90%
+     - 17.96%
+     - 24.44%
+     - none (global at least 15%)
+   * - Metal1
+     - 39.52%
+     - 36.85%
+     - 42.68%
+     - 25 to 75%
+   * - Metal2
+     - 36.22%
+     - 29.57%
+     - 42.89%
+     - 25 to 75%
+   * - Metal3
+     - 40.25%
+     - 31.62%
+     - 47.27%
+     - 25 to 75%
+   * - Metal4
+     - 47.50%
+     - 39.07%
+     - 54.09%
+     - 25 to 75%
+   * - Metal5
+     - 53.27%
+     - 41.87%
+     - 58.83%
+     - 25 to 75%
+   * - TopMetal1
+     - 35.05%
+     - 34.56%
+     - 42.01%
+     - none (global 25 to 70%)
+   * - TopMetal2
+     - 54.90%
+     - 52.70%
+     - 55.81%
+     - none (global 25 to 70%)
+
+A window on the notch's edge is given over its part inside the L. The other copies differ
+only on TopMetal1 (35.04%) and TopMetal2 (55.92 to 56.17%), where the top's straps over them
+differ. ``make top-footprint-density`` lists these figures for every copy. Like the deck, it
+samples windows on a 400 um step, so an 800 um area between two grid positions is judged by
+neither.
 
 Fill adds capacitance that sign-off did not see. Modelled as grounded wires, an upper bound
 for floating fill in timing that counts coupling as ground capacitance, release 1.1's fill

@@ -404,3 +404,6 @@ Records
 - ``partition_bench.rst``: B1 and B2, the release 1.1 partition's function run and whole
   sign-off with the bench of the partition alone, and the broken copies of the RTL that
   each of its checks caught.
+- ``release_1_1_streams.rst``: G1, release 1.1's streams with one definition of each cell on
+  R2's build, their repeated shapes and XOR against R2's GDS, and the partition's sign-off
+  without the kit's density deck.
