@@ -203,3 +203,87 @@ test-density-windows:
 	! python3 scripts/density_limits.py $(DENSITY_CASE_OUT)/extent.txt --layers Metal2 --basis prBoundary > $(DENSITY_CASE_OUT)/basis_limits.log
 	grep -q 'took the layout extent' $(DENSITY_CASE_OUT)/basis_limits.log
 	@echo "density windows: both cases as expected"
+
+# FLAT TIMING WITH FILL
+# make flat-fill-timing runs the flat sessions of make flat-timing on three extractions of the
+# signed-off release: sign-off's own, and the flow's (as make fill-timing writes them) without
+# and with both levels' fill. The netlists are sign-off's in every one, and only the SPEFs
+# change. FLAT_FILL_EXTRACTION is the folder of the flow's extractions, level by level as make
+# fill-timing lays them out. Only in its default place are they made here.
+FLAT_FILL_OUT ?= $(BUILD)/flat_fill_timing
+FLAT_FILL_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_TOP)
+FLAT_FILL_PART_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_PART)
+FLAT_FILL_EXTRACTION ?= $(FILL_TIMING_OUT)
+FLAT_FILL_STATES = base fill
+FLAT_FILL_AIM = 0.05
+FLAT_FILL_REPORT = $(FLAT_FILL_OUT)/report.txt
+FLAT_FILL_SPEFS = $(foreach level,srb_part srb_top,$(foreach state,$(FLAT_FILL_STATES),\
+    $(foreach corner,$(FLAT_CORNERS),$(FLAT_FILL_EXTRACTION)/$(level)/$(state)/6_final_$(corner).spef)))
+
+# The top's extraction reads the partition's views but takes nothing from them, so the level's
+# own stand in for the filled ones that make fill-timing writes after the partition's extraction.
+# $(call flat_fill_extraction,LEVEL,STATE,DATABASE,FILL_GDS,BOXES,VIEWS)
+define flat_fill_extraction
+$(foreach corner,slow fast typ,$(FILL_TIMING_OUT)/$(1)/$(2)/6_final_$(corner).spef) &: \
+    $(3) $(4) scripts/fill_timing.tcl flow/lib/parasitics.tcl
+	$$(call fill_timing_extract,$(1),$(2),$(3),$(5),$(6))
+endef
+
+$(eval $(call flat_fill_extraction,srb_part,base,$(FILL_PART_DIR)/6_final.odb,,,))
+$(eval $(call flat_fill_extraction,srb_part,fill,$(FILL_PART_DIR)/6_final.odb,$(FILL_PART_GDS),$(FILL_PART_OUT)/6_final_fill.boxes,))
+$(eval $(call flat_fill_extraction,srb_top,base,$(FILL_TOP_DIR)/6_final.odb,,,$(FILL_PART_DIR)))
+$(eval $(call flat_fill_extraction,srb_top,fill,$(FILL_TOP_DIR)/6_final.odb,$(FILL_TOP_GDS),$(FILL_TOP_OUT)/6_final_fill.boxes,$(FILL_PART_DIR)))
+
+# $(call flat_fill_design,STATE,LEVEL,SIGNOFF): a level as flat_design.tcl reads it, sign-off's
+# netlist beside the flow's SPEF of each corner.
+define flat_fill_design
+mkdir -p $(FLAT_FILL_OUT)/$(1)/$(2)/layout $(FLAT_FILL_OUT)/$(1)/$(2)/parasitics; \
+ln -sfn $(abspath $(3))/layout/final.v $(FLAT_FILL_OUT)/$(1)/$(2)/layout/final.v; \
+$(foreach corner,$(FLAT_CORNERS),ln -sfn $(abspath $(FLAT_FILL_EXTRACTION))/$(2)/$(1)/6_final_$(corner).spef \
+    $(FLAT_FILL_OUT)/$(1)/$(2)/parasitics/$(FLAT_SPEF_$(corner)).spef;)
+endef
+
+# $(call flat_fill_run,STATE,TOP,PARTITION)
+define flat_fill_run
+echo "flat timing on the $(1) extraction"; \
+$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(FLAT_FILL_OUT)/$(1) FLAT_TOP_SIGNOFF=$(2) \
+    FLAT_PART_SIGNOFF=$(3) > $(FLAT_FILL_OUT)/$(1).log 2>&1 || status=1; \
+tail -n 1 $(FLAT_FILL_OUT)/$(1)/report.txt 2>/dev/null | sed 's/^/  /'; \
+grep -h '^fail' $(FLAT_FILL_OUT)/$(1)/report.txt 2>/dev/null | sed 's/^/$(1): /' >> $(FLAT_FILL_REPORT); \
+grep -qx 'FLAT TIMING PASS' $(FLAT_FILL_OUT)/$(1)/report.txt 2>/dev/null \
+    || { status=1; echo "$(1): flat timing did not pass, see $(FLAT_FILL_OUT)/$(1).log" >> $(FLAT_FILL_REPORT); };
+endef
+
+# Every extraction is timed even after one has failed, so that the table is complete. A fill
+# extraction must show its boxes on VSS in its log, and a base one none.
+.PHONY: flat-fill-timing
+flat-fill-timing: $(FLAT_FILL_SPEFS)
+	@mkdir -p $(FLAT_FILL_OUT)
+	@cd $(FLAT_FILL_OUT) && rm -rf signoff $(FLAT_FILL_STATES) *.log report.txt compare.txt
+	@status=0; start=$$(date +%s); \
+	$(foreach state,$(FLAT_FILL_STATES),$(foreach level,$(FLAT_TOP) $(FLAT_PART),$(call \
+	    flat_fill_design,$(state),$(level),$(FLAT_FILL_$(if $(filter $(level),$(FLAT_TOP)),TOP,PART)_SIGNOFF)))) \
+	{ echo "Flat timing of $(FLAT_TOP) with sign-off's netlists from $(FLAT_FILL_TOP_SIGNOFF) and $(FLAT_FILL_PART_SIGNOFF)"; \
+	  echo "signoff: sign-off's SPEF, base and fill: the flow's extraction from $(FLAT_FILL_EXTRACTION)"; \
+	  echo; } > $(FLAT_FILL_REPORT); \
+	for level in $(FLAT_TOP) $(FLAT_PART); do \
+	    grep -H '^fill: ' $(FLAT_FILL_EXTRACTION)/$$level/fill/logs/fill_timing.log >> $(FLAT_FILL_REPORT) \
+	        && grep -q '^fill: .* on VSS$$' $(FLAT_FILL_EXTRACTION)/$$level/fill/logs/fill_timing.log \
+	        || { echo "fail: no fill on VSS in $$level's fill extraction" >> $(FLAT_FILL_REPORT); status=1; }; \
+	    ! grep -q '^fill: ' $(FLAT_FILL_EXTRACTION)/$$level/base/logs/fill_timing.log 2>/dev/null \
+	        && test -f $(FLAT_FILL_EXTRACTION)/$$level/base/logs/fill_timing.log \
+	        || { echo "fail: $$level's base extraction has no log or has fill" >> $(FLAT_FILL_REPORT); status=1; }; \
+	done; \
+	echo >> $(FLAT_FILL_REPORT); \
+	$(call flat_fill_run,signoff,$(FLAT_FILL_TOP_SIGNOFF),$(FLAT_FILL_PART_SIGNOFF)) \
+	$(foreach state,$(FLAT_FILL_STATES),$(call \
+	    flat_fill_run,$(state),$(FLAT_FILL_OUT)/$(state)/$(FLAT_TOP),$(FLAT_FILL_OUT)/$(state)/$(FLAT_PART))) \
+	python3 scripts/flat_fill_compare.py --out $(FLAT_FILL_OUT)/compare.txt --modes "$(FLAT_MODES)" \
+	    --corners "$(FLAT_CORNERS)" --base base --fill fill --aim $(FLAT_FILL_AIM) \
+	    $(foreach state,signoff $(FLAT_FILL_STATES),--state $(state) $(FLAT_FILL_OUT)/$(state)) \
+	    >> $(FLAT_FILL_REPORT) 2>&1 || status=1; \
+	echo "run time $$(( $$(date +%s) - start )) s" >> $(FLAT_FILL_REPORT); \
+	if [ $$status -eq 0 ]; then echo "FLAT FILL TIMING PASS" >> $(FLAT_FILL_REPORT); \
+	else echo "FLAT FILL TIMING FAIL" >> $(FLAT_FILL_REPORT); fi; \
+	cat $(FLAT_FILL_REPORT); \
+	exit $$status
