@@ -399,3 +399,7 @@ Records
 - ``partition_bench.rst``: B1 and B2, the release 1.1 partition's function run and whole
   sign-off with the bench of the partition alone, and the broken copies of the RTL that
   each of its checks caught.
+- ``flat_fill_timing.rst``: F3, the flat timing of release 1.1 on sign-off's SPEF and on
+  the flow's extraction of both levels without and with fill, which costs the worst flat
+  setup slack 0.036 ns (func, slow) and the worst hold 0.0002 ns, every judged slack staying
+  above the 0.05 ns aim.
