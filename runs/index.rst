@@ -407,3 +407,7 @@ Records
 - ``release_1_1_streams.rst``: G1, release 1.1's streams with one definition of each cell on
   R2's build, their repeated shapes and XOR against R2's GDS, and the partition's sign-off
   without the kit's density deck.
+- ``flat_fill_timing.rst``: F3, the flat timing of release 1.1 on sign-off's SPEF and on
+  the flow's extraction of both levels without and with fill, which costs the worst flat
+  setup slack 0.036 ns (func, slow) and the worst hold 0.0002 ns, every judged slack staying
+  above the 0.05 ns aim.
