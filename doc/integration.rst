@@ -551,6 +551,19 @@ Hold slack rises or stays within 0.001 ns. These figures are from ``make fill-ti
 run R2's build, with the flow's timing and the kit's Liberty (revision 0.1.4); release 1.0's
 lighter Metal1 fill of run F1 cost 0.036 and 0.134 ns.
 
+The hand-off SPEF and Liberty views (``make handoff``) are extracted from each level's final
+database, which holds no fill, so neither carries release 1.1's metal fill. Flat timing with
+both levels' fill in the extraction, modelled as above, is ``make flat-fill-timing``. In run
+F3 on run R2's build, the extraction without fill gives sign-off's flat figures exactly, and
+fill costs the worst flat setup slack 0.036 ns (+0.211 to +0.175 ns, func at the slow corner,
+the lookup SRAM's read data into ``capture_half_q[6]_reg``) and the worst flat hold slack
+0.0002 ns (+0.0720 to +0.0718 ns at the fast corner). Shift-mode setup loses up to 0.204 ns
+and keeps more than 6.9 ns. Every flat slack with fill stays above the project's 0.05 ns
+aim. Port paths are judged at each level's sign-off, not flat. Among them the input
+``rd_ready`` loses 0.144 ns to fill and keeps +0.338 ns, and the shift-mode hold from
+``reg_rst_n`` into the register port's reset synchronizer reads +0.047 ns flat with or
+without fill, under the aim but met.
+
 Cell definitions
 ----------------
 
