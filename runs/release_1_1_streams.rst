@@ -95,3 +95,15 @@ checked block to the command, and both rows that its OPEN verdict had caused pas
    PASS  lvs          10 of 10 items passed, 458 s
            note: black boxes, not checked inside: srb_part (passed in build/signoff_s21/srb_part_eco/report.json)
    PASS  levels       1 of 1 items passed, 0 s
+
+Its ``drc`` alone followed (``signoff run --only drc``, 28 min, against about 2 h 50 min in
+R2, where the command checked the partition's inside flat). Only the two ``tool:`` rules of
+the notch's edge fail, and ``metal1_pin_Offgrid`` in the kit's SRAM cell is gone, since the
+command no longer looks inside a partition that passed:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 9 items passed, 1698 s
+           fail rule/AFil.g2: 7 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00.' at (3128.00, 1200.00) in srb_top, ...
+           fail rule/M1Fil.h: 6 of ... (M2Fil.h 7, M3Fil.h 6, M4Fil.h 7, M5Fil.h 6)
+           note: black boxes, not checked inside: srb_part (passed in build/signoff_s21/srb_part_eco/report.json)
