@@ -369,45 +369,45 @@ top's bounding box; the L itself is 75% of it).
 Records
 -------
 
-- ``partition_placement.rst``: P01 and P02, the adders of the histogram increment.
-- ``top_spine.rst``: T01 to T03, the spine width.
-- ``partition_routed_trial.rst``: P03, the first routed partition through sign-off.
-- ``partition_signoff.rst``: P04, the partition signed off, and P05 on sign-off's corner parasitics.
-- ``top_readout_sum.rst``: T05, the readout sum on the routed partition's views.
-- ``top_signoff.rst``: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
-- ``top_global_route.rst``: T12, detours of the top's global route and the spine's Metal2 capacity.
-- ``signoff_runs.rst``: the runs of ``make signoff`` with their summaries, and release 1.0
+- `Partition placement <partition_placement.rst>`_: P01 and P02, the adders of the histogram increment.
+- `Top spine width <top_spine.rst>`_: T01 to T03, the spine width.
+- `Partition routed trial <partition_routed_trial.rst>`_: P03, the first routed partition through sign-off.
+- `Partition sign-off <partition_signoff.rst>`_: P04, the partition signed off, and P05 on sign-off's corner parasitics.
+- `Top readout sum on the routed partition's views <top_readout_sum.rst>`_: T05, the readout sum on the routed partition's views.
+- `Top sign-off <top_signoff.rst>`_: T06 to T11, the top through sign-off and its repair stage, to SIGNOFF PASS and a passing flat timing.
+- `Top global route detours <top_global_route.rst>`_: T12, detours of the top's global route and the spine's Metal2 capacity.
+- `Runs of make signoff <signoff_runs.rst>`_: the runs of ``make signoff`` with their summaries, and release 1.0
   against its targets (S7).
-- ``power_reports.rst``: power, drop, current density and tap currents of run S7 at 1.25 x,
+- `Power reports of run S7 <power_reports.rst>`_: power, drop, current density and tap currents of run S7 at 1.25 x,
   the power over 1 us sub-windows of the peak workload, and the fast corner of S7 and of
   release 1.1's E1.
-- ``top_routed_trial.rst``: T04, the top's clock tree against the partition views.
-- ``clock_tree_plan.rst``: the top's clock tree planned from its loads, judged at the tree
+- `Top routed trial <top_routed_trial.rst>`_: T04, the top's clock tree against the partition views.
+- `Top clock tree planned from its loads <clock_tree_plan.rst>`_: the top's clock tree planned from its loads, judged at the tree
   stage and global route on T11's placement.
-- ``wire_rc_calibration.rst``: the placement estimate of both levels fitted to the routed
+- `Wire RC calibration <wire_rc_calibration.rst>`_: the placement estimate of both levels fitted to the routed
   extraction of P05 and T11, with each stage's database timed again on the new figures.
-- ``handoff_sdc.rst``: the stand-alone hand-off SDC written from run S7's databases and timed
+- `Stand-alone hand-off SDC on release 1.0's databases <handoff_sdc.rst>`_: the stand-alone hand-off SDC written from run S7's databases and timed
   against the helper in sign-off's own sessions.
-- ``release_1_1_eco.rst``: E1, the release 1.1 ECO on S7's routed partition, the trial of three
+- `Release 1.1 ECO on the routed partition <release_1_1_eco.rst>`_: E1, the release 1.1 ECO on S7's routed partition, the trial of three
   routing methods, both ECO levels' sign-off and fill, and R1 and R2, release 1.1's ``make
   signoff`` from a fresh clone, with the top's sign-off alone, the repeated shapes in R2's GDS
   and what has changed since R2.
-- ``density_release_1_0.rst``: D1, the kit's density rules on release 1.0's GDS of both
+- `Density of release 1.0 (run D1) <density_release_1_0.rst>`_: D1, the kit's density rules on release 1.0's GDS of both
   levels.
-- ``fill_trial.rst``: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC
+- `Fill trial on release 1.0 (run F1) <fill_trial.rst>`_: F1, metal and Activ fill of release 1.0's GDS, with its density, DRC
   and effect on timing.
-- ``fill_release_1_1.rst``: F2, the fill of release 1.1's ECO levels with Metal1 between
+- `Fill of release 1.1's ECO levels (run F2) <fill_release_1_1.rst>`_: F2, the fill of release 1.1's ECO levels with Metal1 between
   filler rails and the top's L as prBoundary, its density and fill DRC.
-- ``footprint_density.rst``: F4, the deck's windows over each copy of the partition in R2's
+- `Density over the partition footprints (run F4) <footprint_density.rst>`_: F4, the deck's windows over each copy of the partition in R2's
   filled top, which of them the deck decides, and each layer's density over the footprints and
   in those windows.
-- ``partition_bench.rst``: B1 and B2, the release 1.1 partition's function run and whole
+- `Partition bench <partition_bench.rst>`_: B1 and B2, the release 1.1 partition's function run and whole
   sign-off with the bench of the partition alone, and the broken copies of the RTL that
   each of its checks caught.
-- ``release_1_1_streams.rst``: G1, release 1.1's streams with one definition of each cell on
+- `Release 1.1 streams and the partition's density rules <release_1_1_streams.rst>`_: G1, release 1.1's streams with one definition of each cell on
   R2's build, their repeated shapes and XOR against R2's GDS, and the partition's sign-off
   without the kit's density deck.
-- ``flat_fill_timing.rst``: F3, the flat timing of release 1.1 on sign-off's SPEF and on
+- `Flat timing of release 1.1 with fill (run F3) <flat_fill_timing.rst>`_: F3, the flat timing of release 1.1 on sign-off's SPEF and on
   the flow's extraction of both levels without and with fill, which costs the worst flat
   setup slack 0.036 ns (func, slow) and the worst hold 0.0002 ns, every judged slack staying
   above the 0.05 ns aim.

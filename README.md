@@ -125,6 +125,8 @@ machine to itself.
 | `make top-density-windows` | The top's 800 um windows over their part inside the L, against the kit's window limits (run by `make signoff` for release 1.1) |
 | `make part-fill-drc`, `make top-fill-drc` | The kit's main DRC deck on a filled GDS |
 | `make fill-timing` | Both levels extracted and timed with and without their fill, the fill as grounded wires |
+| `make flat-fill-timing` | The flat sessions of `make flat-timing` on sign-off's SPEF and on the flow's extraction of both levels without and with fill, side by side |
+| `make top-footprint-density`, `make test-footprint-density` | Each layer's density over every partition copy in the top's filled GDS and in each of the deck's windows over it, and its failing case |
 | `make wire-rc`, `make wire-rc-check` | The flow's wire estimates fitted to the routed extraction, and each stage timed on the old and fitted figures |
 | `make final-pictures` | Pictures of both final GDS |
 
