@@ -14,7 +14,15 @@ FILL_TOP_GDS = $(FILL_TOP_OUT)/6_final_fill.gds
 FILL_TOP_LEFS = $(filter-out $(srb_top_PART_LEF),$(srb_top_LEFS)) $(FILL_PART_DIR)/srb_part.lef
 FILL_TOP_KIT_GDS = $(filter-out $(SRB_PART_GDS),$(srb_top_KIT_GDS)) $(FILL_PART_GDS)
 
-$(FILL_PART_GDS): $(FILL_PART_DIR)/6_final.gds scripts/gds_fill.py
+# The fill stages rerun when their scripts' content changes, not their dates, so that a new
+# checkout over a kept build folder does not fill the signed-off GDS again.
+FILL_PART_STAMP = $(FILL_PART_OUT)/fill.stamp
+FILL_TOP_STAMP = $(FILL_TOP_OUT)/fill.stamp
+
+$(FILL_PART_STAMP) $(FILL_TOP_STAMP): FORCE
+	@scripts/stamp.sh $@ '' scripts/gds_fill.py scripts/stream_gds.py
+
+$(FILL_PART_GDS): $(FILL_PART_DIR)/6_final.gds $(FILL_PART_STAMP)
 	@mkdir -p $(FILL_PART_OUT)
 	scripts/run_stage.sh $(FILL_PART_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
 	    -rd box_file=$(FILL_PART_OUT)/6_final_fill.boxes -rd top_layer=TopMetal1 -r scripts/gds_fill.py
@@ -22,13 +30,13 @@ $(FILL_PART_GDS): $(FILL_PART_DIR)/6_final.gds scripts/gds_fill.py
 # The stream's log is named apart from the level's own stream log, which it would overwrite in the
 # level's folder. Release 1.1's streams (scripts/stream_gds.py) keep the first definition of a cell
 # that two files hold.
-$(FILL_TOP_STREAM): $(FILL_TOP_DIR)/6_final.def $(FILL_PART_GDS) $(FILL_PART_DIR)/srb_part.lef scripts/stream_gds.py
+$(FILL_TOP_STREAM): $(FILL_TOP_DIR)/6_final.def $(FILL_PART_GDS) $(FILL_PART_DIR)/srb_part.lef $(FILL_TOP_STAMP)
 	@mkdir -p $(FILL_TOP_OUT)/logs
 	$(KLAYOUT) -zz -rd def_file=$< -rd gds_file=$@ -rd lef_files="$(abspath $(FILL_TOP_LEFS))" \
 	    -rd gds_files="$(FILL_TOP_KIT_GDS)" -rd map_file=$(KIT_MAP) -r scripts/stream_gds.py \
 	    > $(FILL_TOP_OUT)/logs/part_fill_stream.log 2>&1 || { tail -n 20 $(FILL_TOP_OUT)/logs/part_fill_stream.log; exit 1; }
 
-$(FILL_TOP_GDS): $(FILL_TOP_STREAM) scripts/gds_fill.py
+$(FILL_TOP_GDS): $(FILL_TOP_STREAM) $(FILL_TOP_STAMP)
 	scripts/run_stage.sh $(FILL_TOP_OUT) $(KLAYOUT) -zz -rd input_gds=$< -rd output_gds=$@ \
 	    -rd box_file=$(FILL_TOP_OUT)/6_final_fill.boxes -rd top_layer=TopMetal2 -rd blocks=srb_part \
 	    -rd boundary=1 -r scripts/gds_fill.py
@@ -263,10 +271,13 @@ FLAT_FILL_SPEFS = $(foreach level,srb_part srb_top,$(foreach state,$(FLAT_FILL_S
 
 # The top's extraction reads the partition's views but takes nothing from them, so the level's
 # own stand in for the filled ones that make fill-timing writes after the partition's extraction.
+$(FILL_TIMING_OUT)/extract.stamp: FORCE
+	@scripts/stamp.sh $@ '' scripts/fill_timing.tcl flow/lib/parasitics.tcl
+
 # $(call flat_fill_extraction,LEVEL,STATE,DATABASE,FILL_GDS,BOXES,VIEWS)
 define flat_fill_extraction
 $(foreach corner,slow fast typ,$(FILL_TIMING_OUT)/$(1)/$(2)/6_final_$(corner).spef) &: \
-    $(3) $(4) scripts/fill_timing.tcl flow/lib/parasitics.tcl
+    $(3) $(4) $(FILL_TIMING_OUT)/extract.stamp
 	$$(call fill_timing_extract,$(1),$(2),$(3),$(5),$(6))
 endef
 
