@@ -402,11 +402,12 @@ Views of release 1.1
 Release 1.1 changes seven gates inside the partition and keeps its ports, pins, outline and
 clock tree, and the top's layout and netlist. Its views therefore time as release 1.0's do.
 Against release 1.0's hand-off (run S7), the hand-off views of run E1's ECO levels gave the
-figures below. Run R2 wrote the same views again, byte for byte. Neither ECO level's
-sign-off says PASS (each ends OPEN, every open item a ``tool:`` row of the signoff command;
-run record Release 1.1 ECO on the routed partition, section Run R2), so release 1.1's
-hand-off on R2's build was written with ``HANDOFF_ACCEPT_TOOL_OPEN=1``: 33 files, with a
-manifest that names both verdicts OPEN and each open row.
+figures below. Runs R2 and R3 wrote the same views again: Liberty, LEF, SDC and netlists byte
+for byte, and the SPEF but for their date. Release 1.1's hand-off is R3's (commit 9b03d4b),
+written with ``HANDOFF_ACCEPT_TOOL_OPEN=1``, since the partition's sign-off says PASS and the
+top's says OPEN on three ``tool:`` rows of the signoff command (run record Release 1.1
+sign-off, run R3). Its manifest names both verdicts and each open row. Its GDS are release
+1.1's streams with one definition of each cell (section Cell definitions).
 
 - The partition's Liberty views differ by at most 0.51 ps in any table value at the slow
   corner, 0.28 ps at the typical and 0.15 ps at the fast one, and its area by 0.125 um2.
@@ -597,14 +598,11 @@ Open items and estimates
 
 - Release 1.0: nothing of sign-off is open. Both levels passed in run S7 and again with
   ``signoff run --release`` on the hand-off commit.
-- Release 1.1 is not signed off. Both ECO levels end SIGNOFF OPEN in run R2, every open
-  item a ``tool:`` row, and their ``signoff run --release`` fails on those rows alone
-  (run record Release 1.1 ECO on the routed partition, section Run R2). The partition's
-  sign-off has since stopped running the kit's density deck, since its TopMetal2 is the
-  top's. Release 1.1's next ``make signoff`` is expected to pass the partition and to leave
-  the top OPEN on three ``tool:`` rows: ``frozen`` (``make check-top-kept`` stands in) and
-  the density windows on the notch's edge (``make top-density-windows`` stands in). That run
-  has not been made yet (same record, section After R2).
+- Release 1.1's partition is signed off, and its top is not. In run R3 the partition ended
+  SIGNOFF PASS and passed ``signoff run --release``. The top ended SIGNOFF OPEN on three
+  ``tool:`` rows alone, ``frozen`` (``make check-top-kept`` stands in) and the density
+  windows on the notch's edge (``make top-density-windows`` stands in), and its
+  ``--release`` fails on them alone (run record Release 1.1 sign-off, run R3).
 - The delivered GDS of release 1.0 holds filler cells but no metal or Activ fill, and falls
   short of the kit's density minima on Metal1 to TopMetal1 at both levels (run D1). Release
   1.1's GDS are filled (section Fill and density).

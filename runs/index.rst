@@ -365,6 +365,40 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 8,231 markers, all on ``tool:`` rows
      - 8.63
+   * - G1
+     - ``srb_part_eco``
+     - commits 8d92d7b and b5ffb7c on R2's build: one-definition streams, no density deck at the
+       partition
+     - full sign-off: SIGNOFF PASS; the top's ``lvs``, ``levels`` and ``drc`` alone on it, open
+       on the notch-edge density rows only
+     - +0.253
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.29
+   * - R3
+     - ``srb_part_eco``
+     - commit 9b03d4b, fresh clone, empty build folder, release 1.1's release run; databases
+       equal R2's byte for byte
+     - full sign-off: SIGNOFF PASS; ``--release`` PASS
+     - +0.253
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1.29
+   * - R3
+     - ``srb_top_eco``
+     - the same run
+     - full sign-off: OPEN on ``frozen`` and the notch-edge density rows (``tool:``); hand-off
+       written; own checks all pass; ``--release`` fails on those rows alone
+     - +0.655
+     - 0
+     - +0.062
+     - 0
+     - 39 markers, all on ``tool:`` rows
+     - 8.63
 
 Records
 -------
@@ -411,3 +445,5 @@ Records
   the flow's extraction of both levels without and with fill, which costs the worst flat
   setup slack 0.036 ns (func, slow) and the worst hold 0.0002 ns, every judged slack staying
   above the 0.05 ns aim.
+- `Release 1.1 sign-off (run R3) <release_1_1_signoff.rst>`_: R3, release 1.1's release run
+  from a fresh clone, its hand-off, power reports and ``--release`` runs.

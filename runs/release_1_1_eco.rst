@@ -459,22 +459,18 @@ Release 1.0's stream stays as released, since changing it would rebuild release 
 After R2
 --------
 
-Two changes after R2 alter what release 1.1's next ``make signoff`` will see. Neither has run
-on a release 1.1 build yet, so what follows is expected, not measured.
+Two changes after R2 altered what release 1.1's sign-off sees, and run G1 tried both on R2's
+build (run record Release 1.1 streams and the partition's density rules):
 
 - The partition's configuration no longer runs the kit's density deck (commit b5ffb7c). The
-  deck's global minimums are the chip's, and the partition carries no TopMetal2 (specification,
-  Power), so its global TopMetal2 density can only read 0%. The partition's fill is judged in
-  the top's density run, which holds every copy in place, and by ``make top-density-windows``.
-  The row ``srb_part_eco:drc:rule/TM2.c`` then matches nothing. The top's rows
-  ``lvs:inside/srb_part``, ``levels:srb_part`` and ``drc:rule/metal1_pin_Offgrid`` follow only
-  from the partition's OPEN verdict (release 1.0's top, whose partition passed, met none of
-  them). With a partition that passes, the top should stay OPEN on ``frozen``,
-  ``drc:rule/AFil.g2`` and ``drc:rule/M*Fil.h`` alone, and its ``--release`` should fail on
-  those three rows alone. ``signoff/pending`` still holds the four rows that this leaves
-  without a failure, and they are to be removed once the release run shows it.
+  deck's global minimums are the chip's, and the partition carries no TopMetal2, so its global
+  TopMetal2 density could only read 0%. The partition's fill is judged in the top's density
+  run, which holds every copy in place, and by ``make top-density-windows`` (run F4). With the
+  partition's run at PASS, the top's rows ``lvs:inside/srb_part``, ``levels:srb_part`` and
+  ``drc:rule/metal1_pin_Offgrid``, which followed only from its OPEN verdict, were removed with
+  ``TM2.c`` (commit 9b03d4b).
 - Release 1.1's streams keep the first definition of a cell that two GDS files hold
-  (``scripts/stream_gds.py``, commit 8d92d7b), so the only repeated shapes left should be the
-  kit's own. ``make gds-cells`` counts the repeats beyond the kit's in each level's filled
-  GDS, and with a reference stream of the same databases (one by release 1.0's script, for
-  example) it takes the XOR of every layer against it. It has not been run yet.
+  (``scripts/stream_gds.py``, commit 8d92d7b). Only the kit's own repeated shapes are left,
+  and the XOR of every layer against R2's GDS is empty at both levels.
+
+Run R3, release 1.1's release run, measured both (run record Release 1.1 sign-off).

@@ -8,65 +8,66 @@ and thresholds through a register port and reads both sinograms out as one 64-bi
 The block is one L-shaped top, `srb_top`, with four identical hardened partitions,
 `srb_part`, each holding four SRAM macros.
 
-<img src="runs/images/srb_top_final.png" alt="Top level, final GDS" width="480">
+<img src="runs/images/srb_top_1_1_final.png" alt="Top level, final GDS of release 1.1" width="480">
 
-The top's final GDS: `u_part0`, `u_part2` and `u_part3` in the west column, the spine east of
-it, `u_part1` above block T, and the notch for the chip's TDC array left empty.
+The top's filled GDS of release 1.1 (run R3): `u_part0`, `u_part2` and `u_part3` in the west
+column, the spine east of it, `u_part1` above block T, and the notch for the chip's TDC array
+left empty.
 
 ## Release 1.1 status
 
 Release 1.1 counts a mixed pair in the scatter window (Ouarza-SRB interface, Pair
-classification) and is not signed off. The figures are those of run R2, its `make signoff`
-from a fresh clone ([Release 1.1 ECO on the routed partition](runs/release_1_1_eco.rst)),
-row by row until the release run replaces them. The verdicts are those expected from the
-configuration as it now stands, not yet measured.
+classification). Its one release run is R3, `make signoff THREADS=4 SIGNOFF_FLAGS=--record`
+in a fresh clone of commit 9b03d4b with an empty build folder
+([Release 1.1 sign-off (run R3)](runs/release_1_1_signoff.rst)). **The partition is signed
+off. The top is not**: it ends SIGNOFF OPEN on three `tool:` rows alone, each with its own
+check standing in. Every figure below is R3's.
 
-| Target | Specification | Partition | Top | Run |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS expected (R2: OPEN on TM2.c alone) | OPEN expected on the three `tool:` rows below (R2: OPEN on frozen, drc, lvs, levels) | not yet run (R2) |
-| ECO goals | cells added <= 7, removed <= 6, moved 0, nets rerouted <= 33 | 7, 6, 0, 33 | | R2 |
-| Frozen (release 1.0's final layout) | placement, pins, pin order, outline, clock tree kept | pass, the 6 swept gates excepted | `tool:` row, `make check-top-kept` passes | R2 |
-| Setup (slow, OCV) and hold (slow, fast) | slack >= 0 at 9.708 ns | +0.253 ns, +0.035 ns | +0.655 ns, +0.062 ns | R2 |
-| Flat timing, every corner and mode | slack >= 0, aim 0.05 ns | | setup +0.211 ns, hold +0.072 ns | R2 |
-| Power at the peak workload (acquisition window of `test=workload`), and over its 1 us sub-windows | | 22.97 mW (21.90 to 23.28 mW) | 105.5 mW (101.2 to 106.8 mW) | R2 |
-| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.313% | R2 |
-| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.8615% (`u_part1`, VDD) | upper grid 0.450% and 0.455% | R2 |
-| Current density at 1.25 x | < 70% of the DC limit | 36.51% | 27.11% | R2 |
-| Density of the filled GDS | the kit's rules | every rule but TM2.c, no longer judged at this level | every global rule over the L, and the windows on the notch's edge flagged by the deck, each at least 29.68% over its part on the L | R2 |
-| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% | R2 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 26 and 19 (27 and 20 with the partition bench) | 26 and 19 | R2 (B2) |
+| Target | Specification | Partition | Top |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` PASS | SIGNOFF OPEN on `frozen` and `drc` (`tool:` rows), 29 passed; `--release` fails on the same rows |
+| ECO goals | cells added <= 7, removed <= 6, moved 0, nets rerouted <= 33 | 7, 6, 0, 33 | |
+| Setup (slow, OCV) and hold (slow, fast) | slack >= 0 at 9.708 ns | +0.253 ns, +0.035 ns | +0.655 ns, +0.062 ns |
+| Flat timing, every corner and mode | slack >= 0, aim 0.05 ns | | setup +0.211 ns, hold +0.072 ns; with both levels' fill +0.175 ns and +0.072 ns |
+| Power at the peak workload (acquisition window of `test=workload`) | | 22.97 mW | 105.5 mW |
+| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.313% |
+| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.862% (`u_part1`, VDD) | upper grid 0.450% and 0.455% |
+| Current density at 1.25 x | < 70% of the DC limit | 36.51% | 27.11% |
+| Density of the filled GDS | the kit's rules | judged at the top, with every copy in place | every global rule; windows on the notch's edge 29.68% or more over their part on the L |
+| Cells defined once in the GDS | | only the kit's own repeated shapes | only the kit's own, and 2 in the top's DEF |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 and 20 (26 and 19 by the design's own bench) | 26 and 19 |
 
-Closed in R2: timing, power, IR drop and current density, the ECO goals, equivalence with the
-patched RTL, coverage and mutants, antennas (the stricter deck too, by hand), all 14 own
-checks, and every other `drc` and `lvs` item of both levels. Open, each a `tool:` row in
+Closed in R3: timing, power, IR drop and current density, the ECO goals, equivalence with the
+patched RTL, coverage and mutants, antennas, every `drc` and `lvs` item of the partition and
+every `lvs`, `levels` and non-density `drc` item of the top, and all 15 own checks. The
+hand-off (`make handoff`, the top's OPEN accepted on its `tool:` rows and listed in the
+manifest) and the power reports were written from R3. Open, each a `tool:` row in
 `signoff/pending` with the smallest own check standing in:
 
 - `srb_top_eco:frozen`. The ECO keeps the top's database byte for byte, and the command
   refuses a start equal to the final layout. `make check-top-kept` stands in and passes.
-- `srb_top_eco:drc:rule/AFil.g2` and `rule/M*Fil.h`. The kit's deck judges a window on the
+- `srb_top_eco:drc:rule/AFil.g2` and `rule/M*Fil.h`. The kit's deck decides a window on the
   notch's edge over its whole area, but the notch is the chip's TDC area, which the block must
   leave empty. Over their part on the L these windows hold 29.68% or more against 25%, and
   `make top-density-windows` stands in and passes.
 
-Release 1.1's `signoff run --release` is expected to fail on these three rows alone. R2's
-four other rows should close, since the partition carries no TopMetal2 and its sign-off no
-longer runs the kit's density deck (the top's density run judges its fill in place). They are
-`srb_part_eco:drc:rule/TM2.c` and the top's `lvs:inside/srb_part`, `levels:srb_part` and
-`drc:rule/metal1_pin_Offgrid`, which follow from the partition's OPEN verdict. They stay in
-`signoff/pending` until the release run shows that nothing fails under them.
-
 ## Known weaknesses
 
+- The pending rows of the window minimums hold whole rules, so the 25% minimum of a window
+  inside the L rests on `make top-density-windows`, not on the top's verdict (run F4).
 - The partition bench leaves out preloads during drain sweeps, `test_mode` or `scan_en` high,
   resets shorter than 16 cycles and `scan_out` ([Partition bench](runs/partition_bench.rst)).
 - A release counts mutants from the design's own bench alone, so the partition's release
-  figure is R2's 26 of 30 and 19 of 20, without the partition bench's 27 and 20 (run B2).
+  figure is 26 of 30 and 19 of 20, without the partition bench's 27 and 20.
 - The partition's shift-mode hold from `core_rst_n` is +0.035 ns at sign-off (the platform's
-  Liberty 0.1.3) and -0.001 ns in the flow's timing with the kit's 0.1.4 (run F1).
-- R2's GDS hold repeated shapes, exact copies within a cell (partition 2,063 in 75 cells, top
-  5,947 in 97). Release 1.1's stream now keeps one definition of each cell, not yet run.
-- Fill costs up to 0.037 ns (partition) and 0.142 ns (top) of the worst setup path, which
-  sign-off does not see (`make fill-timing` on R2's build, fill as grounded wires).
+  Liberty 0.1.3) and -0.001 ns in the flow's timing with the kit's 0.1.4 (run F1). The top's
+  shift-mode hold from `reg_rst_n` reads +0.047 ns flat, a port path under the 0.05 ns aim
+  (run F3).
+- Fill is modelled as grounded wires in the flow's extraction. Coupling between the top's
+  wires and the partition's fill beneath them is in neither level's extraction (run F3).
+- Release 1.0's stream, kept as released, repeats the shapes of every cell that two files
+  define (integration notes, Cell definitions).
 - Power comes from a simulation without cell delays, so every power figure leaves out glitches.
 - `--release` leaves out the kit's extra DRC rules above 10,000 cells. R2's full top runs
   passed them.
@@ -96,9 +97,10 @@ sign-off, OpenROAD with OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout, Magi
 make and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform
 in `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder. Set
 `THREADS` to pin the thread count of every tool. Runs repeat exactly at a fixed count, and
-the stamps hold it, so a build folder is reused only at the same count. The top's sign-off
-held 45 GB of memory and 10.6 GB of swap in its `drc` (run R2), so it needs swap and the
-machine to itself.
+the stamps hold it, so a build folder is reused only at the same count. The top's `drc`
+takes about 30 min once the partition's own run has passed (run R3). Without that run the
+command checks the partition's inside flat, which held 45 GB of memory and 10.6 GB of swap
+(run R2).
 
 | Command | What it does |
 |---|---|
