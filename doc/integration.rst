@@ -482,7 +482,8 @@ inside the L, where the deck decides them, and 16 cross the notch's edge, where
 footprint lies outside every window on the L (run F4). The pending rows for ``AFil.g2`` and
 ``M*Fil.h`` hold whole rules, so the 25% window minimum is enforced in every window by
 ``make top-density-windows`` and not by the top's verdict. The deck still decides the window
-maximums inside the L. Over ``u_part1`` in run R2's filled top:
+maximums inside the L. Over ``u_part1`` in the filled top of run R2 (run F4), which run R3
+repeated line for line:
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,8 @@ Release 1.1 is the pair classification ECO on release 1.0's routed partition, wi
 and Activ fill at both levels, streams that define each cell once (run G1) and a partition
 sign-off without the kit's density deck (design review R20). R3 is its one release run:
 ``make signoff THREADS=4 SIGNOFF_FLAGS=--record`` in a fresh clone of commit 9b03d4b with an
-empty build folder, started at 02:35 and finished at 05:14 (2 h 39 min), with signoff 1.6d. Release
-1.0's levels were rebuilt first as the ECO's start.
+empty build folder, started at 02:35 and finished at 05:14 (2 h 39 min), with signoff
+1.6d. Release 1.0's levels were rebuilt first as the ECO's start.
 
 Summary
 -------
@@ -49,8 +49,7 @@ Summary
   checked block, ``levels`` passed, and ``drc`` took 30 min against R2's hours, since the
   command no longer checks inside a partition that passed.
 - Every one of the project's 15 own checks, and ``make check-top-kept``, passed on the ECO
-  design: scan flush of both
-  netlists, flat timing and its negative cases, the clock report, current density of both
+  design: scan flush of both netlists, flat timing and its negative cases, the clock report, current density of both
   levels, the merged upper grid, both floorplan checks, the power sources, the four-state
   reset simulation, the top's density windows, the cell definitions (``make gds-cells``,
   no repeated shape beyond the kit's own) and the pictures. ``SIGNOFF SUMMARY FAIL`` comes
@@ -168,4 +167,19 @@ check does not judge, is under it with or without fill: the shift-mode hold from
 ``reg_rst_n`` into ``u_reg_reset/stage2_q_reg/RESET_B``, +0.0475 ns flat and +0.0470 ns with
 fill. Sign-off judges it at the top's ports and passes it.
 
-FOOTPRINT
+``make top-footprint-density`` on R3's filled top (9 min) gave run F4's figures line for
+line: each of the 39 windows over the four copies judged, 23 by the deck and 16 on the
+notch's edge by the stand-in, and every one within the kit's window limits
+(``footprint_density: every window over every srb_part footprint judged and within the kit's
+window limits``).
+
+Not run
+-------
+
+- ``make signoff SIGNOFF_RELEASE=1.0`` was not run again. This work left release 1.0's
+  stream, configurations and pending rows as they were, and R3 rebuilt its databases byte
+  for byte as R2 did, whose equal S7's.
+- ``make power-windows`` and ``make power-fast`` were not run on R3. The databases and the
+  activity are R2's, whose figures the power reports' run record gives.
+- The kit's extra DRC rules were left out of the top's ``--release`` run, as a release of over
+  10,000 cells leaves them out. R2's full top runs passed them.
