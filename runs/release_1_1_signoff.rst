@@ -178,7 +178,7 @@ Not run
 
 - ``make signoff SIGNOFF_RELEASE=1.0`` was not run again. This work left release 1.0's
   stream, configurations and pending rows as they were, and R3 rebuilt its databases byte
-  for byte as R2 did, whose equal S7's.
+  for byte as R2 did, whose databases equal S7's.
 - ``make power-windows`` and ``make power-fast`` were not run on R3. The databases and the
   activity are R2's, whose figures the power reports' run record gives.
 - The kit's extra DRC rules were left out of the top's ``--release`` run, as a release of over
