@@ -130,6 +130,7 @@ include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include flow/function_eco.mk
+include flow/spare_eco.mk
 include flow/wire_rc.mk
 include flow/fill.mk
 

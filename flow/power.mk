@@ -114,8 +114,8 @@ POWER_WINDOWS_PART_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_PART_SIG
 POWER_WINDOWS_TOP_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_TOP_SIGNOFF))
 POWER_RUNS = python3 scripts/power_runs.py
 
-# The ECO levels' design files list the patched copy of the sources.
-POWER_SOURCES = $(if $(filter %_eco.toml,$(POWER_WINDOWS_PART_CONFIG) $(POWER_WINDOWS_TOP_CONFIG)),eco-src)
+# The ECO and spare levels' design files list the patched copy of the sources.
+POWER_SOURCES = $(if $(filter %_eco.toml %_spare.toml,$(POWER_WINDOWS_PART_CONFIG) $(POWER_WINDOWS_TOP_CONFIG)),eco-src)
 
 # $(call power_window,INDEX): the sub-window's start and end in ns
 power_window = $$(sed -n 's/^$(1) //p' $(POWER_WINDOWS_LIST))

@@ -81,8 +81,11 @@ define signoff_own_checks
 	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(SIGNOFF_TOP_DIR)/6_final.odb)
 	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
 	$(call signoff_step,xreset,$(MAKE) test-xreset XRESET_DESIGN=$(SIGNOFF_XRESET_DESIGN))
-	$(if $(filter 1.1,$(SIGNOFF_RELEASE)),$(call signoff_step,density_windows_top,$(MAKE) top-density-windows))
-	$(if $(filter 1.1,$(SIGNOFF_RELEASE)),$(call signoff_step,gds_cells,$(MAKE) gds-cells))
+	$(if $(filter 1.1 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,density_windows_top,$(MAKE) top-density-windows))
+	$(if $(filter 1.1 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,gds_cells,$(MAKE) gds-cells))
+	$(if $(filter 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,spares_part,$(MAKE) check-spares-part))
+	$(if $(filter 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,spares_top,$(MAKE) check-spares-top))
+	$(if $(filter 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,spare_lef,$(MAKE) check-spare-lef))
 	$(call signoff_step,pictures,$(MAKE) final-pictures \
 	    SIGNOFF_PICTURE_GDS="$(SIGNOFF_PART_DIR)/6_final.gds $(SIGNOFF_TOP_DIR)/6_final.gds")
 	@cat $(SIGNOFF_SUMMARY)
@@ -118,7 +121,7 @@ ifeq ($(SIGNOFF_RELEASE),1.0)
 	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
 	wait; \
 	cat $(SIGNOFF_OUT)/srb_part.verdict $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
-else
+else ifeq ($(SIGNOFF_RELEASE),1.1)
 	@echo "signoff step: build_part_eco and srb_part_eco, beside build_top"
 	@{ $(call signoff_beside,build_part_eco,$(MAKE) eco-part eco-part-views part-fill,$(SIGNOFF_OUT)/build_part_eco.verdict); \
 	$(call signoff_level_run,srb_part_eco) > $(SIGNOFF_OUT)/srb_part_eco.verdict; } & \
@@ -128,6 +131,15 @@ else
 	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_top_eco,$(MAKE) eco-top top-fill)
 	$(call signoff_step,top_kept,$(MAKE) check-top-kept)
+else
+	@echo "signoff step: build_part_spare and srb_part_spare, beside build_top"
+	@{ $(call signoff_beside,build_part_spare,$(MAKE) eco-part spare-part spare-part-views part-fill,$(SIGNOFF_OUT)/build_part_spare.verdict); \
+	$(call signoff_level_run,srb_part_spare) > $(SIGNOFF_OUT)/srb_part_spare.verdict; } & \
+	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
+	wait; \
+	cat $(SIGNOFF_OUT)/build_part_spare.verdict $(SIGNOFF_OUT)/srb_part_spare.verdict \
+	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
+	$(call signoff_step,build_top_spare,$(MAKE) spare-top top-fill)
 endif
 	$(call signoff_level,$(SIGNOFF_TOP))
 	$(signoff_own_checks)
