@@ -14,6 +14,10 @@ SCANFLUSH_TOP_NETLIST ?= $(BUILD)/srb_top/6_final.v
 SCANFLUSH_TOP_CHAINS ?= $(BUILD)/srb_top/scan_chains.txt
 SCANFLUSH_TOP_LENGTHS ?=
 
+# Spare maps name the only flops allowed out of the chains. The partition's map serves the top too.
+SCANFLUSH_PART_SPARES ?=
+SCANFLUSH_TOP_SPARES ?=
+
 # SCANFLUSH_PART_DB (or SCANFLUSH_TOP_DB) flushes the netlist of another database of the flow,
 # written beside the results.
 define scanflush_netlist
@@ -33,6 +37,7 @@ $(eval $(call scanflush_netlist,TOP,srb_top,top))
 scanflush-part:
 	$(SCANFLUSH) --top srb_part --netlist $(SCANFLUSH_PART_NETLIST) --chains $(SCANFLUSH_PART_CHAINS) \
 	    $(SCANFLUSH_PART_SETTINGS) $(if $(SCANFLUSH_PART_LENGTHS),--lengths $(SCANFLUSH_PART_LENGTHS)) \
+	    $(if $(SCANFLUSH_PART_SPARES),--spares $(SCANFLUSH_PART_SPARES)) \
 	    --threads $(THREADS) --out $(SCANFLUSH_OUT)/srb_part
 
 # The partition's own netlist and chain report are read beside the top's.
@@ -40,6 +45,8 @@ scanflush-top:
 	$(SCANFLUSH) --top srb_top --netlist $(SCANFLUSH_TOP_NETLIST) --netlist $(SCANFLUSH_PART_NETLIST) \
 	    --chains $(SCANFLUSH_TOP_CHAINS) --block srb_part=$(SCANFLUSH_PART_CHAINS) \
 	    $(SCANFLUSH_TOP_SETTINGS) $(if $(SCANFLUSH_TOP_LENGTHS),--lengths $(SCANFLUSH_TOP_LENGTHS)) \
+	    $(if $(SCANFLUSH_TOP_SPARES),--spares $(SCANFLUSH_TOP_SPARES)) \
+	    $(if $(SCANFLUSH_PART_SPARES),--block-spares srb_part=$(SCANFLUSH_PART_SPARES)) \
 	    --threads $(THREADS) --out $(SCANFLUSH_OUT)/srb_top
 
 scanflush-cases: $(if $(SCANFLUSH_PART_DB),$(SCANFLUSH_PART_NETLIST))

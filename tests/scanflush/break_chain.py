@@ -35,6 +35,52 @@ def connect(netlist, name, pin_name, net):
     return netlist[:start] + net + netlist[end:]
 
 
+def add_island(netlist, island, clock, fault):
+    low, high = f"spare_{island}_lo", f"spare_{island}_hi"
+    output = f"spare_{island}_q"
+    pins = {"CLK": clock, "D": low, "RESET_B": high, "SCD": low, "SCE": low}
+    broken = dict(pins)
+    if fault == "scan-enable-high":
+        broken["SCE"] = high
+    elif fault == "reset-low":
+        broken["RESET_B"] = low
+    elif fault == "output-load":
+        broken["Q"] = output
+    low_tie = "sg13g2_tiehi spare_{0}_tielo (.L_HI({1}));" if fault == "tie-swapped" else \
+        "sg13g2_tielo spare_{0}_tielo (.L_LO({1}));"
+    cells = [
+        f" sg13g2_tiehi spare_{island}_tiehi (.L_HI({high}));",
+        " " + low_tie.format(island, low),
+        f" sg13g2_nand2_1 spare_{island}_nand2_0 (.A({output if fault == 'output-load' else low}), .B({low}));",
+        f" sg13g2_sdfrbpq_1 spare_{island}_flop_0 ({', '.join(f'.{pin}({net})' for pin, net in broken.items())});",
+        f" sg13g2_sdfrbpq_1 spare_{island}_flop_1 ({', '.join(f'.{pin}({net})' for pin, net in pins.items())});",
+    ]
+
+    # Nets are declared ahead of the first instance, where Verilator expects them.
+    first = re.search(r"^\s*wire\s", netlist, flags=re.M)
+    if first is None:
+        sys.exit("no wire declaration in the netlist")
+    wires = "".join(f" wire {name};\n" for name in (low, high, output))
+    netlist = netlist[:first.start()] + wires + netlist[first.start():]
+    end = netlist.rindex("endmodule")
+    netlist = netlist[:end] + "\n".join(cells) + "\n" + netlist[end:]
+
+    plain_clock = clock.strip().lstrip("\\")
+    rows = [
+        (f"spare_{island}_flop_0", "sg13g2_sdfrbpq_1", f"{high},{low}",
+         "core_clk" if fault == "clock-moved" else plain_clock),
+        (f"spare_{island}_flop_1", "sg13g2_sdfrbpq_1", f"{high},{low}", plain_clock),
+        (f"spare_{island}_nand2_0", "sg13g2_nand2_1", low, "-"),
+        (f"spare_{island}_tiehi", "sg13g2_tiehi", high, "-"),
+        (f"spare_{island}_tielo", "sg13g2_tielo", low, "-"),
+    ]
+    return netlist, [spare_row(*row, island) for row in rows]
+
+
+def spare_row(name, cell, ties, clock, island):
+    return f"{name}\t{cell}\t{island}\t0.000\t0.000\t{ties}\t{clock}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a copy of a netlist and its chain report with a chain broken")
     parser.add_argument("--netlist", required=True)
@@ -45,6 +91,12 @@ def main():
     parser.add_argument("--tie-scan-enable", metavar="CHAIN:POSITION")
     parser.add_argument("--drop-entry", metavar="CHAIN:POSITION")
     parser.add_argument("--repeat-entry", nargs=2, metavar=("CHAIN:POSITION", "CHAIN"))
+    parser.add_argument("--add-spares", metavar="ISLAND",
+                        help="appends a spare island (i90) on the clock net of chain 0, position 0, and its map")
+    parser.add_argument("--spare-fault", help="breaks spare_ISLAND_flop_0",
+                        choices=["scan-enable-high", "reset-low", "output-load", "clock-moved", "tie-swapped"])
+    parser.add_argument("--map-flop", metavar="CHAIN:POSITION|INSTANCE",
+                        help="lists a chain flop, or an instance by name, as a spare flop in the map")
     args = parser.parse_args()
 
     netlist = Path(args.netlist).read_text()
@@ -88,6 +140,25 @@ def main():
         last = max(int(line.split()[1]) for line in report if line.split()[:1] == [chain])
         report.append(f"{chain} {last + 1} {name}")
         print(f"{name} repeated at the end of chain {chain}")
+
+    spare_rows = []
+    if args.add_spares:
+        clock = netlist[slice(*pin(netlist, locate(report, "0:0"), "CLK"))]
+        netlist, spare_rows = add_island(netlist, args.add_spares, clock, args.spare_fault)
+        print(f"spare island {args.add_spares} added on clock net {clock.strip()}"
+              f"{', fault ' + args.spare_fault if args.spare_fault else ''}")
+    if args.map_flop:
+        island = args.add_spares or "i90"
+        clock = "-"
+        name = args.map_flop
+        if re.fullmatch(r"\d+:\d+", name):
+            name = locate(report, name)
+            clock = netlist[slice(*pin(netlist, name, "CLK"))].strip().lstrip("\\")
+        spare_rows.append(spare_row(name, "sg13g2_sdfrbpq_1", f"spare_{island}_hi,spare_{island}_lo", clock, island))
+        print(f"{name} listed in the spare map")
+    if spare_rows:
+        (out / "spare_map.tsv").write_text("# instance\tcell\tisland\tx_um\ty_um\ttie_nets\tclock_net\n"
+                                           + "\n".join(spare_rows) + "\n")
 
     (out / Path(args.netlist).name).write_text(netlist)
     (out / Path(args.chains).name).write_text("\n".join(report) + "\n")

@@ -15,6 +15,8 @@ CELL_LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBERTY = KIT / "sg13g2_sram/lib/{}_typ_1p20V_25C.lib"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
             "supply0", "supply1", "tri", "parameter", "localparam", "specify", "endspecify"}
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+NAME = re.compile(r"\\\S+|[A-Za-z_][\w$]*$")
 
 
 class Failure(Exception):
@@ -44,12 +46,60 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
+def connections(tokens):
+    pins = {}
+    index = 0
+    while index < len(tokens):
+        if tokens[index] != "." or index + 2 >= len(tokens) or tokens[index + 2] != "(":
+            index += 1
+            continue
+        depth = 1
+        end = index + 3
+        while end < len(tokens) and depth:
+            depth += {"(": 1, ")": -1}.get(tokens[end], 0)
+            end += 1
+        pins[plain(tokens[index + 1])] = tokens[index + 3:end - 1]
+        index = end
+    return pins
+
+
+def net_name(tokens):
+    if len(tokens) == 1:
+        return plain(tokens[0])
+    if len(tokens) == 4 and tokens[1] == "[" and tokens[3] == "]":
+        return f"{plain(tokens[0])}[{tokens[2]}]"
+    return " ".join(tokens) if tokens else None
+
+
+def references(tokens):
+    names = []
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        index += 1
+        if not NAME.match(token):
+            continue
+        name = plain(token)
+        if tokens[index:index + 1] == ["["] and index + 2 < len(tokens):
+            if tokens[index + 2] == "]":
+                names.append(f"{name}[{tokens[index + 1]}]")
+                index += 3
+                continue
+            if tokens[index + 2] == ":" and tokens[index + 1].isdigit() and tokens[index + 3].isdigit():
+                first, last = sorted((int(tokens[index + 1]), int(tokens[index + 3])))
+                names.extend(f"{name}[{bit}]" for bit in range(first, last + 1))
+                index += 5
+                continue
+        names.append(name)
+    return names
+
+
 def read_netlist(path, modules):
     module = None
     for statement in statements(tokenize(Path(path).read_text())):
         head = statement[0]
         if head == "module":
-            module = {"name": plain(statement[1]), "ports": [], "instances": []}
+            module = {"name": plain(statement[1]), "ports": [], "instances": [], "pins": {}, "assigned": []}
             if module["name"] in modules:
                 raise Failure(f"module {module['name']} is defined twice ({path})")
             modules[module["name"]] = module
@@ -69,12 +119,15 @@ def read_netlist(path, modules):
             for name in rest:
                 if name != ",":
                     module["ports"].append((head, plain(name), width))
+        elif head == "assign":
+            module["assigned"].extend(references(statement[1:]))
         elif head in KEYWORDS:
             continue
         elif len(statement) >= 3 and statement[1] == "#":
             raise Failure(f"{path}: parameterised instance of {head} is not supported")
         elif len(statement) >= 3 and statement[2] == "(":
             module["instances"].append((plain(head), plain(statement[1])))
+            module["pins"][plain(statement[1])] = connections(statement[3:-1])
         else:
             raise Failure(f"{path}: unparsed statement: {' '.join(statement[:8])}")
     if module is not None:
@@ -98,6 +151,7 @@ def storage_cells(liberty):
 def flatten(modules, top, flops, latches):
     found = {}
     blocks = {}
+    origin = {}
 
     def walk(name, prefix, stack):
         if name in stack:
@@ -109,11 +163,12 @@ def flatten(modules, top, flops, latches):
                 walk(cell, path + "/", stack + [name])
             elif cell in flops:
                 found[path] = ("flop", cell)
+                origin[path] = (name, instance)
             elif cell in latches:
                 found[path] = ("latch", cell)
 
     walk(top, "", [])
-    return found, blocks
+    return found, blocks, origin
 
 
 # CHAIN REPORT
@@ -184,13 +239,124 @@ def check_membership(chains, storage):
         lengths[chain] = count
 
     left_out = sorted(name for name, kind in storage.items() if kind[0] == "flop" and name not in owner)
-    for name in left_out:
-        problems.append(f"flip-flop in no chain: {name}")
     latches = sum(1 for name in owner if storage[name][0] == "latch")
     flop_total = sum(1 for kind in storage.values() if kind[0] == "flop")
     print(f"chains: {len(chains)}, flip-flops in netlist: {flop_total}, in chains: {sum(lengths.values())}, "
           f"in no chain: {len(left_out)}, latches in chains: {latches}")
-    return lengths, problems
+    return lengths, problems, owner, left_out
+
+
+# SPARE MAP
+def read_spare_map(path):
+    if not Path(path).exists():
+        raise Failure(f"no spare map at {path}")
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise Failure(f"{path}: no header line")
+    rows = {}
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7 or not re.fullmatch(r"i\d\d", fields[2]):
+            raise Failure(f"{path}:{number}: unparsed line: {line}")
+        instance, cell, island, x, y, ties, clock = fields
+        float(x), float(y)
+        if instance in rows:
+            raise Failure(f"{path}:{number}: {instance} is listed twice")
+        rows[instance] = {"cell": cell, "island": island, "ties": sorted(ties.split(",")), "clock": clock}
+    return rows
+
+
+def net_uses(module):
+    uses = {}
+    for pins in module["pins"].values():
+        for tokens in pins.values():
+            for name in references(tokens):
+                uses[name] = uses.get(name, 0) + 1
+    for name in module["assigned"]:
+        uses[name] = uses.get(name, 0) + 1
+    for _, name, _ in module["ports"]:
+        uses[name] = uses.get(name, 0) + 1
+    return uses
+
+
+def other_loads(output, uses):
+    names = references(output)
+    count = -len(names)
+    for name in names:
+        count += uses.get(name, 0)
+        if "[" in name:
+            count += uses.get(name.split("[")[0], 0)
+    return count
+
+
+def spare_faults(module, cells, uses, instance, row):
+    pins = module["pins"].get(instance, {})
+    island = row["island"]
+    low, high = f"spare_{island}_lo", f"spare_{island}_hi"
+    ports = {name for _, name, _ in module["ports"]}
+    faults = []
+    if row["cell"] != SPARE_FLOP or cells.get(instance) != SPARE_FLOP:
+        faults.append(f"cell {cells.get(instance)}, map {row['cell']}, expected {SPARE_FLOP}")
+    if row["ties"] != sorted([low, high]):
+        faults.append(f"map gives tie nets {','.join(row['ties'])}, expected {high},{low}")
+
+    for pin, want in (("D", low), ("SCD", low), ("SCE", low), ("RESET_B", high), ("CLK", row["clock"])):
+        net = net_name(pins.get(pin, []))
+        if net != want:
+            faults.append(f"{pin} on {net or 'no net'}, expected {want}")
+    for tie, cell, pin, net in ((f"spare_{island}_tielo", "sg13g2_tielo", "L_LO", low),
+                                (f"spare_{island}_tiehi", "sg13g2_tiehi", "L_HI", high)):
+        driven = cells.get(tie) == cell and net_name(module["pins"].get(tie, {}).get(pin, [])) == net
+        if not driven or net in ports:
+            faults.append(f"{net} is not driven by {tie} ({cell} {pin}) alone")
+
+    output = pins.get("Q", [])
+    if output:
+        loads = other_loads(output, uses)
+        if not references(output) or loads > 0:
+            faults.append(f"Q on {' '.join(output)}, which has {loads} other connections")
+    return faults
+
+
+def check_spares(spare_maps, modules, origin, owner, left_out):
+    problems = []
+    for module_name, rows in sorted(spare_maps.items()):
+        for instance, row in sorted(rows.items()):
+            paths = sorted(path for path, place in origin.items() if place == (module_name, instance))
+            if row["cell"] == SPARE_FLOP and not paths:
+                problems.append(f"spare map row {instance} names no flip-flop of {module_name}")
+            for path in paths:
+                if path in owner:
+                    problems.append(f"spare flip-flop {path} is in chain {owner[path]}")
+
+    # Faults are found once for each instance of a module, however many times it is placed.
+    cells = {name: {instance: cell for cell, instance in modules[name]["instances"]} for name in spare_maps}
+    uses = {name: net_uses(modules[name]) for name in spare_maps}
+    faults = {}
+    accepted = []
+    for name in left_out:
+        module_name, instance = origin[name]
+        row = spare_maps.get(module_name, {}).get(instance)
+        if row is None:
+            problems.append(f"flip-flop in no chain: {name}")
+            continue
+        if (module_name, instance) not in faults:
+            faults[module_name, instance] = spare_faults(modules[module_name], cells[module_name],
+                                                         uses[module_name], instance, row)
+        if faults[module_name, instance]:
+            problems.append(f"spare flip-flop {name}: {'; '.join(faults[module_name, instance])}")
+        else:
+            accepted.append(name)
+
+    rows = sum(1 for table in spare_maps.values() for row in table.values() if row["cell"] == SPARE_FLOP)
+    print(f"spare flip-flops: {len(accepted)} accepted, from {rows} map rows of {SPARE_FLOP} "
+          f"in {', '.join(sorted(spare_maps))}")
+    for name in accepted:
+        row = spare_maps[origin[name][0]][origin[name][1]]
+        print(f"spare flip-flop {name}: island {row['island']}, clock {row['clock']}, ties and open Q checked")
+    return problems
 
 
 # BENCH FILES
@@ -290,6 +456,10 @@ def main():
                         help="chain report: chain position instance [block chain]; latches are listed but not counted")
     parser.add_argument("--block", action="append", default=[], metavar="MODULE=REPORT",
                         help="chain report of a hardened block, for entries that name one of its chains")
+    parser.add_argument("--spares", action="append", default=[], metavar="MAP",
+                        help="spare map of the top module; its flip-flops may stay out of the chains")
+    parser.add_argument("--block-spares", action="append", default=[], metavar="MODULE=MAP",
+                        help="spare map of a hardened block, for its flip-flops in every instance")
     parser.add_argument("--lengths", help="expected flip-flop count of each chain, comma-separated")
     parser.add_argument("--clock", action="append", required=True, metavar="PORT",
                         help="shift clock; every one is pulsed at the same edges")
@@ -318,7 +488,7 @@ def main():
     if args.top not in modules:
         raise Failure(f"no module {args.top} in {' '.join(args.netlist)}")
     flops, latches = storage_cells(CELL_LIBERTY)
-    storage, blocks = flatten(modules, args.top, flops, latches)
+    storage, blocks, origin = flatten(modules, args.top, flops, latches)
     print(f"netlist: {args.top}, {len(storage)} flip-flops and latches, blocks: "
           f"{', '.join(f'{path} ({cell})' for path, cell in sorted(blocks.items())) or 'none'}")
 
@@ -329,8 +499,30 @@ def main():
             raise Failure(f"--block {item}: expected MODULE=REPORT")
         block_reports[module] = read_report(report)
     chains = expand(read_report(args.chains), blocks, block_reports)
-    lengths, membership = check_membership(chains, storage)
+    lengths, membership, owner, left_out = check_membership(chains, storage)
     problems += membership
+
+    # spare flip-flops
+    sources = [(args.top, path) for path in args.spares]
+    for item in args.block_spares:
+        module, _, path = item.partition("=")
+        if not path:
+            raise Failure(f"--block-spares {item}: expected MODULE=MAP")
+        sources.append((module, path))
+    spare_maps = {}
+    for module, path in sources:
+        if module != args.top and module not in blocks.values():
+            raise Failure(f"spare map {path} is for {module}, which is not a block of {args.top}")
+        rows = read_spare_map(path)
+        twice = sorted(set(rows) & set(spare_maps.get(module, {})))
+        if twice:
+            raise Failure(f"spare map {path} lists {twice[0]} again for {module}")
+        spare_maps.setdefault(module, {}).update(rows)
+    if spare_maps:
+        problems += check_spares(spare_maps, modules, origin, owner, left_out)
+    else:
+        problems += [f"flip-flop in no chain: {name}" for name in left_out]
+
     if sorted(chains) != list(range(len(chains))):
         raise Failure(f"chains are numbered {sorted(chains)}, not 0 to {len(chains) - 1}")
 
