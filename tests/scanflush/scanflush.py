@@ -260,7 +260,8 @@ def read_spare_map(path):
         fields = line.split("\t")
         if len(fields) != 7 or not re.fullmatch(r"i\d\d", fields[2]):
             raise Failure(f"{path}:{number}: unparsed line: {line}")
-        instance, cell, island, x, y, ties, clock = fields
+        # The map keeps OpenDB's escapes before brackets (g_spine\[3\]), which the netlist does not.
+        instance, cell, island, x, y, ties, clock = (field.replace("\\", "") for field in fields)
         float(x), float(y)
         if instance in rows:
             raise Failure(f"{path}:{number}: {instance} is listed twice")
