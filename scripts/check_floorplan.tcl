@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source scripts/spare_map.tcl
 
 # TARGETS
 # The specification's figures. The flow's own settings are held to them too.
@@ -268,6 +269,7 @@ measure routing_layers [expr {$routing_name eq $target_signal_top}] "database to
 # SCAN
 set plain {}
 set scan 0
+set scan_insts {}
 set stitched 0
 foreach inst [$db_block getInsts] {
     set master [[$inst getMaster] getName]
@@ -275,6 +277,7 @@ foreach inst [$db_block getInsts] {
         lappend plain [$inst getName]
     } elseif {$master in [dict values $scan_twins]} {
         incr scan
+        lappend scan_insts $inst
         set scan_in [$inst findITerm SCD]
         if {$scan_in ne "NULL" && [$scan_in getNet] ne "NULL"} {
             incr stitched
@@ -285,7 +288,9 @@ measure scan_cells [expr {[llength $plain] == 0 && $scan > 0}] \
     "$scan scan flops, [llength $plain] flops without scan [lrange $plain 0 4]"
 
 # Chains are traced from each scan input port through SCD and Q to a scan output port.
+set chained {}
 proc trace_chain {bterm} {
+    global chained
     set net [$bterm getNet]
     set length 0
     set visited {}
@@ -298,6 +303,7 @@ proc trace_chain {bterm} {
                     return -1
                 }
                 lappend visited $inst
+                dict set chained $inst 1
                 incr length
                 set next [[$inst findITerm Q] getNet]
                 break
@@ -333,8 +339,29 @@ if {$stitched == 0} {
             incr total $length
         }
     }
-    measure scan_chains [expr {$complete == $target_chains && $total == $scan}] \
-        "$complete complete chains of $target_chains (lengths $chains), $total of $scan scan flops on them"
+
+    # Spare flops of the map, if one is given, are the only scan flops allowed off the chains.
+    set spare_map [expr {[info exists ::env(FLOW_SPARE_MAP)] ? $::env(FLOW_SPARE_MAP) : ""}]
+    set spares {}
+    if {$spare_map ne ""} {
+        lassign [judge_spares $spare_map $chained] spares spare_faults
+        measure spare_flops [expr {[llength $spare_faults] == 0}] \
+            "[dict size $spares] accepted from $spare_map, [llength $spare_faults] faults [lrange $spare_faults 0 2]"
+    }
+    set left_out {}
+    foreach inst $scan_insts {
+        if {![dict exists $chained $inst] && ![dict exists $spares $inst]} {
+            lappend left_out [$inst getName]
+        }
+    }
+    set text "$complete complete chains of $target_chains (lengths $chains), $total of $scan scan flops on them"
+    if {$spare_map ne ""} {
+        append text ", [dict size $spares] spare flops off them"
+    }
+    if {[llength $left_out] > 0} {
+        append text ", [llength $left_out] left out [lrange $left_out 0 4]"
+    }
+    measure scan_chains [expr {$complete == $target_chains && $total == $scan - [dict size $spares]}] $text
 }
 
 if {[llength $misses] > 0} {

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source scripts/spare_map.tcl
 
 # TARGETS
 # The specification's figures. The flow's own settings are held to them too.
@@ -795,12 +796,21 @@ if {$stitched == 0 && $tied_outputs > 0} {
         "$target_scan_chains chains traced from scan_in to scan_out (flow $scan_chains), [llength $chain_errors] broken [lrange $chain_errors 0 2]"
 
     # Every scan flop is in exactly one chain, chain 0 holding the reg_clk domain and the other
-    # chains the core.
+    # chains the core. Spare flops of the map, if one is given, are the only ones allowed off them.
+    set spare_map [expr {[info exists ::env(FLOW_SPARE_MAP)] ? $::env(FLOW_SPARE_MAP) : ""}]
+    set spares {}
+    if {$spare_map ne ""} {
+        lassign [judge_spares $spare_map $owner] spares spare_faults
+        measure spare_flops [expr {[llength $spare_faults] == 0}] \
+            "[dict size $spares] accepted from $spare_map, [llength $spare_faults] faults [lrange $spare_faults 0 2]"
+    }
     set misplaced {}
-    set left_out 0
+    set left_out {}
     foreach inst $scan_flops {
         if {![dict exists $owner $inst]} {
-            incr left_out
+            if {![dict exists $spares $inst]} {
+                lappend left_out [$inst getName]
+            }
             continue
         }
         set clock [clock_of [$inst findITerm CLK]]
@@ -809,8 +819,14 @@ if {$stitched == 0 && $tied_outputs > 0} {
             lappend misplaced "[$inst getName] ($clock) in chain $chain"
         }
     }
-    measure scan_flops [expr {$left_out == 0 && [llength $misplaced] == 0}] \
-        "[dict size $owner] of [llength $scan_flops] scan flops in a chain, [llength $misplaced] in a chain of another clock [lrange $misplaced 0 2]"
+    set text "[dict size $owner] of [llength $scan_flops] scan flops in a chain, [llength $misplaced] in a chain of another clock [lrange $misplaced 0 2]"
+    if {$spare_map ne ""} {
+        append text ", [dict size $spares] spare flops off them"
+    }
+    if {[llength $left_out] > 0} {
+        append text ", [llength $left_out] left out [lrange $left_out 0 4]"
+    }
+    measure scan_flops [expr {[llength $left_out] == 0 && [llength $misplaced] == 0}] $text
 
     # Core chain k holds chain k - 1 of every partition, once.
     set part_errors {}

@@ -74,9 +74,11 @@ $(srb_part_VIEW_LIBS): $(srb_part_VIEW_LEF)
 part-views: $(srb_part_VIEW_LEF)
 
 .PHONY: check-floorplan
-# CI can hold the globally placed database to the targets with SRB_PART_CHECK_DB.
+# CI can hold the globally placed database to the targets with SRB_PART_CHECK_DB. SRB_PART_SPARE_MAP
+# names the spare map whose flops may stay out of the chains.
 SRB_PART_CHECK_DB ?= $(srb_part_OUT)/3_place.odb
+SRB_PART_SPARE_MAP ?=
 check-floorplan: $(SRB_PART_CHECK_DB)
-	$(srb_part_ENV) FLOW_CHECK_DB=$< scripts/run_stage.sh $(srb_part_OUT) \
+	$(srb_part_ENV) FLOW_CHECK_DB=$< FLOW_SPARE_MAP=$(SRB_PART_SPARE_MAP) scripts/run_stage.sh $(srb_part_OUT) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	@grep -E '^(ok|MISS) ' $(srb_part_OUT)/logs/check_floorplan.log

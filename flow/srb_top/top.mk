@@ -122,10 +122,12 @@ srb_top_KIT_GDS += $(SRB_PART_GDS)
 $(srb_top_OUT)/6_final.gds: $(SRB_PART_GDS)
 
 # FLOORPLAN CHECK
-# CI can hold the globally placed database to the targets with SRB_TOP_CHECK_DB.
+# CI can hold the globally placed database to the targets with SRB_TOP_CHECK_DB. SRB_TOP_SPARE_MAP
+# names the spare map whose flops may stay out of the chains.
 SRB_TOP_CHECK_DB ?= $(srb_top_OUT)/3_place.odb
+SRB_TOP_SPARE_MAP ?=
 check-top: $(SRB_TOP_CHECK_DB)
-	$(srb_top_ENV) FLOW_CHECK_DB=$< scripts/run_stage.sh $(srb_top_OUT) \
+	$(srb_top_ENV) FLOW_CHECK_DB=$< FLOW_SPARE_MAP=$(SRB_TOP_SPARE_MAP) scripts/run_stage.sh $(srb_top_OUT) \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_top_floorplan.tcl
 	@grep -E '^(ok|MISS|info) ' $(srb_top_OUT)/logs/check_top_floorplan.log
 

@@ -25,6 +25,25 @@ flip-flop of the netlist, inside hardened blocks too, must be in exactly one cha
 every entry must name a flip-flop or latch. A flip-flop left out is reported by name and
 fails. Both levels have full scan, so no flip-flop is left out by rule.
 
+The spare flops that the spare-cell ECO adds are the only exception. With a spare map
+(`spare_map.tsv` of the level's build folder) a flip-flop in no chain passes when all of the
+following hold, and the accepted ones are counted and named in the log:
+
+| Item | Requirement |
+|---|---|
+| Map row | The flop is listed with cell `sg13g2_sdfrbpq_1` and tie nets `spare_iNN_hi,spare_iNN_lo` of its island |
+| `D`, `SCD`, `SCE` | On `spare_iNN_lo`, driven by `spare_iNN_tielo` (`sg13g2_tielo`, pin `L_LO`) and no port |
+| `RESET_B` | On `spare_iNN_hi`, driven by `spare_iNN_tiehi` (`sg13g2_tiehi`, pin `L_HI`) and no port |
+| `Q` | No net, or a net with no other connection |
+| `CLK` | On the clock net that the map gives |
+
+A map row of `sg13g2_sdfrbpq_1` that names no flip-flop, or one that is in a chain, fails
+too. At the top the partition's map is read for the partition's spare flops, which appear
+under every partition instance (`u_part0/spare_i03_flop_0`). Without a map the check is as
+before. The floorplan checks (`make check-floorplan`, `make check-top`) hold the flops of
+their database to the same rules when `SRB_PART_SPARE_MAP` or `SRB_TOP_SPARE_MAP` names a
+map, and report a `spare_flops` item.
+
 ## Use
 
 | Target | Netlist | Chain report |
@@ -36,7 +55,9 @@ fails. Both levels have full scan, so no flip-flop is left out by rule.
 `SCANFLUSH_PART_DB` (or `SCANFLUSH_TOP_DB`) names a database instead, whose netlist is
 written next to the results, for example `SCANFLUSH_PART_DB=build/srb_part/4_scan.odb`.
 `SCANFLUSH_PART_LENGTHS` (or `SCANFLUSH_TOP_LENGTHS`) gives the expected flip-flop count of
-each chain, comma-separated. Without it the counts come from the chain report. The targets
+each chain, comma-separated. Without it the counts come from the chain report.
+`SCANFLUSH_PART_SPARES` (or `SCANFLUSH_TOP_SPARES`) names a spare map, and
+`make scanflush-top` reads the partition's map as well. Both are empty by default. The targets
 do not run the flow, and a missing netlist or report fails. Results go to
 `build/scanflush/<level>`, and the last line is `SCAN PASS` or `SCAN FAIL`.
 
@@ -61,6 +82,23 @@ there.
 | `scan_enable_low` | The scan enable of chain 2, position 50, is tied low | Chain 2 found none |
 | `report_drop` | Chain 3, position 200, is left out of the report | Flip-flop in no chain, chain 3 one longer than expected |
 | `report_repeat` | Chain 0, position 5, is listed again in chain 1 | Flip-flop in two chains |
+| `spare_accepted` | A spare island (`i90`) with two flops is appended, with its map | `SCAN PASS`, 2 spare flops accepted |
+| `spare_unmapped` | The same island without its map | Both spare flops in no chain |
+| `spare_scan_enable_high` | `SCE` of `spare_i90_flop_0` is on the tie-high net | That flop fails, `SCE` named |
+| `spare_reset_low` | `RESET_B` of `spare_i90_flop_0` is on the tie-low net | That flop fails, `RESET_B` named |
+| `spare_output_load` | `Q` of `spare_i90_flop_0` drives an input of the island's NAND gate | That flop fails, `Q` named |
+| `spare_clock_moved` | The map gives `core_clk` as the clock of `spare_i90_flop_0` | That flop fails, `CLK` named |
+| `spare_tie_swapped` | The tie-low net is driven by a `sg13g2_tiehi` cell | Both spare flops fail |
+| `spare_chain_drop` | The island with its map, and chain 3, position 200, left out of the report | That chain flop in no chain |
+| `spare_row_in_chain` | The map lists chain 1, position 30 | Spare flop in chain 1 |
+| `spare_row_missing` | The map lists `spare_i91_flop_0`, which does not exist | Map row names no flip-flop |
+| `pair_spares` | Both partitions of `pair_top` carry the island, with the partition's map | `SCAN PASS`, 4 spare flops accepted |
+| `pair_spares_unmapped` | The same without the map | Four spare flops in no chain, named under `u_part0` and `u_part1` |
+
+The island is appended by `break_chain.py --add-spares`, on the clock net of chain 0,
+position 0. The floorplan checks have their own bad-input runs on the spare databases
+(`top_spare_*` and `floorplan_spare_scan_enable` in `tests/cases/negative`), which need
+`5_6_spare.odb` and `spare_map.tsv` in the level's build folder and fail without them.
 
 ## Limits
 
@@ -72,6 +110,10 @@ there.
   element with the `core_clk` chains, so their phase does not matter.
 - The SRAM stubs drive nothing. A chain that passed through a macro output would fail
   here.
+- The partition's floorplan check traces its chains through `SCD` and `Q` alone, and the
+  scan stage puts a buffer behind every scan input port. On a stitched partition database
+  its `scan_chains` item therefore misses with or without spares (release 1.1's `4_scan.odb`
+  gives lengths -1 on all four chains). Only its `spare_flops` item is meaningful there.
 
 ## Last run
 
