@@ -14,18 +14,21 @@ SIGNOFF_TOP = srb_top
 SIGNOFF_GDS = 6_final.gds
 SIGNOFF_TOP_LEFS = $(srb_top_LEFS) $(srb_top_PART_LEF)
 SIGNOFF_XRESET_DESIGN = designs/srb_top.json
+SIGNOFF_SPARES = 0
 else ifeq ($(SIGNOFF_RELEASE),1.1)
 SIGNOFF_PART = srb_part_eco
 SIGNOFF_TOP = srb_top_eco
 SIGNOFF_GDS = 6_final_fill.gds
 SIGNOFF_TOP_LEFS = $(ECO_TOP_LEFS)
 SIGNOFF_XRESET_DESIGN = $(ECO_SRC)/designs/srb_top.json
+SIGNOFF_SPARES = 0
 else ifeq ($(SIGNOFF_RELEASE),1.2)
 SIGNOFF_PART = srb_part_spare
 SIGNOFF_TOP = srb_top_spare
 SIGNOFF_GDS = 6_final_fill.gds
 SIGNOFF_TOP_LEFS = $(SPARE_TOP_LEFS)
 SIGNOFF_XRESET_DESIGN = $(ECO_SRC)/designs/srb_top.json
+SIGNOFF_SPARES = 1
 else
 $(error SIGNOFF_RELEASE is 1.0, 1.1 or 1.2, not $(SIGNOFF_RELEASE))
 endif

@@ -63,7 +63,9 @@ SIGNOFF_CHECK_VARS = SCANFLUSH_PART_NETLIST=$(SIGNOFF_PART_DIR)/6_final.v \
     FLAT_PART_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) FLAT_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP) \
     MERGED_GRID_PART_DB=$(SIGNOFF_PART_DIR)/6_final.odb MERGED_GRID_PART_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) \
     MERGED_GRID_TOP_DB=$(SIGNOFF_TOP_DIR)/6_final.odb MERGED_GRID_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP) \
-    MERGED_GRID_TOP_LEFS="$(SIGNOFF_TOP_LEFS)"
+    MERGED_GRID_TOP_LEFS="$(SIGNOFF_TOP_LEFS)" \
+    $(if $(filter 1,$(SIGNOFF_SPARES)),SCANFLUSH_PART_SPARES=$(SIGNOFF_PART_DIR)/spare_map.tsv \
+    SCANFLUSH_TOP_SPARES=$(SIGNOFF_TOP_DIR)/spare_map.tsv)
 
 define signoff_own_checks
 	$(call signoff_step,scanflush_part,$(MAKE) scanflush-part $(SIGNOFF_CHECK_VARS))
@@ -78,14 +80,15 @@ define signoff_own_checks
 	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP) CURRENT_DENSITY_DB=$(SIGNOFF_TOP_DIR)/6_final.odb)
 	$(call signoff_step,merged_grid,$(MAKE) check-merged-grid $(SIGNOFF_CHECK_VARS))
 	$(call signoff_step,floorplan_part,$(MAKE) check-floorplan)
-	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(SIGNOFF_TOP_DIR)/6_final.odb)
+	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(SIGNOFF_TOP_DIR)/6_final.odb \
+	    $(if $(filter 1,$(SIGNOFF_SPARES)),SRB_TOP_SPARE_MAP=$(SIGNOFF_TOP_DIR)/spare_map.tsv))
 	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
 	$(call signoff_step,xreset,$(MAKE) test-xreset XRESET_DESIGN=$(SIGNOFF_XRESET_DESIGN))
 	$(if $(filter 1.1 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,density_windows_top,$(MAKE) top-density-windows))
 	$(if $(filter 1.1 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,gds_cells,$(MAKE) gds-cells))
-	$(if $(filter 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,spares_part,$(MAKE) check-spares-part))
-	$(if $(filter 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,spares_top,$(MAKE) check-spares-top))
-	$(if $(filter 1.2,$(SIGNOFF_RELEASE)),$(call signoff_step,spare_lef,$(MAKE) check-spare-lef))
+	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spares_part,$(MAKE) check-spares-part))
+	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spares_top,$(MAKE) check-spares-top))
+	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spare_lef,$(MAKE) check-spare-lef))
 	$(call signoff_step,pictures,$(MAKE) final-pictures \
 	    SIGNOFF_PICTURE_GDS="$(SIGNOFF_PART_DIR)/6_final.gds $(SIGNOFF_TOP_DIR)/6_final.gds")
 	@cat $(SIGNOFF_SUMMARY)

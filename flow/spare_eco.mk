@@ -13,7 +13,7 @@ SPARE_PART_OPENROAD = $(SPARE_PART_ENV) scripts/run_stage.sh $(srb_part_spare_OU
     $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 SPARE_PART_START = $(srb_part_eco_OUT)/6_final.odb
 SPARE_PART_START_SPEFS = $(srb_part_eco_OUT)/6_final_slow.spef $(srb_part_eco_OUT)/6_final_fast.spef
-SPARE_STAGE = flow/lib/spare_eco.tcl flow/lib/spare_plan.py flow/lib/routing.tcl flow/lib/parasitics.tcl
+SPARE_STAGE = flow/eco/spare_eco.tcl flow/eco/spare_plan.py flow/lib/routing.tcl flow/lib/parasitics.tcl
 
 # Each stage's stamp hashes its scripts and the content of the start that it reads.
 $(srb_part_spare_OUT)/%.stamp: FORCE | $(SPARE_PART_START)
@@ -112,3 +112,41 @@ check-spare-lef: $(srb_part_spare_VIEW_LEF) $(srb_part_VIEW_LEF)
 	    || { diff $(srb_part_VIEW_LEF) $(srb_part_spare_VIEW_LEF) | head -n 20; \
 	         echo "spare LEF: $(srb_part_spare_VIEW_LEF) differs from $(srb_part_VIEW_LEF)"; exit 1; }
 	@echo "spare LEF: $(srb_part_spare_VIEW_LEF) equals $(srb_part_VIEW_LEF)"
+
+# METAL-ONLY TRIAL
+# A trial fix on a copy of release 1.2's partition, never released: the nearest free spare buffer
+# goes in front of the loads of a net with ample slack, by wiring alone. make metal-trial builds
+# it in its own folder and judges it with signoff/srb_part_metal_trial.toml, whose [frozen] keeps
+# the base layers, pins and outline.
+METAL_TRIAL_OUT = $(BUILD)/srb_part_metal_trial
+METAL_TRIAL_NET ?= u_lookup/cfg_scale_q[3]
+METAL_TRIAL_DRIVER ?= u_lookup/cfg_scale_q\[3\]_reg
+METAL_TRIAL_ENV = FLOW_BLOCK=srb_part FLOW_OUT=$(METAL_TRIAL_OUT) FLOW_SDC=$(srb_part_SDC) \
+    FLOW_MACROS="$(srb_part_MACROS)"
+METAL_TRIAL_OPENROAD = $(METAL_TRIAL_ENV) scripts/run_stage.sh $(METAL_TRIAL_OUT) \
+    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+.PHONY: metal-trial
+metal-trial: $(srb_part_spare_OUT)/6_final.odb
+	rm -rf $(METAL_TRIAL_OUT) && mkdir -p $(METAL_TRIAL_OUT)/reports
+	python3 scripts/nearest_spares.py --map $(srb_part_spare_OUT)/spare_map.tsv --lef $(SPARES_LEF) \
+	    --def $(srb_part_spare_OUT)/6_final.def --near '$(METAL_TRIAL_DRIVER)' --cell sg13g2_buf_1 --count 3 \
+	    > $(METAL_TRIAL_OUT)/reports/nearest_spares.txt
+	cat $(METAL_TRIAL_OUT)/reports/nearest_spares.txt
+	spare=$$(awk '$$2 == "sg13g2_buf_1" {print $$1; exit}' $(METAL_TRIAL_OUT)/reports/nearest_spares.txt); \
+	test -n "$$spare" || { echo "metal trial: no free spare buffer listed"; exit 1; }; \
+	FLOW_TRIAL_START=$(srb_part_spare_OUT)/6_final.odb FLOW_TRIAL_NET='$(METAL_TRIAL_NET)' FLOW_TRIAL_SPARE=$$spare \
+	    $(METAL_TRIAL_OPENROAD) flow/srb_part/metal_trial.tcl
+	ln -sf 5_7_metal_trial.odb $(METAL_TRIAL_OUT)/5_4_slew_eco.odb
+	cp $(srb_part_spare_OUT)/scan_chains.txt $(METAL_TRIAL_OUT)/scan_chains.txt
+	$(METAL_TRIAL_OPENROAD) flow/srb_part/final.tcl
+	python3 flow/eco/wire_changes.py $(srb_part_spare_OUT)/6_final.def $(METAL_TRIAL_OUT)/6_final.def \
+	    --report $(METAL_TRIAL_OUT)/reports/metal_trial_wires.txt
+	scripts/run_stage.sh $(METAL_TRIAL_OUT) $(KLAYOUT) -zz -rd def_file=$(METAL_TRIAL_OUT)/6_final.def \
+	    -rd gds_file=$(METAL_TRIAL_OUT)/6_final.gds -rd lef_files="$(abspath $(srb_part_LEFS))" \
+	    -rd gds_files="$(srb_part_KIT_GDS)" -rd map_file=$(KIT_MAP) -r scripts/stream_gds.py
+	$(MAKE) part-fill FILL_PART_DIR=$(METAL_TRIAL_OUT)
+	$(SIGNOFF) run signoff/srb_part_metal_trial.toml --only logic,routing,decks -j $(THREADS) \
+	    --out $(BUILD)/signoff/srb_part_metal_trial > $(METAL_TRIAL_OUT)/signoff.log 2>&1; \
+	    tail -n 30 $(METAL_TRIAL_OUT)/signoff.log
+	cat $(METAL_TRIAL_OUT)/stage_times.txt

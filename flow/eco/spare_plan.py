@@ -47,10 +47,10 @@ def read_leaves(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != 5 or fields[2] not in ("leaf", "branch"):
+            if len(fields) != 6 or fields[2] not in ("leaf", "branch"):
                 raise ValueError(f"{path}:{number}: unparsed line: {line.rstrip()}")
-            points = np.array([[float(value) for value in point.split(",")] for point in fields[4].split(";")])
-            leaves.append((fields[0], fields[1], fields[2], int(fields[3]), points))
+            points = np.array([[float(value) for value in point.split(",")] for point in fields[5].split(";")])
+            leaves.append((fields[0], fields[1], fields[2], int(fields[3]), float(fields[4]), points))
     return leaves
 
 
@@ -115,6 +115,7 @@ def main():
     parser.add_argument("--leaves", required=True)
     parser.add_argument("--reach", type=float, required=True)
     parser.add_argument("--max-loads", type=int, required=True)
+    parser.add_argument("--max-lead", type=float, required=True)
     parser.add_argument("--region", action="append", default=[], type=parse_box)
     parser.add_argument("--clock-near", action="append", default=[])
     parser.add_argument("--default-clock", required=True)
@@ -251,17 +252,18 @@ def main():
 
     # CLOCK NETS
     # Each island's clock buffer joins the nearest ungated net of its island's clock tree with room
-    # for it within the fanout limit, counted from the middle of the island's flops to the net's
-    # nearest pin. An island within the given reach of a net with room of a clock named by
-    # --clock-near takes that clock, and where its clock has no net with room within the reach, the
-    # nearest net of any clock serves. The
-    # buffer stands next to that pin, so that a long wire, where there is one, loads the spare flops
-    # alone and not the tree.
+    # for it within the fanout limit and whose clock leads its registers by no more than
+    # --max-lead, counted from the middle of the island's flops to the net's nearest pin. An island
+    # within the given reach of a net with room of a clock named by --clock-near takes that clock,
+    # and where its clock has no net with room within the reach, the nearest net of any clock
+    # serves. The buffer stands next to that pin, so that a long wire, where there is one, loads
+    # the spare flops alone and not the tree.
     near_clocks = {}
     for entry in args.clock_near:
         clock, distance = entry.split(":")
         near_clocks[clock] = float(distance)
-    nets = [leaf for leaf in leaves if leaf[3] <= args.max_loads]
+    nets = [(net, source, kind, loads, points) for net, source, kind, loads, lead, points in leaves
+            if loads <= args.max_loads and lead <= args.max_lead]
     room = {net: FANOUT_LIMIT - loads for net, _, _, loads, _ in nets}
     rows = []
     for island, index in enumerate(chosen):

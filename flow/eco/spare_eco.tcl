@@ -56,11 +56,11 @@ foreach inst [$db_block getInsts] {
 close $channel
 
 # Clock nets that an island's clock buffer may join: ungated nets of a clock tree, reached from a
-# clock port through buffers alone, whose loads are all registers (a leaf) or tree buffers (a
-# branch), and which reach registers but no macro or partition. Every ungated leaf of the partition
-# drives eight registers, so no spare flop can join one there without breaking the fanout of eight.
-# Each island's flops get a leaf of their own instead, a small buffer on the nearest net with room,
-# so that a leaf gains one load at most and a later fix never edits the tree.
+# clock port through buffers alone, whose loads are all registers (a leaf) or the buffers that
+# drive leaves (a branch). Every ungated leaf of the partition drives eight registers, so no spare
+# flop can join one there without breaking the fanout of eight. Each island's flops get a leaf of
+# their own instead, a small buffer on the nearest net with room, so that a tree net gains one load
+# at most and a later fix never edits the tree.
 proc clock_source {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -120,6 +120,32 @@ proc downstream_registers {net} {
     return $pins
 }
 
+# How far the net's clock leads its registers at the slow corner, in ns: the earliest register
+# arrival below it less the arrival at the net's first load. A spare flop one buffer below a net
+# with a long lead, such as a delay chain of the tree, would be clocked far ahead of its
+# neighbours.
+proc clock_lead {net below} {
+    global register_clock_pins
+    set source [clock_source $net]
+    set pin [lindex [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] 0]
+    if {$pin eq ""} {
+        return ""
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $source slow]} {
+        return ""
+    }
+    set earliest ""
+    foreach name $below {
+        set register [::clock_arrival::at_vertex [lindex [[dict get $register_clock_pins $name] vertices] 0] rise]
+        set value [dict get $register $source slow]
+        if {$earliest eq "" || $value < $earliest} {
+            set earliest $value
+        }
+    }
+    return [expr {1e9 * ($earliest - [dict get $times $source slow])}]
+}
+
 set leaves {}
 foreach net [$db_block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
@@ -155,6 +181,10 @@ foreach net [$db_block getNets] {
     if {[llength $below] == 0 || "BLOCK" in $below} {
         continue
     }
+    set lead [clock_lead $net $below]
+    if {$lead eq ""} {
+        continue
+    }
     set points {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
@@ -162,11 +192,11 @@ foreach net [$db_block getNets] {
             lappend points [format "%.3f,%.3f" [to_um $x] [to_um $y]]
         }
     }
-    dict set leaves [$net getName] [list $source $kind [llength $loads] [join $points ";"]]
+    dict set leaves [$net getName] [list $source $kind [llength $loads] $lead [join $points ";"]]
 }
 set channel [open $reports/spare_leaves.txt w]
 dict for {name leaf} $leaves {
-    puts $channel [format "%s %s %s %d %s" $name {*}$leaf]
+    puts $channel [format "%s %s %s %d %.4f %s" $name {*}$leaf]
 }
 close $channel
 
@@ -187,7 +217,7 @@ set spare_plan_margin 10.0
 set plan_file $reports/spare_plan.txt
 set cells_file $reports/spare_places.txt
 set plan_args [list --cells $cells_file --layout $layout_file --leaves $reports/spare_leaves.txt --reach [expr {$spare_reach - $spare_plan_margin}] \
-    --max-loads $spare_leaf_loads --plan $plan_file --report $reports/spare_plan.rpt]
+    --max-loads $spare_leaf_loads --max-lead $spare_max_lead --plan $plan_file --report $reports/spare_plan.rpt]
 foreach box $spare_regions {
     lappend plan_args --region [join $box ,]
 }
@@ -201,7 +231,7 @@ foreach {clock reach} $spare_near_clocks {
     lappend plan_args --clock-near $clock:$reach
 }
 lappend plan_args --default-clock $spare_default_clock
-if {[catch {exec python3 flow/lib/spare_plan.py {*}$plan_args} message]} {
+if {[catch {exec python3 flow/eco/spare_plan.py {*}$plan_args} message]} {
     fail "island plan: $message"
 }
 puts [read_file $reports/spare_plan.rpt]
