@@ -367,3 +367,62 @@ Findings from reading release 1.1's hand-off and its open rows, each with its ru
      - Flat timing is also run with both levels' fill in the extraction. The hand-off
        parasitics stay without fill, and the integration notes give the fill's effect.
      - ``make flat-fill-timing``
+
+Spare cells of release 1.2
+--------------------------
+
+The spare-cell islands of release 1.2 (specification, Spare cells) get the same review. The
+rows keep the numbers S1 to S4 under which the islands were planned, and are distinct from
+the second review's S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare flops are in no scan chain, and the project's scan flush of both netlists
+       and the top's floorplan check fail on any flop outside the chains, so no spare level
+       could pass them.
+     - Moderate
+     - Both checks accept exactly the flops of the level's spare map outside the chains,
+       each only with ``D``, ``SCD`` and ``SCE`` on its island's tie-low net driven by its
+       ``sg13g2_tielo``, ``RESET_B`` on the tie-high net, an open ``Q`` and the clock net
+       that the map gives. Any other flop left out still fails.
+     - ``make scanflush-cases`` (each rule fails once); the negative cases
+       ``top_spare_output``, ``top_spare_scan_enable``, ``top_spare_unmapped`` and
+       ``floorplan_spare_scan_enable``; both flushes in ``make signoff``
+   * - S2
+     - Every ungated clock leaf of the partition already drives eight registers, the kit's
+       fanout limit, so a spare flop on a leaf breaks the fanout of eight.
+     - Serious
+     - Each island has a clock leaf of its own, a ``sg13g2_buf_4`` on the nearest ungated
+       tree net of its clock with seven loads or fewer, next to that net's nearest pin. A
+       tree net gains one load at most, the stage stops on any clock net above eight
+       loads, and a later fix never edits the tree.
+     - Sign-off's ``electrical`` check (the fanout of 8 on clock nets too) and ``[frozen]``
+       with ``clock_tree``, in ``make signoff``; the stage's clock report gives the arrivals
+       below each tree net that gained a buffer, before and after
+   * - S3
+     - The spread rule (every logic cell within 150 um of an island) needs islands in
+       every region that holds logic. An island left out, or a region without islands,
+       leaves logic beyond reach, and the top's narrow spine needs islands every 40 to
+       80 um along it.
+     - Moderate
+     - Islands are planned in every region that holds logic and nowhere else. The
+       partition's port corner, where no place with room lies within reach, is waived and
+       reported by count and farthest distance, and stays a listed weakness.
+     - ``make check-spares-part`` and ``make check-spares-top`` on each final database,
+       which fail on a database with an island removed
+   * - S4
+     - No spare flop in the register port's clock domain, so a fix in the ``reg_clk``
+       front end would have no flop of its clock.
+     - Moderate
+     - At the top an island within 150 um of a ``reg_clk`` net with room takes its clock
+       from ``reg_clk``. The other islands take ``core_clk``.
+     - The clock column of the top's spare map. No check yet fails on a top without
+       ``reg_clk`` spare flops.

@@ -240,6 +240,9 @@ Scan
   (89 flops). Chains 1 to 4 each run through a quarter of the top's own core flops
   and through chain ``k - 1`` of every partition (403, 403, 403 and 402 flops), 2,290, 2,290,
   2,290 and 2,287 flops long.
+- The spare flops of release 1.2 (section Spare cells and metal-only fixes) are the only
+  flops outside the chains. Their inputs are tied inactive and their outputs drive
+  nothing.
 - A lockup latch (``sg13g2_dllrq_1``) follows every partition's scan output, 16 in all,
   so the chains shift correctly whatever the skew between a partition's tree and the
   top's.
@@ -594,6 +597,54 @@ file's copy to a cell already defined, which in run R2's GDS of release 1.1 left
 repeated shapes at the top and 2,063 in the partition. Release 1.0's delivered GDS are
 streamed that way (run record Release 1.1 streams and the partition's density rules, run G1).
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.2 adds islands of spare cells to both levels, so that a logic fix can be made in
+the metal and via layers alone (specification, Spare cells). Each island holds two NAND2,
+two NOR2, two inverters, an AOI21, an OAI21, a MUX2, an XNOR2, a buffer, two scan flops
+with reset, a tie-high and a tie-low cell. Every logic cell lies within 150 um of an
+island's centre, but in a waived corner at the partition's ports (section Open items and
+estimates). Every spare input is tied inactive and every output is open. The island's two
+flops have a clock leaf of their own, a buffer fed from a nearby net of the clock tree, so
+a fix never edits the tree. At the top the islands near the register port are clocked by
+``reg_clk`` and the others by ``core_clk``.
+
+The islands stand only in the partition's logic band and the strip beside its histograms,
+and in the top's spine and block T, never in the channels or the notch. They displace fill
+alone. Outline, pins, layers and supply taps stay those of release 1.1, and
+``make check-spare-lef`` requires the partition's LEF to equal release 1.1's, since the
+top's database holds that abstract. The partition's spares appear in every copy under its
+instance name (``u_part0/spare_i03_flop_0``), and the partition's map gives their places in
+the partition's own coordinates, which ``u_part1`` mirrors. Each level's hand-off carries
+its spare map (``srb_part_spare_map.tsv``, ``srb_top_spare_map.tsv``), which the manifest
+names, with one tab-separated row for each spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``, ``cell``, ``island``
+     - ``spare_iNN_<kind>``, the kit's cell, ``iNN``
+   * - ``x_um``, ``y_um``
+     - Lower-left corner in the level's own coordinates
+   * - ``tie_nets``
+     - The nets on its inputs (its island's tie nets, or the tree net that a clock buffer
+       joins), and for a tie cell the net that it drives
+   * - ``clock_net``
+     - A flop's clock net (``spare_iNN_clk``), otherwise ``-``
+
+The chip team asks for a metal-only fix with the change as edits to the level's netlist or
+as a diff of the RTL, and names the spare cells that it expects to use if it has chosen
+them. ``scripts/nearest_spares.py`` lists the nearest free spares of given cells around a
+point or an instance. We return the level's fixed GDS, in which only metal and via layers
+differ from the delivered one, with new views and SPEF (section Hand-off views), and the
+level's sign-off run, whose ``[frozen]`` check keeps ``base_layers``, pins and outline. A
+fix in the partition changes all four copies, which share one layout, and the top's GDS is
+streamed again around it. A fix that needs a cell kind that no island holds, more spares
+than lie within reach, or a change of a clock tree needs new base layers.
+
 Open items and estimates
 ------------------------
 
@@ -609,6 +660,11 @@ Open items and estimates
   1.1's GDS are filled (section Fill and density).
 - Release 1.0's GDS of both levels hold repeated shapes, exact copies that change no
   geometry, in the cells that two of the streamed files define (section Cell definitions).
+- Release 1.2 waives the partition's port corner (x 1530 to 1620 um, y 190 to 260 um)
+  from the spare spread rule, since its rows are nearly full and no place with room for an
+  island lies within 150 um of all of them. Its logic is reported by count and farthest
+  distance from an island. In run S1 (hand trial on release 1.1's routed databases) 21 of
+  its 121 logic cells lay beyond 150 um, the farthest 175.6 um from an island.
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
   activity comes from a simulation without cell delays, so glitch power is left out of it
   and of the IR and current-density figures at 1.25 x.

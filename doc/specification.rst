@@ -253,7 +253,8 @@ Full scan at both levels. Chains are stitched by location after placement, with 
 chain ending on a synchronizer's first stage. The partition has four core chains. Top
 chain ``k`` (1 to 4) runs through the top's own core flops and chain ``k - 1`` of each
 partition, and passes a lockup latch (``sg13g2_dllrq_1``) wherever it leaves a
-partition. Chain 0 holds the ``reg_clk`` domain.
+partition. Chain 0 holds the ``reg_clk`` domain. The spare flops of release 1.2 are the
+only flops outside the chains (section Spare cells).
 
 Floorplan
 ---------
@@ -323,6 +324,9 @@ Releases
      - Photopeak if both singles lie in the photopeak window, scatter if each lies in
        either window, otherwise rejected
      - A functional ECO on release 1.0's routed partition
+   * - 1.2
+     - As release 1.1
+     - Spare cells added by an ECO on release 1.1's routed levels (section Spare cells)
 
 Release 1.1 has one reason, a change request: a mixed pair, with one single in the
 photopeak window and the other in the scatter window, was rejected by release 1.0,
@@ -390,6 +394,71 @@ Along the south edge, pins stand in pairs at one position, one on Metal2 and one
 Metal4, so neighbours in the list may share a position. The floorplan scripts place every
 pin by query, and the exact positions are in the DEF of any stage. The east and north
 edges carry no pins. Supply enters at the five taps per rail listed under Power.
+
+Spare cells
+-----------
+
+Release 1.2 adds islands of spare cells to both levels, so that a later logic fix can be
+made in the metal and via layers alone, with no new base masks. A scripted ECO inserts them
+before fill into release 1.1's routed ECO partition and into release 1.0's routed top,
+which release 1.1 kept. No start cell moves and only fill is displaced. The function and
+the RTL are those of release 1.1. Each island holds a clock buffer (``sg13g2_buf_4``) and
+15 cells, two ties and the kinds that both netlists use most:
+
+- two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``;
+- one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xnor2_1``
+  and ``sg13g2_buf_1``;
+- two ``sg13g2_sdfrbpq_1``, the design's scan flop with reset;
+- one ``sg13g2_tiehi`` and one ``sg13g2_tielo``.
+
+Instances are named ``spare_iNN_<kind>`` (``spare_i04_nand2_1``, ``spare_i04_flop_0``).
+
+Every logic cell (every placed standard cell but fill, antenna diodes and spares) must lie
+within 150 um Manhattan of an island's centre. The island plan works to 140 um to allow for
+the spread of an island's cells about its centre. In the partition islands stand in the
+logic band between the macro strips (x 18.24 to 1616.16 um, y 195.12 to 408.43 um) and in
+the strip beside the histograms (x 1404.05 to 1616.16 um, y 408.43 to 793.80 um). At the
+top they stand in the spine (x 1664.16 to 1904.16 um, full height) and in block T
+(x 1904.16 to 3524.16 um, y 3.78 to 311.92 um), never in the channels or the notch. The
+island plan starts from the lattice on which Manhattan discs tile the plane, moves each
+point to the nearest place with room, fills the gaps greedily and drops redundant islands.
+An island's cells go into the free rows nearest its centre, widest first. The top's spine
+needs more islands than its area suggests. A disc of 140 um centred in the 240 um spine
+reaches only 2 x (140 - 120) = 40 um along either edge, so islands follow each other every
+40 um in one file, or every 80 um in two staggered files.
+
+The rows at the partition's port corner (x 1530 to 1620 um, y 190 to 260 um) have about 98%
+of their sites used, and no place with room for an island lies within 150 um of all of
+them. Logic in that box is waived from the spread rule and reported by count and farthest
+distance. This is a known weakness. In run S1 (hand trial on release 1.1's routed
+databases) the box held 121 logic cells, 21 beyond reach, the farthest 175.6 um away.
+
+Every spare input is on the island's tie-low net ``spare_iNN_lo`` except the flops'
+``RESET_B``, which is on the tie-high net ``spare_iNN_hi``, so data, scan input, scan
+enable and reset are all inactive. Outputs have no net. The spare flops are in no scan
+chain, and the project's scan checks accept exactly these flops outside the chains
+(verification plan, Other checks).
+
+The kit's fanout limit of 8 binds clock nets too, and every ungated clock leaf of the
+partition already drives eight registers and can take no spare flop. Each island therefore
+has a leaf of its own. Its buffer ``spare_iNN_clkbuf`` joins the nearest ungated net of the
+island's clock tree with room for one more load (seven loads or fewer, reached from the
+clock port through buffers alone, reaching registers but no macro or partition), and its
+output net ``spare_iNN_clk`` clocks the island's two flops. The buffer stands next to that
+net's nearest pin, so that a long wire loads the spare flops and not the tree. A tree net
+gains one load at most, the stage stops on any clock net above eight loads, and a later fix
+never edits the tree. The partition has ``core_clk`` only. At the top an island within
+150 um of a ``reg_clk`` net with room takes ``reg_clk``, so that the register port's front
+end has spare flops of its own clock, and the others take ``core_clk``.
+
+A fix takes the nearest free spares of the cells that it needs
+(``scripts/nearest_spares.py``) and is made on a copy of the level's final database. Within
+an incremental global route, each spare input used leaves its tie net for the fix's net and
+each output used gets a new net. Every touched net loses its wire and is routed again by
+detailed route. No antenna diode may be added, because it would change the base layers. The
+level's final stage, stream, fill and sign-off follow, with a ``[frozen]`` check that keeps
+``base_layers``, pins and outline. A trial of this method on the partition is recorded in
+the runs index.
 
 Power
 -----

@@ -146,16 +146,27 @@ Other checks
    * - Flow stops on an unconstrained endpoint, an unmatched constraint, an illegal macro
        or an unconnected supply
      - Every flow stage; negative cases in ``tests/cases/negative``
-   * - Floorplan and scan targets
-     - ``scripts/check_floorplan.tcl``, ``scripts/check_top_floorplan.tcl``
+   * - Floorplan and scan targets, with the spare flops held to the scan flush's rules
+     - ``scripts/check_floorplan.tcl``, ``scripts/check_top_floorplan.tcl``; four negative
+       cases on the spare databases (``top_spare_*``, ``floorplan_spare_scan_enable``)
    * - IR drop and current density of the upper grid (TopMetal1, TopMetal2 and their
        vias) of the top and all four partition copies as one network, fed from the five
        taps per rail, with both levels' sign-off currents as loads (S5)
      - ``scripts/check_merged_grid.py`` (``make check-merged-grid``); a hand-worked
        fixture with five broken cases runs in CI
-   * - Scan shift through every chain, and every flop in exactly one chain
+   * - Scan shift through every chain, and every flop in exactly one chain. The spare
+       flops of the levels' spare maps are the only flops outside the chains, and each is
+       checked for its ties, its open output and its clock net
      - ``tests/scanflush`` (``make scanflush-part``, ``make scanflush-top``), on each
-       level's final netlist
+       level's final netlist with its spare map; each rule fails once in
+       ``make scanflush-cases``
+   * - Spread and count of the spare islands: every logic cell within 150 um of an
+       island's centre, but in the partition's waived port corner, which is reported
+     - ``make check-spares-part``, ``make check-spares-top`` on each level's final
+       database; both fail on a database with an island removed
+   * - The spare partition's LEF equal to release 1.1's, the abstract that the top's
+       database holds
+     - ``make check-spare-lef``
    * - Current density at 1.25 x peak against 70% of the LEF's DC limits, in every
        strap and via of one level
      - ``scripts/check_current_density.py`` (``make check-current-density``) on sign-off's
@@ -182,6 +193,13 @@ Other checks
 ``make signoff`` builds both levels, runs ``signoff`` on the partition and then on the top,
 and runs every check above on the final layouts. Its summary is in
 ``build/signoff/summary.txt``.
+
+For release 1.2 each level's sign-off runs ``[frozen]`` against its start database, keeping
+placement, pins, pin order, outline and clock tree but for the islands' clock buffers and
+spare flops, with goals on the cells added, removed (none), moved (none) and the nets
+rerouted. ``equiv`` compares each level with release 1.1's synthesized netlist, the spares
+in the final netlist. The top is built and signed off on the partition's views written
+again from the spare partition.
 
 Mutation
 --------
