@@ -663,7 +663,7 @@ Open items and estimates
 - Release 1.2 waives the partition's port corner (x 1530 to 1620 um, y 190 to 260 um)
   from the spare spread rule, since its rows are nearly full and no place with room for an
   island lies within 150 um of all of them. Its logic is reported by count and farthest
-  distance from an island. In run S1 (hand trial on release 1.1's routed databases) 21 of
+  distance from an island. In run X1 (hand trial on release 1.1's routed databases) 21 of
   its 121 logic cells lay beyond 150 um, the farthest 175.6 um from an island.
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
   activity comes from a simulation without cell delays, so glitch power is left out of it

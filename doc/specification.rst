@@ -430,7 +430,7 @@ reaches only 2 x (140 - 120) = 40 um along either edge, so islands follow each o
 The rows at the partition's port corner (x 1530 to 1620 um, y 190 to 260 um) have about 98%
 of their sites used, and no place with room for an island lies within 150 um of all of
 them. Logic in that box is waived from the spread rule and reported by count and farthest
-distance. This is a known weakness. In run S1 (hand trial on release 1.1's routed
+distance. This is a known weakness. In run X1 (hand trial on release 1.1's routed
 databases) the box held 121 logic cells, 21 beyond reach, the farthest 175.6 um away.
 
 Every spare input is on the island's tie-low net ``spare_iNN_lo`` except the flops'
@@ -443,7 +443,9 @@ The kit's fanout limit of 8 binds clock nets too, and every ungated clock leaf o
 partition already drives eight registers and can take no spare flop. Each island therefore
 has a leaf of its own. Its buffer ``spare_iNN_clkbuf`` joins the nearest ungated net of the
 island's clock tree with room for one more load (seven loads or fewer, reached from the
-clock port through buffers alone, reaching registers but no macro or partition), and its
+clock port through buffers alone, reaching registers but no macro or partition, and leading
+those registers by 0.35 ns at most at the slow corner, which leaves out the tree's delay
+chains), and its
 output net ``spare_iNN_clk`` clocks the island's two flops. The buffer stands next to that
 net's nearest pin, so that a long wire loads the spare flops and not the tree. A tree net
 gains one load at most, the stage stops on any clock net above eight loads, and a later fix
