@@ -115,12 +115,13 @@ check-spare-lef: $(srb_part_spare_VIEW_LEF) $(srb_part_VIEW_LEF)
 
 # METAL-ONLY TRIAL
 # A trial fix on a copy of release 1.2's partition, never released: the nearest free spare buffer
-# goes in front of the loads of a net with ample slack, by wiring alone. make metal-trial builds
-# it in its own folder and judges it with signoff/srb_part_metal_trial.toml, whose [frozen] keeps
-# the base layers, pins and outline.
+# goes in front of the loads of a net with ample slack, by wiring alone. The net is an inverter
+# output of the histogram update with 6.3 ns of setup and 0.70 ns of hold slack in run X1. make
+# metal-trial builds the fix in its own folder and judges it with
+# signoff/srb_part_metal_trial.toml, whose [frozen] keeps the base layers, pins and outline.
 METAL_TRIAL_OUT = $(BUILD)/srb_part_metal_trial
-METAL_TRIAL_NET ?= u_lookup/cfg_scale_q[3]
-METAL_TRIAL_DRIVER ?= u_lookup/cfg_scale_q\[3\]_reg
+METAL_TRIAL_NET ?= u_hist/_0183_
+METAL_TRIAL_DRIVER ?= u_hist/_1354_
 METAL_TRIAL_ENV = FLOW_BLOCK=srb_part FLOW_OUT=$(METAL_TRIAL_OUT) FLOW_SDC=$(srb_part_SDC) \
     FLOW_MACROS="$(srb_part_MACROS)"
 METAL_TRIAL_OPENROAD = $(METAL_TRIAL_ENV) scripts/run_stage.sh $(METAL_TRIAL_OUT) \

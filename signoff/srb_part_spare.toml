@@ -9,20 +9,21 @@ synth = "build/srb_part_eco/1_synth.v"
 odb = "build/srb_part_spare/6_final.odb"
 gds = "build/srb_part_spare/6_final_fill.gds"
 
-# Every start cell keeps its place. The spares displace only fill, and each spare flop is a new
-# sink of the clock net that it joins (build/srb_part_spare/spare_map.tsv).
+# Every start cell keeps its place and the spares displace only fill
+# (build/srb_part_spare/reports/spare_cells.txt, spare_map.tsv).
 [frozen]
 start = "build/srb_part_eco/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_i*_flop_*"]
-reason = "the spare flops join ungated clock nets of the tree as new sinks, by design of the spare islands"
+except = ["spare_i*_clkbuf", "spare_i*_flop_*"]
+reason = "each island adds a clock leaf of its own to the tree: its buffer on an ungated tree net and its two spare flops as the buffer's sinks"
 
-# The stage's own targets, from the hand trial on release 1.1's routed partition (run S1): 27
-# islands of 15 cells, nothing moved or removed, and the tie nets, the clock nets that gain a
-# spare flop and the neighbours that the router moved.
+# The stage's own targets, from the hand trial on release 1.1's routed partition (run X1): 27
+# islands of 16 cells and the antenna diode of the second routing round, nothing moved or
+# removed, and the tie and clock nets of the islands, the tree nets that gained a buffer and
+# the neighbours that the router moved.
 [[goal]]
 figure = "cells_added"
-max = 405
+max = 433
 
 [[goal]]
 figure = "cells_removed"

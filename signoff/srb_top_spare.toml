@@ -19,17 +19,20 @@ gds = "build/srb_part_spare/6_final_fill.gds"
 lib = { slow = "$part_views/srb_part_slow.lib", typical = "$part_views/srb_part_typ.lib", fast = "$part_views/srb_part_fast.lib" }
 report = "build/signoff/srb_part_spare/report.json"
 
-# The start is release 1.0's routed top, which release 1.1 kept. Every start cell keeps its place,
-# and each spare flop is a new sink of the clock net that it joins.
+# The start is release 1.0's routed top, which release 1.1 kept. Every start cell keeps its place
+# and the spares displace only fill.
 [frozen]
 start = "build/srb_top/6_final.odb"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_i*_flop_*"]
-reason = "the spare flops join ungated clock nets of the tree as new sinks, by design of the spare islands"
+except = ["spare_i*_clkbuf", "spare_i*_flop_*"]
+reason = "each island adds a clock leaf of its own to the tree: its buffer on an ungated tree net and its two spare flops as the buffer's sinks"
 
+# The stage's own targets, from the hand trial on the routed top (run X1): 43 islands of 16
+# cells, nothing moved or removed, and the tie and clock nets of the islands, the tree nets that
+# gained a buffer and the neighbours that the router moved.
 [[goal]]
 figure = "cells_added"
-max = 645
+max = 688
 
 [[goal]]
 figure = "cells_removed"
