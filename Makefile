@@ -132,6 +132,7 @@ include flow/handoff.mk
 include flow/function_eco.mk
 include flow/wire_rc.mk
 include flow/fill.mk
+include flow/spares.mk
 
 # TESTS
 # The README's test command. Each signoff run gets its own folder, since a run empties it.

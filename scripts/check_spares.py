@@ -1,0 +1,242 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_io import (DIODE_CELL, FILL_PREFIX, SPARE_MIX, SPARE_NAME, SPARE_PREFIX, InputError,  # noqa: E402
+                      centre, inside, parse_box, read_def, read_lef_macros, read_lines, read_spare_map, tie_nets)
+
+PLACE_TOLERANCE = 0.001         # um, the map's precision
+
+
+def read_plan(path):
+    """Island count and island numbers of the stage's plan report."""
+    lines = read_lines(path, "plan report")
+    match = re.match(r"^spare plan: (\d+) islands for ", lines[0] if lines else "")
+    if not match:
+        raise InputError(f"{path}: the first line does not give the plan's island count")
+    numbers = [f"{int(found.group(1)):02d}" for found in (re.match(r"^island +(\d+) at ", line) for line in lines)
+               if found]
+    if len(numbers) != int(match.group(1)) or len(set(numbers)) != len(numbers):
+        raise InputError(f"{path}: {match.group(1)} islands in the first line, {len(numbers)} island lines")
+    return numbers
+
+
+def spare_connections(spare, macro, connections):
+    """What is wrong with an unused spare's nets, and whether it is in use (an output on a net)."""
+    pins = connections.get(spare.name, {})
+    tied_output = spare.kind in ("tiehi", "tielo")
+    if not tied_output and any(pin in pins for pin in macro.outputs):
+        return [], True
+    high, low = f"spare_i{spare.island}_hi", f"spare_i{spare.island}_lo"
+    expected = {}
+    for pin in macro.inputs:
+        expected[pin] = spare.clock if pin == "CLK" else high if pin == "RESET_B" else low
+    if tied_output:
+        expected[macro.outputs[0]] = high if spare.kind == "tiehi" else low
+    problems = []
+    for pin in sorted(set(expected) | set(pins)):
+        if pin not in macro.inputs and pin not in macro.outputs:
+            continue
+        if pins.get(pin) != expected.get(pin):
+            problems.append(f"{spare.name}/{pin} on {pins.get(pin, 'no net')}, not {expected.get(pin, 'no net')}")
+    if sorted(spare.ties) != tie_nets(spare.island, spare.kind):
+        problems.append(f"{spare.name}: the map gives tie nets {','.join(spare.ties) or '-'}, "
+                        f"not {','.join(tie_nets(spare.island, spare.kind))}")
+    return problems, False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF, for sizes and pins")
+    parser.add_argument("--map", required=True)
+    parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--region", action="append", required=True, type=parse_box)
+    parser.add_argument("--waive", action="append", default=[], nargs=2, metavar=("BOX", "REASON"))
+    parser.add_argument("--islands", type=int)
+    parser.add_argument("--plan")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    lines = [f"spare check of {args.level}: {args.def_file}", f"map {args.map}"]
+    failures = []
+
+    def finish():
+        if failures:
+            lines.append("")
+            lines.extend(f"fail: {failure}" for failure in failures)
+        lines.append("SPARES FAIL" if failures else "SPARES PASS")
+        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+        with open(args.report, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+        print("\n".join(lines))
+        return 1 if failures else 0
+
+    # INPUTS
+    try:
+        if args.islands is None and args.plan is None:
+            raise InputError("give the expected island count with --islands, --plan or both")
+        waives = []
+        for box, reason in args.waive:
+            if not reason.strip():
+                raise InputError(f"the waived box {box} has no reason")
+            waives.append((parse_box(box), box, reason.strip()))
+        macros = read_lef_macros(args.lef)
+        units, components, connections = read_def(args.def_file, lambda name: name.startswith(SPARE_PREFIX))
+        spares = read_spare_map(args.map)
+        plan = read_plan(args.plan) if args.plan else None
+    except (InputError, ValueError) as error:
+        failures.append(str(error))
+        return finish()
+    if plan is not None:
+        lines.append(f"plan {args.plan}")
+
+    # CELLS
+    logic = []
+    placed_spares = {}
+    blocks = 0
+    for component in components:
+        if component.master not in macros:
+            if component.master.startswith("sg13g2_"):
+                failures.append(f"{component.name}: cell {component.master} is in no LEF given")
+            else:
+                blocks += 1
+            continue
+        if not macros[component.master].kind.startswith("CORE"):
+            blocks += 1
+            continue
+        if component.status not in ("PLACED", "FIXED"):
+            failures.append(f"{component.name} ({component.master}) is not placed")
+            continue
+        if component.name.startswith(SPARE_PREFIX):
+            placed_spares[component.name] = component
+        elif not component.master.startswith(FILL_PREFIX) and component.master != DIODE_CELL:
+            logic.append((component.name, *centre(component, macros, units)))
+    if not logic:
+        failures.append(f"{args.def_file} holds no logic cell")
+        return finish()
+
+    # MAP AGAINST DEF
+    in_use = []
+    for name, component in sorted(placed_spares.items()):
+        match = SPARE_NAME.match(name)
+        if not match or match.group(2) not in SPARE_MIX:
+            failures.append(f"{name} in the DEF breaks the spare naming")
+            continue
+        if name not in spares:
+            failures.append(f"{name} is in the DEF but not in the map")
+            continue
+        spare = spares[name]
+        if component.master != spare.cell:
+            failures.append(f"{name} is {component.master} in the DEF, {spare.cell} in the map")
+            continue
+        x, y = component.x / units, component.y / units
+        if abs(x - spare.x) > PLACE_TOLERANCE or abs(y - spare.y) > PLACE_TOLERANCE:
+            failures.append(f"{name} is at ({x:.3f}, {y:.3f}) um in the DEF, ({spare.x:.3f}, {spare.y:.3f}) in the map")
+        if (spare.clock == "-") == spare.kind.startswith("flop"):
+            failures.append(f"{name}: clock net {spare.clock} in the map")
+        problems, used = spare_connections(spare, macros[component.master], connections)
+        failures.extend(problems)
+        if used:
+            in_use.append(name)
+    for name in sorted(set(spares) - set(placed_spares)):
+        failures.append(f"{name} is in the map but not placed in the DEF")
+
+    # ISLANDS
+    islands = {}
+    for name, component in placed_spares.items():
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in SPARE_MIX:
+            islands.setdefault(match.group(1), {})[match.group(2)] = centre(component, macros, units)
+    for number, cells in sorted(islands.items()):
+        missing = [kind for kind in SPARE_MIX if kind not in cells]
+        if missing:
+            failures.append(f"island i{number} lacks {' '.join(missing)}")
+    if args.islands is not None and len(islands) != args.islands:
+        failures.append(f"{len(islands)} islands in the DEF, {args.islands} expected")
+    if plan is not None:
+        if len(islands) != len(plan):
+            failures.append(f"{len(islands)} islands in the DEF, the plan has {len(plan)}")
+        for number in plan:
+            if number not in islands:
+                failures.append(f"island i{number} of the plan has no cells in the DEF")
+        for number in sorted(set(islands) - set(plan)):
+            failures.append(f"island i{number} is in the DEF but not in the plan")
+    if not islands:
+        failures.append("no spare island in the DEF")
+        return finish()
+    numbers = sorted(islands)
+    centres = np.array([np.mean(list(islands[number].values()), axis=0) for number in numbers])
+    for number, (x, y) in zip(numbers, centres):
+        if not any(inside(box, x, y) for box in args.region):
+            failures.append(f"island i{number} has its centre at ({x:.2f}, {y:.2f}) um, outside every region")
+
+    # REACH
+    names = [name for name, _, _ in logic]
+    points = np.array([(x, y) for _, x, y in logic])
+    distances = np.abs(points[:, None, 0] - centres[None, :, 0]) + np.abs(points[:, None, 1] - centres[None, :, 1])
+    nearest = distances.min(axis=1)
+    nearest_island = distances.argmin(axis=1)
+    waived = np.zeros(len(points), dtype=bool)
+    waived_by = []
+    for box, text, reason in waives:
+        mask = np.array([inside(box, x, y) for x, y in points]) & ~waived
+        waived_by.append(mask)
+        waived |= mask
+    beyond = (nearest > args.reach) & ~waived
+    flops = np.array([place for cells in islands.values() for kind, place in cells.items() if kind.startswith("flop")])
+    if len(flops):
+        flop_distance = (np.abs(points[:, None, 0] - flops[None, :, 0])
+                         + np.abs(points[:, None, 1] - flops[None, :, 1])).min(axis=1)
+
+    # REPORT
+    lines.append("")
+    lines.append(f"islands      {len(islands)}" + (f" (plan {len(plan)})" if plan is not None else "")
+                 + (f" (expected {args.islands})" if args.islands is not None else ""))
+    lines.append(f"spare cells  {len(placed_spares)} placed, {len(spares)} in the map, {len(in_use)} in use"
+                 + (f" ({', '.join(in_use)})" if in_use else ""))
+    lines.append(f"logic cells  {len(points)}, {waived.sum()} in waived boxes; "
+                 f"macros and blocks {blocks}")
+    lines.append(f"reach        {args.reach:.1f} um from the island centre, Manhattan")
+    checked = ~waived
+    if checked.any():
+        worst = int(np.flatnonzero(checked)[np.argmax(nearest[checked])])
+        lines.append(f"farthest     {names[worst]} at ({points[worst][0]:.2f}, {points[worst][1]:.2f}) um, "
+                     f"{nearest[worst]:.1f} um from island i{numbers[nearest_island[worst]]}")
+    for (box, text, reason), mask in zip(waives, waived_by):
+        if mask.any():
+            lines.append(f"waived       {text}: {mask.sum()} logic cells, farthest {nearest[mask].max():.1f} um "
+                         f"from an island, {(nearest[mask] > args.reach).sum()} beyond reach ({reason})")
+        else:
+            lines.append(f"waived       {text}: no logic cells ({reason})")
+    if len(flops):
+        lines.append(f"spare flop   nearest to each logic cell: max {flop_distance.max():.1f} um, "
+                     f"95th percentile {np.percentile(flop_distance, 95):.1f} um, over all {len(points)}")
+    else:
+        failures.append("no spare flop in the DEF")
+    lines.append("")
+    lines.append("Each island's centre in um, its cells, the logic cells that it is the nearest island to, and")
+    lines.append("the farthest of them in um.")
+    lines.append("island  centre_x  centre_y  cells  served  farthest")
+    for index, number in enumerate(numbers):
+        served = nearest_island == index
+        lines.append(f"i{number}   {centres[index][0]:9.2f} {centres[index][1]:9.2f}  {len(islands[number]):5d}  "
+                     f"{served.sum():6d}  {nearest[served].max() if served.any() else 0.0:8.1f}")
+    if beyond.any():
+        order = np.flatnonzero(beyond)[np.argsort(-nearest[beyond])]
+        failures.append(f"{beyond.sum()} logic cells beyond {args.reach:.1f} um of every island, the farthest "
+                        f"{nearest[order[0]]:.1f} um")
+        for index in order[:10]:
+            failures.append(f"{names[index]} at ({points[index][0]:.2f}, {points[index][1]:.2f}) um, "
+                            f"{nearest[index]:.1f} um from island i{numbers[nearest_island[index]]}")
+    return finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

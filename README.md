@@ -119,7 +119,7 @@ command checks the partition's inside flat, which held 45 GB of memory and 10.6 
 | `make check-current-density`, `make check-merged-grid` | Current density of a sign-off run at 1.25 x, and IR drop and current density of the merged upper grid fed from the taps |
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x, from the sign-off outputs, into `build/power_reports/summary.txt` |
 | `make power-windows`, `make power-fast` | Each level's power check on every 1 us sub-window of its sign-off window (`build/power_windows/windows.rpt`), and power, drop and current density at the fast corner (`build/power_fast/corners.rpt`). `POWER_PART_SIGNOFF`, `POWER_TOP_SIGNOFF`, `POWER_PART_DB` and `POWER_TOP_DB` take another build's folders |
-| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF of each corner, netlists, a stand-alone SDC of each mode and corner, the top's port comparison, a manifest), only from a sign-off that passed unless `HANDOFF_REQUIRE_SIGNOFF=0`. `HANDOFF_ACCEPT_TOOL_OPEN=1` also takes an OPEN verdict whose open items are all `tool:` rows, and the manifest lists them. `HANDOFF_FROM_LEVEL` and `HANDOFF_SIGNOFF_LEVEL` take another build's folders |
+| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF of each corner, netlists, a stand-alone SDC of each mode and corner, the top's port comparison, the spare map of a level with spare islands, a manifest), only from a sign-off that passed unless `HANDOFF_REQUIRE_SIGNOFF=0`. `HANDOFF_ACCEPT_TOOL_OPEN=1` also takes an OPEN verdict whose open items are all `tool:` rows, and the manifest lists them. `HANDOFF_FROM_LEVEL` and `HANDOFF_SIGNOFF_LEVEL` take another build's folders |
 | `make handoff-sdc-compare` | Every port's slack under the hand-off SDC against the project's SDC, in sign-off's own timing sessions, into `build/handoff/work/sdc_compare.txt` |
 | `make part-fill`, `make top-fill` | Metal and Activ fill of each level's final GDS into `6_final_fill.gds`, the top's with the filled partition in place and its L drawn as prBoundary. `FILL_PART_DIR`, `FILL_TOP_DIR`, `FILL_PART_OUT` and `FILL_TOP_OUT` point them at another build |
 | `make gds-cells` | Repeated shapes in each level's filled GDS beyond the kit's own, and with `GDS_CELLS_PART_REF` and `GDS_CELLS_TOP_REF` an XOR of every layer against another stream |
@@ -129,6 +129,8 @@ command checks the partition's inside flat, which held 45 GB of memory and 10.6 
 | `make fill-timing` | Both levels extracted and timed with and without their fill, the fill as grounded wires |
 | `make flat-fill-timing` | The flat sessions of `make flat-timing` on sign-off's SPEF and on the flow's extraction of both levels without and with fill, side by side |
 | `make top-footprint-density`, `make test-footprint-density` | Each layer's density over every partition copy in the top's filled GDS and in each of the deck's windows over it, and its failing case |
+| `make check-spares-part`, `make check-spares-top` | The spare islands of a level's final DEF against its spare map and the island plan of its spare stage: every island complete, the plan's island count, every island centre in a region, and every logic cell outside the waived box within reach of an island, into `build/spares/LEVEL.rpt`. `SPARES_PART_DIR` and `SPARES_TOP_DIR` take other level folders |
+| `make nearest-spares` | The nearest free spares of each cell or kind in `SPARES_CELLS` around `SPARES_AT` (X,Y in um, or an instance), at the level in `SPARES_LEVEL` (part or top), to plan a metal-only fix |
 | `make wire-rc`, `make wire-rc-check` | The flow's wire estimates fitted to the routed extraction, and each stage timed on the old and fitted figures |
 | `make final-pictures` | Pictures of both final GDS |
 
