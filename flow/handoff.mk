@@ -1,8 +1,9 @@
 # HAND-OFF
 # make handoff writes what chip integration takes of each level into build/handoff/LEVEL: the
 # final GDS, the LEF abstract, Liberty at each corner, the final netlist with and without the
-# physical-only cells, the SPEF of each corner, a stand-alone SDC of each mode and corner, and for
-# the top a comparison of its port arcs with its sign-off figures; then a manifest of them all. It builds nothing of
+# physical-only cells, the SPEF of each corner, a stand-alone SDC of each mode and corner, the
+# spare map of a level whose folder holds one (LEVEL_spare_map.tsv), and for the top a comparison
+# of its port arcs with its sign-off figures; then a manifest of them all. It builds nothing of
 # the flow: it hands off the final databases that are there, and takes them only as sign-off
 # passed them, unless HANDOFF_REQUIRE_SIGNOFF=0. Each product reruns when the stamp of its
 # sources and scripts changes.
@@ -60,6 +61,7 @@ endif
 endif
 
 comma := ,
+HANDOFF_SPARE_NOTE = every spare cell by island, with its place in um, the tie nets on its inputs and, for a flop, its clock net
 
 # $(call handoff_level,LEVEL)
 define handoff_level
@@ -72,8 +74,10 @@ $(1)_HANDOFF_PHYSICAL = $$($(1)_HANDOFF)/$(1)_physical.v
 $(1)_HANDOFF_GDS = $$($(1)_HANDOFF)/$(1).gds
 $(1)_HANDOFF_SPEFS = $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(corner).spef)
 $(1)_HANDOFF_SDCS = $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1)_$$(mode)_$$(corner).sdc))
+$(1)_HANDOFF_SPARE_SOURCE = $$(wildcard $$(HANDOFF_FROM_$(1))/spare_map.tsv)
+$(1)_HANDOFF_SPARE_MAP = $$(if $$($(1)_HANDOFF_SPARE_SOURCE),$$($(1)_HANDOFF)/$(1)_spare_map.tsv)
 $(1)_HANDOFF_FILES = $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_LEF) $$($(1)_HANDOFF_LIBS) $$($(1)_HANDOFF_NETLIST) \
-    $$($(1)_HANDOFF_PHYSICAL) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS)
+    $$($(1)_HANDOFF_PHYSICAL) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SDCS) $$($(1)_HANDOFF_SPARE_MAP)
 
 $(1)_HANDOFF_DB = $$(HANDOFF_FROM_$(1))/6_final.odb
 $(1)_HANDOFF_SPEF_SOURCES = $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef)
@@ -91,7 +95,8 @@ $(1)_HANDOFF_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $$($(
     flow/handoff/outline_lef.py flow/handoff/check_lef.tcl $$($(1)_HANDOFF_DB) $$($(1)_HANDOFF_SPEF_SOURCES) $$($(1)_HANDOFF_KIT_LIBS) \
     $$(if $$(HANDOFF_PART_LIB_$(1)),$$(foreach corner,$(HANDOFF_CORNERS),$$(call HANDOFF_PART_LIB_$(1),$$(corner))))
 $(1)_HANDOFF_STAMP_netlist = flow/handoff/netlist.tcl $$($(1)_HANDOFF_DB)
-$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$(HANDOFF_FROM_$(1))/$(SIGNOFF_GDS) $$($(1)_HANDOFF_SPEF_SOURCES)
+$(1)_HANDOFF_STAMP_copies = flow/handoff/copy.sh $$(HANDOFF_FROM_$(1))/$(SIGNOFF_GDS) $$($(1)_HANDOFF_SPEF_SOURCES) \
+    $$($(1)_HANDOFF_SPARE_SOURCE)
 
 # VIEWS
 # One views.tcl session for each corner, from the final database and its SPEF of that corner,
@@ -128,15 +133,16 @@ $$($(1)_HANDOFF_NETLIST): $$($(1)_HANDOFF_WORK)/netlist.stamp
 $$($(1)_HANDOFF_PHYSICAL): $$($(1)_HANDOFF_NETLIST)
 
 # COPIES
-# The GDS goes last, since the rule stands for all the copies.
+# The GDS goes last, since the rule stands for all the copies. A level with spare islands also
+# hands off its spare map, which a metal-only fix is planned from.
 $$($(1)_HANDOFF_GDS): $$($(1)_HANDOFF_WORK)/copies.stamp
 	@mkdir -p $$($(1)_HANDOFF)
-	rm -f $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_SPEFS) $(HANDOFF_MANIFESTS)
+	rm -f $$($(1)_HANDOFF_GDS) $$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SPARE_MAP) $(HANDOFF_MANIFESTS)
 	flow/handoff/copy.sh \
 	    $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef $$($(1)_HANDOFF)/$(1)_$$(corner).spef) \
-	    $$(HANDOFF_FROM_$(1))/$(SIGNOFF_GDS) $$@
+	    $$($(1)_HANDOFF_SPARE_SOURCE) $$($(1)_HANDOFF_SPARE_MAP) $$(HANDOFF_FROM_$(1))/$(SIGNOFF_GDS) $$@
 
-$$($(1)_HANDOFF_SPEFS): $$($(1)_HANDOFF_GDS)
+$$($(1)_HANDOFF_SPEFS) $$($(1)_HANDOFF_SPARE_MAP): $$($(1)_HANDOFF_GDS)
 
 # MANIFEST ENTRIES
 # Each file with the sources that it was derived from, or the file that it must still be a copy
@@ -152,6 +158,8 @@ $(1)_HANDOFF_MANIFEST = \
     $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),--file $(1)/$(1)_$$(mode)_$$(corner).sdc=constraints/$(1)_$$(mode).sdc$$(comma)$$($(1)_HANDOFF_DB)$$(comma)$$(HANDOFF_FROM_$(1))/6_final_$$(corner).spef)) \
     $$(foreach corner,$(HANDOFF_CORNERS),$$(foreach lib,$$(call handoff_kit_libs,$(1),$$(corner)) \
         $$(if $$(HANDOFF_PART_LIB_$(1)),$$(call HANDOFF_PART_LIB_$(1),$$(corner))),--rests $(1)/$(1)_$$(corner).lib=$$(lib))) \
+    $$(if $$($(1)_HANDOFF_SPARE_MAP),--copy $(1)/$(1)_spare_map.tsv=$$($(1)_HANDOFF_SPARE_SOURCE) \
+        --describe '$(1)/$(1)_spare_map.tsv=$$(HANDOFF_SPARE_NOTE)') \
     --signoff $(1)=$$(HANDOFF_SIGNOFF_$(1))
 endef
 

@@ -11,7 +11,8 @@ A source under a folder given with --recorded-as DIR=NAME is looked up in sign-o
 NAME/..., for a hand-off from a build folder that sign-off knew by another path.
 
 usage: manifest.py ROOT --file REL[=SOURCE[,SOURCE...]] ... --copy REL=SOURCE ... [--rests REL=LIB ...]
-           [--signoff LEVEL=DIR ...] [--recorded-as DIR=NAME ...] [--require-signoff] --threads N
+           [--describe REL=TEXT ...] [--signoff LEVEL=DIR ...] [--recorded-as DIR=NAME ...] [--require-signoff]
+           --threads N
 """
 import argparse
 import datetime
@@ -59,6 +60,7 @@ def main():
     parser.add_argument("--file", action="append", default=[], help="REL[=SOURCE,...] relative to ROOT")
     parser.add_argument("--copy", action="append", default=[], help="REL=SOURCE: REL must be a copy of SOURCE")
     parser.add_argument("--rests", action="append", default=[], help="REL=LIB: the view REL rests on LIB")
+    parser.add_argument("--describe", action="append", default=[], help="REL=TEXT: one line on what REL holds")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=DIR of the level's sign-off run")
     parser.add_argument("--recorded-as", action="append", default=[],
                         help="DIR=NAME: sign-off recorded the files under DIR as NAME/...")
@@ -84,6 +86,7 @@ def main():
     for item in args.rests:
         rel, _, lib = item.partition("=")
         rests.setdefault(rel, []).append(lib)
+    descriptions = dict(item.split("=", 1) for item in args.describe)
     signoffs = dict(item.split("=", 1) for item in args.signoff)
     moved = [(os.path.abspath(folder), name) for folder, _, name in (item.partition("=") for item in args.recorded_as)]
 
@@ -95,6 +98,8 @@ def main():
         return os.path.relpath(source)
 
     # EXPECTED AND UNEXPECTED FILES
+    for rel in sorted(set(descriptions) - set(files)):
+        errors.append(f"a description names {rel}, which is not in the hand-off's list")
     for rel in files:
         path = os.path.join(root, rel)
         if not os.path.isfile(path):
@@ -149,6 +154,8 @@ def main():
                 if args.require_signoff:
                     errors.append(f"{os.path.relpath(source)} differs from the file that {level}'s sign-off hashed")
             entry["sources"].append(record)
+        if rel in descriptions:
+            entry["description"] = descriptions[rel]
         if rel in copies:
             entry["copy_of"] = os.path.relpath(copies[rel])
             if entry["sha256"] and entry["sha256"] != source_hashes[copies[rel]]:
@@ -216,6 +223,10 @@ def main():
                           + (f", same as {item['same_as']}" if "same_as" in item else "") + ")"
                           for item in view["rests_on"])
         lines.append(f"{view['view']}: {basis}")
+    if descriptions:
+        lines.append("")
+        lines.append("# file: what it holds")
+        lines.extend(f"{rel}: {text}" for rel, text in sorted(descriptions.items()))
     if errors:
         lines.append("")
         lines.extend(f"error: {error}" for error in errors)
