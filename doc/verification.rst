@@ -175,11 +175,6 @@ Other checks
    * - TopMetal2 spacing: 5 um where a line wider than 5 um runs beside another for more
        than 50 um, straps and collectors included
      - ``scripts/check_top_floorplan.tcl`` on the top's final database
-   * - Spare islands: every island with its full mix of cells, the spare map true to the
-       final DEF, the island count of the stage's plan, every island centre in its regions, and
-       every logic cell outside the waived box within reach of an island centre
-     - ``scripts/check_spares.py`` (``make check-spares-part``, ``make check-spares-top``) on
-       each level's final DEF; two negative cases
    * - Clock-pin slew
      - Not needed: no SDC limits the slew on clock paths, and sign-off holds every pin to
        the kit's limits

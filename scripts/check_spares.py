@@ -7,8 +7,9 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_io import (DIODE_CELL, FILL_PREFIX, SPARE_MIX, SPARE_NAME, SPARE_PREFIX, InputError,  # noqa: E402
-                      centre, inside, parse_box, read_def, read_lef_macros, read_lines, read_spare_map, tie_nets)
+from spare_io import (CLOCK_BUFFER, DIODE_CELL, FILL_PREFIX, SPARE_MIX, SPARE_NAME, SPARE_PREFIX,  # noqa: E402
+                      InputError, centre, expected_nets, inside, parse_box, read_def, read_lef_macros, read_lines,
+                      read_spare_map)
 
 PLACE_TOLERANCE = 0.001         # um, the map's precision
 
@@ -26,27 +27,27 @@ def read_plan(path):
     return numbers
 
 
-def spare_connections(spare, macro, connections):
-    """What is wrong with an unused spare's nets, and whether it is in use (an output on a net)."""
+def spare_connections(spare, macro, connections, uses):
+    """What is wrong with a spare's nets, and whether a fix has taken it (a logic spare's output on
+    a net). The nets of a spare in use are not checked."""
     pins = connections.get(spare.name, {})
-    tied_output = spare.kind in ("tiehi", "tielo")
-    if not tied_output and any(pin in pins for pin in macro.outputs):
+    driving = spare.kind in ("tiehi", "tielo", CLOCK_BUFFER)
+    if not driving and any(pin in pins for pin in macro.outputs):
         return [], True
-    high, low = f"spare_i{spare.island}_hi", f"spare_i{spare.island}_lo"
-    expected = {}
-    for pin in macro.inputs:
-        expected[pin] = spare.clock if pin == "CLK" else high if pin == "RESET_B" else low
-    if tied_output:
-        expected[macro.outputs[0]] = high if spare.kind == "tiehi" else low
+    tree_net = spare.ties[0] if spare.kind == CLOCK_BUFFER and len(spare.ties) == 1 else "?"
+    expected, ties, clock = expected_nets(spare.island, spare.kind, macro.inputs, macro.outputs, tree_net)
     problems = []
     for pin in sorted(set(expected) | set(pins)):
         if pin not in macro.inputs and pin not in macro.outputs:
             continue
         if pins.get(pin) != expected.get(pin):
             problems.append(f"{spare.name}/{pin} on {pins.get(pin, 'no net')}, not {expected.get(pin, 'no net')}")
-    if sorted(spare.ties) != tie_nets(spare.island, spare.kind):
-        problems.append(f"{spare.name}: the map gives tie nets {','.join(spare.ties) or '-'}, "
-                        f"not {','.join(tie_nets(spare.island, spare.kind))}")
+    if spare.ties != ties:
+        problems.append(f"{spare.name}: the map gives tie nets {','.join(spare.ties) or '-'}, not {','.join(ties)}")
+    if spare.clock != clock:
+        problems.append(f"{spare.name}: the map gives clock net {spare.clock}, not {clock}")
+    if spare.kind == CLOCK_BUFFER and (tree_net.startswith(SPARE_PREFIX) or uses.get(tree_net) != "CLOCK"):
+        problems.append(f"{spare.name} joins {tree_net}, which is no clock net of the tree")
     return problems, False
 
 
@@ -88,7 +89,7 @@ def main():
                 raise InputError(f"the waived box {box} has no reason")
             waives.append((parse_box(box), box, reason.strip()))
         macros = read_lef_macros(args.lef)
-        units, components, connections = read_def(args.def_file, lambda name: name.startswith(SPARE_PREFIX))
+        units, components, uses, connections = read_def(args.def_file, lambda name: name.startswith(SPARE_PREFIX))
         spares = read_spare_map(args.map)
         plan = read_plan(args.plan) if args.plan else None
     except (InputError, ValueError) as error:
@@ -139,9 +140,7 @@ def main():
         x, y = component.x / units, component.y / units
         if abs(x - spare.x) > PLACE_TOLERANCE or abs(y - spare.y) > PLACE_TOLERANCE:
             failures.append(f"{name} is at ({x:.3f}, {y:.3f}) um in the DEF, ({spare.x:.3f}, {spare.y:.3f}) in the map")
-        if (spare.clock == "-") == spare.kind.startswith("flop"):
-            failures.append(f"{name}: clock net {spare.clock} in the map")
-        problems, used = spare_connections(spare, macros[component.master], connections)
+        problems, used = spare_connections(spare, macros[component.master], connections, uses)
         failures.extend(problems)
         if used:
             in_use.append(name)
@@ -149,6 +148,7 @@ def main():
         failures.append(f"{name} is in the map but not placed in the DEF")
 
     # ISLANDS
+    # An island's centre is the mean of the centres of its cells but the clock buffer.
     islands = {}
     for name, component in placed_spares.items():
         match = SPARE_NAME.match(name)
@@ -172,7 +172,8 @@ def main():
         failures.append("no spare island in the DEF")
         return finish()
     numbers = sorted(islands)
-    centres = np.array([np.mean(list(islands[number].values()), axis=0) for number in numbers])
+    centres = np.array([np.mean([place for kind, place in islands[number].items() if kind != CLOCK_BUFFER], axis=0)
+                        for number in numbers])
     for number, (x, y) in zip(numbers, centres):
         if not any(inside(box, x, y) for box in args.region):
             failures.append(f"island i{number} has its centre at ({x:.2f}, {y:.2f}) um, outside every region")

@@ -4,8 +4,8 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from spare_io import (SPARE_PREFIX, InputError, centre, parse_point, read_def, read_lef_macros,  # noqa: E402
-                      read_spare_map)
+from spare_io import (CLOCK_BUFFER, SPARE_PREFIX, InputError, centre, parse_point, read_def,  # noqa: E402
+                      read_lef_macros, read_spare_map)
 
 
 def wanted(spare, names):
@@ -36,16 +36,16 @@ def main():
                 raise InputError(f"{spare.cell} is in no LEF given")
         used = set()
         if args.def_file:
-            units, components, connections = read_def(
+            units, components, _, connections = read_def(
                 args.def_file, lambda name: name.startswith(SPARE_PREFIX) or name == args.near)
             placed = {component.name: component for component in components}
             # A spare is in use once any pin is on a net other than its own tie nets and clock net,
-            # which an output on a net always is.
+            # which a logic spare's output on a net always is.
             for spare in spares.values():
                 own = set(spare.ties) | ({spare.clock} - {"-"})
                 if spare.name not in placed:
                     raise InputError(f"{spare.name} of the map is not in {args.def_file}")
-                if set(connections.get(spare.name, {}).values()) - own:
+                if spare.kind != CLOCK_BUFFER and set(connections.get(spare.name, {}).values()) - own:
                     used.add(spare.name)
         if args.near:
             if not args.def_file:
@@ -70,7 +70,7 @@ def main():
     for name in groups:
         found = []
         for spare in spares.values():
-            if spare.name in used or not wanted(spare, [name] if name else []):
+            if spare.kind == CLOCK_BUFFER or spare.name in used or not wanted(spare, [name] if name else []):
                 continue
             macro = macros[spare.cell]
             distance = abs(spare.x + macro.width / 2 - x) + abs(spare.y + macro.height / 2 - y)

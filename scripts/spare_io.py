@@ -18,7 +18,10 @@ SPARE_MIX = {
     "buf_0": "sg13g2_buf_1",
     "flop_0": "sg13g2_sdfrbpq_1",
     "flop_1": "sg13g2_sdfrbpq_1",
+    "clkbuf": "sg13g2_buf_4",
 }
+# The clock buffer stands by the tree net that it joins, away from its island, and serves no fix.
+CLOCK_BUFFER = "clkbuf"
 SPARE_NAME = re.compile(r"^spare_i(\d\d)_(\w+)$")
 SPARE_PREFIX = "spare_"
 FILL_PREFIX = "sg13g2_fill_"
@@ -30,15 +33,18 @@ class InputError(Exception):
     pass
 
 
-def tie_nets(island, kind):
-    """The nets that a spare's inputs (a tie cell's output) are on when it is unused."""
-    high = f"spare_i{island}_hi"
-    low = f"spare_i{island}_lo"
-    if kind == "tiehi":
-        return [high]
-    if kind.startswith("flop"):
-        return [high, low]
-    return [low]
+def expected_nets(island, kind, inputs, outputs, tree_net):
+    """The net on each signal pin of an unused spare, and the nets of its map row."""
+    high, low, clock = f"spare_i{island}_hi", f"spare_i{island}_lo", f"spare_i{island}_clk"
+    if kind == CLOCK_BUFFER:
+        pins = {pin: tree_net for pin in inputs} | {pin: clock for pin in outputs}
+        return pins, [tree_net], "-"
+    if kind in ("tiehi", "tielo"):
+        net = high if kind == "tiehi" else low
+        return {pin: net for pin in outputs}, [net], "-"
+    pins = {pin: clock if pin == "CLK" else high if pin == "RESET_B" else low for pin in inputs}
+    ties = sorted(net for pin, net in pins.items() if pin != "CLK")
+    return pins, sorted(set(ties)), clock if "CLK" in pins else "-"
 
 
 def read_lines(path, what):
@@ -146,13 +152,14 @@ def parse_component(line):
 
 
 def read_def(path, connections_of=None):
-    """Units, components and, for the instances that connections_of accepts, {instance: {pin: net}}.
-
-    Every line of COMPONENTS must parse and their number must match the section's count."""
+    """Units, components, the USE of every net and, for the instances that connections_of accepts,
+    {instance: {pin: net}}. Every line of COMPONENTS must parse and their number must match the
+    section's count."""
     lines = read_lines(path, "DEF")
     units = None
     components = []
     connections = {}
+    uses = {}
     section = None
     declared = None
     statement = []
@@ -189,6 +196,8 @@ def read_def(path, connections_of=None):
             if len(fields) < 2 or fields[0] != "-":
                 raise InputError(f"{path}:{number}: unparsed net statement ending here")
             net = fields[1]
+            use = re.search(r" \+ USE (\w+)", whole)
+            uses[net] = use.group(1) if use else "SIGNAL"
             for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
                 if connections_of(instance):
                     connections.setdefault(instance, {})[pin] = net
@@ -198,7 +207,7 @@ def read_def(path, connections_of=None):
         raise InputError(f"{path}: no COMPONENTS section")
     if section is not None:
         raise InputError(f"{path}: no END {section}")
-    return units, components, connections
+    return units, components, uses, connections
 
 
 def centre(component, macros, units):
