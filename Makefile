@@ -193,7 +193,8 @@ test-early: test-flow
 # The flat timing, clock and hand-off SDC cases need both levels' sign-off outputs, so make signoff
 # runs them.
 NEGATIVE_SIGNOFF_CASES = flat_missing_spef flat_short_period flat_unannotated_net clock_tight_window \
-    handoff_sdc_offset top_spare_output top_spare_scan_enable top_spare_unmapped floorplan_spare_scan_enable
+    handoff_sdc_offset top_spare_output top_spare_scan_enable top_spare_unmapped floorplan_spare_scan_enable \
+    spares_island_removed spares_top_island_removed spares_map_stale
 NEGATIVE_CASES = $(filter-out $(NEGATIVE_SIGNOFF_CASES),$(basename $(notdir $(wildcard tests/cases/negative/*.case))))
 
 test-negative:

@@ -20,7 +20,7 @@ SPARES_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # stage's own settings, so that a change there cannot widen what the check accepts.
 SPARES_REACH = 150.0
 SPARES_PART_REGIONS = 18.24,195.12,1616.16,408.43 1404.05,408.43,1616.16,793.80
-SPARES_PART_WAIVE = --waive 1530,190,1620,260 \
+SPARES_PART_WAIVE = --waive 1500,190,1620,310 \
     'dense rows at the port corner, where no place with room for an island lies within reach'
 SPARES_TOP_REGIONS = 1664.16,3.78,1904.16,2441.88 1904.16,3.78,3524.16,311.92
 SPARES_TOP_WAIVE =

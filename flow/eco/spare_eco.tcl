@@ -216,7 +216,7 @@ set spare_clock_buffer sg13g2_buf_4
 set spare_plan_margin 10.0
 set plan_file $reports/spare_plan.txt
 set cells_file $reports/spare_places.txt
-set plan_args [list --cells $cells_file --layout $layout_file --leaves $reports/spare_leaves.txt --reach [expr {$spare_reach - $spare_plan_margin}] \
+set plan_args [list --cells $cells_file --layout $layout_file --leaves $reports/spare_leaves.txt --reach [expr {$spare_reach - $spare_plan_margin}] --limit $spare_reach \
     --max-loads $spare_leaf_loads --max-lead $spare_max_lead --plan $plan_file --report $reports/spare_plan.rpt]
 foreach box $spare_regions {
     lappend plan_args --region [join $box ,]

@@ -17,6 +17,7 @@ FLOP_WIDTH = 16.8
 CANDIDATE_STEP = 10.0           # um
 BIN = 10.0                      # um, logic is counted in square bins
 FANOUT_LIMIT = 8                # the kit's, clock nets too
+MAX_ADDED_ISLANDS = 20
 LATTICE_STEP = 20.0             # um between the lattice offsets tried
 
 
@@ -113,7 +114,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True)
     parser.add_argument("--leaves", required=True)
-    parser.add_argument("--reach", type=float, required=True)
+    parser.add_argument("--reach", type=float, required=True, help="the plan's reach, short of the limit")
+    parser.add_argument("--limit", type=float, required=True, help="the reach that placed islands must keep")
     parser.add_argument("--max-loads", type=int, required=True)
     parser.add_argument("--max-lead", type=float, required=True)
     parser.add_argument("--region", action="append", default=[], type=parse_box)
@@ -243,12 +245,52 @@ def main():
     if "clkbuf" not in widths:
         raise ValueError("no width for the island's clock buffer (clkbuf)")
     places = []
-    for island, index in enumerate(chosen):
+
+    def place_island(island, index):
         x, y = centres[index]
         for kind, width in sorted(widths.items(), key=lambda item: -item[1]):
             if kind != "clkbuf":
                 left, row_y, distance = take_run(runs, width, x, y, f"{kind} of island {island}")
                 places.append((island, kind, left, row_y, distance))
+
+    def placed_centre(island):
+        points = [(left + widths[kind] / 2, row_y + ROW_HEIGHT / 2) for number, kind, left, row_y, _ in places
+                  if number == island and kind != "clkbuf" and not kind.startswith("flop")]
+        return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+    for island, index in enumerate(chosen):
+        place_island(island, index)
+
+    # REACH FROM THE PLACED CELLS
+    # An island's centre is the mean of its placed gates and ties. Its flops need a free run of
+    # 16.8 um, which the densest rows lack, so they can stand well away and are measured apart.
+    # Logic left beyond the limit gets another island, until none is.
+    waived = np.zeros(len(middle_x), dtype=bool)
+    for x0, y0, x1, y1 in args.waive:
+        waived |= (middle_x >= x0) & (middle_x <= x1) & (middle_y >= y0) & (middle_y <= y1)
+    cell_keys = np.stack([np.floor(middle_x / BIN), np.floor(middle_y / BIN)], axis=1)
+    for _ in range(MAX_ADDED_ISLANDS + 1):
+        island_xy = np.array([placed_centre(island) for island in range(len(chosen))])
+        nearest = np.full(len(middle_x), np.inf)
+        for x, y in island_xy:
+            nearest = np.minimum(nearest, np.abs(middle_x - x) + np.abs(middle_y - y))
+        beyond = (nearest > args.limit) & ~waived
+        if not beyond.any():
+            break
+        beyond_keys = {tuple(key) for key in cell_keys[beyond]}
+        mask = np.array([tuple(key) in beyond_keys for key in keys])
+        gains = covered_by[:, mask].sum(axis=1)
+        gains[chosen] = 0
+        best = int(np.lexsort((-free_area, -gains, tiers))[0])
+        if gains[best] == 0:
+            best = int(np.lexsort((-free_area, -gains))[0])
+        if gains[best] == 0:
+            raise ValueError(f"a logic cell lies {nearest[beyond].max():.1f} um from the nearest placed island, "
+                             "and no place with room reaches it")
+        chosen.append(best)
+        place_island(len(chosen) - 1, best)
+    else:
+        raise ValueError(f"logic is still beyond {args.limit:.0f} um after {MAX_ADDED_ISLANDS} added islands")
 
     # CLOCK NETS
     # Each island's clock buffer joins the nearest ungated net of its island's clock tree with room
@@ -292,19 +334,6 @@ def main():
         places.append((island, "clkbuf", left, row_y, abs(left - x) + abs(row_y - y)))
         rows.append((island, x, y, net, source, distance, free_area[index], tiers[index]))
 
-    # EXACT REACH
-    # Each logic cell's Manhattan distance to the nearest island centre.
-    island_xy = np.array([centres[index] for index in chosen])
-    nearest = np.full(len(middle_x), np.inf)
-    for x, y in island_xy:
-        nearest = np.minimum(nearest, np.abs(middle_x - x) + np.abs(middle_y - y))
-    waived = np.zeros(len(middle_x), dtype=bool)
-    for x0, y0, x1, y1 in args.waive:
-        waived |= (middle_x >= x0) & (middle_x <= x1) & (middle_y >= y0) & (middle_y <= y1)
-    beyond = (nearest > args.reach) & ~waived
-    if beyond.any():
-        raise ValueError(f"a logic cell lies {nearest[beyond].max():.1f} um from the nearest island")
-
     with open(args.cells, "w") as handle:
         for island, kind, left, row_y, distance in places:
             handle.write(f"{island} {kind} {left:.3f} {row_y:.3f} {distance:.1f}\n")
@@ -313,11 +342,12 @@ def main():
         for island, x, y, net, *_ in rows:
             handle.write(f"{island} {x:.3f} {y:.3f} {net}\n")
     with open(args.report, "w") as handle:
-        handle.write(f"spare plan: {len(rows)} islands for {len(middle_x)} logic cells, reach {args.reach:.0f} um, "
-                     f"farthest logic cell {nearest[~waived].max():.1f} um from an island\n")
+        handle.write(f"spare plan: {len(rows)} islands for {len(middle_x)} logic cells, planned to {args.reach:.0f} um, "
+                     f"farthest logic cell {nearest[~waived].max():.1f} um from a placed island's centre "
+                     f"(limit {args.limit:.0f} um)\n")
         if waived.any():
             handle.write(f"spare plan: {waived.sum()} logic cells in waived areas, "
-                         f"{(nearest[waived] > args.reach).sum()} of them beyond reach, "
+                         f"{(nearest[waived] > args.limit).sum()} of them beyond the limit, "
                          f"the farthest {nearest[waived].max():.1f} um from an island\n")
         handle.write(f"spare plan: {len(candidates)} candidate centres with room, {len(nets)} clock nets with room\n")
         for island, x, y, net, clock, distance, free, tier in rows:
