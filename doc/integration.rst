@@ -660,11 +660,10 @@ Open items and estimates
   1.1's GDS are filled (section Fill and density).
 - Release 1.0's GDS of both levels hold repeated shapes, exact copies that change no
   geometry, in the cells that two of the streamed files define (section Cell definitions).
-- Release 1.2 waives the partition's port corner (x 1530 to 1620 um, y 190 to 260 um)
-  from the spare spread rule, since its rows are nearly full and no place with room for an
-  island lies within 150 um of all of them. Its logic is reported by count and farthest
-  distance from an island. In run X1 (hand trial on release 1.1's routed databases) 21 of
-  its 121 logic cells lay beyond 150 um, the farthest 175.6 um from an island.
+- Release 1.2 waives the partition's port corner (x 1500 to 1620 um, y 190 to 310 um)
+  from the spare spread rule, since its rows are 98.5% full and an island planned near them
+  cannot keep its cells close. Its logic is reported by count and farthest distance from an
+  island in ``make check-spares-part`` and in the release run record.
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
   activity comes from a simulation without cell delays, so glitch power is left out of it
   and of the IR and current-density figures at 1.25 x.

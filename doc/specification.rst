@@ -414,8 +414,10 @@ the RTL are those of release 1.1. Each island holds a clock buffer (``sg13g2_buf
 Instances are named ``spare_iNN_<kind>`` (``spare_i04_nand2_1``, ``spare_i04_flop_0``).
 
 Every logic cell (every placed standard cell but fill, antenna diodes and spares) must lie
-within 150 um Manhattan of an island's centre. The island plan works to 140 um to allow for
-the spread of an island's cells about its centre. In the partition islands stand in the
+within 150 um Manhattan of an island's centre, the mean of its placed gates and ties. The
+island plan works to 140 um and then measures reach from the placed cells, adding islands
+where logic is left beyond 150 um. The flops need a free run of 16.8 um, which the densest
+rows lack, so they can stand farther off, and their distance to the logic is reported apart. In the partition islands stand in the
 logic band between the macro strips (x 18.24 to 1616.16 um, y 195.12 to 408.43 um) and in
 the strip beside the histograms (x 1404.05 to 1616.16 um, y 408.43 to 793.80 um). At the
 top they stand in the spine (x 1664.16 to 1904.16 um, full height) and in block T
@@ -427,11 +429,11 @@ needs more islands than its area suggests. A disc of 140 um centred in the 240 u
 reaches only 2 x (140 - 120) = 40 um along either edge, so islands follow each other every
 40 um in one file, or every 80 um in two staggered files.
 
-The rows at the partition's port corner (x 1530 to 1620 um, y 190 to 260 um) have about 98%
-of their sites used, and no place with room for an island lies within 150 um of all of
-them. Logic in that box is waived from the spread rule and reported by count and farthest
-distance. This is a known weakness. In run X1 (hand trial on release 1.1's routed
-databases) the box held 121 logic cells, 21 beyond reach, the farthest 175.6 um away.
+The rows at the partition's port corner (x 1500 to 1620 um, y 190 to 310 um) have 98.5% of
+their sites used. An island planned near them finds no room for its cells there, and its
+placed centre moves 50 um or more away. Logic in that box is waived from the spread rule and
+reported by count and farthest distance. This is a known weakness, and the release run
+record gives its figures.
 
 Every spare input is on the island's tie-low net ``spare_iNN_lo`` except the flops'
 ``RESET_B``, which is on the tie-high net ``spare_iNN_hi``, so data, scan input, scan

@@ -148,7 +148,8 @@ def main():
         failures.append(f"{name} is in the map but not placed in the DEF")
 
     # ISLANDS
-    # An island's centre is the mean of the centres of its cells but the clock buffer.
+    # An island's centre is the mean of the centres of its gates and ties. The clock buffer stands by
+    # its tree net, and the flops, which need a long free run, are measured apart.
     islands = {}
     for name, component in placed_spares.items():
         match = SPARE_NAME.match(name)
@@ -172,7 +173,8 @@ def main():
         failures.append("no spare island in the DEF")
         return finish()
     numbers = sorted(islands)
-    centres = np.array([np.mean([place for kind, place in islands[number].items() if kind != CLOCK_BUFFER], axis=0)
+    centres = np.array([np.mean([place for kind, place in islands[number].items()
+                                 if kind != CLOCK_BUFFER and not kind.startswith("flop")], axis=0)
                         for number in numbers])
     for number, (x, y) in zip(numbers, centres):
         if not any(inside(box, x, y) for box in args.region):
