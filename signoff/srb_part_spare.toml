@@ -17,13 +17,12 @@ keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_i*_clkbuf", "spare_i*_flop_*"]
 reason = "each island adds a clock leaf of its own to the tree: its buffer on an ungated tree net and its two spare flops as the buffer's sinks"
 
-# The stage's own targets, from the hand trial on release 1.1's routed partition (run X1): 27
-# islands of 16 cells and the antenna diode of the second routing round, nothing moved or
-# removed, and the tie and clock nets of the islands, the tree nets that gained a buffer and
-# the neighbours that the router moved.
+# The stage's own targets, from the hand trial on release 1.1's routed partition (run X1): 26
+# islands of 16 cells, nothing moved or removed, and 257 nets rerouted: the islands' tie and
+# clock nets, the tree nets that gained a buffer and the neighbours that the router moved.
 [[goal]]
 figure = "cells_added"
-max = 433
+max = 416
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +34,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 257
 
 # The partition's fill is judged in the top's density run, as for release 1.1 (srb_part_eco.toml).
 

@@ -28,8 +28,10 @@ except = ["spare_i*_clkbuf", "spare_i*_flop_*"]
 reason = "each island adds a clock leaf of its own to the tree: its buffer on an ungated tree net and its two spare flops as the buffer's sinks"
 
 # The stage's own targets, from the hand trial on the routed top (run X1): 43 islands of 16
-# cells, nothing moved or removed, and the tie and clock nets of the islands, the tree nets that
-# gained a buffer and the neighbours that the router moved.
+# cells, nothing moved or removed, and 370 nets with new or changed wires in the flow's own
+# comparison of the DEFs (the partition's 257 by sign-off's count against 258 there): the
+# islands' tie and clock nets, the tree nets that gained a buffer and the neighbours that the
+# router moved.
 [[goal]]
 figure = "cells_added"
 max = 688
@@ -44,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 370
 
 # The GDS carries metal and Activ fill in the level's own free area (make part-fill, top-fill), so
 # the kit's density rules are judged.
