@@ -13,7 +13,20 @@ SPARE_PART_OPENROAD = $(SPARE_PART_ENV) scripts/run_stage.sh $(srb_part_spare_OU
     $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 SPARE_PART_START = $(srb_part_eco_OUT)/6_final.odb
 SPARE_PART_START_SPEFS = $(srb_part_eco_OUT)/6_final_slow.spef $(srb_part_eco_OUT)/6_final_fast.spef
-SPARE_STAGE = flow/eco/spare_eco.tcl flow/eco/spare_plan.py flow/lib/routing.tcl flow/lib/parasitics.tcl
+SPARE_STAGE = flow/eco/spare_eco.tcl flow/eco/spare_plan.py flow/eco/spare_reroute.tcl flow/eco/split_nets.py \
+    flow/lib/routing.tcl flow/lib/parasitics.tcl
+
+# $(call spare_split_nets,OUT,OPENROAD): a net whose extraction falls into pieces is routed again,
+# up to three times, and the stage fails if one is left.
+define spare_split_nets
+	for round in 1 2 3 4; do \
+	    split=$$(python3 flow/eco/split_nets.py $(1)/5_6_spare_typ.spef) || exit 1; \
+	    test -z "$$split" && break; \
+	    test $$round -lt 4 || { echo "spare: nets still split after three rounds: $$split"; exit 1; }; \
+	    echo "spare: extraction split $$split, routed again"; \
+	    FLOW_REROUTE_NETS="$$split" $(2) flow/eco/spare_reroute.tcl || exit 1; \
+	done
+endef
 
 # Each stage's stamp hashes its scripts and the content of the start that it reads.
 $(srb_part_spare_OUT)/%.stamp: FORCE | $(SPARE_PART_START)
@@ -28,12 +41,15 @@ SPARE_PART_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $(srb_p
 
 $(srb_part_spare_OUT)/5_6_spare.odb: $(srb_part_spare_OUT)/spare.stamp $(SPARE_PART_START)
 	FLOW_SPARE_START=$(SPARE_PART_START) $(SPARE_PART_OPENROAD) flow/srb_part/spare.tcl
+	$(call spare_split_nets,$(srb_part_spare_OUT),$(SPARE_PART_OPENROAD))
 
 # The final stage is the partition's own, and reads the stage before it under that stage's name.
 $(srb_part_spare_OUT)/6_final.odb: $(srb_part_spare_OUT)/final.stamp $(srb_part_spare_OUT)/5_6_spare.odb
 	ln -sf 5_6_spare.odb $(srb_part_spare_OUT)/5_4_slew_eco.odb
 	cp $(srb_part_eco_OUT)/scan_chains.txt $(srb_part_spare_OUT)/scan_chains.txt
 	$(SPARE_PART_OPENROAD) flow/srb_part/final.tcl
+	split=$$(python3 flow/eco/split_nets.py $(srb_part_spare_OUT)/6_final_typ.spef) && test -z "$$split" \
+	    || { echo "spare: extraction of the final partition splits $$split"; exit 1; }
 	python3 flow/eco/wire_changes.py $(srb_part_eco_OUT)/6_final.def $(srb_part_spare_OUT)/6_final.def \
 	    --report $(srb_part_spare_OUT)/reports/spare_wires.txt
 
@@ -84,11 +100,14 @@ SPARE_TOP_STAMP_gds = scripts/stream_gds.py $(KIT_MAP) $(SPARE_TOP_LEFS)
 
 $(srb_top_spare_OUT)/5_6_spare.odb: $(srb_top_spare_OUT)/spare.stamp $(SPARE_TOP_START) $(srb_part_spare_VIEW_LEF)
 	FLOW_SPARE_START=$(SPARE_TOP_START) $(SPARE_TOP_OPENROAD) flow/srb_top/spare.tcl
+	$(call spare_split_nets,$(srb_top_spare_OUT),$(SPARE_TOP_OPENROAD))
 
 $(srb_top_spare_OUT)/6_final.odb: $(srb_top_spare_OUT)/final.stamp $(srb_top_spare_OUT)/5_6_spare.odb
 	ln -sf 5_6_spare.odb $(srb_top_spare_OUT)/5_3_repair.odb
 	cp $(srb_top_OUT)/scan_chains.txt $(srb_top_spare_OUT)/scan_chains.txt
 	$(SPARE_TOP_OPENROAD) flow/srb_top/final.tcl
+	split=$$(python3 flow/eco/split_nets.py $(srb_top_spare_OUT)/6_final_typ.spef) && test -z "$$split" \
+	    || { echo "spare: extraction of the final top splits $$split"; exit 1; }
 	python3 flow/eco/wire_changes.py $(srb_top_OUT)/6_final.def $(srb_top_spare_OUT)/6_final.def \
 	    --report $(srb_top_spare_OUT)/reports/spare_wires.txt
 

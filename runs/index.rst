@@ -399,6 +399,36 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 39 markers, all on ``tool:`` rows
      - 8.63
+   * - X1
+     - ``srb_part_spare``
+     - commits 4120e95 to ca4a5f7 on R3's databases: spare islands by ECO, hand trial
+     - full sign-off: SIGNOFF PASS after the goals were set from its first run
+     - +0.252
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.29
+   * - X1
+     - ``srb_top_spare``
+     - the same trial, on X1's spare partition
+     - spare stage, fill and the own spare checks; sign-off in the run record
+     - +0.461
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 8.63
+   * - M1
+     - ``srb_part_metal_trial``
+     - commit ca4a5f7 on X1's partition: a spare buffer wired in, metal only
+     - ``--only logic,routing,decks``: all nine checks pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 1.29
 
 Records
 -------
@@ -447,3 +477,5 @@ Records
   above the 0.05 ns aim.
 - `Release 1.1 sign-off (run R3) <release_1_1_signoff.rst>`_: R3, release 1.1's release run
   from a fresh clone, its hand-off, power reports and ``--release`` runs.
+- `Release 1.2 spare cells (runs X1 and M1) <release_1_2_spares.rst>`_: X1, the hand trial of the spare stage on release 1.1's
+  routed databases and how its plan came about, and M1, a metal-only fix on X1's partition.
