@@ -81,6 +81,13 @@ Results
 The 627 um clock wire at the top belongs to an island at the east end of block T, whose
 nearest ``reg_clk`` net with room lies at x 2822 um. It loads only the island's two flops.
 
+The top's sign-off on X1 failed ``parasitics`` on one net, the tie net ``spare_i41_lo``,
+whose extraction fell into two pieces of 29 and 25 nodes although the router counted it
+connected and ``routing`` passed. The flow's own extraction split it the same way. The stage
+now looks for such nets in its SPEF (``flow/eco/split_nets.py``, which found this one) and
+routes them again on the saved database. One round joined the net in 131 s, and no other net
+of the top's SPEF was split.
+
 The spare partition's LEF equals release 1.1's (``make check-spare-lef``). The scan flush of
 both netlists passed with the spare maps, and the top's floorplan check accepted the 86 spare
 flops of the top. ``make check-spares-part`` and ``make check-spares-top`` passed.

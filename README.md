@@ -111,6 +111,9 @@ command checks the partition's inside flat, which held 45 GB of memory and 10.6 
 | `make part-place`, `make top-place` | One level's flow through detailed placement |
 | `make eco-src`, `make eco-part`, `make eco-part-views`, `make eco-top` | The patched sources, the ECO partition to GDS, its views, and the top streamed with it |
 | `make check-top-kept` | The ECO top's database against release 1.0's, byte for byte |
+| `make spare-part`, `make spare-part-views`, `make spare-top` | Release 1.2's spare islands inserted into release 1.1's routed partition and into the routed top, each to its GDS, with the spare partition's LEF and Liberty |
+| `make check-spare-lef` | The spare partition's LEF against release 1.1's, which the top's database holds |
+| `make metal-trial` | A metal-only trial fix on a copy of release 1.2's partition, judged with `signoff/srb_part_metal_trial.toml` (run M1) |
 | `make check-floorplan`, `make check-top` | Floorplan and scan targets of the partition or top database (TopMetal2 spacing at the top) |
 | `make top-channel`, `make top-detours` | The top's global route with the event channel's overflow, and the nets that it detours |
 | `make test-model`, `make test-xreset` | The reference model against its hand-worked cases, and the four-state reset simulation |
