@@ -395,7 +395,8 @@ the second review's S1 to S5.
        that the map gives. Any other flop left out still fails.
      - ``make scanflush-cases`` (each rule fails once); the negative cases
        ``top_spare_output``, ``top_spare_scan_enable``, ``top_spare_unmapped`` and
-       ``floorplan_spare_scan_enable``; both flushes in ``make signoff``
+       ``floorplan_spare_scan_enable``; both flushes in ``make signoff``, which passed in
+       run R4 with 52 spare flops accepted in the partition and 294 at the top
    * - S2
      - Every ungated clock leaf of the partition already drives eight registers, the kit's
        fanout limit, so a spare flop on a leaf breaks the fanout of eight.
@@ -406,7 +407,8 @@ the second review's S1 to S5.
        loads, and a later fix never edits the tree.
      - Sign-off's ``electrical`` check (the fanout of 8 on clock nets too) and ``[frozen]``
        with ``clock_tree``, in ``make signoff``; the stage's clock report gives the arrivals
-       below each tree net that gained a buffer, before and after
+       below each tree net that gained a buffer, before and after. Both passed in run R4,
+       where no register moved by more than 0.032 ns
    * - S3
      - The spread rule (every logic cell within 150 um of an island) needs islands in
        every region that holds logic. An island left out, or a region without islands,
@@ -417,12 +419,13 @@ the second review's S1 to S5.
        partition's port corner, where no place with room lies within reach, is waived and
        reported by count and farthest distance, and stays a listed weakness.
      - ``make check-spares-part`` and ``make check-spares-top`` on each final database,
-       which fail on a database with an island removed
+       which fail on a database with an island removed; both passed in run R4 (26 and 43
+       islands)
    * - S4
      - No spare flop in the register port's clock domain, so a fix in the ``reg_clk``
        front end would have no flop of its clock.
      - Moderate
      - At the top an island within 150 um of a ``reg_clk`` net with room takes its clock
        from ``reg_clk``. The other islands take ``core_clk``.
-     - The clock column of the top's spare map. No check yet fails on a top without
-       ``reg_clk`` spare flops.
+     - The clock column of the top's spare map: 7 of the top's 43 islands on ``reg_clk`` in
+       run R4. No check yet fails on a top without ``reg_clk`` spare flops.

@@ -421,6 +421,31 @@ sign-off, run R3). Its manifest names both verdicts and each open row. Its GDS a
   port references above stand for release 1.1.
 - The LEF abstracts of both levels are unchanged.
 
+Views of release 1.2
+--------------------
+
+Release 1.2 adds spare islands inside both levels and keeps their ports, pins, outline and
+clock trees (section Spare cells and metal-only fixes). Its hand-off is run R4's (commit
+a9054c7), written with ``HANDOFF_ACCEPT_TOOL_OPEN=1``, since the partition's sign-off says
+PASS and the top's says OPEN on the ``tool:`` rows of the notch-edge density windows alone
+(run record Release 1.2 sign-off, run R4). Against release 1.1's hand-off (run R3):
+
+- The LEF abstracts of both levels are unchanged, byte for byte.
+- The Liberty views keep every pin and arc. The partition's port arcs move by at most 18 ps
+  at the slow corner and 7 ps at the fast one. Its clock-tree arcs move most (98 ps, the
+  earliest arrival at the slow corner), since a spare flop on its own clock leaf is now the
+  earliest or latest sink. The spare flops drive nothing, so no port path runs through them.
+- The top's largest port change is at ``reg_wdata[24]``, whose setup arc grew and hold arc
+  shrank by 97 ps at the slow corner. Its path to ``u_reg_port/capture_wdata[24]_reg`` keeps
+  its wires, but its 260 um input net (``net6496``, driven by a ``sg13g2_buf_1``) now runs
+  beside wires that the spare stage added or routed again, and its capacitance in the flow's
+  slow extraction rose from 43.3 fF to 59.5 fF. Sign-off's hold at that register went from
+  +0.641 ns to +0.733 ns, and the port's setup budget is 18 ns. The top's
+  ``max_clock_tree_path`` of ``reg_clk`` grew by 213 ps at the slow corner, from the spare
+  flops of its islands.
+- The mean clock arrivals in the hand-off SDC move by 3.2 ps (partition) and 3.5 ps (top,
+  ``core_clk``) at the slow corner, and by 1.2 and 2.0 ps at the fast one.
+
 Fill and density
 ----------------
 
@@ -660,6 +685,11 @@ Open items and estimates
   1.1's GDS are filled (section Fill and density).
 - Release 1.0's GDS of both levels hold repeated shapes, exact copies that change no
   geometry, in the cells that two of the streamed files define (section Cell definitions).
+- Release 1.2's partition is signed off, and its top is not. In run R4 the partition ended
+  SIGNOFF PASS and passed ``signoff run --release``. The top ended SIGNOFF OPEN on the
+  ``tool:`` rows of the density windows on the notch's edge alone (``make
+  top-density-windows`` stands in), and its ``--release`` fails on them alone (run record
+  Release 1.2 sign-off, run R4).
 - Release 1.2 waives the partition's port corner (x 1500 to 1620 um, y 190 to 310 um)
   from the spare spread rule, since its rows are 98.5% full and an island planned near them
   cannot keep its cells close. Its logic is reported by count and farthest distance from an

@@ -429,6 +429,28 @@ top's bounding box; the L itself is 75% of it).
      - 0
      - 0
      - 1.29
+   * - R4
+     - ``srb_part_spare``
+     - commit a9054c7, fresh clone, empty build folder, release 1.2's release run; start
+       databases equal R3's, spare database equal X1's, byte for byte
+     - full sign-off: SIGNOFF PASS; ``--release`` PASS
+     - +0.252
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1.29
+   * - R4
+     - ``srb_top_spare``
+     - the same run
+     - full sign-off: OPEN on the notch-edge density rows (``tool:``) alone; hand-off
+       written; own checks all pass; ``--release`` fails on those rows alone
+     - +0.637
+     - 0
+     - +0.066
+     - 0
+     - 39 markers, all on ``tool:`` rows
+     - 8.63
 
 Records
 -------
@@ -479,3 +501,6 @@ Records
   from a fresh clone, its hand-off, power reports and ``--release`` runs.
 - `Release 1.2 spare cells (runs X1 and M1) <release_1_2_spares.rst>`_: X1, the hand trial of the spare stage on release 1.1's
   routed databases and how its plan came about, and M1, a metal-only fix on X1's partition.
+- `Release 1.2 sign-off (run R4) <release_1_2_signoff.rst>`_: R4, release 1.2's release run
+  from a fresh clone, each figure beside release 1.1's, its flat timing with fill, hand-off,
+  power reports and ``--release`` runs.

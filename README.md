@@ -8,89 +8,93 @@ and thresholds through a register port and reads both sinograms out as one 64-bi
 The block is one L-shaped top, `srb_top`, with four identical hardened partitions,
 `srb_part`, each holding four SRAM macros.
 
-<img src="runs/images/srb_top_1_1_final.png" alt="Top level, final GDS of release 1.1" width="480">
+<img src="runs/images/srb_top_1_2_final.png" alt="Top level, final GDS of release 1.2" width="480">
 
-The top's filled GDS of release 1.1 (run R3): `u_part0`, `u_part2` and `u_part3` in the west
-column, the spine east of it, `u_part1` above block T, and the notch for the chip's TDC array
-left empty.
+The top's filled GDS of release 1.2 (run R4): `u_part0`, `u_part2` and `u_part3` in the west
+column, the spine, `u_part1` above block T, and the notch for the chip's TDC array empty.
 
-## Release 1.1 status
+## Release 1.2 status
 
-Release 1.1 counts a mixed pair in the scatter window (Ouarza-SRB interface, Pair
-classification). Its one release run is R3, `make signoff THREADS=4 SIGNOFF_FLAGS=--record`
-in a fresh clone of commit 9b03d4b with an empty build folder
-([Release 1.1 sign-off (run R3)](runs/release_1_1_signoff.rst)). **The partition is signed
-off. The top is not**: it ends SIGNOFF OPEN on three `tool:` rows alone, each with its own
-check standing in. Every figure below is R3's.
+Release 1.2 is release 1.1's function with islands of spare cells in both levels, put in by
+a scripted ECO stage on release 1.1's routed databases, so that a later logic fix needs only
+new metal layers (Ouarza-SRB specification, Spare cells). Its one release run is R4, `make
+signoff THREADS=4 SIGNOFF_FLAGS=--record` in a fresh clone of commit a9054c7 with an empty
+build folder ([Release 1.2 sign-off (run R4)](runs/release_1_2_signoff.rst)). **The
+partition is signed off. The top is not**: it ends SIGNOFF OPEN on the `tool:` rows of the
+density windows on the notch's edge alone, with its own check standing in. Every figure below
+is R4's.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` PASS | SIGNOFF OPEN on `frozen` and `drc` (`tool:` rows), 29 passed; `--release` fails on the same rows |
-| ECO goals | cells added <= 7, removed <= 6, moved 0, nets rerouted <= 33 | 7, 6, 0, 33 | |
-| Setup (slow, OCV) and hold (slow, fast) | slack >= 0 at 9.708 ns | +0.253 ns, +0.035 ns | +0.655 ns, +0.062 ns |
-| Flat timing, every corner and mode | slack >= 0, aim 0.05 ns | | setup +0.211 ns, hold +0.072 ns; with both levels' fill +0.175 ns and +0.072 ns |
-| Power at the peak workload (acquisition window of `test=workload`) | | 22.97 mW | 105.5 mW |
-| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.313% |
-| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.862% (`u_part1`, VDD) | upper grid 0.450% and 0.455% |
-| Current density at 1.25 x | < 70% of the DC limit | 36.51% | 27.11% |
-| Density of the filled GDS | the kit's rules | judged at the top, with every copy in place | every global rule; windows on the notch's edge 29.68% or more over their part on the L |
-| Cells defined once in the GDS | | only the kit's own repeated shapes | only the kit's own, and 2 in the top's DEF |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` PASS | SIGNOFF OPEN on `drc` (`tool:` rows), 30 passed; `--release` fails on the same rows alone |
+| Spare-stage goals (set from hand trial X1) | cells added, removed 0, moved 0, nets rerouted | 416, 0, 0, 257 (goals 416, 0, 0, 257) | 688, 0, 0, 370 (goals 688, 0, 0, 370) |
+| Setup (slow, OCV) and hold (all corners and modes) | slack >= 0 at 9.708 ns | +0.252 ns, +0.033 ns | +0.637 ns, +0.066 ns |
+| Flat timing, every corner and mode | slack >= 0, aim 0.05 ns | | setup +0.210 ns, hold +0.072 ns; with both levels' fill +0.174 ns and +0.072 ns |
+| Power at the peak workload (acquisition window of `test=workload`) | | 23.42 mW | 107.90 mW |
+| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.318% |
+| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.870% (`u_part1`, VDD) | upper grid 0.459% and 0.464% |
+| Current density at 1.25 x | < 70% of the DC limit | 36.48% | 27.11% |
+| Spare islands, cells | every logic cell within 150 um of an island | 26, 416; farthest 149.3 um outside a waived port corner | 43, 688; farthest 134.4 um |
+| Density of the filled GDS | the kit's rules | judged at the top, with every copy in place | every global rule; windows on the notch's edge judged over their part on the L by `make top-density-windows` |
 | Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 and 20 (26 and 19 by the design's own bench) | 26 and 19 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 27 and 20 (26 and 19 in `--release`, by the design's own bench) | 26 and 19 |
 
-Closed in R3: timing, power, IR drop and current density, the ECO goals, equivalence with the
-patched RTL, coverage and mutants, antennas, every `drc` and `lvs` item of the partition and
-every `lvs`, `levels` and non-density `drc` item of the top, and all 15 own checks. The
-hand-off (`make handoff`, the top's OPEN accepted on its `tool:` rows and listed in the
-manifest) and the power reports were written from R3. Open, each a `tool:` row in
-`signoff/pending` with the smallest own check standing in:
+Closed in R4: timing, power, IR drop and current density, the goals, `frozen` at both levels
+(release 1.1's placement, pins, outline and clock tree; only displaced fillers and the spare
+clock leaves excepted), equivalence with release 1.1's function, coverage and mutants,
+antennas, every `drc` and `lvs` item but the top's density rows, and all 18 own checks (the
+scan flush with the mapped spare flops as the only flops outside the chains, the clock report
+and the spare spread checks among them). The hand-off (both spare maps; the top's OPEN
+accepted on its `tool:` rows and listed in the manifest) and the power reports come from R4.
+Open, each a `tool:` row in `signoff/pending` with the smallest own check standing in:
 
-- `srb_top_eco:frozen`. The ECO keeps the top's database byte for byte, and the command
-  refuses a start equal to the final layout. `make check-top-kept` stands in and passes.
-- `srb_top_eco:drc:rule/AFil.g2` and `rule/M*Fil.h`. The kit's deck decides a window on the
-  notch's edge over its whole area, but the notch is the chip's TDC area, which the block must
-  leave empty. Over their part on the L these windows hold 29.68% or more against 25%, and
-  `make top-density-windows` stands in and passes.
+- `srb_top_spare:drc:rule/AFil.g2` and `rule/M*Fil.h`. The kit's deck decides a window on
+  the notch's edge over its whole area, but the notch is the chip's TDC area, which the block
+  must leave empty. `make top-density-windows` judges each such window over its part on the L
+  and passes. The rows hold whole rules, so the 25% minimum of a window inside the L rests on
+  that check, not on the top's verdict (run F4).
 
 ## Known weaknesses
 
-- The pending rows of the window minimums hold whole rules, so the 25% minimum of a window
-  inside the L rests on `make top-density-windows`, not on the top's verdict (run F4).
+- The partition's port corner (x 1500 to 1620 um, y 190 to 310 um, rows 98.5% full) is
+  waived from the spare spread rule: 175 of its 345 logic cells lie beyond 150 um of an
+  island, the farthest 253.8 um. The nearest spare flop to a partition cell is up to 266.7 um
+  away. The rule needs 26 islands in the partition and 43 at the top, more than the plan's
+  estimate of about 17 and 20, since the spine and the logic band are narrow.
+- Each partition leaf drives eight registers, so each island's flops hang on a clock buffer
+  of their own on a tree net. They widen sign-off's clock skew (partition 0.345 ns, against
+  0.233 ns in release 1.1), and drive nothing.
 - The partition bench leaves out preloads during drain sweeps, `test_mode` or `scan_en` high,
   resets shorter than 16 cycles and `scan_out` ([Partition bench](runs/partition_bench.rst)).
-- A release counts mutants from the design's own bench alone, so the partition's release
-  figure is 26 of 30 and 19 of 20, without the partition bench's 27 and 20.
-- The partition's shift-mode hold from `core_rst_n` is +0.035 ns at sign-off (the platform's
-  Liberty 0.1.3) and -0.001 ns in the flow's timing with the kit's 0.1.4 (run F1). The top's
-  shift-mode hold from `reg_rst_n` reads +0.047 ns flat, a port path under the 0.05 ns aim
-  (run F3).
-- Fill is modelled as grounded wires in the flow's extraction. Coupling between the top's
-  wires and the partition's fill beneath them is in neither level's extraction (run F3).
-- Release 1.0's stream, kept as released, repeats the shapes of every cell that two files
-  define (integration notes, Cell definitions).
-- Power comes from a simulation without cell delays, so every power figure leaves out glitches.
+- The partition's shift-mode hold from `core_rst_n` is +0.033 ns at sign-off (the platform's
+  Liberty 0.1.3), a port path held to the shift SDC's budget; in the flow's timing with the
+  kit's 0.1.4 it read -0.001 ns on release 1.0 (run F1).
+- Fill is modelled as grounded wires in the flow's extraction, and coupling between the top's
+  wires and the partition's fill is in neither level's (run F3). Power comes from a
+  simulation without cell delays, so every power figure leaves out glitches.
 - `--release` leaves out the kit's extra DRC rules above 10,000 cells. R2's full top runs
-  passed them.
-- No ATPG patterns are delivered. Every scan chain is flushed in simulation.
+  passed them. No ATPG patterns are delivered; every scan chain is flushed in simulation.
 
-## Release 1.0
+## Releases 1.1 and 1.0
 
-Release 1.0 is commit c525dab, the design of d7e8317 with the figures of its `make signoff`
-run S7, and both levels are signed off. In S7 each ended SIGNOFF PASS with every own check
-passing, and `signoff run --release` on c525dab passed both with nothing open. Its targets,
-what it closed and what it left open are in [Runs of make signoff](runs/signoff_runs.rst)
-(sections S7, Release 1.0 and Release 1.0 against its targets).
+Release 1.1 (commit 9b03d4b, run R3) counts a mixed pair in the scatter window, by an ECO on
+release 1.0's routed partition, with fill at both levels. The partition is signed off; the
+top ended SIGNOFF OPEN on `tool:` rows alone (`frozen` and the notch-edge density windows)
+([Release 1.1 sign-off (run R3)](runs/release_1_1_signoff.rst)). Release 1.0 (commit c525dab,
+run S7) has both levels signed off, and `signoff run --release` passed both ([Runs of make
+signoff](runs/signoff_runs.rst)).
 
 ## Building
 
-`make signoff` signs off release 1.1, the default. It builds release 1.0's levels from the
-frozen sources as the ECO's start, applies `eco/release_1_1.patch` to a copy of the sources
-in `build/eco_src`, copies the changed cone into release 1.0's routed partition as a scripted
-stage, streams the top again with the ECO partition and fills both GDS. It then runs
-`signoff` on both ECO levels and every own check on the ECO design. `make signoff
-SIGNOFF_RELEASE=1.0` builds and signs off release 1.0 alone, as it was released. The summary
-in `build/signoff/summary.txt` passes only when both verdicts are SIGNOFF PASS and every own
-check passes.
+`make signoff` signs off release 1.2, the default. It builds release 1.0's levels from the
+frozen sources, applies `eco/release_1_1.patch` to a copy of the sources in `build/eco_src`
+and copies the changed cone into release 1.0's routed partition as release 1.1's ECO stage.
+On those routed databases the spare stage (`flow/eco/spare_eco.tcl`) places and ties the
+spare islands, routes their nets, and the top is built on the spare partition's views; both
+GDS are streamed and filled again. It then runs `signoff` on both spare levels and every own
+check. `make signoff SIGNOFF_RELEASE=1.1` and `SIGNOFF_RELEASE=1.0` build and sign off those
+releases alone, as they were released. The summary in `build/signoff/summary.txt` passes
+only when both verdicts are SIGNOFF PASS and every own check passes.
 
 Tools: the machine's `signoff` command, which is required since it is the project's
 sign-off, OpenROAD with OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout, Magic, Netgen,
@@ -105,17 +109,15 @@ command checks the partition's inside flat, which held 45 GB of memory and 10.6 
 | Command | What it does |
 |---|---|
 | `make test` | The test command, which CI runs: the model's cases of both releases, lock, design, bench, coverage and mutants at both ECO levels (lock, design and bench of release 1.0), the four-state reset simulation, the current-density, merged-grid, power-report, power-run and density-window fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the own checks |
-| `make signoff` | Release 1.1 built and signed off as above, or release 1.0 with `SIGNOFF_RELEASE=1.0` |
+| `make signoff` | Release 1.2 built and signed off as above, or release 1.1 or 1.0 with `SIGNOFF_RELEASE` |
 | `make signoff-checks` | The own checks alone, on levels already built and signed off |
-| `make part-gds`, `make top-gds`, `make part-views` | One level's flow to its GDS, and the partition's LEF and Liberty |
-| `make part-place`, `make top-place` | One level's flow through detailed placement |
+| `make part-gds`, `make top-gds`, `make part-views`, `make part-place`, `make top-place` | One level's flow to its GDS or through detailed placement, and the partition's LEF and Liberty |
 | `make eco-src`, `make eco-part`, `make eco-part-views`, `make eco-top` | The patched sources, the ECO partition to GDS, its views, and the top streamed with it |
 | `make check-top-kept` | The ECO top's database against release 1.0's, byte for byte |
 | `make spare-part`, `make spare-part-views`, `make spare-top` | Release 1.2's spare islands inserted into release 1.1's routed partition and into the routed top, each to its GDS, with the spare partition's LEF and Liberty |
 | `make check-spare-lef` | The spare partition's LEF against release 1.1's, which the top's database holds |
 | `make metal-trial` | A metal-only trial fix on a copy of release 1.2's partition, judged with `signoff/srb_part_metal_trial.toml` (run M1) |
 | `make check-floorplan`, `make check-top` | Floorplan and scan targets of the partition or top database (TopMetal2 spacing at the top) |
-| `make top-channel`, `make top-detours` | The top's global route with the event channel's overflow, and the nets that it detours |
 | `make test-model`, `make test-xreset` | The reference model against its hand-worked cases, and the four-state reset simulation |
 | `make scanflush-part`, `make scanflush-top` | Scan shift simulation of a final netlist through every chain |
 | `make flat-timing`, `make clock-report` | The top timed flat with every partition copy, and the clock skew of every register group against the specification's window, from both levels' sign-off outputs (release 1.0's unless `FLAT_TOP_SIGNOFF` and `FLAT_PART_SIGNOFF` name others, as `make signoff` does) |
@@ -126,19 +128,17 @@ command checks the partition's inside flat, which held 45 GB of memory and 10.6 
 | `make handoff-sdc-compare` | Every port's slack under the hand-off SDC against the project's SDC, in sign-off's own timing sessions, into `build/handoff/work/sdc_compare.txt` |
 | `make part-fill`, `make top-fill` | Metal and Activ fill of each level's final GDS into `6_final_fill.gds`, the top's with the filled partition in place and its L drawn as prBoundary. `FILL_PART_DIR`, `FILL_TOP_DIR`, `FILL_PART_OUT` and `FILL_TOP_OUT` point them at another build |
 | `make gds-cells` | Repeated shapes in each level's filled GDS beyond the kit's own, and with `GDS_CELLS_PART_REF` and `GDS_CELLS_TOP_REF` an XOR of every layer against another stream |
-| `make density`, `make part-density`, `make top-density` | The kit's density deck and each layer's lowest and highest window, on `DENSITY_GDS` or a filled GDS |
-| `make top-density-windows` | The top's 800 um windows over their part inside the L, against the kit's window limits (run by `make signoff` for release 1.1) |
-| `make part-fill-drc`, `make top-fill-drc` | The kit's main DRC deck on a filled GDS |
-| `make fill-timing` | Both levels extracted and timed with and without their fill, the fill as grounded wires |
-| `make flat-fill-timing` | The flat sessions of `make flat-timing` on sign-off's SPEF and on the flow's extraction of both levels without and with fill, side by side |
+| `make density`, `make part-density`, `make top-density`, `make part-fill-drc`, `make top-fill-drc` | The kit's density deck with each layer's lowest and highest window, and its main DRC deck, on a filled GDS |
+| `make top-density-windows` | The top's 800 um windows over their part inside the L, against the kit's window limits (run by `make signoff` for releases 1.1 and 1.2) |
+| `make fill-timing`, `make flat-fill-timing` | Both levels extracted and timed with and without their fill (as grounded wires), and the flat sessions of `make flat-timing` on sign-off's SPEF and on those extractions side by side |
 | `make top-footprint-density`, `make test-footprint-density` | Each layer's density over every partition copy in the top's filled GDS and in each of the deck's windows over it, and its failing case |
 | `make check-spares-part`, `make check-spares-top` | The spare islands of a level's final DEF against its spare map and the island plan of its spare stage: every island complete, the plan's island count, every island centre in a region, and every logic cell outside the waived box within reach of an island, into `build/spares/LEVEL.rpt`. `SPARES_PART_DIR` and `SPARES_TOP_DIR` take other level folders |
 | `make nearest-spares` | The nearest free spares of each cell or kind in `SPARES_CELLS` around `SPARES_AT` (X,Y in um, or an instance), at the level in `SPARES_LEVEL` (part or top), to plan a metal-only fix |
-| `make wire-rc`, `make wire-rc-check` | The flow's wire estimates fitted to the routed extraction, and each stage timed on the old and fitted figures |
+| `make wire-rc`, `make wire-rc-check`, `make top-channel`, `make top-detours` | The flow's wire estimates fitted to the routed extraction and each stage timed on both; the top's global route with the event channel's overflow and the nets that it detours |
 | `make final-pictures` | Pictures of both final GDS |
 
 The fill, hand-off, merged-grid and power targets take the release that `SIGNOFF_RELEASE`
-names (1.1 unless set), and their variables can point them at another build. `make
+names (1.2 unless set), and their variables can point them at another build. `make
 test-flow` and the negative cases place the top on an abstract of the placed partition
 (`SRB_PART_VIEWS=placed`), so that CI need not route the partition. Every other target
 builds the top on the routed partition's views.
