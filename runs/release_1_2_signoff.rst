@@ -235,6 +235,21 @@ At the same commit and in the same clone, each with its own output folder:
   0.464% with the worst copy at 0.870% (``u_part1``, VDD); R3's were 0.412%, 0.391%,
   36.51%, 27.11%, 0.450%, 0.455% and 0.862%.
 
+Stricter antenna deck
+---------------------
+
+The spare stage routes new nets and moves neighbours at both levels, so the stricter antenna
+deck (the kit's antenna deck counting a diode only where it protects the gate; run record
+Release 1.1 ECO on the routed partition) was run again by hand with KLayout on R4's filled
+GDS of both levels, the top's with the filled spare partitions in place::
+
+    klayout -b -r strict.drc -rd input=GDS -rd topcell=TOP -rd report=TOP.lyrdb
+
+    srb_part  31 rule categories, 0 markers, 3 min 29 s, 1.4 GB
+    srb_top   31 rule categories, 0 markers, 8 min 28 s, 1.9 GB
+
+No marker at either level. The run is not part of ``make signoff``.
+
 Not run
 -------
 
