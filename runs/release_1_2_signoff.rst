@@ -250,12 +250,28 @@ GDS of both levels, the top's with the filled spare partitions in place::
 
 No marker at either level. The run is not part of ``make signoff``.
 
+Releases 1.1 and 1.0 on R4's build
+----------------------------------
+
+Release 1.2's work must leave the earlier releases signing off as before. In R4's clone and
+build folder, after the steps above:
+
+- ``make signoff SIGNOFF_RELEASE=1.1 THREADS=4`` (15:12 to 16:17) made only what R4 had
+  not needed (the ECO partition's views and fill, the ECO top's stream and fill), and gave R3's verdicts: ``srb_part_eco`` SIGNOFF PASS (31
+  passed, ``record`` among them) and ``srb_top_eco`` SIGNOFF OPEN on ``frozen`` and the
+  notch-edge density rows, its ``tool:`` rows (30 passed). Every figure of both reports
+  equals R3's, and ``make check-top-kept`` passed. One own check failed:
+  ``flat_timing_cases`` ran the spare negative cases, which need release 1.2's databases,
+  and could not make their broken copies. Commit 4337832 runs those cases for release 1.2
+  alone; the five cases of release 1.1 then passed on the same build.
+- ``make signoff SIGNOFF_RELEASE=1.0 THREADS=4`` (16:28 to 17:21), with 4337832's Makefile,
+  ended ``SIGNOFF SUMMARY PASS``: ``srb_part`` SIGNOFF PASS (30 passed) and ``srb_top``
+  SIGNOFF PASS (31 passed), ``record`` 19 of 19 at both levels against S7's figures, and
+  every own check of release 1.0 passing, its five flat and clock cases among them.
+
 Not run
 -------
 
-- ``make signoff SIGNOFF_RELEASE=1.1`` and ``SIGNOFF_RELEASE=1.0`` were not run again after
-  the spare work. R4 rebuilt release 1.1's ECO partition and release 1.0's top byte for byte
-  as R3 did, but their sign-off configurations were not run on them here.
 - ``make power-windows``, ``make power-fast`` and ``make top-footprint-density`` were not run
   on R4.
 - The metal-only trial (``make metal-trial``, run M1) was not repeated on R4's partition; it
