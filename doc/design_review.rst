@@ -427,5 +427,8 @@ the second review's S1 to S5.
      - Moderate
      - At the top an island within 150 um of a ``reg_clk`` net with room takes its clock
        from ``reg_clk``. The other islands take ``core_clk``.
-     - The clock column of the top's spare map: 7 of the top's 43 islands on ``reg_clk`` in
-       run R4. No check yet fails on a top without ``reg_clk`` spare flops.
+     - ``make check-spares-top`` traces each island's clock buffer and every register to its
+       clock port in the DEF, and fails unless every ``reg_clk`` register lies within 150 um
+       of an island on ``reg_clk``; it failed on R4's top with those islands moved onto a
+       ``core_clk`` net (negative case ``spares_top_reg_clk``). On R4's top: 7 of 43 islands
+       on ``reg_clk``, its 89 registers within 123.6 um of one.

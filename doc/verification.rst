@@ -161,9 +161,12 @@ Other checks
        level's final netlist with its spare map; each rule fails once in
        ``make scanflush-cases``
    * - Spread and count of the spare islands: every logic cell within 150 um of an
-       island's centre, but in the partition's waived port corner, which is reported
+       island's centre, but in the partition's waived port corner, which is reported; every
+       register of the partition, and every register clocked from ``reg_clk`` at the top,
+       within 150 um of an island whose spare flops its clock drives, traced from the DEF
      - ``make check-spares-part``, ``make check-spares-top`` on each level's final
-       database; both fail on a database with an island removed
+       database; both fail on a database with an island removed, and the top's fails with
+       its ``reg_clk`` islands moved onto a ``core_clk`` net (``spares_top_reg_clk``)
    * - The spare partition's LEF equal to release 1.1's, the abstract that the top's
        database holds
      - ``make check-spare-lef``

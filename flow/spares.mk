@@ -24,13 +24,19 @@ SPARES_PART_WAIVE = --waive 1500,190,1620,310 \
     'dense rows at the port corner, where no place with room for an island lies within reach'
 SPARES_TOP_REGIONS = 1664.16,3.78,1904.16,2441.88 1904.16,3.78,3524.16,311.92
 SPARES_TOP_WAIVE =
+# Every register of a clock named here (outside the waived boxes) lies within reach of an island
+# whose spare flops that clock drives: at the top the register port's clock, so that a fix in its
+# front end finds a flop of its own clock. The top's core_clk is not held to it (a listed weakness).
+SPARES_PART_CLOCKS = core_clk
+SPARES_TOP_CLOCKS = reg_clk
 
 # $(call spares_check,LEVEL,KEY)
 define spares_check
 	@mkdir -p $(SPARES_OUT)
 	python3 scripts/check_spares.py --level $(1) --def $(SPARES_$(2)_DEF) --map $(SPARES_$(2)_MAP) \
 	    --plan $(SPARES_$(2)_PLAN) --lef $(SPARES_LEF) --reach $(SPARES_REACH) \
-	    $(addprefix --region ,$(SPARES_$(2)_REGIONS)) $(SPARES_$(2)_WAIVE) --report $(SPARES_OUT)/$(1).rpt
+	    $(addprefix --region ,$(SPARES_$(2)_REGIONS)) $(SPARES_$(2)_WAIVE) \
+	    $(addprefix --clock-reach ,$(SPARES_$(2)_CLOCKS)) --report $(SPARES_OUT)/$(1).rpt
 endef
 
 .PHONY: check-spares-part check-spares-top

@@ -235,6 +235,27 @@ At the same commit and in the same clone, each with its own output folder:
   0.464% with the worst copy at 0.870% (``u_part1``, VDD); R3's were 0.412%, 0.391%,
   36.51%, 27.11%, 0.450%, 0.455% and 0.862%.
 
+Clock-domain rule of the spare check, on R4's databases
+-------------------------------------------------------
+
+After R4, ``make check-spares-part`` and ``make check-spares-top`` gained a rule (commit after
+9c6aa67): every register of a named clock, outside the waived boxes, must lie within 150 um of
+an island whose spare flops that clock drives, each register and each island's clock buffer
+traced to its clock port through the DEF. The partition names ``core_clk`` and the top
+``reg_clk``. On R4's final DEFs, without a new build:
+
+- Partition: ``core_clk``, 1,509 registers outside the waived box, all 26 islands, the
+  farthest register ``pair_data_q[25]_reg`` at 149.3 um. ``SPARES PASS``.
+- Top: ``reg_clk``, 89 registers, 7 islands (i03, i04, i05, i06, i09, i11, i12), the
+  farthest register ``u_reg_port/ack_meta_q_reg`` at 123.6 um. ``SPARES PASS``.
+- The negative case ``spares_top_reg_clk`` moves those 7 islands' clock buffers onto a
+  ``core_clk`` tree net in a copy of the DEF and map, and the check fails with ``clock
+  reg_clk: no island's spare flops are clocked from it``.
+- For information, the top's ``core_clk`` is not held to the rule: run on R4's top it
+  finds 200 of 2,713 registers beyond 150 um of a ``core_clk`` island, the farthest
+  ``u_fifo/g_entry[1].word_q[44]_reg`` at 244.0 um, in block T's south rows by the register
+  port, whose islands take ``reg_clk``.
+
 Stricter antenna deck
 ---------------------
 

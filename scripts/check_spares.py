@@ -51,6 +51,28 @@ def spare_connections(spare, macro, connections, uses):
     return problems, False
 
 
+def clock_source(net, drivers, connections, masters, macros):
+    """The port at the root of a clock net, traced up through its drivers: through a cell with one
+    input, or through the CLK pin of a clock gate. None where the trace meets any other cell, a
+    loop, or a net that nothing drives and that no port of that name drives either."""
+    seen = set()
+    while net in drivers:
+        if net in seen:
+            return None
+        seen.add(net)
+        instance = drivers[net]
+        macro = macros[masters[instance]]
+        pins = connections.get(instance, {})
+        inputs = [pin for pin in macro.inputs if pin in pins]
+        if len(inputs) == 1:
+            net = pins[inputs[0]]
+        elif "CLK" in inputs:
+            net = pins["CLK"]
+        else:
+            return None
+    return net
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
@@ -62,6 +84,8 @@ def main():
     parser.add_argument("--waive", action="append", default=[], nargs=2, metavar=("BOX", "REASON"))
     parser.add_argument("--islands", type=int)
     parser.add_argument("--plan")
+    parser.add_argument("--clock-reach", action="append", default=[], metavar="PORT",
+                        help="every register clocked from PORT within reach of an island whose spare flops are too")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -89,7 +113,9 @@ def main():
                 raise InputError(f"the waived box {box} has no reason")
             waives.append((parse_box(box), box, reason.strip()))
         macros = read_lef_macros(args.lef)
-        units, components, uses, connections = read_def(args.def_file, lambda name: name.startswith(SPARE_PREFIX))
+        # Every instance's pins are read where a clock is traced, the spares' alone otherwise.
+        units, components, uses, connections = read_def(
+            args.def_file, (lambda name: True) if args.clock_reach else (lambda name: name.startswith(SPARE_PREFIX)))
         spares = read_spare_map(args.map)
         plan = read_plan(args.plan) if args.plan else None
     except (InputError, ValueError) as error:
@@ -198,6 +224,66 @@ def main():
         flop_distance = (np.abs(points[:, None, 0] - flops[None, :, 0])
                          + np.abs(points[:, None, 1] - flops[None, :, 1])).min(axis=1)
 
+    # CLOCK DOMAINS
+    # For each port in --clock-reach, the registers that it clocks (cells with a CLK input and a Q
+    # output, spares left out) and the islands whose clock buffer joins its tree. Every such register
+    # must lie within reach of one of those islands.
+    domain_lines = []
+    if args.clock_reach:
+        masters = {component.name: component.master for component in components}
+        drivers = {}
+        for instance, pins in connections.items():
+            macro = macros.get(masters.get(instance))
+            if macro is not None:
+                for pin in macro.outputs:
+                    if pin in pins:
+                        drivers[pins[pin]] = instance
+        places = {component.name: centre(component, macros, units) for component in components
+                  if component.master in macros}
+        island_sources = {}
+        for number in numbers:
+            buffer = f"spare_i{number}_{CLOCK_BUFFER}"
+            tree_net = connections.get(buffer, {}).get("A")
+            island_sources[number] = (clock_source(tree_net, drivers, connections, masters, macros)
+                                      if tree_net else None)
+            if island_sources[number] is None:
+                failures.append(f"island i{number}: the clock of {buffer} traces to no port")
+        registers = {}
+        for component in components:
+            macro = macros.get(component.master)
+            pins = connections.get(component.name, {})
+            if (macro is None or component.name.startswith(SPARE_PREFIX) or "CLK" not in macro.inputs
+                    or "Q" not in macro.outputs or "CLK" not in pins):
+                continue
+            registers.setdefault(clock_source(pins["CLK"], drivers, connections, masters, macros),
+                                 []).append(component.name)
+        for port in args.clock_reach:
+            own = [index for index, number in enumerate(numbers) if island_sources[number] == port]
+            clocked = registers.get(port, [])
+            members = [name for name in clocked
+                       if not any(inside(box, *places[name]) for box, _, _ in waives)]
+            if not clocked:
+                failures.append(f"clock {port}: no register of the DEF is clocked from it")
+                continue
+            if not members:
+                failures.append(f"clock {port}: all its {len(clocked)} registers lie in waived boxes")
+                continue
+            if not own:
+                failures.append(f"clock {port}: no island's spare flops are clocked from it, for its "
+                                f"{len(members)} registers")
+                continue
+            spots = np.array([places[name] for name in members])
+            reach = (np.abs(spots[:, None, 0] - centres[None, own, 0])
+                     + np.abs(spots[:, None, 1] - centres[None, own, 1])).min(axis=1)
+            worst = int(np.argmax(reach))
+            domain_lines.append(f"clock {port}: {len(members)} registers outside waived boxes, {len(own)} islands with its spare flops "
+                                f"({' '.join('i' + numbers[index] for index in own)}), farthest register "
+                                f"{members[worst]} {reach[worst]:.1f} um")
+            if reach[worst] > args.reach:
+                failures.append(f"clock {port}: {(reach > args.reach).sum()} of its registers beyond "
+                                f"{args.reach:.1f} um of every island with its spare flops, the farthest "
+                                f"{members[worst]} at {reach[worst]:.1f} um")
+
     # REPORT
     lines.append("")
     lines.append(f"islands      {len(islands)}" + (f" (plan {len(plan)})" if plan is not None else "")
@@ -223,6 +309,7 @@ def main():
                      f"95th percentile {np.percentile(flop_distance, 95):.1f} um, over all {len(points)}")
     else:
         failures.append("no spare flop in the DEF")
+    lines.extend(domain_lines)
     lines.append("")
     lines.append("Each island's centre in um, its cells, the logic cells that it is the nearest island to, and")
     lines.append("the farthest of them in um.")

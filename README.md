@@ -64,6 +64,9 @@ Open, each a `tool:` row in `signoff/pending` with the smallest own check standi
 - Each partition leaf drives eight registers, so each island's flops hang on a clock buffer
   of their own on a tree net. They widen sign-off's clock skew (partition 0.345 ns, against
   0.233 ns in release 1.1), and drive nothing.
+- At the top a spare flop of a register's own clock can be farther than 150 um: 200 of the
+  2,713 `core_clk` registers (farthest 244.0 um, in block T's south rows by the register
+  port, whose islands take `reg_clk`). In the partition only the waived corner's are.
 - The partition bench leaves out preloads during drain sweeps, `test_mode` or `scan_en` high,
   resets shorter than 16 cycles and `scan_out` ([Partition bench](runs/partition_bench.rst)).
 - The partition's shift-mode hold from `core_rst_n` is +0.033 ns at sign-off (the platform's
@@ -132,7 +135,7 @@ command checks the partition's inside flat, which held 45 GB of memory and 10.6 
 | `make top-density-windows` | The top's 800 um windows over their part inside the L, against the kit's window limits (run by `make signoff` for releases 1.1 and 1.2) |
 | `make fill-timing`, `make flat-fill-timing` | Both levels extracted and timed with and without their fill (as grounded wires), and the flat sessions of `make flat-timing` on sign-off's SPEF and on those extractions side by side |
 | `make top-footprint-density`, `make test-footprint-density` | Each layer's density over every partition copy in the top's filled GDS and in each of the deck's windows over it, and its failing case |
-| `make check-spares-part`, `make check-spares-top` | The spare islands of a level's final DEF against its spare map and the island plan of its spare stage: every island complete, the plan's island count, every island centre in a region, and every logic cell outside the waived box within reach of an island, into `build/spares/LEVEL.rpt`. `SPARES_PART_DIR` and `SPARES_TOP_DIR` take other level folders |
+| `make check-spares-part`, `make check-spares-top` | The spare islands of a level's final DEF against its spare map and the island plan of its spare stage: every island complete, the plan's island count, every island centre in a region, every logic cell outside the waived box within reach of an island, and at the top every `reg_clk` register within reach of an island with `reg_clk` spare flops, into `build/spares/LEVEL.rpt`. `SPARES_PART_DIR` and `SPARES_TOP_DIR` take other level folders |
 | `make nearest-spares` | The nearest free spares of each cell or kind in `SPARES_CELLS` around `SPARES_AT` (X,Y in um, or an instance), at the level in `SPARES_LEVEL` (part or top), to plan a metal-only fix |
 | `make wire-rc`, `make wire-rc-check`, `make top-channel`, `make top-detours` | The flow's wire estimates fitted to the routed extraction and each stage timed on both; the top's global route with the event channel's overflow and the nets that it detours |
 | `make final-pictures` | Pictures of both final GDS |
