@@ -238,8 +238,8 @@ At the same commit and in the same clone, each with its own output folder:
 Clock-domain rule of the spare check, on R4's databases
 -------------------------------------------------------
 
-After R4, ``make check-spares-part`` and ``make check-spares-top`` gained a rule (commit after
-9c6aa67): every register of a named clock, outside the waived boxes, must lie within 150 um of
+After R4, ``make check-spares-part`` and ``make check-spares-top`` gained a rule (commit
+be2ad34): every register of a named clock, outside the waived boxes, must lie within 150 um of
 an island whose spare flops that clock drives, each register and each island's clock buffer
 traced to its clock port through the DEF. The partition names ``core_clk`` and the top
 ``reg_clk``. On R4's final DEFs, without a new build:
