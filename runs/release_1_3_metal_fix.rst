@@ -122,11 +122,13 @@ Both levels were then built by make from the committed stage, filled and checked
   and +0.072 ns, top +0.461 and +0.050 ns).
 
 Sign-off of the partition on these databases (``signoff run signoff/srb_part_metal.toml``)
-passed every check but ``record``, which has no row until a run with ``--record``:
+passed every check but ``record``, which has no row until a run with ``--record``. Run again
+with ``--record``, it ended SIGNOFF PASS (30 passed), and its rows are in
+``runs/signoff.csv``. The checks passed include
 ``equiv`` against release 1.3's synthesised netlist, ``frozen`` with ``base_layers``, pins,
 pin order, outline and clock tree, ``goals`` (cells added, removed, moved and resized 0,
 nets rerouted 8), bench, coverage, gate-level simulation, mutants, timing, power, IR drop,
-``lvs`` and ``drc`` among them.
+``lvs`` and ``drc``.
 
 .. list-table::
    :header-rows: 1

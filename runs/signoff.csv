@@ -33,6 +33,23 @@ srb_part_eco,setup_slack_ns,0.253039
 srb_part_eco,synth_cells,11347
 srb_part_eco,timed_endpoints,10302
 srb_part_eco,wire_length_um,922054
+srb_part_metal,bench_acquisition_end_ns,1.25905e+06
+srb_part_metal,bench_acquisition_start_ns,1.1e+06
+srb_part_metal,bench_coincidences_per_kcycle,1000
+srb_part_metal,bench_drain_cycles_per_kbin,1013
+srb_part_metal,cell_area_um2,253107
+srb_part_metal,core_area_um2,1.27377e+06
+srb_part_metal,die_area_um2,1.29208e+06
+srb_part_metal,excepted_endpoints,8
+srb_part_metal,exceptions,6
+srb_part_metal,hold_slack_ns,0.032635
+srb_part_metal,max_delays_ns,4.854
+srb_part_metal,period_ns,9.708
+srb_part_metal,power_mw,23.4175
+srb_part_metal,setup_slack_ns,0.251703
+srb_part_metal,synth_cells,11319
+srb_part_metal,timed_endpoints,10302
+srb_part_metal,wire_length_um,930846
 srb_part_spare,bench_acquisition_end_ns,1.25905e+06
 srb_part_spare,bench_acquisition_start_ns,1.1e+06
 srb_part_spare,bench_coincidences_per_kcycle,1000
@@ -84,6 +101,23 @@ srb_top_eco,setup_slack_ns,0.654952
 srb_top_eco,synth_cells,8960
 srb_top_eco,timed_endpoints,14890
 srb_top_eco,wire_length_um,1.50111e+06
+srb_top_metal,bench_acquisition_end_ns,1.25905e+06
+srb_top_metal,bench_acquisition_start_ns,1.1e+06
+srb_top_metal,bench_coincidences_per_kcycle,1000
+srb_top_metal,bench_drain_cycles_per_kbin,1013
+srb_top_metal,cell_area_um2,321486
+srb_top_metal,core_area_um2,8.58289e+06
+srb_top_metal,die_area_um2,8.62829e+06
+srb_top_metal,excepted_endpoints,354
+srb_top_metal,exceptions,25
+srb_top_metal,hold_slack_ns,0.066216
+srb_top_metal,max_delays_ns,14.562
+srb_top_metal,period_ns,9.708
+srb_top_metal,power_mw,107.906
+srb_top_metal,setup_slack_ns,0.636645
+srb_top_metal,synth_cells,8952
+srb_top_metal,timed_endpoints,14890
+srb_top_metal,wire_length_um,1.50977e+06
 srb_top_spare,bench_acquisition_end_ns,1.25905e+06
 srb_top_spare,bench_acquisition_start_ns,1.1e+06
 srb_top_spare,bench_coincidences_per_kcycle,1000
