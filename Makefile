@@ -189,9 +189,10 @@ test-mutants-1-3: metal-src
 	THREADS=$(THREADS) METAL_SRC=$(METAL_SRC) OUT=$(BUILD)/mutants_1_3 tests/mutants/release_1_3.sh
 
 XRESET_DESIGN ?= designs/srb_top.json
+XRESET_ID ?= 53524201
 
 test-xreset:
-	BUILD=$(abspath $(BUILD))/xreset DESIGN=$(XRESET_DESIGN) tests/xreset/run.sh
+	BUILD=$(abspath $(BUILD))/xreset DESIGN=$(XRESET_DESIGN) XRESET_ID=$(XRESET_ID) tests/xreset/run.sh
 
 # CI places the top on the placed partition's abstract, since routing the partition takes most
 # of an hour.
@@ -206,16 +207,17 @@ test-early: test-flow
 	    -j $(THREADS) --out $(TEST_OUT)/srb_top_early
 
 # The flat timing, clock and hand-off SDC cases need both levels' sign-off outputs, so make signoff
-# runs them. The spare cases need a release with spare islands (SIGNOFF_SPARES, flow/release.mk),
-# and the mask case the partition's filled GDS of such a release, so make signoff runs them for
-# release 1.2 alone.
+# runs them. The spare cases need release 1.2's spare levels (built for releases 1.2 and 1.3,
+# SIGNOFF_SPARES in flow/release.mk), and the mask and view cases the partition's filled GDS and
+# views of such a release, so make signoff runs them, as a step of their own (spare_cases), on
+# release 1.2's databases for both releases.
 NEGATIVE_SPARE_CASES = top_spare_output top_spare_scan_enable top_spare_unmapped floorplan_spare_scan_enable \
     spares_island_removed spares_top_island_removed spares_map_stale spares_top_reg_clk \
     spares_used_listed_free spares_used_net spares_used_unparsed spares_used_island_full spares_mark_net spares_nearest_used \
     top_spare_used_free \
     masks_cell_moved metal_views_pin
 NEGATIVE_SIGNOFF_CASES = flat_missing_spef flat_short_period flat_unannotated_net clock_tight_window \
-    handoff_sdc_offset $(if $(filter 1,$(SIGNOFF_SPARES)),$(NEGATIVE_SPARE_CASES))
+    handoff_sdc_offset
 NEGATIVE_CASES = $(filter-out $(NEGATIVE_SIGNOFF_CASES) $(NEGATIVE_SPARE_CASES),\
     $(basename $(notdir $(wildcard tests/cases/negative/*.case))))
 

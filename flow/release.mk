@@ -13,6 +13,7 @@ SIGNOFF_TOP = srb_top
 SIGNOFF_GDS = 6_final.gds
 SIGNOFF_TOP_LEFS = $(srb_top_LEFS) $(srb_top_PART_LEF)
 SIGNOFF_XRESET_DESIGN = designs/srb_top.json
+SIGNOFF_XRESET_ID = 53524201
 SIGNOFF_SPARES = 0
 else ifeq ($(SIGNOFF_RELEASE),1.1)
 SIGNOFF_PART = srb_part_eco
@@ -20,6 +21,7 @@ SIGNOFF_TOP = srb_top_eco
 SIGNOFF_GDS = 6_final_fill.gds
 SIGNOFF_TOP_LEFS = $(ECO_TOP_LEFS)
 SIGNOFF_XRESET_DESIGN = $(ECO_SRC)/designs/srb_top.json
+SIGNOFF_XRESET_ID = 53524201
 SIGNOFF_SPARES = 0
 else ifeq ($(SIGNOFF_RELEASE),1.2)
 SIGNOFF_PART = srb_part_spare
@@ -27,6 +29,7 @@ SIGNOFF_TOP = srb_top_spare
 SIGNOFF_GDS = 6_final_fill.gds
 SIGNOFF_TOP_LEFS = $(SPARE_TOP_LEFS)
 SIGNOFF_XRESET_DESIGN = $(ECO_SRC)/designs/srb_top.json
+SIGNOFF_XRESET_ID = 53524201
 SIGNOFF_SPARES = 1
 else ifeq ($(SIGNOFF_RELEASE),1.3)
 SIGNOFF_PART = srb_part_metal
@@ -34,6 +37,7 @@ SIGNOFF_TOP = srb_top_metal
 SIGNOFF_GDS = 6_final_fill.gds
 SIGNOFF_TOP_LEFS = $(METAL_TOP_LEFS)
 SIGNOFF_XRESET_DESIGN = $(METAL_SRC)/designs/srb_top.json
+SIGNOFF_XRESET_ID = 53524203
 SIGNOFF_SPARES = 1
 else
 $(error SIGNOFF_RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(SIGNOFF_RELEASE))

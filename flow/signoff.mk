@@ -74,6 +74,8 @@ define signoff_own_checks
 	$(call signoff_step,clock_report,$(MAKE) clock-report $(SIGNOFF_CHECK_VARS))
 	$(call signoff_step,flat_timing_cases,THREADS=$(THREADS) NEGATIVE_PART=$(SIGNOFF_PART) NEGATIVE_TOP=$(SIGNOFF_TOP) \
 	    tests/negative/run.sh $(NEGATIVE_SIGNOFF_CASES))
+	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spare_cases,THREADS=$(THREADS) NEGATIVE_RELEASE=1.2 \
+	    NEGATIVE_PART=srb_part_spare NEGATIVE_TOP=srb_top_spare tests/negative/run.sh $(NEGATIVE_SPARE_CASES)))
 	$(call signoff_step,current_density_part,$(MAKE) check-current-density \
 	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) CURRENT_DENSITY_DB=$(SIGNOFF_PART_DIR)/6_final.odb)
 	$(call signoff_step,current_density_top,$(MAKE) check-current-density \
@@ -83,7 +85,7 @@ define signoff_own_checks
 	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(SIGNOFF_TOP_DIR)/6_final.odb \
 	    $(if $(filter 1,$(SIGNOFF_SPARES)),SRB_TOP_SPARE_MAP=$(SIGNOFF_TOP_DIR)/spare_map.tsv))
 	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
-	$(call signoff_step,xreset,$(MAKE) test-xreset XRESET_DESIGN=$(SIGNOFF_XRESET_DESIGN))
+	$(call signoff_step,xreset,$(MAKE) test-xreset XRESET_DESIGN=$(SIGNOFF_XRESET_DESIGN) XRESET_ID=$(SIGNOFF_XRESET_ID))
 	$(if $(filter 1.1 1.2 1.3,$(SIGNOFF_RELEASE)),$(call signoff_step,density_windows_top,$(MAKE) top-density-windows))
 	$(if $(filter 1.1 1.2 1.3,$(SIGNOFF_RELEASE)),$(call signoff_step,gds_cells,$(MAKE) gds-cells))
 	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spares_part,$(MAKE) check-spares-part))

@@ -89,7 +89,11 @@ SPARES_TEST = $(SPARES_OUT)/used
 SPARES_PART_USE = --island 05 --kinds inv_0,nor2_0,inv_1,nor2_1
 SPARES_TOP_USE = --island 03 --kinds flop_0,nand2_0
 
-# $(call spares_used_case,LEVEL,KEY,TARGET,USED COUNT)
+# Spares that a map already lists as used (release 1.3's maps list the fix's): the case's counts
+# add to them. $(call spares_in_use,MAP)
+spares_in_use = $(shell awk -F'\t' 'NF >= 9 && $$8 != "-" && $$8 != "release"' $(1) | wc -l)
+
+# $(call spares_used_case,LEVEL,KEY,TARGET,NEWLY USED COUNT)
 define spares_used_case
 	rm -rf $(SPARES_TEST)/$(1)
 	mkdir -p $(SPARES_TEST)/$(1)/reports
@@ -99,18 +103,20 @@ define spares_used_case
 	    --used $(SPARES_TEST)/$(1)/used.tsv --moves $(SPARES_TEST)/$(1)/moves.txt
 	python3 scripts/mark_spares.py --map $(SPARES_$(2)_MAP) --used $(SPARES_TEST)/$(1)/used.tsv --release 1.3 \
 	    --def $(SPARES_TEST)/$(1)/6_final.def --lef $(SPARES_LEF) --out $(SPARES_TEST)/$(1)/spare_map.tsv
-	test $$(awk -F'\t' '$$8 == "1.3"' $(SPARES_TEST)/$(1)/spare_map.tsv | wc -l) -eq $(4)
+	test $$(awk -F'\t' '$$8 == "1.3"' $(SPARES_TEST)/$(1)/spare_map.tsv | wc -l) \
+	    -eq $$(( $(4) + $(call spares_in_use,$(SPARES_$(2)_MAP)) ))
 	$(MAKE) --no-print-directory check-spares-$(3) SPARES_$(2)_DIR=$(SPARES_TEST)/$(1) SPARES_OUT=$(SPARES_TEST)
-	grep -q "^spare cells .*, $(4) in use$$" $(SPARES_TEST)/$(1).rpt
+	grep -q "^spare cells .*, $$(( $(4) + $(call spares_in_use,$(SPARES_$(2)_MAP)) )) in use$$" $(SPARES_TEST)/$(1).rpt
 	grep -q '^SPARES PASS$$' $(SPARES_TEST)/$(1).rpt
-	at=$$(awk -F'\t' '$$8 == "1.3" {print $$4 "," $$5; exit}' $(SPARES_TEST)/$(1)/spare_map.tsv); \
-	families=$$(awk -F'\t' '$$8 == "1.3" {sub(/^spare_i[0-9]+_/, "", $$1); sub(/_[0-9]+$$/, "", $$1); print "--cell " $$1}' \
-	    $(SPARES_TEST)/$(1)/spare_map.tsv | sort -u); \
+	at=$$(awk -F'\t' 'NR == FNR {used[$$1]; next} $$1 in used {print $$4 "," $$5; exit}' \
+	    $(SPARES_TEST)/$(1)/used.tsv $(SPARES_TEST)/$(1)/spare_map.tsv); \
+	families=$$(awk -F'\t' 'NR == FNR {used[$$1]; next} $$1 in used {sub(/^spare_i[0-9]+_/, "", $$1); \
+	    sub(/_[0-9]+$$/, "", $$1); print "--cell " $$1}' $(SPARES_TEST)/$(1)/used.tsv $(SPARES_TEST)/$(1)/spare_map.tsv | sort -u); \
 	python3 scripts/nearest_spares.py --map $(SPARES_TEST)/$(1)/spare_map.tsv --lef $(SPARES_LEF) --at $$at $$families \
 	    --count 4 > $(SPARES_TEST)/$(1)_nearest.txt || exit 1; \
 	cat $(SPARES_TEST)/$(1)_nearest.txt; \
 	! grep -Ff <(cut -f1 $(SPARES_TEST)/$(1)/used.tsv) $(SPARES_TEST)/$(1)_nearest.txt
-	grep -q "; $(4) used in the map" $(SPARES_TEST)/$(1)_nearest.txt
+	grep -q "; $$(( $(4) + $(call spares_in_use,$(SPARES_$(2)_MAP)) )) used in the map" $(SPARES_TEST)/$(1)_nearest.txt
 endef
 
 # The hand-off's manifest lists both maps' used spares, and fails on a nine-column row cut short.
@@ -129,8 +135,10 @@ test-spares:
 	    cp $(SPARES_TEST)/$$level/spare_map.tsv $(SPARES_TEST)/handoff/$$level/$${level}_spare_map.tsv; \
 	done
 	$(call spares_manifest,$(SPARES_TEST)/handoff)
-	grep -q '^srb_part/srb_part_spare_map.tsv: 9 columns, .* 4 used: spare_i05_' $(SPARES_TEST)/handoff/manifest.txt
-	grep -q '^srb_top/srb_top_spare_map.tsv: 9 columns, .* 2 used: spare_i03_' $(SPARES_TEST)/handoff/manifest.txt
+	grep -q "^srb_part/srb_part_spare_map.tsv: 9 columns, .* $$(( 4 + $(call spares_in_use,$(SPARES_PART_MAP)) )) used: spare_i05_" \
+	    $(SPARES_TEST)/handoff/manifest.txt
+	grep -q "^srb_top/srb_top_spare_map.tsv: 9 columns, .* $$(( 2 + $(call spares_in_use,$(SPARES_TOP_MAP)) )) used: spare_i03_" \
+	    $(SPARES_TEST)/handoff/manifest.txt
 	cp $(SPARES_TEST)/srb_part/spare_map.tsv $(SPARES_TEST)/handoff_cut/srb_part/srb_part_spare_map.tsv
 	awk -F'\t' -v OFS='\t' '$$8 == "1.3" && !cut {NF = 8; cut = 1} {print}' $(SPARES_TEST)/srb_top/spare_map.tsv \
 	    > $(SPARES_TEST)/handoff_cut/srb_top/srb_top_spare_map.tsv

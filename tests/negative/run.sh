@@ -7,6 +7,8 @@ threads=${THREADS:-4}
 # Cases that read sign-off outputs take them from these levels' folders.
 part=${NEGATIVE_PART:-srb_part}
 top=${NEGATIVE_TOP:-srb_top}
+# NEGATIVE_RELEASE gives the copy's make a release (SIGNOFF_RELEASE) other than its default.
+release=${NEGATIVE_RELEASE:+SIGNOFF_RELEASE=$NEGATIVE_RELEASE}
 cases=("$@")
 if [ ${#cases[@]} -eq 0 ]; then
     cases=($(cd "$root/tests/cases/negative" && ls *.case | sed 's/\.case$//'))
@@ -45,7 +47,7 @@ PY
     fi
 
     log=$copy.log
-    (cd "$copy" && make $target THREADS=$threads BUILD=build SRB_PART_VIEWS=placed) > "$log" 2>&1
+    (cd "$copy" && make $target THREADS=$threads BUILD=build SRB_PART_VIEWS=placed $release) > "$log" 2>&1
     status=$?
     if [ $status -ne 0 ] && grep -qF -- "$expect" "$log"; then
         echo "PASS $name: make $target failed as expected ($expect)"

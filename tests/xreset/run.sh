@@ -1,6 +1,6 @@
 #!/bin/sh
 # Builds and runs the four-state reset simulation; DESIGN names another design file, and RTL_FILES
-# replaces its file list.
+# replaces its file list, and XRESET_ID (hex) is the ID that the release reads.
 set -e
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/xreset}
@@ -21,6 +21,6 @@ iverilog -g2012 -DFUNCTIONAL -I rtl -o "$BUILD/sim" -s srb_xreset_tb \
     "$SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     > "$BUILD/build.log" 2>&1 || { cat "$BUILD/build.log"; exit 1; }
 
-vvp -n "$BUILD/sim" > "$BUILD/xreset.log" 2>&1 || true
+vvp -n "$BUILD/sim" ${XRESET_ID:+"+id=$XRESET_ID"} > "$BUILD/xreset.log" 2>&1 || true
 cat "$BUILD/xreset.log"
 grep -q '^XRESET PASS' "$BUILD/xreset.log"

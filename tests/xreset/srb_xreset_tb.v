@@ -57,6 +57,9 @@ module srb_xreset_tb;
     // unknown, as it is at power-up.
     reg     checking = 1'b0;
     integer errors = 0;
+    // The ID that the release reads: +id=HEX (releases 1.0 to 1.2 read 5352_4201, release 1.3 5352_4203).
+    reg [31:0] expect_id;
+    initial if (!$value$plusargs("id=%h", expect_id)) expect_id = 32'h5352_4201;
     integer words = 0;
 
     always @(posedge core_clk) begin
@@ -149,8 +152,8 @@ module srb_xreset_tb;
 
         // register accesses during the post-reset clear
         access(1'b0, 12'h000, 32'd0);
-        if (read_data !== 32'h5352_4201) begin
-            $display("XRESET FAIL: ID reads 0x%08h", read_data);
+        if (read_data !== expect_id) begin
+            $display("XRESET FAIL: ID reads 0x%08h, expected 0x%08h", read_data, expect_id);
             errors = errors + 1;
         end
         expect_known(12'h003);
