@@ -141,8 +141,11 @@ Other checks
 
    * - Check
      - Where
-   * - Four-state reset simulation: no control output unknown after reset
-     - ``tests/xreset``, Icarus with the kit's cell and SRAM models
+   * - Four-state reset simulation: no control output unknown after reset, and ``ID``
+       reading the release's value (``XRESET_ID``: 0x53524201 for releases 1.0 to 1.2,
+       0x53524203 for release 1.3)
+     - ``tests/xreset``, Icarus with the kit's cell and SRAM models; ``make signoff`` passes
+       the release's ID, and release 1.3's sources fail the run with release 1.2's
    * - Flow stops on an unconstrained endpoint, an unmatched constraint, an illegal macro
        or an unconnected supply
      - Every flow stage; negative cases in ``tests/cases/negative``
@@ -172,7 +175,10 @@ Other checks
      - ``make check-spares-part``, ``make check-spares-top``, the scan flush and the
        floorplan checks, and ``make test-spares`` on wired copies of both levels. Seven
        negative cases fail (``spares_used_*``, ``spares_mark_net``, ``spares_nearest_used``,
-       ``top_spare_used_free``), and the scan flush cases ``spare_used*`` take a used flop
+       ``top_spare_used_free``), and the scan flush cases ``spare_used*`` take a used flop.
+       ``make signoff`` runs the spare cases as the step ``spare_cases`` on release 1.2's
+       spare levels, for release 1.3 as well, whose build holds them; ``make test-spares``
+       adds its counts to the spares that a map already lists as used
    * - The spare partition's LEF equal to release 1.1's, the abstract that the top's
        database holds
      - ``make check-spare-lef``
