@@ -455,7 +455,8 @@ top's bounding box; the L itself is 75% of it).
      - ``srb_part_metal``
      - commits d1e95f4 to eb6d94e on R4's databases: release 1.3's fix routed in the
        database; the held-wire trials before it failed on violations against held wires
-     - full sign-off: every check but ``record`` passed (no ``--record`` run)
+     - full sign-off: every check but ``record`` passed; again with ``--record``: SIGNOFF
+       PASS, 30 passed
      - +0.252
      - 0
      - +0.033
@@ -465,12 +466,13 @@ top's bounding box; the L itself is 75% of it).
    * - H1
      - ``srb_top_metal``
      - the same trial: the top's fix by the held-wire method on Metal2 and Metal3
-     - full sign-off on the trial's databases (see the record)
-     - see the record
+     - full sign-off with ``--record``: OPEN on the notch-edge density rows (``tool:``)
+       alone, 30 passed; own checks all pass (commit 2a2ef88)
+     - +0.637
      - 0
-     - see the record
+     - +0.066
      - 0
-     - see the record
+     - 39 markers, all on ``tool:`` rows
      - 8.63
 
 Records

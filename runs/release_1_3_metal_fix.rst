@@ -157,7 +157,9 @@ the notch-edge density rows alone (the same 39 markers as R4, on ``AFil.g2`` and
 ``M1Fil.h`` to ``M5Fil.h``), so signoff 1.6d gives the ``tool:`` rows the same result again.
 ``levels`` failed because the partition's report, from a run without ``--record``, said FAIL,
 and ``record`` had no row. ``equiv``, ``frozen`` and ``goals`` passed (cells added, removed,
-moved and resized 0, nets rerouted 6).
+moved and resized 0, nets rerouted 6). Run again with ``--record`` after the partition's
+``--record`` run, the top ended SIGNOFF OPEN with 30 passed, open on ``drc`` alone (the same
+39 markers), ``levels`` and ``record`` passing.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +216,37 @@ Paths through the used spares, on sign-off's extraction (``make metal-spare-path
     spare_i24_nor2_0   release_1_3_net_2    hold     0.207 ns  photopeak_low_q[11]_reg/Q to u_pair/first_photopeak_q_reg/D  (fast)
     spare_i24_nor2_1   release_1_3_net_4    hold     0.298 ns  scatter_low_q[11]_reg/Q to u_pair/first_scatter_q_reg/D  (fast)
 
+At the top both used spares lie on one path, into the ``core_clk`` register
+``u_reg_core/read_data[1]_reg``::
+
+    spare_i24_a21oi_0  release_1_3_net_1    setup    1.753 ns  u_reg_core/cfg_addr[7]_reg/Q to u_reg_core/read_data[1]_reg/D  (slow)
+    spare_i24_a21oi_0  release_1_3_net_1    hold     0.774 ns  u_reg_core/u_counted/count[1]_reg/Q to u_reg_core/read_data[1]_reg/D  (fast)
+    spare_i24_inv_1    release_1_3_net_2    setup    1.753 ns  (the same path)  (slow)
+    spare_i24_inv_1    release_1_3_net_2    hold     0.774 ns  (the same path)  (fast)
+
+Own checks on H1's build
+------------------------
+
+``make signoff-checks THREADS=4`` on H1's signed-off levels first failed three of its checks,
+each a fault of the checks' set-up for release 1.3, not of the design:
+
+- ``xreset``: the four-state reset run expected release 1.2's ``ID`` and read 0x53524203.
+  It now takes the release's ``ID`` (``XRESET_ID``).
+- ``flat_timing_cases``: the spare negative cases read the default level folders, which are
+  release 1.3's metal levels, and found no DEF there or no spare-stage database. They now
+  run as a step of their own, ``spare_cases``, on release 1.2's spare levels.
+- ``spares_used``: ``make test-spares`` counted the spares marked in release 1.3 and found
+  the fix's own beside the test's. Its counts now add to the spares that the map already
+  lists as used.
+
+At commit 2a2ef88 all 23 own checks passed on the same build (``SIGNOFF SUMMARY PASS``),
+``spare_cases`` (17 cases) among them. Before that, at commit 25de612, ``make handoff
+HANDOFF_ACCEPT_TOOL_OPEN=1 HANDOFF_MASKS=1`` wrote 35 files on H1's build, its manifest
+naming the partition PASS, the top OPEN with its six ``tool:`` rows, and the changed masks
+of both levels (Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4).
+
 Not run in H1
 -------------
 
-H1 is a hand trial, not the release run. The release run of release 1.3 (``make signoff``
-from a fresh clone, the hand-off, the power reports and ``--release`` at both levels) has
-not been made.
+H1 is a hand trial, not the release run. The release run R5 is recorded in Release 1.3
+sign-off (run R5).
