@@ -57,7 +57,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=saturation",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=windows",
+      "+test=pileup"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

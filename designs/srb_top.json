@@ -69,7 +69,9 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=saturation",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=windows",
+      "+test=pileup"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,9 +22,11 @@ module srb_pair_stage (
 );
 
     // SINGLE DECISIONS
+    // A single whose scaled energy exceeds 4095 has saturated and lies in neither window.
     wire [11:0] energy = energy_scaled[12] ? 12'd4095 : energy_scaled[11:0];
-    wire in_photopeak = (energy >= photopeak_low) & (energy <= photopeak_high);
-    wire in_scatter = (energy >= scatter_low) & (energy <= scatter_high);
+    wire saturated = energy_scaled[12];
+    wire in_photopeak = (energy >= photopeak_low) & (energy <= photopeak_high) & ~saturated;
+    wire in_scatter = (energy >= scatter_low) & (energy <= scatter_high) & ~saturated;
     wire [6:0] crystal = {block, position_sector};
 
     // FIRST SINGLE
@@ -56,9 +58,12 @@ module srb_pair_stage (
     end
 
     // WINDOW
+    // A pair with one single in each window is counted as scatter, since one of its photons
+    // has scattered.
     wire photopeak = first_photopeak_q & in_photopeak;
-    wire scatter = first_scatter_q & in_scatter;
-    wire window_hit = photopeak | scatter;
+    wire first_in_window = first_photopeak_q | first_scatter_q;
+    wire second_in_window = in_photopeak | in_scatter;
+    wire window_hit = first_in_window & second_in_window;
 
     // AXIAL
     wire [10:0] axial_difference = {1'b0, first_y_q} - {1'b0, position_y};

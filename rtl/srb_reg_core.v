@@ -30,7 +30,7 @@ module srb_reg_core (
     input  wire [3:0]   retire_counted
 );
 
-    localparam [31:0] IDENTIFIER = 32'h5352_4201;
+    localparam [31:0] IDENTIFIER = 32'h5352_4203;
 
     localparam IDLE   = 2'd0;
     localparam DECODE = 2'd1;

@@ -120,6 +120,8 @@ package srb_bench_pkg;
         logic [79:0] hot_events[$];
         int    gap_percent;
         int    malformed_percent;
+        int    pileup_percent;      // +pileup_percent: workload singles with a second photon
+        int    saturated_singles;   // taken on the link
         slot_t slot_queue[$];
         bit    holding;
         int    shot_cycle = -1;
@@ -148,8 +150,18 @@ package srb_bench_pkg;
                 PROFILE_RANDOM: return stimulus.random_event(malformed_percent);
                 PROFILE_LOW:    return stimulus.workload_event(8);
                 PROFILE_HOT:    return hot_events[$urandom_range(hot_events.size() - 1, 0)];
-                default:        return stimulus.workload_event();
+                default:        return piled_up(stimulus.workload_event());
             endcase
+        endfunction
+
+        // A second photon in the same single adds its energy, up to the raw field's 4095. No
+        // random number is drawn at the default of 0, so that the workload's stream, and with
+        // it the power activity, stays that of release 1.2.
+        function logic [79:0] piled_up(logic [79:0] event_data);
+            if (pileup_percent > 0 && int'($urandom_range(99, 0)) < pileup_percent)
+                event_data[31:20] = (event_data[31:20] > 12'd2047) ? 12'd4095
+                                                                   : {event_data[30:20], 1'b0};
+            return event_data;
         endfunction
 
         function void record_event(logic [79:0] event_data);
@@ -162,6 +174,8 @@ package srb_bench_pkg;
             void'(model.take_event(event_data, pair));
             if (model.unknown_lookups != unknown_before)
                 fail("event taken before its grid words were loaded");
+            if (pair.a.saturated) saturated_singles++;
+            if (pair.b.saturated) saturated_singles++;
             accepted_total++;
             previous_accept_cycle = last_accept_cycle;
             last_accept_cycle = core_cycle;
@@ -183,8 +197,11 @@ package srb_bench_pkg;
 
         // Outputs are judged from the second core edge under the first reset: before it a
         // gate-level start state may still show in the registers.
+        bit scan_in_steady;
+
         function void core_edge();
             core_cycle++;
+            if (!scan_in_steady) vif.scan_in <= 5'($urandom());
             if (!vif.core_rst_n && reset_edges < 2) reset_edges++;
             link_edge();
             readout_edge();
@@ -248,8 +265,13 @@ package srb_bench_pkg;
             // command boundary
             if (command_waiting && vif.ev_ready !== 1'b1) apply_command();
 
-            // An offer is withdrawn only while CONTROL.acquire or a reset holds the link closed.
+            // When traffic stops, an offer is withdrawn only while CONTROL.acquire or a reset
+            // holds the link closed. Generated offers are also dropped at random whenever the
+            // link is closed. Queued offers are kept, because their order sets the partition.
             if (holding && withdraw && !taken && !acquire_allowed) holding = 0;
+            if (holding && !taken && traffic_mode == TRAFFIC_GENERATE && vif.ev_ready !== 1'b1 &&
+                $urandom_range(7, 0) == 0)
+                holding = 0;
 
             // next offer
             if (!holding) begin
@@ -479,13 +501,17 @@ package srb_bench_pkg;
                         repeat ($urandom_range(4, 1)) begin
                             @(posedge vif.reg_clk);
                             last_reg_edge = $realtime;
-                            if (vif.reg_ack !== 1'b1) fail("reg_ack fell while reg_req was high");
+                            if (vif.reg_ack !== 1'b1 && !host_aborted)
+                                fail("reg_ack fell while reg_req was high");
                         end
                     end
-                    vif.reg_req   <= 1'b0;
-                    vif.reg_write <= $urandom_range(1, 0);
-                    vif.reg_addr  <= 12'($urandom());
-                    vif.reg_wdata <= $urandom();
+                    // between accesses the fields are either held or changed
+                    vif.reg_req <= 1'b0;
+                    if ($urandom_range(1, 0)) begin
+                        vif.reg_write <= $urandom_range(1, 0);
+                        vif.reg_addr  <= 12'($urandom());
+                        vif.reg_wdata <= $urandom();
+                    end
                     cycles = 0;
                     do begin
                         @(posedge vif.reg_clk);
@@ -498,8 +524,23 @@ package srb_bench_pkg;
             end
         endtask
 
+        // Bits that the register map leaves unused carry random values in every write.
+        function logic [31:0] with_free_bits(logic [11:0] address, logic [31:0] data);
+            logic [31:0] used;
+            case (address)
+                ADDR_CONTROL:                 used = 32'h0000_0007;
+                ADDR_COMMAND:                 used = 32'h0000_0003;
+                ADDR_PHOTOPEAK, ADDR_SCATTER: used = 32'h0FFF_0FFF;
+                ADDR_AXIAL:                   used = 32'h0000_03FF;
+                ADDR_HIST_TARGET:             used = 32'h0001_03FF;
+                default:                      used = 32'hFFFF_FFFF;
+            endcase
+            return (data & used) | ($urandom() & ~used);
+        endfunction
+
         task host_write(logic [11:0] address, logic [31:0] data);
             logic [31:0] unused;
+            data = with_free_bits(address, data);
             if (address == ADDR_CONTROL && data[0]) acquire_allowed = 1;
             transfer(1'b1, address, data, unused);
             if (address == ADDR_CONTROL && !data[0]) acquire_allowed = 0;
@@ -525,7 +566,7 @@ package srb_bench_pkg;
                 command_kind = bits[0] ? COMMAND_DRAIN : COMMAND_CLEAR;
                 command_waiting = 1;
             end
-            transfer(1'b1, ADDR_COMMAND, {30'd0, bits}, unused);
+            transfer(1'b1, ADDR_COMMAND, with_free_bits(ADDR_COMMAND, {30'd0, bits}), unused);
             if (command_waiting) fail("command acknowledged but ev_ready never fell");
         endtask
 
@@ -617,11 +658,9 @@ package srb_bench_pkg;
         // HOST: THRESHOLDS
         task set_windows(int photopeak_low, int photopeak_high, int scatter_low,
                          int scatter_high, int axial);
-            host_write(ADDR_PHOTOPEAK, {4'($urandom()), 12'(photopeak_high),
-                                        4'($urandom()), 12'(photopeak_low)});
-            host_write(ADDR_SCATTER, {4'($urandom()), 12'(scatter_high), 4'($urandom()),
-                                      12'(scatter_low)});
-            host_write(ADDR_AXIAL, {22'($urandom()), 10'(axial)});
+            host_write(ADDR_PHOTOPEAK, {4'd0, 12'(photopeak_high), 4'd0, 12'(photopeak_low)});
+            host_write(ADDR_SCATTER, {4'd0, 12'(scatter_high), 4'd0, 12'(scatter_low)});
+            host_write(ADDR_AXIAL, 32'(axial));
         endtask
 
         task set_workload_windows();
@@ -737,7 +776,7 @@ package srb_bench_pkg;
             end
             host_write(ADDR_ID, $urandom());
             host_write(ADDR_ACCEPTED, $urandom());
-            host_write(ADDR_STATUS, $urandom() & 32'hFFFF_FFFC);
+            host_write(ADDR_STATUS, $urandom());
             host_write(ADDR_HIST_TARGET, $urandom());
             check_registers();
             check_counters();
@@ -771,6 +810,11 @@ package srb_bench_pkg;
             $display("FIGURE acquisition_end_ns %0d", longint'(measure_end_ns));
             check_equal("events in the throughput window", measure_accepted, measure_cycles);
 
+            // Power is compared with release 1.2's, where a saturated single could still count,
+            // so the workload must hold none.
+            $display("saturated singles in the workload: %0d", saturated_singles);
+            check_equal("saturated singles in the workload", saturated_singles, 0);
+
             // drain rate: from the cycle the drain is pending to the last word taken
             wait_quiet();
             host_command(2'b01);
@@ -786,6 +830,7 @@ package srb_bench_pkg;
                 fail("drain start-up latency above its limit");
             wait_quiet();
             check_counters();
+            ready_mode = READY_RANDOM;
             drain_and_check();
         endtask
 
@@ -823,7 +868,7 @@ package srb_bench_pkg;
             start_run(GRID_NORMAL);
             set_workload_windows();
             set_acquire(1);
-            ready_mode = READY_ALWAYS;
+            ready_mode = READY_RANDOM;
             traffic_mode = TRAFFIC_QUEUE;
 
             // every fourth event to one partition, one bin
@@ -1094,7 +1139,7 @@ package srb_bench_pkg;
             int          throughput;
             start_run(GRID_SPLIT);
             set_workload_windows();
-            ready_mode = READY_ALWAYS;
+            ready_mode = READY_RANDOM;
             set_acquire(1);
 
             event_profile = PROFILE_LOW;
@@ -1226,8 +1271,7 @@ package srb_bench_pkg;
                 host_write(ADDR_PHOTOPEAK, value);
                 sweep_core_reset(0, offset, ADDR_PHOTOPEAK, value, 32'd0, before_count,
                                  after_count);
-                value = {4'd0, 12'($urandom()), 4'd0, 12'($urandom())};
-                sweep_core_reset(1, offset, ADDR_PHOTOPEAK, 32'd0, value, before_count,
+                sweep_core_reset(1, offset, ADDR_PHOTOPEAK, 32'd0, $urandom(), before_count,
                                  after_count);
             end
             $display("core reset sweep: %0d accesses performed before the reset, %0d after",
@@ -1622,6 +1666,235 @@ package srb_bench_pkg;
         endtask
 
         // ------------------------------------------------------------------------------------
+        // TEST: WINDOWS
+        // Pairs with each single at low - 1, low, high or high + 1 of either window, and
+        // against a single inside the other window only, in both orders. The window layouts
+        // are apart, touching and overlapping in both orders, and one window inside the other.
+        // Each pair has a bin of its own in the frame, so the drain checks its class alone.
+        function bit energy_outside(int low, int high, int other_low, int other_high,
+                                    output int energy);
+            for (int attempt = 0; attempt < 64; attempt++) begin
+                energy = $urandom_range(high, low);
+                if (energy < other_low || energy > other_high) return 1;
+            end
+            return 0;
+        endfunction
+
+        task test_windows();
+            int          layouts [7][4] = '{
+                '{1700, 2300, 900, 1500},     // photopeak low, high, scatter low, high
+                '{900, 1500, 1700, 2300},
+                '{1700, 2300, 900, 1699},
+                '{900, 1699, 1700, 2300},
+                '{1700, 2300, 900, 1800},
+                '{1700, 2300, 2200, 2600},
+                '{1500, 1800, 1200, 2300}};
+            int          free_bins[$];
+            int          edges[$];
+            int          pairs_a[$];
+            int          pairs_b[$];
+            int          other_energy;
+            int          bin;
+            int          missed;
+            int          mixed_scatter;
+            int          window_rejects;
+            logic [79:0] event_data;
+            pair_t       pair;
+            start_run(GRID_NORMAL);
+            ready_mode = READY_RANDOM;
+            traffic_mode = TRAFFIC_QUEUE;
+            for (int n = 0; n < BINS; n++) free_bins.push_back(n);
+            free_bins.shuffle();
+            missed = 0;
+            mixed_scatter = 0;
+            window_rejects = 0;
+
+            foreach (layouts[i]) begin
+                set_windows(layouts[i][0], layouts[i][1], layouts[i][2], layouts[i][3], 400);
+                host_check(ADDR_PHOTOPEAK);
+                host_check(ADDR_SCATTER);
+                set_acquire(1);
+
+                // every edge against every edge
+                edges.delete();
+                for (int j = 0; j < 4; j++) begin
+                    if (j % 2 == 0) edges.push_back(layouts[i][j] - 1);
+                    edges.push_back(layouts[i][j]);
+                    if (j % 2 == 1) edges.push_back(layouts[i][j] + 1);
+                end
+                edges = edges.unique();
+                pairs_a.delete();
+                pairs_b.delete();
+                foreach (edges[a])
+                    foreach (edges[b]) begin
+                        pairs_a.push_back(edges[a]);
+                        pairs_b.push_back(edges[b]);
+                    end
+
+                // each window's edges against a single in the other window only
+                for (int window = 0; window < 2; window++) begin
+                    if (!energy_outside(layouts[i][2 - 2 * window], layouts[i][3 - 2 * window],
+                                        layouts[i][2 * window], layouts[i][2 * window + 1],
+                                        other_energy))
+                        continue;
+                    foreach (edges[e]) begin
+                        if (edges[e] != layouts[i][2 * window] - 1 &&
+                            edges[e] != layouts[i][2 * window] &&
+                            edges[e] != layouts[i][2 * window + 1] &&
+                            edges[e] != layouts[i][2 * window + 1] + 1)
+                            continue;
+                        pairs_a.push_back(edges[e]);
+                        pairs_b.push_back(other_energy);
+                        pairs_a.push_back(other_energy);
+                        pairs_b.push_back(edges[e]);
+                    end
+                end
+
+                foreach (pairs_a[p]) begin
+                    bit found;
+                    found = 0;
+                    while (!found && free_bins.size() > 0) begin
+                        bin = free_bins.pop_front();
+                        found = stimulus.event_at_energies(bin, pairs_a[p], pairs_b[p],
+                                                           event_data);
+                        if (!found) missed++;
+                    end
+                    if (!found) give_up("no bin left for a window pair");
+                    pair = model.classify(event_data);
+                    if (pair.window < 0) window_rejects++;
+                    if (pair.window == WINDOW_SCATTER &&
+                        (model.in_photopeak(pair.a.energy) != model.in_photopeak(pair.b.energy)))
+                        mixed_scatter++;
+                    queue_event(event_data, $urandom_range(2, 0));
+                end
+                wait_slots_sent();
+                wait_quiet();
+                check_counters();
+            end
+            $display("windows: %0d pairs, %0d mixed in scatter, %0d rejected by window, %s",
+                     accepted_total, mixed_scatter, window_rejects,
+                     $sformatf("%0d bins without a pair", missed));
+            checks++;
+            if (mixed_scatter < 100 || window_rejects < 50 || missed > 20)
+                fail("window pairs too few of a kind");
+
+            set_acquire(0);
+            drain_and_check();
+        endtask
+
+        // ------------------------------------------------------------------------------------
+        // TEST: PILE-UP
+        // Scaled energies of 4095, 4096 and 8188, the largest reachable, as the first and as
+        // the second single, against a partner in each window and against each other. In each
+        // layout a window's high threshold is 4095, so only the saturation rule rejects 4096
+        // and 8188. Each pair has a bin of its own, so the drain checks its class alone.
+        function int energy_inside(int low, int high, int other_low, int other_high);
+            int energy;
+            high = (high < ENERGY_MAX) ? high : ENERGY_MAX - 1;
+            if (energy_outside(low, high, other_low, other_high, energy)) return energy;
+            return $urandom_range(high, low);
+        endfunction
+
+        task test_pileup();
+            int          layouts [3][4] = '{
+                '{3000, 4095, 1000, 2999},    // photopeak low, high, scatter low, high
+                '{1000, 2999, 3000, 4095},
+                '{3500, 4095, 2000, 4095}};
+            int          piled [3] = '{ENERGY_MAX, ENERGY_MAX + 1, SCALED_ENERGY_MAX};
+            int          free_bins[$];
+            int          partners[$];
+            int          pairs_a[$];
+            int          pairs_b[$];
+            int          bin;
+            int          missed;
+            int          first_hits [3];
+            int          second_hits [3];
+            int          kept_at_top [2];     // pairs with a 4095 single counted, by window
+            int          saturated_rejects;
+            logic [79:0] event_data;
+            pair_t       pair;
+            start_run(GRID_PILEUP);
+            ready_mode = READY_RANDOM;
+            traffic_mode = TRAFFIC_QUEUE;
+            for (int n = 0; n < BINS; n++) free_bins.push_back(n);
+            free_bins.shuffle();
+            missed = 0;
+            saturated_rejects = 0;
+            first_hits = '{0, 0, 0};
+            second_hits = '{0, 0, 0};
+            kept_at_top = '{0, 0};
+
+            foreach (layouts[i]) begin
+                set_windows(layouts[i][0], layouts[i][1], layouts[i][2], layouts[i][3], 400);
+                host_check(ADDR_PHOTOPEAK);
+                host_check(ADDR_SCATTER);
+                set_acquire(1);
+
+                partners.delete();
+                partners.push_back(energy_inside(layouts[i][0], layouts[i][1], layouts[i][2],
+                                                 layouts[i][3]));
+                partners.push_back(energy_inside(layouts[i][2], layouts[i][3], layouts[i][0],
+                                                 layouts[i][1]));
+                foreach (piled[j]) partners.push_back(piled[j]);
+                pairs_a.delete();
+                pairs_b.delete();
+                foreach (piled[j])
+                    foreach (partners[k]) begin
+                        pairs_a.push_back(piled[j]);
+                        pairs_b.push_back(partners[k]);
+                        pairs_a.push_back(partners[k]);
+                        pairs_b.push_back(piled[j]);
+                    end
+
+                foreach (pairs_a[p]) begin
+                    bit found;
+                    found = 0;
+                    while (!found && free_bins.size() > 0) begin
+                        bin = free_bins.pop_front();
+                        found = stimulus.event_at_energies(bin, pairs_a[p], pairs_b[p],
+                                                           event_data);
+                        if (!found) missed++;
+                    end
+                    if (!found) give_up("no bin left for a pile-up pair");
+                    pair = model.classify(event_data);
+                    foreach (piled[j]) begin
+                        if (pair.a.scaled == piled[j]) first_hits[j]++;
+                        if (pair.b.scaled == piled[j]) second_hits[j]++;
+                    end
+                    if ((pair.a.saturated || pair.b.saturated) && !pair.counted)
+                        saturated_rejects++;
+                    if (pair.counted &&
+                        (pair.a.scaled == ENERGY_MAX || pair.b.scaled == ENERGY_MAX))
+                        kept_at_top[pair.window]++;
+                    queue_event(event_data, $urandom_range(2, 0));
+                end
+                wait_slots_sent();
+                wait_quiet();
+                check_counters();
+            end
+            $display("pile-up: %0d pairs, %0d rejected with a saturated single, %s%s",
+                     accepted_total, saturated_rejects,
+                     $sformatf("4095 kept in photopeak %0d and scatter %0d, ", kept_at_top[0],
+                               kept_at_top[1]),
+                     $sformatf("%0d bins without a pair", missed));
+            foreach (piled[j])
+                $display("scaled %0d: %0d as the first single, %0d as the second", piled[j],
+                         first_hits[j], second_hits[j]);
+            checks++;
+            if (saturated_rejects < 60 || kept_at_top[0] < 6 || kept_at_top[1] < 6 ||
+                missed > 40)
+                fail("pile-up pairs too few of a kind");
+            foreach (piled[j]) begin
+                checks++;
+                if (first_hits[j] < 12 || second_hits[j] < 12)
+                    fail($sformatf("scaled %0d too rarely in one of the singles", piled[j]));
+            end
+
+            set_acquire(0);
+            drain_and_check();
+        endtask
+
+        // ------------------------------------------------------------------------------------
         // RUN
         task run(string name);
             test_name = name;
@@ -1629,6 +1902,12 @@ package srb_bench_pkg;
             traffic_mode = TRAFFIC_OFF;
             core_release_cycle = -CLEAR_MIN_CYCLES * 2;
             bench_started = 1;
+
+            // The workload run gives the activity for power, so its scan inputs hold one
+            // random value and add no toggles of their own.
+            vif.scan_in <= 5'($urandom());
+            scan_in_steady = (name == "workload");
+            void'($value$plusargs("pileup_percent=%d", pileup_percent));
 
             case (test_name)
                 "workload":     test_workload();
@@ -1640,6 +1919,8 @@ package srb_bench_pkg;
                 "reg_reset":    test_reg_reset();
                 "saturation":   test_saturation();
                 "random":       test_random();
+                "windows":      test_windows();
+                "pileup":       test_pileup();
                 default:        fail($sformatf("unknown test '%s'", test_name));
             endcase
 

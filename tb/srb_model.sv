@@ -18,7 +18,7 @@ package srb_model_pkg;
     localparam logic [11:0] ADDR_HIST_PRELOAD = 12'h011;
     localparam logic [11:0] ADDR_GRID         = 12'h800;
 
-    localparam logic [31:0] ID_VALUE    = 32'h5352_4201;
+    localparam logic [31:0] ID_VALUE    = 32'h5352_4203;
     localparam logic [31:0] COUNT_MAX   = 32'hFFFF_FFFF;
     localparam int          BINS        = 1024;
     localparam int          PARTITIONS  = 4;
@@ -31,11 +31,16 @@ package srb_model_pkg;
     localparam int WINDOW_PHOTOPEAK = 0;
     localparam int WINDOW_SCATTER   = 1;
 
+    localparam int ENERGY_MAX        = 4095;
+    localparam int SCALED_ENERGY_MAX = 8188;  // raw 4095 at gain 4095
+
     // corrected single
     typedef struct {
         int x;
         int y;
-        int energy;
+        int energy;     // e', clamped at ENERGY_MAX
+        int scaled;     // floor((e gain' + 1024) / 2048) before the clamp
+        bit saturated;  // scaled above ENERGY_MAX: in neither window
         int crystal;
     } single_t;
 
@@ -43,7 +48,7 @@ package srb_model_pkg;
     typedef struct {
         bit   malformed;
         bit   counted;
-        int   window;      // 0 photopeak, 1 scatter, -1 outside both windows
+        int   window;      // 0 photopeak, 1 scatter, -1 rejected by the windows
         bit   axial_reject;
         bit   fov_reject;
         int   bin;
@@ -275,7 +280,9 @@ package srb_model_pkg;
             result.x = clamp(int'(single[9:0]) + dx, 0, 1023);
             result.y = clamp(int'(single[19:10]) + dy, 0, 1023);
             scaled = (longint'(single[31:20]) * gain + 1024) >>> 11;
-            result.energy = (scaled > 4095) ? 4095 : int'(scaled);
+            result.scaled = int'(scaled);
+            result.saturated = scaled > ENERGY_MAX;
+            result.energy = result.saturated ? ENERGY_MAX : int'(scaled);
             result.crystal = crystal_of(block, result.x);
             return result;
         endfunction
@@ -288,6 +295,19 @@ package srb_model_pkg;
             return energy >= scatter_low && energy <= scatter_high;
         endfunction
 
+        function bit in_either(int energy);
+            return in_photopeak(energy) || in_scatter(energy);
+        endfunction
+
+        // A saturated single lies in neither window, whatever its clamped e'.
+        function bit single_in_photopeak(single_t single);
+            return !single.saturated && in_photopeak(single.energy);
+        endfunction
+
+        function bit single_in_either(single_t single);
+            return !single.saturated && in_either(single.energy);
+        endfunction
+
         function pair_t classify(logic [79:0] event_data);
             pair_t pair;
             int    distance;
@@ -298,9 +318,9 @@ package srb_model_pkg;
 
             pair.a = correct(event_data[39:0]);
             pair.b = correct(event_data[79:40]);
-            if (in_photopeak(pair.a.energy) && in_photopeak(pair.b.energy))
+            if (single_in_photopeak(pair.a) && single_in_photopeak(pair.b))
                 pair.window = WINDOW_PHOTOPEAK;
-            else if (in_scatter(pair.a.energy) && in_scatter(pair.b.energy))
+            else if (single_in_either(pair.a) && single_in_either(pair.b))
                 pair.window = WINDOW_SCATTER;
             distance = (pair.a.y > pair.b.y) ? pair.a.y - pair.b.y : pair.b.y - pair.a.y;
             pair.axial_reject = distance > axial_limit;

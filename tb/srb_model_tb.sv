@@ -61,6 +61,11 @@ module srb_model_tb;
                 expect_equal("y'", single.y, fields[5]);
                 expect_equal("e'", single.energy, fields[6]);
             end
+            "scaled": begin
+                single = model.correct(make_single(fields[0], fields[1], fields[2], fields[3]));
+                expect_equal("scaled energy", single.scaled, fields[4]);
+                expect_equal("saturated", single.saturated, fields[5]);
+            end
             "pair": begin
                 event_data = {make_single(fields[4], fields[5], fields[6], fields[7]),
                               make_single(fields[0], fields[1], fields[2], fields[3])};

@@ -11,6 +11,7 @@ package srb_stimulus_pkg;
                                      // so every cell holds both edges of a crystal
     localparam int GRID_WILD   = 2;  // full field ranges
     localparam int GRID_SPLIT  = 3;  // blocks 0 to 7 normal, 8 to 15 wild
+    localparam int GRID_PILEUP = 4;  // node columns 0 to 3 at gain 2049, 4 to 7 at 4095
 
     class srb_stimulus;
 
@@ -52,6 +53,9 @@ package srb_stimulus_pkg;
                         do begin
                             if (profile == GRID_SPLIT)
                                 node = random_node((k < 8) ? GRID_NORMAL : GRID_WILD);
+                            else if (profile == GRID_PILEUP)
+                                node = make_node((c < 4) ? 2049 : 4095, random_range(-40, 40),
+                                                 random_range(-40, 40));
                             else
                                 node = random_node(profile);
                             clash = 0;
@@ -70,8 +74,9 @@ package srb_stimulus_pkg;
         endfunction
 
         // ENERGY
-        // Finds a raw energy whose corrected value lies in [low, high], aiming at a random
-        // point of the range.
+        // Finds a raw energy whose scaled value lies in [low, high], aiming at a random point
+        // of the range. The scaled value is taken before the clamp, so that a target above
+        // 4095 gives a saturated single and a target of 4095 never does.
         function bit energy_for(int block, int x, int y, int low, int high, output int raw);
             single_t result;
             int      target;
@@ -87,7 +92,7 @@ package srb_stimulus_pkg;
                     raw = guess + step;
                     if (raw < 0 || raw > 4095) continue;
                     result = model.correct(make_single(block, raw, y, x));
-                    if (result.energy >= low && result.energy <= high) return 1;
+                    if (result.scaled >= low && result.scaled <= high) return 1;
                 end
             end
             raw = 0;
@@ -200,38 +205,62 @@ package srb_stimulus_pkg;
             bin_pairs_built = 1;
         endfunction
 
-        // A counted pair that lands in the given bin and window, with random positions inside
-        // the two crystals and random energies inside the window.
+        // One try at a pair whose crystals give the bin, with random positions inside the two
+        // crystals and corrected energies in [low_a, high_a] and [low_b, high_b].
+        function bit try_pair_for_bin(int bin, int low_a, int high_a, int low_b, int high_b,
+                                      output logic [79:0] event_data, output pair_t pair);
+            int a;
+            int b;
+            int x_a;
+            int x_b;
+            int y_a;
+            int y_b;
+            int energy_a;
+            int energy_b;
+            a = bin_pairs[bin][random_range(0, bin_pairs[bin].size() - 1)];
+            b = a % 128;
+            a = a / 128;
+            x_a = 128 * (a % 8) + random_range(44, 84);
+            x_b = 128 * (b % 8) + random_range(44, 84);
+            y_a = random_range(0, 1023);
+            y_b = clamp(y_a + random_range(-20, 20), 0, 1023);
+            if (!energy_for(a / 8, x_a, y_a, low_a, high_a, energy_a)) return 0;
+            if (!energy_for(b / 8, x_b, y_b, low_b, high_b, energy_b)) return 0;
+            event_data = {make_single(b / 8, energy_b, y_b, x_b),
+                          make_single(a / 8, energy_a, y_a, x_a)};
+            pair = model.classify(event_data);
+            return 1;
+        endfunction
+
+        // A counted pair that lands in the given bin and window, with random energies inside
+        // the window.
         function bit event_for_bin(int bin, int window, output logic [79:0] event_data);
-            int     a;
-            int     b;
-            int     x_a;
-            int     x_b;
-            int     y_a;
-            int     y_b;
-            int     energy_a;
-            int     energy_b;
-            int     low;
-            int     high;
-            pair_t  pair;
+            int    low;
+            int    high;
+            pair_t pair;
             low  = (window == WINDOW_PHOTOPEAK) ? model.photopeak_low : model.scatter_low;
             high = (window == WINDOW_PHOTOPEAK) ? model.photopeak_high : model.scatter_high;
             if (!bin_pairs_built) build_bin_pairs();
             if (bin_pairs[bin].size() == 0) return 0;
             for (int attempt = 0; attempt < 200; attempt++) begin
-                a = bin_pairs[bin][random_range(0, bin_pairs[bin].size() - 1)];
-                b = a % 128;
-                a = a / 128;
-                x_a = 128 * (a % 8) + random_range(44, 84);
-                x_b = 128 * (b % 8) + random_range(44, 84);
-                y_a = random_range(0, 1023);
-                y_b = clamp(y_a + random_range(-20, 20), 0, 1023);
-                if (!energy_for(a / 8, x_a, y_a, low, high, energy_a)) continue;
-                if (!energy_for(b / 8, x_b, y_b, low, high, energy_b)) continue;
-                event_data = {make_single(b / 8, energy_b, y_b, x_b),
-                              make_single(a / 8, energy_a, y_a, x_a)};
-                pair = model.classify(event_data);
+                if (!try_pair_for_bin(bin, low, high, low, high, event_data, pair)) continue;
                 if (pair.counted && pair.bin == bin && pair.window == window) return 1;
+            end
+            return 0;
+        endfunction
+
+        // A pair in the given bin whose corrected energies are exactly energy_a and energy_b,
+        // inside the axial limit and the field of view, so that its window alone decides it.
+        function bit event_at_energies(int bin, int energy_a, int energy_b,
+                                       output logic [79:0] event_data);
+            pair_t pair;
+            if (!bin_pairs_built) build_bin_pairs();
+            if (bin_pairs[bin].size() == 0) return 0;
+            for (int attempt = 0; attempt < 200; attempt++) begin
+                if (!try_pair_for_bin(bin, energy_a, energy_a, energy_b, energy_b, event_data,
+                                      pair))
+                    continue;
+                if (!pair.axial_reject && !pair.fov_reject && pair.bin == bin) return 1;
             end
             return 0;
         endfunction
