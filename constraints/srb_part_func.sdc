@@ -22,7 +22,7 @@ set_load 0.010 [all_outputs]
 # Functional mode: the reset synchronizer is in use and the SRAM enables are free.
 set_case_analysis 0 [get_ports test_mode]
 
-# The flow sets ::scan_enable_free to leave scan_en unconstrained, so that hold repair also covers the shift paths.
+# The flow sets ::scan_enable_free to leave scan_en free, so that hold repair also covers the scan paths.
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     # Functional mode: every scan flop takes its functional input and every clock gate follows its enable.
     set_case_analysis 0 [get_ports scan_en]

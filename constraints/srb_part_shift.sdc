@@ -21,8 +21,8 @@ set_load 0.010 [all_outputs]
 # TEST CONTROLS
 # Shift mode: the reset port drives every register directly and the SRAM enables are held low.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan enable and clock-gate test enable are timed at the shift period,
+# and the capture cycle with it.
 
 # MEAN CLOCK ARRIVAL
 source /opt/signoff/sdc.tcl

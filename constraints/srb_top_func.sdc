@@ -24,7 +24,7 @@ set_load 0.010 [all_outputs]
 # Functional mode: the reset synchronizers are in use and the SRAM enables are free.
 set_case_analysis 0 [get_ports test_mode]
 
-# The flow sets ::scan_enable_free to leave scan_en unconstrained, so that hold repair also covers the shift paths.
+# The flow sets ::scan_enable_free to leave scan_en free, so that hold repair also covers the scan paths.
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     # Functional mode: every scan flop takes its functional input and every clock gate follows its enable.
     set_case_analysis 0 [get_ports scan_en]
@@ -117,8 +117,8 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
     set_input_delay {*}$reg_outside -max [expr {0.25 * $reg_period}] -add_delay [get_ports scan_en]
     set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
-    # scan_en changes only between shifts at 25 MHz, and mode shift times its setup there. The flow frees it for hold
-    # repair alone, so its setup is not timed against the core period here.
+    # scan_en changes only at the 25 MHz shift clock, and mode shift times its setup at that period. The flow frees it
+    # here for hold repair, so its setup is cut rather than timed against the core period.
     set_false_path -setup -from [get_ports scan_en]
     # scan_en is a level that both domains take, so the edges of one clock never launch it into the other.
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]

@@ -22,8 +22,8 @@ set_load 0.010 [all_outputs]
 # TEST CONTROLS
 # Shift mode: the reset ports drive every register directly and the SRAM enables are held low.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan enable and clock-gate test enable are timed at the shift period,
+# and the capture cycle with it.
 
 # REGISTER PORT CROSSINGS
 # The functional crossings keep their bound of one functional core period and have no hold check, as in the
@@ -87,6 +87,11 @@ set_output_delay {*}$core_outside -max $quarter [get_ports {scan_out[1] scan_out
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$core_outside -max $quarter [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$reg_outside -max $quarter -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
+# scan_en is a level that both domains take, so the edges of one clock never launch it into the other.
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 
 # RESETS
 # test_mode bypasses the synchronizers, so both resets are timed as ports. reg_rst_n keeps the register port's budget.

@@ -22,19 +22,16 @@ module srb_pair_stage (
 );
 
     // SINGLE DECISIONS
-    // A single whose scaled energy exceeds 4095 has saturated and lies in neither window.
-    wire [11:0] energy = energy_scaled[12] ? 12'd4095 : energy_scaled[11:0];
-    wire saturated = energy_scaled[12];
-    wire in_photopeak = (energy >= photopeak_low) & (energy <= photopeak_high) & ~saturated;
-    wire in_scatter = (energy >= scatter_low) & (energy <= scatter_high) & ~saturated;
+    // Single A's energy is held and judged again with single B, so that both singles of a
+    // pair meet one set of thresholds even when a threshold write lands between them. A
+    // single whose scaled energy exceeds 4095 has saturated and lies in neither window.
     wire [6:0] crystal = {block, position_sector};
 
     // FIRST SINGLE
     wire clk_first;
-    reg [6:0] first_crystal_q;
-    reg [9:0] first_y_q;
-    reg       first_photopeak_q;
-    reg       first_scatter_q;
+    reg [6:0]  first_crystal_q;
+    reg [9:0]  first_y_q;
+    reg [12:0] first_energy_q;
 
     srb_clock_gate u_gate_first (
         .clk         (clk),
@@ -47,22 +44,31 @@ module srb_pair_stage (
         if (!rst_n) begin
             first_crystal_q <= 7'd0;
             first_y_q <= 10'd0;
-            first_photopeak_q <= 1'b0;
-            first_scatter_q <= 1'b0;
+            first_energy_q <= 13'd0;
         end else begin
             first_crystal_q <= crystal;
             first_y_q <= position_y;
-            first_photopeak_q <= in_photopeak;
-            first_scatter_q <= in_scatter;
+            first_energy_q <= energy_scaled;
         end
     end
+
+    wire first_saturated = first_energy_q[12];
+    wire second_saturated = energy_scaled[12];
+    wire first_photopeak = (first_energy_q[11:0] >= photopeak_low) & (first_energy_q[11:0] <= photopeak_high)
+                         & ~first_saturated;
+    wire first_scatter = (first_energy_q[11:0] >= scatter_low) & (first_energy_q[11:0] <= scatter_high)
+                       & ~first_saturated;
+    wire second_photopeak = (energy_scaled[11:0] >= photopeak_low) & (energy_scaled[11:0] <= photopeak_high)
+                          & ~second_saturated;
+    wire second_scatter = (energy_scaled[11:0] >= scatter_low) & (energy_scaled[11:0] <= scatter_high)
+                        & ~second_saturated;
 
     // WINDOW
     // A pair with one single in each window is counted as scatter, since one of its photons
     // has scattered.
-    wire photopeak = first_photopeak_q & in_photopeak;
-    wire first_in_window = first_photopeak_q | first_scatter_q;
-    wire second_in_window = in_photopeak | in_scatter;
+    wire photopeak = first_photopeak & second_photopeak;
+    wire first_in_window = first_photopeak | first_scatter;
+    wire second_in_window = second_photopeak | second_scatter;
     wire window_hit = first_in_window & second_in_window;
 
     // AXIAL

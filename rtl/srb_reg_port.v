@@ -24,11 +24,10 @@ module srb_reg_port (
     localparam RELEASE = 3'd4;
 
     // ACKNOWLEDGE SYNCHRONIZER
-    // The core reset clears the first stage only, whose input is then low, so reg_ack
-    // never changes asynchronously and an acknowledge already past it still completes.
+    // The core reset clears the first stage only, whose input is then low, so an
+    // acknowledge already past it still completes its access.
     reg ack_meta_q;
     reg ack_sync_q;
-    reg ack_q;
 
     always @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -41,28 +40,30 @@ module srb_reg_port (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack_sync_q <= 1'b0;
-            ack_q <= 1'b0;
         end else begin
             ack_sync_q <= ack_meta_q;
-            ack_q <= ack_sync_q;
         end
     end
 
-    assign reg_ack = ack_q;
-
     // HANDSHAKE
     // The request follows the capture by one cycle, so that a reset falling at the capture
-    // edge cannot pass a half-loaded word to the core.
+    // edge cannot pass a half-loaded word to the core. It falls as soon as the acknowledge
+    // arrives, so that a core reset after that edge cannot make the core perform the access
+    // again. reg_ack is held here until reg_req falls, and the next capture waits until the
+    // core has dropped its acknowledge.
     reg       open_q;
     reg [2:0] state_q;
+    reg       reg_ack_q;
 
     wire capture = open_q & (state_q == IDLE) & reg_req;
+    wire acked = (state_q == REQUEST) & ack_sync_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_q <= 1'b0;
             state_q <= IDLE;
             request <= 1'b0;
+            reg_ack_q <= 1'b0;
         end else begin
             open_q <= 1'b1;
             case (state_q)
@@ -76,28 +77,33 @@ module srb_reg_port (
                     request <= 1'b1;
                 end
                 REQUEST: begin
-                    if (ack_q) begin
+                    if (ack_sync_q) begin
                         state_q <= ACKED;
+                        request <= 1'b0;
+                        reg_ack_q <= 1'b1;
                     end
                 end
                 ACKED: begin
                     if (!reg_req) begin
                         state_q <= RELEASE;
-                        request <= 1'b0;
+                        reg_ack_q <= 1'b0;
                     end
                 end
                 RELEASE: begin
-                    if (!ack_q) begin
+                    if (!ack_sync_q) begin
                         state_q <= IDLE;
                     end
                 end
                 default: begin
                     state_q <= IDLE;
                     request <= 1'b0;
+                    reg_ack_q <= 1'b0;
                 end
             endcase
         end
     end
+
+    assign reg_ack = reg_ack_q;
 
     // CAPTURE AND READ DATA
     // These registers have no reset, so that a reset never changes a word that the core
@@ -111,7 +117,7 @@ module srb_reg_port (
     end
 
     always @(posedge clk) begin
-        if (ack_sync_q & ~ack_q) begin
+        if (acked) begin
             reg_rdata <= read_data;
         end
     end

@@ -147,8 +147,8 @@ foreach instance [sta::network_leaf_instances] {
 note "cells without a timing view" $unmapped
 
 # CONSTRAINTS
-# The SDC is read as sign-off reads it at a routed layout: clocks propagated and scan_en held by
-# its case analysis.
+# The SDC is read as sign-off reads it at a routed layout: clocks propagated, scan_en held low in
+# mode func and timed as a port in mode shift.
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
 set ::sta_gated_clock_checks_enabled 1

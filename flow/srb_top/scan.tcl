@@ -56,7 +56,7 @@ set synchronizers {
     {u_core_reset/stage1_q_reg u_core_reset/stage2_q_reg}
     {u_reg_core/u_request_sync/stage1_q_reg u_reg_core/u_request_sync/stage2_q_reg}
     {u_reg_reset/stage1_q_reg u_reg_reset/stage2_q_reg}
-    {u_reg_port/ack_meta_q_reg u_reg_port/ack_sync_q_reg u_reg_port/ack_q_reg}
+    {u_reg_port/ack_meta_q_reg u_reg_port/ack_sync_q_reg}
 }
 set first_stages {}
 set grouped {}
