@@ -76,7 +76,7 @@ First review
      - Moderate
      - The specification counts the round trip and states the drain rate at the chosen
        depth.
-     - ``test=workload`` (drain rate with ``rd_ready`` high, 1,013 cycles per 1,024 bins)
+     - ``test=workload`` (drain rate with ``rd_ready`` high, 1,013 cycles per 1,000 bins)
    * - R10
      - A 16-entry read multiplexer ahead of the 4.9 ns output budget does not fit.
      - Moderate

@@ -214,8 +214,9 @@ timer adds to its load.
 Reset and bring-up
 ------------------
 
-1. Hold ``core_rst_n`` low for at least 3 ``reg_clk`` cycles and ``reg_rst_n`` for at
-   least 4, with both clocks running, then release them. Both are asserted
+1. Hold ``core_rst_n`` low for at least 3 ``reg_clk`` cycles (120 ns) and 16 ``core_clk``
+   cycles (155.3 ns), and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles and 16 ``core_clk``
+   cycles, with both clocks running, then release them. Both are asserted
    asynchronously and released through two-stage synchronizers inside the block.
 2. Load every grid word of every block (2,048 word halves, written to all four
    partitions at once). The grid contents are undefined after each core reset.

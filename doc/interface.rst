@@ -156,7 +156,9 @@ taken has no effect. ``ev_ready`` is high exactly when all of these hold:
 - ``CONTROL.acquire`` is 1;
 - no drain or clear is pending or running.
 
-In acquisition ``ev_ready`` stays high, so the link takes one event in every cycle.
+In acquisition ``ev_ready`` stays high, so the link takes one event in every cycle. An
+event is counted in ``COUNTED`` or ``REJECTED`` at most 27 core cycles after the edge that
+takes it.
 
 An event whose block number is above 15 in either single is malformed. It is taken,
 counted in ``ACCEPTED`` and ``MALFORMED``, and has no other effect. Every other event is
@@ -288,16 +290,19 @@ Each access is one four-phase handshake on ``reg_clk``:
 4. ``reg_ack`` falls. The host may raise ``reg_req`` again in the next cycle.
 
 The port captures address, data and the write bit in ``reg_clk`` registers on the first
-edge at which it sees ``reg_req`` high, and the core reads only those registers. An
-access takes about four ``reg_clk`` cycles from request to acknowledge, and a grid write
-a few core cycles more. Grid and threshold writes take effect in all four partitions
-before ``reg_ack`` rises.
+edge at which it sees ``reg_req`` high, and the core reads only those registers. A read
+of any register but ``GRID``, and a write of ``ID``, ``CONTROL``, ``COMMAND``, ``STATUS``, a
+counter or an unlisted address, is acknowledged four ``reg_clk`` cycles after the edge
+that first sees ``reg_req``. A write of ``PHOTOPEAK``, ``SCATTER``, ``AXIAL``,
+``HIST_TARGET`` or ``HIST_PRELOAD`` and every ``GRID`` access take six to seven. Grid and
+threshold writes take effect in all four partitions before ``reg_ack`` rises.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Unlisted addresses read as zero and ignore writes; the
-access is acknowledged. Fields not listed, and the write-only registers, read as zero.
+access is acknowledged. A write to a register of access R is ignored and acknowledged.
+Fields not listed, and the write-only registers, read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +321,8 @@ access is acknowledged. Fields not listed, and the write-only registers, read as
      - ``CONTROL``
      - RW
      - 0
-     - ``[0]`` acquire, ``[2:1]`` partition select for grid reads and preloads
+     - ``[0]`` acquire, ``[2:1]`` partition select for grid reads and preloads (k selects
+       ``u_part``\ k)
    * - ``0x002``
      - ``COMMAND``
      - W
@@ -424,9 +430,10 @@ taken. Once a command is pending, ``ev_ready`` falls. The command starts when
   zero and sends the 1024 sums on the readout stream. It ends when the last sum is in
   the readout FIFO.
 - A clear sets every count to zero and sends nothing, and clears the four counters at
-  its start.
+  its start. A clear takes about 1,050 core cycles, as the post-reset clear does.
 
-When the command ends, ``ev_ready`` rises again if ``CONTROL.acquire`` is 1. A drain
+When the command ends, ``ev_ready`` rises again at the second ``core_clk`` edge after the
+command ends if ``CONTROL.acquire`` is 1. A drain
 with ``rd_ready`` held high runs at one bin per cycle; the specification derives this
 from the readout FIFO depth.
 
@@ -467,7 +474,10 @@ Register port across resets:
   that the core had already sent completes within two ``reg_clk`` cycles of the reset's
   fall. That acknowledge belongs to an access performed before the reset.
 - A request raised, or held, while the core is in reset is performed after the reset
-  ends and then acknowledged. Register accesses may overlap the post-reset clear.
+  ends and then acknowledged. A request whose ``reg_ack`` rose before the reset is
+  complete. It is not performed again, even if the host still holds ``reg_req``, and
+  ``reg_ack`` does not rise again for it. Register accesses may overlap the post-reset
+  clear.
 - While ``reg_rst_n`` is low, ``reg_ack`` is low and no request is captured. An access
   already passed to the core is either performed completely or not at all; which of
   the two is free. The core then returns to idle.
@@ -494,12 +504,16 @@ Where two requests meet on one address or resource, the outcome is as follows.
        value of each node. The host writes grids with ``CONTROL.acquire`` at 0, or
        writes values that the lookups in flight do not use.
    * - Threshold write against a pair in flight
-     - Order free: a pair in the pipeline may be classified with the old or the new
-       thresholds. Pairs taken after ``reg_ack`` rises use the new ones.
+     - A pair taken within 27 core cycles before the write's capture may be classified
+       with the old or the new thresholds, the same for both its singles; an earlier
+       pair uses the old ones. Pairs taken after ``reg_ack`` rises use the new ones.
    * - Preload against an update or drain of the same bin
      - Order free. The host preloads with ``CONTROL.acquire`` at 0 and ``STATUS.idle``
        at 1.
    * - Grid read against lookups
      - Lookups are unaffected; the read uses a bank cycle that no lookup needs.
+   * - Drain or clear command written as busy falls
+     - Order free: the command is taken or ignored as a whole. The host writes a command
+       after reading ``STATUS.busy`` as 0.
    * - Drain or clear command while busy
      - Ignored.

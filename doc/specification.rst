@@ -221,26 +221,30 @@ Register port crossings
    * - Acknowledge
      - core
      - ``reg_clk``
-     - Three stages: the first is also cleared by the core reset, the other two only by
-       ``reg_rst_n``
+     - Two-stage synchronizer: the first stage is also cleared by the core reset, the
+       second only by ``reg_rst_n``
    * - Read data
      - core
      - ``reg_clk`` holding register, no reset
      - Loaded from data that is stable while the acknowledge is high
 
 The front end captures the access on the first edge at which it sees ``reg_req``, and
-accepts the next request only after the acknowledge has returned low. A
+accepts the next request only after the synchronized acknowledge has returned low. A
 ``reg_rst_n`` during an access therefore leaves the holding registers unchanged for as
-long as the core may read them. The core reset clears only the first acknowledge
-stage. Its input, the core's acknowledge, is low in reset, so the two later stages
-follow it on ``reg_clk`` edges and ``reg_ack`` never changes between them.
+long as the core may read them. At the edge where the synchronized acknowledge arrives,
+the front end lowers the request, loads ``reg_rdata`` and raises ``reg_ack`` from a
+register of its own, which falls when ``reg_req`` falls. An acknowledged access thus has
+no request left for the core to see after a core reset, and ``reg_ack`` never rises for
+an access that the core has not performed for the request held. The core reset clears
+only the first acknowledge stage. Its input, the core's acknowledge, is low in reset, so
+the second stage follows it on ``reg_clk`` edges.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 - ``core_rst_n``: the core registers clear at once, but the acknowledge must flush
   through two ``reg_clk`` stages and an acknowledge in flight must complete. We ask for
-  3 ``reg_clk`` cycles (120 ns), which also covers 16 ``core_clk`` cycles.
+  3 ``reg_clk`` cycles (120 ns) and 16 ``core_clk`` cycles (155.3 ns).
 - ``reg_rst_n``: the core must see the request fall (two core cycles), drop its
   acknowledge, and the first acknowledge stage, which ``reg_rst_n`` does not clear,
   must sample that low before the front end takes a new request. We ask for 4
@@ -580,15 +584,15 @@ is issued: two spine stages to ``u_part2`` and ``u_part3``, the partition's five
 one stage down the spine, three sum stages and the FIFO write. A FIFO at least as deep
 as this round trip never runs out of credit, so with ``rd_ready`` held high the drain
 runs at min(1, FIFO_DEPTH / 13) bins per cycle. At depth 24 that is one bin per cycle;
-the bench measures 1,013 cycles for 1,024 bins, start-up included. At depth 8 it would
+the bench measures 1,013 cycles per 1,000 bins, start-up included. At depth 8 it would
 be 8/13 of a bin per cycle.
 
 Register access
 ~~~~~~~~~~~~~~~
 
-A register of the top is acknowledged four ``reg_clk`` cycles after the edge that first
-sees ``reg_req``. A threshold or grid access takes six to seven, because the core waits
-for ``cfg_done`` from every addressed partition across the spine.
+An access that goes to the partitions takes longer than one of the top's own registers
+(interface specification, Handshake), because the core waits for ``cfg_done`` from every
+addressed partition across the spine.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

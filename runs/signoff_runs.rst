@@ -538,7 +538,7 @@ sub-windows).
    * - Drain rate at ``FIFO_DEPTH`` 24
      - one bin per cycle
      -
-     - 1013 cycles per 1024 bins, start-up included
+     - 1013 cycles per 1000 bins, start-up included
    * - Port budgets (event 3.9 ns, readout 4.9 ns, register port 18 ns)
      - in the SDC, both modes
      - sign-off ``slack`` and ``constrained`` pass
