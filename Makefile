@@ -133,63 +133,46 @@ include flow/scanflush.mk
 include flow/flat.mk
 include flow/signoff.mk
 include flow/handoff.mk
-include flow/function_eco.mk
 include flow/spare_eco.mk
 include flow/wire_rc.mk
 include flow/fill.mk
 include flow/spares.mk
-include flow/metal_eco.mk
-include flow/masks.mk
 
 # TESTS
 # The README's test command. Each signoff run gets its own folder, since a run empties it.
 SIGNOFF ?= signoff
 TEST_OUT = $(BUILD)/test
 
-.PHONY: test test-model test-function test-mutants-1-3 test-xreset test-flow test-early test-negative
-test: test-model test-function test-mutants-1-3 test-xreset test-masks-cases test-current-density test-merged-grid test-power-reports test-density-windows test-power-runs test-flow test-early test-negative
+.PHONY: test test-model test-function test-mutants-lines test-xreset test-flow test-early test-negative
+test: test-model test-function test-mutants-lines test-xreset test-current-density test-merged-grid test-power-reports test-density-windows test-power-runs test-flow test-early test-negative
 
-# The reference model against its hand-worked cases, release 1.0's from the checkout and releases
-# 1.1's and 1.3's from the patched copies.
+# The reference model against its hand-worked cases.
 MODEL_OUT = $(BUILD)/model
 
-# $(call model_cases,NAME,SOURCES)
-define model_cases
-	mkdir -p $(MODEL_OUT)/$(1)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(MODEL_OUT)/$(1)/obj \
-	    --top-module srb_model_tb -o model_tb $(2)/tb/srb_model.sv $(2)/tb/srb_model_tb.sv > $(MODEL_OUT)/$(1).log 2>&1
-	$(MODEL_OUT)/$(1)/obj/model_tb +cases=$(2)/tests/cases/model_cases.txt > $(MODEL_OUT)/$(1)/cases.log
-	grep -v '^- ' $(MODEL_OUT)/$(1)/cases.log
-	! grep -q 'BENCH FAIL' $(MODEL_OUT)/$(1)/cases.log
-	grep -qx 'BENCH PASS' $(MODEL_OUT)/$(1)/cases.log
-endef
+test-model:
+	mkdir -p $(MODEL_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --Mdir $(MODEL_OUT)/obj \
+	    --top-module srb_model_tb -o model_tb tb/srb_model.sv tb/srb_model_tb.sv > $(MODEL_OUT)/build.log 2>&1
+	$(MODEL_OUT)/obj/model_tb +cases=tests/cases/model_cases.txt > $(MODEL_OUT)/cases.log
+	grep -v '^- ' $(MODEL_OUT)/cases.log
+	! grep -q 'BENCH FAIL' $(MODEL_OUT)/cases.log
+	grep -qx 'BENCH PASS' $(MODEL_OUT)/cases.log
 
-test-model: eco-src metal-src
-	$(call model_cases,release_1_0,.)
-	$(call model_cases,release_1_1,$(ECO_SRC))
-	$(call model_cases,release_1_3,$(METAL_SRC))
-
-# The benches of releases 1.3 and 1.1 carry coverage and mutants. Release 1.0's frozen RTL and
-# bench are run without them, which its own sign-off covers.
-test-function: eco-src metal-src
+# Both levels' benches with coverage and mutants, the partition's own bench among them.
+test-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run signoff/srb_part_metal.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(TEST_OUT)/srb_part_metal_function
-	$(SIGNOFF) run signoff/srb_top_metal.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(TEST_OUT)/srb_top_metal_function
-	$(SIGNOFF) run signoff/srb_part_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(TEST_OUT)/srb_part_eco_function
-	$(SIGNOFF) run signoff/srb_top_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	    --out $(TEST_OUT)/srb_top_eco_function
-	$(SIGNOFF) run signoff/srb_part.toml --only lock,design,bench -j $(THREADS) --out $(TEST_OUT)/srb_part_function
-	$(SIGNOFF) run signoff/srb_top.toml --only lock,design,bench -j $(THREADS) --out $(TEST_OUT)/srb_top_function
+	$(SIGNOFF) run signoff/srb_part_spare.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(TEST_OUT)/srb_part_spare_function
+	$(SIGNOFF) run signoff/srb_top_spare.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(TEST_OUT)/srb_top_spare_function
 
-# signoff draws its mutants over all modules, so release 1.3's new lines get mutants of their own.
-test-mutants-1-3: metal-src
-	THREADS=$(THREADS) METAL_SRC=$(METAL_SRC) OUT=$(BUILD)/mutants_1_3 tests/mutants/release_1_3.sh
+# signoff draws its mutants over all modules, so the saturation guard, the pair's single threshold
+# set and the register port's own acknowledge get mutants of their own.
+test-mutants-lines:
+	THREADS=$(THREADS) OUT=$(BUILD)/mutants_lines tests/mutants/lines.sh
 
 XRESET_DESIGN ?= designs/srb_top.json
-XRESET_ID ?= 53524201
+XRESET_ID ?= 53524203
 
 test-xreset:
 	BUILD=$(abspath $(BUILD))/xreset DESIGN=$(XRESET_DESIGN) XRESET_ID=$(XRESET_ID) tests/xreset/run.sh
@@ -206,19 +189,18 @@ test-early: test-flow
 	$(SIGNOFF) run signoff/srb_top.toml --early $(srb_top_OUT)/3_place.odb -D part_views=$(srb_top_OUT)/part \
 	    -j $(THREADS) --out $(TEST_OUT)/srb_top_early
 
-# The flat timing, clock and hand-off SDC cases need both levels' sign-off outputs, so make signoff
-# runs them. The spare cases need release 1.2's spare levels (built for releases 1.2 and 1.3,
-# SIGNOFF_SPARES in flow/release.mk), and the mask and view cases the partition's filled GDS and
-# views of such a release, so make signoff runs them, as a step of their own (spare_cases), on
-# release 1.2's databases for both releases.
+# The flat timing, clock and hand-off SDC cases need both levels' sign-off outputs, and the spare
+# cases the spare levels, their filled GDS and views, so make signoff runs them as steps of their
+# own (flat_timing_cases and spare_cases). The mask, view and kept-top cases belong to the checks of
+# releases 1.1 and 1.3, which this commit does not build.
 NEGATIVE_SPARE_CASES = top_spare_output top_spare_scan_enable top_spare_unmapped floorplan_spare_scan_enable \
     spares_island_removed spares_top_island_removed spares_map_stale spares_top_reg_clk \
     spares_used_listed_free spares_used_net spares_used_unparsed spares_used_island_full spares_mark_net spares_nearest_used \
-    top_spare_used_free \
-    masks_cell_moved metal_views_pin
+    top_spare_used_free
 NEGATIVE_SIGNOFF_CASES = flat_missing_spef flat_short_period flat_unannotated_net clock_tight_window \
     handoff_sdc_offset
-NEGATIVE_CASES = $(filter-out $(NEGATIVE_SIGNOFF_CASES) $(NEGATIVE_SPARE_CASES),\
+NEGATIVE_OLD_CASES = masks_cell_moved metal_views_pin top_kept_differs
+NEGATIVE_CASES = $(filter-out $(NEGATIVE_SIGNOFF_CASES) $(NEGATIVE_SPARE_CASES) $(NEGATIVE_OLD_CASES),\
     $(basename $(notdir $(wildcard tests/cases/negative/*.case))))
 
 test-negative:

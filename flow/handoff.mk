@@ -19,15 +19,9 @@ HANDOFF_REQUIRE_SIGNOFF ?= 1
 # With HANDOFF_ACCEPT_TOOL_OPEN=1 the gate also takes an OPEN verdict whose open items are all rows
 # of signoff/pending that name a fault of the command (tool:), and the manifest lists each one.
 HANDOFF_ACCEPT_TOOL_OPEN ?= 0
-# With HANDOFF_MASKS=1 the manifest lists the masks that each level's GDS changed against the
-# release it was fixed from, read from make check-masks's reports (MASKS_OUT/LEVEL.txt), which
-# must have passed on the GDS handed off. Release 1.3, a metal-only release, hands off with it by
-# default.
-HANDOFF_MASKS ?= $(if $(filter 1.3,$(SIGNOFF_RELEASE)),1,0)
 
 # The folders that each level is handed off from: its final database with the SPEF, GDS and views
-# beside it, and its sign-off run. They follow SIGNOFF_RELEASE, release 1.1's ECO folders unless
-# it is 1.0, and another build can name its own.
+# beside it, and its sign-off run: the spare levels, unless another build names its own.
 HANDOFF_FROM_srb_part ?= $(BUILD)/$(SIGNOFF_PART)
 HANDOFF_FROM_srb_top ?= $(BUILD)/$(SIGNOFF_TOP)
 HANDOFF_SIGNOFF_srb_part ?= $(HANDOFF_SIGNOFF)/$(SIGNOFF_PART)
@@ -295,6 +289,5 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES))
 	    $(if $(filter 1,$(HANDOFF_REQUIRE_SIGNOFF)),--require-signoff) \
 	    $(if $(filter 1,$(HANDOFF_ACCEPT_TOOL_OPEN)),--accept-tool-open) \
 	    $(if $(HANDOFF_RECORDED_BUILD),--recorded-as $(HANDOFF_RECORDED_BUILD)=build) \
-	    $(if $(filter 1,$(HANDOFF_MASKS)),$(foreach level,$(HANDOFF_LEVELS),--masks $(level)=$(MASKS_OUT)/$(level).txt)) \
 	    $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_MANIFEST))
 	@head -n 4 $(HANDOFF_OUT)/manifest.txt

@@ -114,8 +114,6 @@ POWER_WINDOWS_PART_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_PART_SIG
 POWER_WINDOWS_TOP_RUNS = $(POWER_WINDOWS_OUT)/$(notdir $(POWER_WINDOWS_TOP_SIGNOFF))
 POWER_RUNS = python3 scripts/power_runs.py
 
-# The ECO and spare levels' design files list the patched copy of the sources.
-POWER_SOURCES = $(if $(filter %_eco.toml %_spare.toml,$(POWER_WINDOWS_PART_CONFIG) $(POWER_WINDOWS_TOP_CONFIG)),eco-src)
 
 # $(call power_window,INDEX): the sub-window's start and end in ns
 power_window = $$(sed -n 's/^$(1) //p' $(POWER_WINDOWS_LIST))
@@ -123,14 +121,14 @@ power_window = $$(sed -n 's/^$(1) //p' $(POWER_WINDOWS_LIST))
 # A sub-window is done only when its run passed the power check, since a failed run leaves its
 # report behind.
 $(POWER_WINDOWS_PART_RUNS)/w%.done: $(POWER_WINDOWS_LIST) $(POWER_WINDOWS_PART_DB) \
-        $(POWER_WINDOWS_PART_SIGNOFF)/report.json $(POWER_WINDOWS_PART_CONFIG) | $(POWER_SOURCES)
+        $(POWER_WINDOWS_PART_SIGNOFF)/report.json $(POWER_WINDOWS_PART_CONFIG)
 	$(POWER_RUNS) config --config $(POWER_WINDOWS_PART_CONFIG) --database $(POWER_WINDOWS_PART_DB) \
 	    --window $(call power_window,$*) --out $(@D)/w$*.toml
 	$(SIGNOFF) run $(@D)/w$*.toml --only power -j 1 --out $(@D)/w$* > $(@D)/w$*.log 2>&1
 	touch $@
 
 $(POWER_WINDOWS_TOP_RUNS)/w%.done: $(POWER_WINDOWS_PART_RUNS)/w%.done $(POWER_WINDOWS_TOP_DB) \
-        $(POWER_WINDOWS_TOP_SIGNOFF)/report.json $(POWER_WINDOWS_TOP_CONFIG) | $(POWER_SOURCES)
+        $(POWER_WINDOWS_TOP_SIGNOFF)/report.json $(POWER_WINDOWS_TOP_CONFIG)
 	$(POWER_RUNS) config --config $(POWER_WINDOWS_TOP_CONFIG) --database $(POWER_WINDOWS_TOP_DB) \
 	    --block-config $(POWER_WINDOWS_PART_CONFIG) --block-database $(POWER_WINDOWS_PART_DB) \
 	    --block-power $(POWER_WINDOWS_BLOCK) $(POWER_WINDOWS_PART_RUNS)/w$* --block-signoff $(POWER_WINDOWS_PART_SIGNOFF) \
@@ -143,7 +141,7 @@ $(POWER_WINDOWS_TOP_RUNS)/w%.done: $(POWER_WINDOWS_PART_RUNS)/w%.done $(POWER_WI
 # Both levels must have counted the same window. Each run takes one thread, so THREADS runs go at
 # once.
 .PHONY: power-windows
-power-windows: $(POWER_SOURCES)
+power-windows:
 	@mkdir -p $(POWER_WINDOWS_PART_RUNS) $(POWER_WINDOWS_TOP_RUNS)
 	$(POWER_RUNS) windows --signoff $(POWER_WINDOWS_PART_SIGNOFF) --width-ns $(POWER_WINDOWS_WIDTH_NS) \
 	    > $(POWER_WINDOWS_LIST).new
@@ -174,7 +172,7 @@ power_fast_reports = $(MAKE) --no-print-directory power-reports POWER_PART_SIGNO
     POWER_PART_DB=$(POWER_WINDOWS_PART_DB) POWER_TOP_DB=$(POWER_WINDOWS_TOP_DB) POWER_OUT=$(3) MERGED_GRID_VOLTS=$(4)
 
 .PHONY: power-fast
-power-fast: $(POWER_SOURCES)
+power-fast:
 	@mkdir -p $(POWER_FAST_OUT)
 	$(POWER_RUNS) config --config $(POWER_WINDOWS_PART_CONFIG) --database $(POWER_WINDOWS_PART_DB) \
 	    --corner $(POWER_FAST_CORNER) --out $(POWER_FAST_PART).toml
@@ -209,9 +207,9 @@ endef
 .PHONY: test-power-runs
 test-power-runs:
 	rm -rf $(POWER_RUNS_TEST)
-	for level in srb_part srb_top srb_part_eco srb_top_eco grid_part; do \
+	for level in srb_part srb_top srb_part_spare srb_top_spare grid_part; do \
 	    mkdir -p $(POWER_RUNS_TEST)/db/$$level && echo $$level > $(POWER_RUNS_TEST)/db/$$level/6_final.odb; done
-	mkdir -p $(POWER_RUNS_TEST)/signoff && cp -r $(POWER_RUNS_CASES)/part $(POWER_RUNS_TEST)/signoff/srb_part_eco
+	mkdir -p $(POWER_RUNS_TEST)/signoff && cp -r $(POWER_RUNS_CASES)/part $(POWER_RUNS_TEST)/signoff/srb_part_spare
 	$(POWER_RUNS) windows --signoff $(POWER_RUNS_CASES)/part --width-ns 1000 > $(POWER_RUNS_TEST)/windows.txt
 	$(POWER_RUNS_TABLE) --part $(POWER_RUNS_CASES)/part $(POWER_RUNS_CASES)/part_runs \
 	    --top $(POWER_RUNS_CASES)/top $(POWER_RUNS_CASES)/top_runs \
@@ -221,17 +219,17 @@ test-power-runs:
 	    --block-power grid_part $(POWER_RUNS_CASES)/part_runs/w000 --window 1000 2000 --out $(POWER_RUNS_TEST)/srb_top.toml
 	$(POWER_RUNS) config --config signoff/srb_part.toml --database $(POWER_RUNS_TEST)/db/srb_part/6_final.odb \
 	    --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/srb_part.toml
-	$(POWER_RUNS) config --config signoff/srb_top_eco.toml --database $(POWER_RUNS_TEST)/db/srb_top_eco/6_final.odb \
-	    --block-config signoff/srb_part_eco.toml --block-database $(POWER_RUNS_TEST)/db/srb_part_eco/6_final.odb \
-	    --block-power srb_part $(POWER_RUNS_CASES)/part_runs/w000 --block-signoff $(POWER_RUNS_TEST)/signoff/srb_part_eco \
-	    --window 1000 2000 --out $(POWER_RUNS_TEST)/srb_top_eco.toml
-	$(POWER_RUNS) config --config signoff/srb_part_eco.toml --database $(POWER_RUNS_TEST)/db/srb_part_eco/6_final.odb \
-	    --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/srb_part_eco.toml
+	$(POWER_RUNS) config --config signoff/srb_top_spare.toml --database $(POWER_RUNS_TEST)/db/srb_top_spare/6_final.odb \
+	    --block-config signoff/srb_part_spare.toml --block-database $(POWER_RUNS_TEST)/db/srb_part_spare/6_final.odb \
+	    --block-power srb_part $(POWER_RUNS_CASES)/part_runs/w000 --block-signoff $(POWER_RUNS_TEST)/signoff/srb_part_spare \
+	    --window 1000 2000 --out $(POWER_RUNS_TEST)/srb_top_spare.toml
+	$(POWER_RUNS) config --config signoff/srb_part_spare.toml --database $(POWER_RUNS_TEST)/db/srb_part_spare/6_final.odb \
+	    --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/srb_part_spare.toml
 	$(POWER_RUNS) config --config $(POWER_RUNS_CASES)/config/grid_part.toml --database $(POWER_RUNS_TEST)/db/grid_part/6_final.odb \
 	    --window 1000 2000 --out $(POWER_RUNS_TEST)/grid_part.toml
-	for name in srb_top srb_part srb_top_eco srb_part_eco grid_part; do $(SIGNOFF) validate $(POWER_RUNS_TEST)/$$name.toml || exit 1; done
+	for name in srb_top srb_part srb_top_spare srb_part_spare grid_part; do $(SIGNOFF) validate $(POWER_RUNS_TEST)/$$name.toml || exit 1; done
 	! grep -n '"build/' $(POWER_RUNS_TEST)/srb_top.toml $(POWER_RUNS_TEST)/srb_part.toml $(POWER_RUNS_TEST)/grid_part.toml
-	! grep -n 'acquisition_' $(POWER_RUNS_TEST)/srb_top.toml $(POWER_RUNS_TEST)/srb_top_eco.toml $(POWER_RUNS_TEST)/grid_part.toml
+	! grep -n 'acquisition_' $(POWER_RUNS_TEST)/srb_top.toml $(POWER_RUNS_TEST)/srb_top_spare.toml $(POWER_RUNS_TEST)/grid_part.toml
 	$(POWER_RUNS_CORNERS) --fast $(POWER_RUNS_CASES)/fast_summary.txt --volts 1.32 --report $(POWER_RUNS_TEST)/corners.rpt
 	grep -v '^#' $(POWER_RUNS_CASES)/expected.txt | sed 's#BUILD#$(abspath $(POWER_RUNS_TEST))#' \
 	    | while read -r file line; do \
@@ -264,8 +262,8 @@ test-power-runs:
 	$(call power_runs_fails,short,$(POWER_RUNS) windows --signoff $(POWER_RUNS_CASES)/part --width-ns 5000,holds no 5000 ns sub-window)
 	$(call power_runs_fails,database,$(POWER_RUNS) config --config signoff/srb_part.toml \
 	    --database $(POWER_RUNS_TEST)/db/none.odb --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/none.toml,no database at)
-	$(call power_runs_fails,report,$(POWER_RUNS) config --config signoff/srb_top_eco.toml \
-	    --database $(POWER_RUNS_TEST)/db/srb_top_eco/6_final.odb --block-power srb_part $(POWER_RUNS_CASES)/part_runs/w000 \
+	$(call power_runs_fails,report,$(POWER_RUNS) config --config signoff/srb_top_spare.toml \
+	    --database $(POWER_RUNS_TEST)/db/srb_top_spare/6_final.odb --block-power srb_part $(POWER_RUNS_CASES)/part_runs/w000 \
 	    --block-signoff $(POWER_RUNS_TEST)/signoff --corner fast_1p32V_m40C --out $(POWER_RUNS_TEST)/report.toml,no sign-off report at)
 	$(call power_runs_fails,cornered,$(POWER_RUNS) config --config $(POWER_RUNS_TEST)/cornered/grid_part.toml \
 	    --database $(POWER_RUNS_TEST)/db/grid_part/6_final.odb --corner fast_1p32V_m40C \

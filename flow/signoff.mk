@@ -1,6 +1,7 @@
 # SIGN-OFF
-# make signoff builds both levels to GDS, runs the sign-off command on the partition while the top
-# is built and then on the top, and runs the project's own checks beside it. Every step runs even after one has failed,
+# make signoff builds both levels to GDS, puts the spare islands into each, runs the sign-off command
+# on the spare partition while the top is built and then on the spare top, and runs the project's
+# own checks beside it. Every step runs even after one has failed,
 # so that one run shows every miss. The summary passes only if both verdicts are SIGNOFF PASS and
 # every own check passed.
 SIGNOFF_OUT = $(BUILD)/signoff
@@ -64,8 +65,7 @@ SIGNOFF_CHECK_VARS = SCANFLUSH_PART_NETLIST=$(SIGNOFF_PART_DIR)/6_final.v \
     MERGED_GRID_PART_DB=$(SIGNOFF_PART_DIR)/6_final.odb MERGED_GRID_PART_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) \
     MERGED_GRID_TOP_DB=$(SIGNOFF_TOP_DIR)/6_final.odb MERGED_GRID_TOP_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_TOP) \
     MERGED_GRID_TOP_LEFS="$(SIGNOFF_TOP_LEFS)" \
-    $(if $(filter 1,$(SIGNOFF_SPARES)),SCANFLUSH_PART_SPARES=$(SIGNOFF_PART_DIR)/spare_map.tsv \
-    SCANFLUSH_TOP_SPARES=$(SIGNOFF_TOP_DIR)/spare_map.tsv)
+    SCANFLUSH_PART_SPARES=$(SIGNOFF_PART_DIR)/spare_map.tsv SCANFLUSH_TOP_SPARES=$(SIGNOFF_TOP_DIR)/spare_map.tsv
 
 define signoff_own_checks
 	$(call signoff_step,scanflush_part,$(MAKE) scanflush-part $(SIGNOFF_CHECK_VARS))
@@ -74,8 +74,8 @@ define signoff_own_checks
 	$(call signoff_step,clock_report,$(MAKE) clock-report $(SIGNOFF_CHECK_VARS))
 	$(call signoff_step,flat_timing_cases,THREADS=$(THREADS) NEGATIVE_PART=$(SIGNOFF_PART) NEGATIVE_TOP=$(SIGNOFF_TOP) \
 	    tests/negative/run.sh $(NEGATIVE_SIGNOFF_CASES))
-	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spare_cases,THREADS=$(THREADS) NEGATIVE_RELEASE=1.2 \
-	    NEGATIVE_PART=srb_part_spare NEGATIVE_TOP=srb_top_spare tests/negative/run.sh $(NEGATIVE_SPARE_CASES)))
+	$(call signoff_step,spare_cases,THREADS=$(THREADS) NEGATIVE_PART=$(SIGNOFF_PART) NEGATIVE_TOP=$(SIGNOFF_TOP) \
+	    tests/negative/run.sh $(NEGATIVE_SPARE_CASES))
 	$(call signoff_step,current_density_part,$(MAKE) check-current-density \
 	    CURRENT_DENSITY_SIGNOFF=$(SIGNOFF_OUT)/$(SIGNOFF_PART) CURRENT_DENSITY_DB=$(SIGNOFF_PART_DIR)/6_final.odb)
 	$(call signoff_step,current_density_top,$(MAKE) check-current-density \
@@ -83,18 +83,15 @@ define signoff_own_checks
 	$(call signoff_step,merged_grid,$(MAKE) check-merged-grid $(SIGNOFF_CHECK_VARS))
 	$(call signoff_step,floorplan_part,$(MAKE) check-floorplan)
 	$(call signoff_step,floorplan_top,$(MAKE) check-top SRB_TOP_CHECK_DB=$(SIGNOFF_TOP_DIR)/6_final.odb \
-	    $(if $(filter 1,$(SIGNOFF_SPARES)),SRB_TOP_SPARE_MAP=$(SIGNOFF_TOP_DIR)/spare_map.tsv))
+	    SRB_TOP_SPARE_MAP=$(SIGNOFF_TOP_DIR)/spare_map.tsv)
 	$(call signoff_step,power_sources,$(SIGNOFF_SOURCES_CHECK))
 	$(call signoff_step,xreset,$(MAKE) test-xreset XRESET_DESIGN=$(SIGNOFF_XRESET_DESIGN) XRESET_ID=$(SIGNOFF_XRESET_ID))
-	$(if $(filter 1.1 1.2 1.3,$(SIGNOFF_RELEASE)),$(call signoff_step,density_windows_top,$(MAKE) top-density-windows))
-	$(if $(filter 1.1 1.2 1.3,$(SIGNOFF_RELEASE)),$(call signoff_step,gds_cells,$(MAKE) gds-cells))
-	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spares_part,$(MAKE) check-spares-part))
-	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spares_top,$(MAKE) check-spares-top))
-	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spare_lef,$(MAKE) check-spare-lef))
-	$(if $(filter 1,$(SIGNOFF_SPARES)),$(call signoff_step,spares_used,$(MAKE) test-spares))
-	$(if $(filter 1.3,$(SIGNOFF_RELEASE)),$(call signoff_step,metal_lef,$(MAKE) check-metal-lef))
-	$(if $(filter 1.3,$(SIGNOFF_RELEASE)),$(call signoff_step,metal_views,$(MAKE) check-metal-views))
-	$(if $(filter 1.3,$(SIGNOFF_RELEASE)),$(call signoff_step,masks,$(MAKE) check-masks))
+	$(call signoff_step,density_windows_top,$(MAKE) top-density-windows)
+	$(call signoff_step,gds_cells,$(MAKE) gds-cells)
+	$(call signoff_step,spares_part,$(MAKE) check-spares-part)
+	$(call signoff_step,spares_top,$(MAKE) check-spares-top)
+	$(call signoff_step,spare_lef,$(MAKE) check-spare-lef)
+	$(call signoff_step,spares_used,$(MAKE) test-spares)
 	$(call signoff_step,pictures,$(MAKE) final-pictures \
 	    SIGNOFF_PICTURE_GDS="$(SIGNOFF_PART_DIR)/6_final.gds $(SIGNOFF_TOP_DIR)/6_final.gds")
 	@cat $(SIGNOFF_SUMMARY)
@@ -124,43 +121,13 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@echo "# make signoff, release $(SIGNOFF_RELEASE), commit $$(git rev-parse --short HEAD 2>/dev/null)$$(git diff --quiet 2>/dev/null || echo ' with local changes'), THREADS=$(THREADS)" > $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_part,$(MAKE) part-gds part-views)
-ifeq ($(SIGNOFF_RELEASE),1.0)
-	@echo "signoff step: srb_part, beside build_top"
-	@$(call signoff_level_run,srb_part) > $(SIGNOFF_OUT)/srb_part.verdict & \
-	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
-	wait; \
-	cat $(SIGNOFF_OUT)/srb_part.verdict $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
-else ifeq ($(SIGNOFF_RELEASE),1.1)
-	@echo "signoff step: build_part_eco and srb_part_eco, beside build_top"
-	@{ $(call signoff_beside,build_part_eco,$(MAKE) eco-part eco-part-views part-fill,$(SIGNOFF_OUT)/build_part_eco.verdict); \
-	$(call signoff_level_run,srb_part_eco) > $(SIGNOFF_OUT)/srb_part_eco.verdict; } & \
-	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
-	wait; \
-	cat $(SIGNOFF_OUT)/build_part_eco.verdict $(SIGNOFF_OUT)/srb_part_eco.verdict \
-	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
-	$(call signoff_step,build_top_eco,$(MAKE) eco-top top-fill)
-	$(call signoff_step,top_kept,$(MAKE) check-top-kept)
-else ifeq ($(SIGNOFF_RELEASE),1.2)
 	@echo "signoff step: build_part_spare and srb_part_spare, beside build_top"
-	@{ $(call signoff_beside,build_part_spare,$(MAKE) eco-part spare-part spare-part-views part-fill,$(SIGNOFF_OUT)/build_part_spare.verdict); \
+	@{ $(call signoff_beside,build_part_spare,$(MAKE) spare-part spare-part-views part-fill,$(SIGNOFF_OUT)/build_part_spare.verdict); \
 	$(call signoff_level_run,srb_part_spare) > $(SIGNOFF_OUT)/srb_part_spare.verdict; } & \
 	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
 	wait; \
 	cat $(SIGNOFF_OUT)/build_part_spare.verdict $(SIGNOFF_OUT)/srb_part_spare.verdict \
 	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
 	$(call signoff_step,build_top_spare,$(MAKE) spare-top top-fill)
-else
-	@echo "signoff step: build_part_metal and srb_part_metal, beside build_top"
-	@{ $(call signoff_beside,build_part_metal,$(MAKE) eco-part spare-part spare-part-views metal-part metal-part-views \
-	    part-fill,$(SIGNOFF_OUT)/build_part_metal.verdict); \
-	$(call signoff_level_run,srb_part_metal) > $(SIGNOFF_OUT)/srb_part_metal.verdict; } & \
-	$(call signoff_beside,build_top,$(MAKE) top-gds,$(SIGNOFF_OUT)/build_top.verdict); \
-	wait; \
-	cat $(SIGNOFF_OUT)/build_part_metal.verdict $(SIGNOFF_OUT)/srb_part_metal.verdict \
-	    $(SIGNOFF_OUT)/build_top.verdict >> $(SIGNOFF_SUMMARY)
-	$(call signoff_step,build_top_metal,$(MAKE) spare-top metal-top top-fill)
-	$(call signoff_step,build_spare_fill,$(MAKE) top-fill FILL_PART_DIR=$(srb_part_spare_OUT) \
-	    FILL_TOP_DIR=$(srb_top_spare_OUT))
-endif
 	$(call signoff_level,$(SIGNOFF_TOP))
 	$(signoff_own_checks)

@@ -1,8 +1,8 @@
-# RELEASE 1.2: SPARE CELLS
-# Spare-cell islands go into release 1.1's routed partition and release 1.0's routed top (the top
-# of release 1.1), each as a scripted stage in a build folder of its own. No start cell moves. The
-# level's own final stage then writes its database, netlist and parasitics, and the GDS, views
-# and fill are made again from them. The top is built on the spare partition's views.
+# SPARE CELLS
+# Spare-cell islands go into each routed level as a scripted stage in a build folder of its own.
+# No start cell moves. The level's own final stage then writes its database, netlist and
+# parasitics, and the GDS, views and fill are made again from them. The top is built on the spare
+# partition's views.
 
 # PARTITION
 srb_part_spare_OUT = $(BUILD)/srb_part_spare
@@ -11,8 +11,8 @@ SPARE_PART_ENV = FLOW_BLOCK=srb_part FLOW_OUT=$(srb_part_spare_OUT) FLOW_SDC=$(s
 SPARE_PART_SETTINGS = $(KIT_SETTINGS) $(SPARE_PART_ENV)
 SPARE_PART_OPENROAD = $(SPARE_PART_ENV) scripts/run_stage.sh $(srb_part_spare_OUT) \
     $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-SPARE_PART_START = $(srb_part_eco_OUT)/6_final.odb
-SPARE_PART_START_SPEFS = $(srb_part_eco_OUT)/6_final_slow.spef $(srb_part_eco_OUT)/6_final_fast.spef
+SPARE_PART_START = $(srb_part_OUT)/6_final.odb
+SPARE_PART_START_SPEFS = $(srb_part_OUT)/6_final_slow.spef $(srb_part_OUT)/6_final_fast.spef
 SPARE_STAGE = flow/eco/spare_eco.tcl flow/eco/spare_plan.py flow/eco/spare_reroute.tcl flow/eco/split_nets.py \
     flow/lib/routing.tcl flow/lib/parasitics.tcl
 
@@ -35,7 +35,7 @@ $(srb_part_spare_OUT)/%.stamp: FORCE | $(SPARE_PART_START)
 SPARE_PART_STAMP_spare = flow/srb_part/spare.tcl $(SPARE_STAGE) $(srb_part_COMMON) $(SPARE_PART_START) \
     $(SPARE_PART_START_SPEFS)
 SPARE_PART_STAMP_final = flow/srb_part/final.tcl flow/srb_part/clock_arrivals.tcl flow/lib/parasitics.tcl \
-    $(srb_part_COMMON) $(srb_part_eco_OUT)/scan_chains.txt
+    $(srb_part_COMMON) $(srb_part_OUT)/scan_chains.txt
 SPARE_PART_STAMP_gds = scripts/stream_gds.py $(KIT_MAP) $(srb_part_LEFS) $(srb_part_KIT_GDS)
 SPARE_PART_STAMP_views = flow/srb_part/views.tcl flow/lib/parasitics.tcl $(srb_part_COMMON)
 
@@ -46,11 +46,11 @@ $(srb_part_spare_OUT)/5_6_spare.odb: $(srb_part_spare_OUT)/spare.stamp $(SPARE_P
 # The final stage is the partition's own, and reads the stage before it under that stage's name.
 $(srb_part_spare_OUT)/6_final.odb: $(srb_part_spare_OUT)/final.stamp $(srb_part_spare_OUT)/5_6_spare.odb
 	ln -sf 5_6_spare.odb $(srb_part_spare_OUT)/5_4_slew_eco.odb
-	cp $(srb_part_eco_OUT)/scan_chains.txt $(srb_part_spare_OUT)/scan_chains.txt
+	cp $(srb_part_OUT)/scan_chains.txt $(srb_part_spare_OUT)/scan_chains.txt
 	$(SPARE_PART_OPENROAD) flow/srb_part/final.tcl
 	split=$$(python3 flow/eco/split_nets.py $(srb_part_spare_OUT)/6_final_typ.spef) && test -z "$$split" \
 	    || { echo "spare: extraction of the final partition splits $$split"; exit 1; }
-	python3 flow/eco/wire_changes.py $(srb_part_eco_OUT)/6_final.def $(srb_part_spare_OUT)/6_final.def \
+	python3 flow/eco/wire_changes.py $(srb_part_OUT)/6_final.def $(srb_part_spare_OUT)/6_final.def \
 	    --report $(srb_part_spare_OUT)/reports/spare_wires.txt
 
 $(srb_part_spare_OUT)/6_final.def $(srb_part_spare_OUT)/6_final.v: $(srb_part_spare_OUT)/6_final.odb
@@ -76,8 +76,7 @@ spare-part: $(srb_part_spare_OUT)/6_final.gds
 spare-part-views: $(srb_part_spare_VIEW_LEF)
 
 # TOP
-# The top's start is release 1.0's routed top, which release 1.1 kept byte for byte. Its spares
-# are timed against the spare partition's views.
+# The top's spares are timed against the spare partition's views.
 srb_top_spare_OUT = $(BUILD)/srb_top_spare
 SPARE_TOP_ENV = FLOW_BLOCK=srb_top FLOW_OUT=$(srb_top_spare_OUT) FLOW_SDC=$(srb_top_SDC) FLOW_MACROS="" \
     FLOW_PART_VIEWS=$(srb_part_spare_OUT)
@@ -123,50 +122,11 @@ $(srb_top_spare_OUT)/6_final.gds: $(srb_top_spare_OUT)/gds.stamp $(srb_top_spare
 spare-top: $(srb_top_spare_OUT)/6_final.gds
 
 # PARTITION ABSTRACT
-# The top's database holds the partition's abstract from release 1.0. The spare partition keeps
-# its outline, pins and obstructions, so its LEF must match that one.
+# The top's database holds the routed partition's abstract. The spare partition keeps its outline,
+# pins and obstructions, so its LEF must match that one.
 .PHONY: check-spare-lef
 check-spare-lef: $(srb_part_spare_VIEW_LEF) $(srb_part_VIEW_LEF)
 	@cmp -s $(srb_part_VIEW_LEF) $(srb_part_spare_VIEW_LEF) \
 	    || { diff $(srb_part_VIEW_LEF) $(srb_part_spare_VIEW_LEF) | head -n 20; \
 	         echo "spare LEF: $(srb_part_spare_VIEW_LEF) differs from $(srb_part_VIEW_LEF)"; exit 1; }
 	@echo "spare LEF: $(srb_part_spare_VIEW_LEF) equals $(srb_part_VIEW_LEF)"
-
-# METAL-ONLY TRIAL
-# A trial fix on a copy of release 1.2's partition, never released: the nearest free spare buffer
-# goes in front of the loads of a net with ample slack, by wiring alone. The net is an inverter
-# output of the histogram update with 6.3 ns of setup and 0.70 ns of hold slack in run X1. make
-# metal-trial builds the fix in its own folder and judges it with
-# signoff/srb_part_metal_trial.toml, whose [frozen] keeps the base layers, pins and outline.
-METAL_TRIAL_OUT = $(BUILD)/srb_part_metal_trial
-METAL_TRIAL_NET ?= u_hist/_0183_
-METAL_TRIAL_DRIVER ?= u_hist/_1354_
-METAL_TRIAL_ENV = FLOW_BLOCK=srb_part FLOW_OUT=$(METAL_TRIAL_OUT) FLOW_SDC=$(srb_part_SDC) \
-    FLOW_MACROS="$(srb_part_MACROS)"
-METAL_TRIAL_OPENROAD = $(METAL_TRIAL_ENV) scripts/run_stage.sh $(METAL_TRIAL_OUT) \
-    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-
-.PHONY: metal-trial
-metal-trial: $(srb_part_spare_OUT)/6_final.odb
-	rm -rf $(METAL_TRIAL_OUT) && mkdir -p $(METAL_TRIAL_OUT)/reports
-	python3 scripts/nearest_spares.py --map $(srb_part_spare_OUT)/spare_map.tsv --lef $(SPARES_LEF) \
-	    --def $(srb_part_spare_OUT)/6_final.def --near '$(METAL_TRIAL_DRIVER)' --cell sg13g2_buf_1 --count 3 \
-	    > $(METAL_TRIAL_OUT)/reports/nearest_spares.txt
-	cat $(METAL_TRIAL_OUT)/reports/nearest_spares.txt
-	spare=$$(awk '$$2 == "sg13g2_buf_1" {print $$1; exit}' $(METAL_TRIAL_OUT)/reports/nearest_spares.txt); \
-	test -n "$$spare" || { echo "metal trial: no free spare buffer listed"; exit 1; }; \
-	FLOW_TRIAL_START=$(srb_part_spare_OUT)/6_final.odb FLOW_TRIAL_NET='$(METAL_TRIAL_NET)' FLOW_TRIAL_SPARE=$$spare \
-	    $(METAL_TRIAL_OPENROAD) flow/srb_part/metal_trial.tcl
-	ln -sf 5_7_metal_trial.odb $(METAL_TRIAL_OUT)/5_4_slew_eco.odb
-	cp $(srb_part_spare_OUT)/scan_chains.txt $(METAL_TRIAL_OUT)/scan_chains.txt
-	$(METAL_TRIAL_OPENROAD) flow/srb_part/final.tcl
-	python3 flow/eco/wire_changes.py $(srb_part_spare_OUT)/6_final.def $(METAL_TRIAL_OUT)/6_final.def \
-	    --report $(METAL_TRIAL_OUT)/reports/metal_trial_wires.txt
-	scripts/run_stage.sh $(METAL_TRIAL_OUT) $(KLAYOUT) -zz -rd def_file=$(METAL_TRIAL_OUT)/6_final.def \
-	    -rd gds_file=$(METAL_TRIAL_OUT)/6_final.gds -rd lef_files="$(abspath $(srb_part_LEFS))" \
-	    -rd gds_files="$(srb_part_KIT_GDS)" -rd map_file=$(KIT_MAP) -r scripts/stream_gds.py
-	$(MAKE) part-fill FILL_PART_DIR=$(METAL_TRIAL_OUT)
-	$(SIGNOFF) run signoff/srb_part_metal_trial.toml --only logic,routing,decks -j $(THREADS) \
-	    --out $(BUILD)/signoff/srb_part_metal_trial > $(METAL_TRIAL_OUT)/signoff.log 2>&1; \
-	    tail -n 30 $(METAL_TRIAL_OUT)/signoff.log
-	cat $(METAL_TRIAL_OUT)/stage_times.txt

@@ -5,8 +5,8 @@
 # region, and every logic cell outside a waived box within reach of an island. The report goes to
 # SPARES_OUT/LEVEL.rpt. SPARES_PART_DIR and SPARES_TOP_DIR name the level folders, and the DEF,
 # map and plan can each be named apart, as for a trial that wrote no DEF.
-SPARES_PART_DIR ?= $(BUILD)/$(if $(filter 1.3,$(SIGNOFF_RELEASE)),srb_part_metal,srb_part_spare)
-SPARES_TOP_DIR ?= $(BUILD)/$(if $(filter 1.3,$(SIGNOFF_RELEASE)),srb_top_metal,srb_top_spare)
+SPARES_PART_DIR ?= $(BUILD)/srb_part_spare
+SPARES_TOP_DIR ?= $(BUILD)/srb_top_spare
 SPARES_PART_DEF ?= $(SPARES_PART_DIR)/6_final.def
 SPARES_TOP_DEF ?= $(SPARES_TOP_DIR)/6_final.def
 SPARES_PART_MAP ?= $(SPARES_PART_DIR)/spare_map.tsv

@@ -3,10 +3,9 @@ set -u
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$ROOT"
-SRC=${METAL_SRC:-build/metal_src}
-DESIGN=${DESIGN:-$SRC/designs/srb_top.json}
-LIST=${1:-tests/cases/mutants/release_1_3.txt}
-OUT=${OUT:-build/mutants_1_3}
+DESIGN=${DESIGN:-designs/srb_top.json}
+LIST=${1:-tests/cases/mutants/lines.txt}
+OUT=${OUT:-build/mutants_lines}
 THREADS=${THREADS:-4}
 RUN_SECONDS=${RUN_SECONDS:-120}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -14,9 +13,9 @@ MODELS="$SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_core_behavio
     $SRAM/RM_IHPSG13_2P_1024x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
     tb/cells/sg13g2_slgcp_1.v"
 
-for needed in "$DESIGN" "$LIST" "$SRC/rtl"; do
+for needed in "$DESIGN" "$LIST" rtl; do
     if [ ! -e "$needed" ]; then
-        echo "MUTANTS FAIL: $needed is missing (make metal-src)"
+        echo "MUTANTS FAIL: $needed is missing"
         exit 1
     fi
 done
@@ -42,12 +41,12 @@ TIMESCALE=$(cat "$OUT/timescale")
 PERIOD=$(cat "$OUT/period")
 
 # BUILD AND RUN
-# build NAME RTL_FOLDER: the design's RTL files are taken from RTL_FOLDER instead of SRC/rtl.
+# build NAME RTL_FOLDER: the design's RTL files are taken from RTL_FOLDER instead of rtl.
 build() {
     local dir=$OUT/$1 rtl=$2 files includes
     mkdir -p "$dir"
-    files=$(sed "s|^$SRC/rtl/|$rtl/|" "$OUT/files")
-    includes=$(sed "s|^$SRC/rtl\$|$rtl|; s|^|-I|" "$OUT/inc")
+    files=$(sed "s|^rtl/|$rtl/|" "$OUT/files")
+    includes=$(sed "s|^rtl\$|$rtl|; s|^|-I|" "$OUT/inc")
     verilator --timing --timescale "$TIMESCALE" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --cc --main --exe \
         --prefix Vbench --top-module "$TOP" -o bench --x-initial unique --x-assign unique \
@@ -78,7 +77,7 @@ run_all() {
 # UNMUTATED
 problems=0
 RUN_COUNT=$(grep -c . "$OUT/runs")
-if ! build unmutated "$SRC/rtl"; then
+if ! build unmutated rtl; then
     echo "MUTANTS FAIL: the unmutated bench does not build ($OUT/unmutated/build.log)"
     exit 1
 fi
@@ -100,7 +99,7 @@ while IFS=$'\t' read -r name file old new; do
     total=$((total + 1))
     dir=$OUT/$name
     mkdir -p "$dir"
-    cp -r "$SRC/rtl" "$dir/rtl"
+    cp -r rtl "$dir/rtl"
 
     # one line changed, and only that one
     if ! python3 - "$dir/rtl/$file" "$old" "$new" <<'EOF'
@@ -116,13 +115,13 @@ EOF
         problems=$((problems + 1))
         continue
     fi
-    changed=$(diff "$SRC/rtl/$file" "$dir/rtl/$file" | grep -c '^[<>]')
+    changed=$(diff "rtl/$file" "$dir/rtl/$file" | grep -c '^[<>]')
     if [ "$changed" -ne 2 ]; then
         echo "MUTANTS FAIL: $name changes $changed diff lines, not one line"
         problems=$((problems + 1))
         continue
     fi
-    diff "$SRC/rtl/$file" "$dir/rtl/$file" > "$dir/edit.diff"
+    diff "rtl/$file" "$dir/rtl/$file" > "$dir/edit.diff"
 
     if ! build "$name" "$dir/rtl"; then
         echo "MUTANTS FAIL: $name does not build ($dir/build.log)"
