@@ -459,7 +459,7 @@ the numbers K1 to K4 under which the fix was planned.
        register.
      - Sign-off's ``equiv`` against release 1.3's synthesised netlist, and the benches'
        ``ID`` tests, which expect ``0x53524203`` (``make test-function``, and the
-       mutants of ``make test-mutants-1-3`` that set ``ID`` back)
+       mutants of ``make test-mutants-lines`` that set ``ID`` back)
    * - K2
      - A database read back from a spliced DEF loses OpenROAD's module hierarchy, so its
        SPEF leaves most nets unannotated (STA-1650) and the partition's Liberty would be

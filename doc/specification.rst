@@ -308,8 +308,10 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen from the commit that adds this section. The outlines and
-pin orders below are delivered to chip integration with it, and are fixed from then on. A later RTL change needs a reason from a report, a review or a failing test, and
-is made as an ECO on the frozen design.
+pin orders below are delivered to chip integration with it, and are fixed from then on. A
+later RTL change needs a reason from a report, a review or a failing test, and is made as
+an ECO on the frozen design, or by a new run of the whole flow that keeps the outlines and
+pin orders. Release 1.4 is such a run, and its RTL is frozen in turn.
 
 Releases
 ~~~~~~~~
@@ -335,6 +337,27 @@ Releases
      - As release 1.1, with a saturated single in neither window, and ``ID`` 0x53524203
      - A metal-only ECO on release 1.2's routed levels, made with its spare cells
        (section Metal-only fix)
+   * - 1.4
+     - As release 1.3, with both singles of a pair judged against one set of thresholds
+     - A new run of the whole flow from the RTL, with spare cells added to both routed
+       levels as in release 1.2
+
+Release 1.4 mends three faults of release 1.3 together, because two of them need new
+registers in both levels, more than the spares hold:
+
+- The register port's front end now lowers its request when the acknowledge arrives and
+  drives ``reg_ack`` from a register of its own. Before, a core reset after the
+  acknowledge let the core perform the access a second time, and that acknowledge
+  completed the host's next access with the old data (section Register port crossings).
+- The pair stage holds single A's scaled energy and judges both singles in single B's
+  cycle. Before, a threshold write between the singles could count a pair that both sets
+  of thresholds reject.
+- Mode ``shift`` times ``scan_en`` from its port to every scan enable and clock-gate test
+  enable at the shift period. Before, both modes held it by case analysis and no sign-off
+  path started at it.
+
+The ECO scripts and patches of releases 1.1 and 1.3 stay in ``eco/`` and ``flow/``, and make
+builds those releases at commit 94b9413.
 
 Release 1.1 has one reason, a change request: a mixed pair, with one single in the
 photopeak window and the other in the scatter window, was rejected by release 1.0,
@@ -407,10 +430,10 @@ Spare cells
 -----------
 
 Release 1.2 adds islands of spare cells to both levels, so that a later logic fix can be
-made in the metal and via layers alone, with no new base masks. A scripted ECO inserts them
-before fill into release 1.1's routed ECO partition and into release 1.0's routed top,
-which release 1.1 kept. No start cell moves and only fill is displaced. The function and
-the RTL are those of release 1.1. Each island holds a clock buffer (``sg13g2_buf_4``) and
+made in the metal and via layers alone, with no new base masks. A scripted stage inserts
+them before fill into each routed level: in release 1.2 release 1.1's ECO partition and
+release 1.0's top, and in release 1.4 the levels of its own run. No start cell moves and
+only fill is displaced. Each island holds a clock buffer (``sg13g2_buf_4``) and
 15 cells, two ties and the kinds that both netlists use most:
 
 - two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``;
