@@ -59,7 +59,8 @@
       "+test=saturation",
       "+test=random +seed=1",
       "+test=windows",
-      "+test=pileup"
+      "+test=pileup",
+      "+test=ack_across_reset,threshold_switch"
     ],
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps"

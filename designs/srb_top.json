@@ -71,7 +71,8 @@
       "+test=saturation",
       "+test=random +seed=1",
       "+test=windows",
-      "+test=pileup"
+      "+test=pileup",
+      "+test=ack_across_reset,threshold_switch"
     ],
     "timescale": "1ns/1ps"
   },

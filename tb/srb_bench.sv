@@ -306,6 +306,7 @@ package srb_bench_pkg;
         int          first_word_cycle;
         int          last_word_cycle;
         int          drain_gaps;
+        int          nonzero_words;     // words taken with a count in either window
 
         function bit word_in_range(logic [63:0] word, logic [63:0] low, logic [63:0] high);
             if ($isunknown(word)) return 0;
@@ -355,6 +356,7 @@ package srb_bench_pkg;
                             end
                             last_word_cycle = core_cycle;
                             words_taken++;
+                            if (vif.rd_data !== 64'd0) nonzero_words++;
                         end
                     end
                     readout_held = (vif.rd_valid === 1'b1) && !vif.rd_ready;
@@ -389,12 +391,53 @@ package srb_bench_pkg;
         bit in_core_reset;
         int edges_into_reset;
 
+        // HANDSHAKE MONITOR
+        // Each rise of reg_ack answers the one access that the port captured last, at the
+        // first reg_clk edge that saw reg_req high after a low one. It comes while reg_req is
+        // still high, once for that access, and no sooner than three reg_clk edges after the
+        // capture. Tests switch this on where reg_req rises only for a new access, which a
+        // register port reset with reg_req held breaks.
+        localparam int CAPTURE_TO_ACK_MIN = 3;  // reg_clk edges
+
+        bit   handshake_checks_on;
+        logic req_at_edge;
+        logic req_at_last_edge;
+        bit   access_waiting;
+        int   capture_cycle;
+        int   capture_to_ack_min;
+        int   capture_to_ack_max;
+
         function void reg_edge();
             reg_cycle++;
             last_reg_edge = $realtime;
             in_core_reset = !vif.core_rst_n;
             if (in_core_reset) reg_edges_in_core_reset++;
             edges_into_reset = reg_edges_in_core_reset;
+
+            // reg_req as the port samples it at this edge, before the host's update
+            req_at_last_edge = req_at_edge;
+            req_at_edge = vif.reg_req;
+            if (handshake_checks_on && req_at_edge === 1'b1 && req_at_last_edge !== 1'b1) begin
+                access_waiting = 1;
+                capture_cycle = reg_cycle;
+            end
+        endfunction
+
+        function void check_ack_rise();
+            int edges;
+            checks++;
+            edges = reg_cycle - capture_cycle;
+            if (req_at_edge !== 1'b1) begin
+                fail("reg_ack rose at a reg_clk edge where reg_req was low");
+            end else if (!access_waiting) begin
+                fail("reg_ack rose again for an access already acknowledged");
+            end else begin
+                if (edges < CAPTURE_TO_ACK_MIN)
+                    fail($sformatf("reg_ack rose %0d reg_clk edges after the capture", edges));
+                if (edges < capture_to_ack_min) capture_to_ack_min = edges;
+                if (edges > capture_to_ack_max) capture_to_ack_max = edges;
+            end
+            access_waiting = 0;
         endfunction
 
         // Judges a reg_clk edge once its updates have settled.
@@ -403,6 +446,7 @@ package srb_bench_pkg;
                 if ($isunknown(vif.reg_ack)) fail("reg_ack is unknown");
                 if (ack_sampled === 1'b0 && vif.reg_ack === 1'b1) begin
                     ack_rise_time = $realtime;
+                    if (handshake_checks_on) check_ack_rise();
                     if (in_core_reset && edges_into_reset > 2)
                         fail($sformatf("reg_ack rose %0d reg_clk edges into the core reset",
                                        edges_into_reset));
@@ -1895,9 +1939,278 @@ package srb_bench_pkg;
         endtask
 
         // ------------------------------------------------------------------------------------
+        // TEST: ACKNOWLEDGE ACROSS A CORE RESET
+        // The host holds reg_req for an access that reg_ack has acknowledged, core_rst_n falls
+        // for its minimum time shortly after, and the host lowers reg_req at one of the 15
+        // reg_clk edges from the first after the fall on. As soon as it sees reg_ack low, it
+        // raises a new access to another register. The held access is complete: it is not
+        // performed again and reg_ack does not rise for it. The new access is performed after
+        // the reset, if it meets it, and acknowledged with its own data, which the handshake
+        // monitor times from its capture. The new access is a read in the first sweep and a
+        // write in the second; the held one is a read of ID or a write of a threshold.
+        task hold_acknowledged(bit write, logic [11:0] address, logic [31:0] data,
+                               output logic [31:0] read_data);
+            int cycles;
+            align_to_reg_clk();
+            vif.reg_write <= write;
+            vif.reg_addr  <= address;
+            vif.reg_wdata <= write ? data : $urandom();
+            vif.reg_req   <= 1'b1;
+            cycles = 0;
+            do begin
+                @(posedge vif.reg_clk);
+                last_reg_edge = $realtime;
+                cycles++;
+            end while (vif.reg_ack !== 1'b1 && cycles < ACK_TIMEOUT);
+            if (vif.reg_ack !== 1'b1)
+                give_up($sformatf("no reg_ack for the held access to 0x%03h", address));
+            read_data = vif.reg_rdata;
+            if (write) model.register_write(address, data);
+        endtask
+
+        // The new access raised in the cycle after the host sees reg_ack low, and its check.
+        task access_after_held(bit write, logic [11:0] address, logic [31:0] data,
+                               int lower_edge);
+            logic [31:0] read_data;
+            if (write) begin
+                host_write(address, data);
+                host_read(address, read_data);
+                check_equal($sformatf("0x%03h written after lowering at edge %0d", address,
+                                      lower_edge),
+                            read_data, model.register_read(address));
+            end else begin
+                host_read(address, read_data);
+                check_equal($sformatf("read of 0x%03h after lowering at edge %0d", address,
+                                      lower_edge),
+                            read_data, model.register_read(address));
+            end
+        endtask
+
+        task held_across_core_reset(bit held_write, logic [11:0] held_address, bit new_write,
+                                    logic [11:0] new_address, int lower_edge);
+            logic [31:0] held_data;
+            logic [31:0] new_data;
+            logic [31:0] read_data;
+            int          cycles;
+
+            // thresholds away from their reset values, so that a read shows which side of
+            // the reset it was performed on
+            set_windows($urandom_range(4095, 1), $urandom_range(4095, 1),
+                        $urandom_range(4095, 1), $urandom_range(4095, 1),
+                        $urandom_range(1023, 1));
+            // written values are never a reset value, AXIAL's ten bits included
+            held_data = with_free_bits(held_address, {4'd0, 12'($urandom_range(4095, 1)),
+                                                      4'd0, 12'($urandom_range(1023, 1))});
+            new_data = with_free_bits(new_address, {4'd0, 12'($urandom_range(4095, 1)),
+                                                    4'd0, 12'($urandom_range(1023, 1))});
+            hold_acknowledged(held_write, held_address, held_data, read_data);
+            if (!held_write)
+                check_equal($sformatf("held read of 0x%03h", held_address), read_data,
+                            model.register_read(held_address));
+
+            fork
+                begin
+                    #(real'($urandom_range(40, 1)));
+                    core_reset_pulse();
+                end
+                begin
+                    wait (vif.core_rst_n === 1'b0);
+                    repeat (lower_edge + 1) @(posedge vif.reg_clk);
+                    last_reg_edge = $realtime;
+                    vif.reg_req <= 1'b0;
+                    cycles = 0;
+                    do begin
+                        @(posedge vif.reg_clk);
+                        last_reg_edge = $realtime;
+                        cycles++;
+                    end while (vif.reg_ack !== 1'b0 && cycles < ACK_TIMEOUT);
+                    if (vif.reg_ack !== 1'b0) give_up("reg_ack stuck high after the held access");
+                    access_after_held(new_write, new_address, new_data, lower_edge);
+                end
+            join
+
+            // the held write is not repeated after the reset, which cleared its register
+            if (held_write) begin
+                host_read(held_address, read_data);
+                check_equal($sformatf("0x%03h after its write held across the reset to edge %0d",
+                                      held_address, lower_edge),
+                            read_data, model.register_read(held_address));
+            end
+            repeat ($urandom_range(3, 0)) @(posedge vif.reg_clk);
+        endtask
+
+        task test_ack_across_reset();
+            logic [11:0] thresholds [3] = '{ADDR_PHOTOPEAK, ADDR_SCATTER, ADDR_AXIAL};
+            logic [11:0] held_address;
+            logic [11:0] new_address;
+            int          pick;
+
+            // no events, so the grids stay unloaded
+            reset_both();
+            reg_checks_on = 1;
+            repeat (2) @(posedge vif.reg_clk);
+            check_registers();
+            wait_quiet();
+            check_counters();
+
+            capture_to_ack_min = 1 << 30;
+            capture_to_ack_max = 0;
+            handshake_checks_on = 1;
+            for (int new_write = 0; new_write < 2; new_write++) begin
+                for (int lower_edge = 0; lower_edge < 15; lower_edge++) begin
+                    // a held read of ID, then an access to a threshold
+                    new_address = thresholds[$urandom_range(2, 0)];
+                    held_across_core_reset(0, ADDR_ID, new_write, new_address, lower_edge);
+
+                    // a held threshold write, then a read of ID or a write of another one
+                    pick = $urandom_range(2, 0);
+                    held_address = thresholds[pick];
+                    new_address = new_write ? thresholds[(pick + $urandom_range(2, 1)) % 3]
+                                            : ADDR_ID;
+                    held_across_core_reset(1, held_address, new_write, new_address, lower_edge);
+                end
+            end
+            handshake_checks_on = 0;
+            $display("acknowledge across core reset: %0d core resets, %0d to %0d reg_clk edges %s",
+                     core_resets, capture_to_ack_min, capture_to_ack_max,
+                     "from capture to reg_ack");
+
+            wait_quiet();
+            check_registers();
+            check_counters();
+        endtask
+
+        // ------------------------------------------------------------------------------------
+        // TEST: THRESHOLD SWITCH
+        // Every pair has one single in [1000, 1999] and the other in [2000, 2999], in random
+        // order, on a bin of its own, at one pair per cycle, with the grids at identity so that
+        // e' is the raw energy. One window is empty and the host writes the other back and forth
+        // between the two ranges during the traffic. Each set of thresholds rejects every pair,
+        // and a pair is judged with one set or the other, so nothing may count: COUNTED stays 0,
+        // REJECTED counts every pair and the drained frame is all zero. A pair whose first
+        // single met one set and whose second met the other would count in its bin.
+        localparam int SWITCH_RANGE_LOW   = 1000;  // the ranges [1000, 1999] and [2000, 2999]
+        localparam int SWITCH_RANGE_WIDTH = 1000;
+
+        task write_switch_window(int window, int range);
+            int low;
+            low = SWITCH_RANGE_LOW + range * SWITCH_RANGE_WIDTH;
+            host_write((window == WINDOW_PHOTOPEAK) ? ADDR_PHOTOPEAK : ADDR_SCATTER,
+                       {4'd0, 12'(low + SWITCH_RANGE_WIDTH - 1), 4'd0, 12'(low)});
+        endtask
+
+        task threshold_switch_frame(int window, ref int pairs_sent);
+            int          free_bins[$];
+            int          energies [2];    // single A, single B
+            int          first;           // the single in the lower range
+            int          range;
+            int          queued;
+            int          missed;
+            int          placed;
+            int          writes;
+            string       window_name;
+            logic [31:0] counted;
+            logic [31:0] rejected;
+            logic [79:0] event_data;
+            pair_t       pair;
+            if (window == WINDOW_PHOTOPEAK) set_windows(SWITCH_RANGE_LOW,
+                                                        SWITCH_RANGE_LOW + SWITCH_RANGE_WIDTH - 1,
+                                                        ENERGY_MAX, 0, 1023);
+            else set_windows(ENERGY_MAX, 0, SWITCH_RANGE_LOW,
+                             SWITCH_RANGE_LOW + SWITCH_RANGE_WIDTH - 1, 1023);
+
+            // pairs on distinct bins; each would count in the window if it spanned both ranges
+            for (int n = 0; n < BINS; n++) free_bins.push_back(n);
+            free_bins.shuffle();
+            queued = 0;
+            missed = 0;
+            placed = 0;
+            foreach (free_bins[i]) begin
+                first = $urandom_range(1, 0);
+                energies[first] = SWITCH_RANGE_LOW + $urandom_range(SWITCH_RANGE_WIDTH - 1, 0);
+                energies[1 - first] = energies[first] + SWITCH_RANGE_WIDTH;
+                if (!stimulus.event_at_energies(free_bins[i], energies[0], energies[1],
+                                                event_data)) begin
+                    missed++;
+                    continue;
+                end
+                write_model_window(window, SWITCH_RANGE_LOW,
+                                   SWITCH_RANGE_LOW + 2 * SWITCH_RANGE_WIDTH - 1);
+                pair = model.classify(event_data);
+                if (pair.counted && pair.window == window && pair.bin == free_bins[i]) placed++;
+                write_model_window(window, SWITCH_RANGE_LOW,
+                                   SWITCH_RANGE_LOW + SWITCH_RANGE_WIDTH - 1);
+                queue_event(event_data);
+                queued++;
+            end
+            check_equal("pairs placed to count if judged across both sets", placed, queued);
+            checks++;
+            if (missed > 20) fail($sformatf("%0d bins without a pair", missed));
+
+            // the window written back and forth while the pairs flow
+            range = 0;
+            writes = 0;
+            set_acquire(1);
+            traffic_mode = TRAFFIC_QUEUE;
+            while (slot_queue.size() > 40) begin
+                repeat ($urandom_range(3, 0)) @(posedge vif.reg_clk);
+                range = 1 - range;
+                write_switch_window(window, range);
+                writes++;
+            end
+            wait_slots_sent();
+            stop_traffic();
+            set_acquire(0);
+            pairs_sent += queued;
+            window_name = (window == WINDOW_PHOTOPEAK) ? "photopeak" : "scatter";
+            $display("threshold switch in the %s window: %0d pairs, %0d writes", window_name,
+                     queued, writes);
+            checks++;
+            if (writes < 8) fail("too few threshold writes during the traffic");
+
+            wait_quiet();
+            check_counters();
+            host_read(ADDR_COUNTED, counted);
+            check_equal("COUNTED after the threshold switches", counted, 0);
+            host_read(ADDR_REJECTED, rejected);
+            check_equal("REJECTED after the threshold switches", rejected, pairs_sent);
+            check_equal("pairs the model counted", model.counted, 0);
+
+            nonzero_words = 0;
+            drain_and_check();
+            check_equal("bins with a count in the drained frame", nonzero_words, 0);
+        endtask
+
+        // The model's thresholds of one window, left to the caller to restore.
+        function void write_model_window(int window, int low, int high);
+            model.register_write((window == WINDOW_PHOTOPEAK) ? ADDR_PHOTOPEAK : ADDR_SCATTER,
+                                 {4'd0, 12'(high), 4'd0, 12'(low)});
+        endfunction
+
+        task test_threshold_switch();
+            int pairs_sent;
+            start_run(GRID_IDENTITY);
+            ready_mode = READY_RANDOM;
+            pairs_sent = 0;
+            threshold_switch_frame(WINDOW_SCATTER, pairs_sent);
+            threshold_switch_frame(WINDOW_PHOTOPEAK, pairs_sent);
+        endtask
+
+        // ------------------------------------------------------------------------------------
         // RUN
+        // +test may name several tests, separated by commas, which then run one after another
+        // in the same run, each from its own start and each with its own 100 checks. This
+        // keeps short tests within the number of runs that sign-off allows.
         task run(string name);
-            test_name = name;
+            string names[$];
+            int    start;
+            int    checks_before;
+            start = 0;
+            for (int i = 0; i <= name.len(); i++)
+                if (i == name.len() || name[i] == ",") begin
+                    names.push_back(name.substr(start, i - 1));
+                    start = i + 1;
+                end
             ready_mode = READY_ALWAYS;
             traffic_mode = TRAFFIC_OFF;
             core_release_cycle = -CLEAR_MIN_CYCLES * 2;
@@ -1909,20 +2222,32 @@ package srb_bench_pkg;
             scan_in_steady = (name == "workload");
             void'($value$plusargs("pileup_percent=%d", pileup_percent));
 
-            case (test_name)
-                "workload":     test_workload();
-                "same_bin":     test_same_bin();
-                "grid_sweep":   test_grid_sweep();
-                "commands":     test_commands();
-                "grid_traffic": test_grid_traffic();
-                "core_reset":   test_core_reset();
-                "reg_reset":    test_reg_reset();
-                "saturation":   test_saturation();
-                "random":       test_random();
-                "windows":      test_windows();
-                "pileup":       test_pileup();
-                default:        fail($sformatf("unknown test '%s'", test_name));
-            endcase
+            foreach (names[i]) begin
+                test_name = names[i];
+                checks_before = checks;
+                case (test_name)
+                    "workload":         test_workload();
+                    "same_bin":         test_same_bin();
+                    "grid_sweep":       test_grid_sweep();
+                    "commands":         test_commands();
+                    "grid_traffic":     test_grid_traffic();
+                    "core_reset":       test_core_reset();
+                    "reg_reset":        test_reg_reset();
+                    "saturation":       test_saturation();
+                    "random":           test_random();
+                    "windows":          test_windows();
+                    "pileup":           test_pileup();
+                    "ack_across_reset": test_ack_across_reset();
+                    "threshold_switch": test_threshold_switch();
+                    default:            fail($sformatf("unknown test '%s'", test_name));
+                endcase
+                if (names.size() > 1) begin
+                    $display("test %s: %0d checks, %0d errors so far", test_name,
+                             checks - checks_before, errors);
+                    if (checks - checks_before < 100)
+                        fail($sformatf("too few checks for test %s", test_name));
+                end
+            end
 
             if (expected_words.size() != 0) fail("readout words still due at the end");
             $display("%0d checks, %0d errors, %0d events, %0d core resets, %0d core cycles",

@@ -12,6 +12,7 @@ package srb_stimulus_pkg;
     localparam int GRID_WILD   = 2;  // full field ranges
     localparam int GRID_SPLIT  = 3;  // blocks 0 to 7 normal, 8 to 15 wild
     localparam int GRID_PILEUP = 4;  // node columns 0 to 3 at gain 2049, 4 to 7 at 4095
+    localparam int GRID_IDENTITY = 5;  // gain 1.0 and no offsets: e', x' and y' are the raw ones
 
     class srb_stimulus;
 
@@ -56,6 +57,8 @@ package srb_stimulus_pkg;
                             else if (profile == GRID_PILEUP)
                                 node = make_node((c < 4) ? 2049 : 4095, random_range(-40, 40),
                                                  random_range(-40, 40));
+                            else if (profile == GRID_IDENTITY)
+                                node = make_node(2048, 0, 0);
                             else
                                 node = random_node(profile);
                             clash = 0;
