@@ -111,7 +111,7 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[1] scan_in[2] scan
 set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 
-# Where the flow leaves scan_en free, it is timed as a scan port, into each clock's registers against that clock.
+# Where the flow leaves scan_en free, its hold is timed as a scan port's, launched by either clock into every register.
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     set_input_delay {*}$core_outside -max [expr {0.25 * $core_period}] [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
@@ -120,7 +120,4 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     # scan_en changes only at the 25 MHz shift clock, and mode shift times its setup at that period. The flow frees it
     # here for hold repair, so its setup is cut rather than timed against the core period.
     set_false_path -setup -from [get_ports scan_en]
-    # scan_en is a level that both domains take, so the edges of one clock never launch it into the other.
-    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-    set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }

@@ -87,11 +87,9 @@ set_output_delay {*}$core_outside -max $quarter [get_ports {scan_out[1] scan_out
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$core_outside -max $quarter [get_ports {test_mode scan_en}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
-set_input_delay {*}$reg_outside -max $quarter -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_en]
-# scan_en is a level that both domains take, so the edges of one clock never launch it into the other.
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# scan_en is timed against core_clk, as the other test ports are. Its paths into the reg_clk registers cross to a
+# clock of the same period and phase in this mode, and are bounded to the shift cycle less the port budget.
+set_max_delay [expr {$shift_period - $quarter}] -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks reg_clk]
 
 # RESETS
 # test_mode bypasses the synchronizers, so both resets are timed as ports. reg_rst_n keeps the register port's budget.
