@@ -492,3 +492,52 @@ the numbers K1 to K4 under which the fix was planned.
      - The scan flush, floorplan and spare checks in ``make signoff``, which read the
        nine-column maps of release 1.3's levels, and the negative cases
        ``spares_used_unparsed``, ``spares_used_listed_free`` and ``top_spare_used_free``
+
+Release 1.4
+-----------
+
+The three faults that release 1.4 mends were found on release 1.3's design and get the same
+review: each row gives the failing case and the test or run that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The host holds ``reg_req`` after an acknowledged ``ID`` read, and a core reset of
+       the minimum length falls. The front end keeps its request high, so the core
+       performs the read again after the reset. The host lowers ``reg_req`` and raises a
+       read of ``SCATTER``, which the late acknowledge completes with the ``ID`` value; a
+       write there is acknowledged before it is performed.
+     - Serious
+     - The front end lowers its request at the edge where the synchronized acknowledge
+       arrives, and drives ``reg_ack`` from its own register, which rises at that edge
+       and falls with ``reg_req``. The next capture waits for the core's acknowledge to
+       fall.
+     - ``test=ack_across_reset`` (a request lowered at each of the 15 ``reg_clk`` edges
+       after the reset's fall, then a read or a write of another register, with a
+       handshake monitor), and the mutants of ``make test-mutants-lines``
+   * - D2
+     - A threshold write lands between the two singles of a pair. Single A was judged
+       against the old window and single B against the new one, so a pair that both sets
+       reject is counted.
+     - Moderate
+     - The pair stage holds single A's scaled energy and judges both singles in single
+       B's cycle, against one set of thresholds.
+     - ``test=threshold_switch`` (full-rate pairs with one single in each of two ranges,
+       the window written between the ranges during traffic, for both windows)
+   * - D3
+     - Both sign-off modes hold ``scan_en`` by case analysis, so no path from it is timed
+       and the scan-enable tree to every scan flop and clock-gate test enable has no
+       setup or hold figure.
+     - Moderate
+     - Mode ``shift`` leaves ``scan_en`` free at both levels, timed against ``core_clk``
+       with the 25% port budget; its paths into the top's ``reg_clk`` registers are
+       bounded to the shift cycle less that budget.
+     - Sign-off's ``slack``, ``constrained`` and ``exceptions`` in mode ``shift`` at both
+       levels
