@@ -1,20 +1,16 @@
 Make targets
 ============
 
-The targets that the README does not list. Each takes the release that ``SIGNOFF_RELEASE``
-names, and its variables can point it at another build.
+The targets that the README does not list. Each takes release 1.4's folders, and its
+variables can point it at another build.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - What it does
-   * - ``make check-top-kept``
-     - The ECO top's database against release 1.0's, byte for byte
    * - ``make check-spare-lef``
-     - The spare partition's LEF against release 1.1's, which the top's database holds
-   * - ``make metal-trial``
-     - A metal-only trial fix on a copy of release 1.2's partition, judged with ``signoff/srb_part_metal_trial.toml`` (run M1)
+     - The spare partition's LEF against the routed partition's, which the top's database holds
    * - ``make check-floorplan``, ``make check-top``
      - Floorplan and scan targets of the partition or top database (TopMetal2 spacing at the top)
    * - ``make test-model``, ``make test-xreset``
@@ -22,7 +18,7 @@ names, and its variables can point it at another build.
    * - ``make scanflush-part``, ``make scanflush-top``
      - Scan shift simulation of a final netlist through every chain
    * - ``make flat-timing``, ``make clock-report``
-     - The top timed flat with every partition copy, and the clock skew of every register group against the specification's window, from both levels' sign-off outputs (release 1.0's unless ``FLAT_TOP_SIGNOFF`` and ``FLAT_PART_SIGNOFF`` name others, as ``make signoff`` does)
+     - The top timed flat with every partition copy, and the clock skew of every register group against the specification's window, from both levels' sign-off outputs (the base levels' unless ``FLAT_TOP_SIGNOFF`` and ``FLAT_PART_SIGNOFF`` name others, as ``make signoff`` does)
    * - ``make check-current-density``, ``make check-merged-grid``
      - Current density of a sign-off run at 1.25 x, and IR drop and current density of the merged upper grid fed from the taps
    * - ``make power-windows``, ``make power-fast``
@@ -34,7 +30,7 @@ names, and its variables can point it at another build.
    * - ``make density``, ``make part-density``, ``make top-density``, ``make part-fill-drc``, ``make top-fill-drc``
      - The kit's density deck with each layer's lowest and highest window, and its main DRC deck, on a filled GDS
    * - ``make top-density-windows``
-     - The top's 800 um windows over their part inside the L, against the kit's window limits (run by ``make signoff`` for releases 1.1 to 1.3)
+     - The top's 800 um windows over their part inside the L, against the kit's window limits (run by ``make signoff``)
    * - ``make fill-timing``, ``make flat-fill-timing``
      - Both levels extracted and timed with and without their fill (as grounded wires), and the flat sessions of ``make flat-timing`` on sign-off's SPEF and on those extractions side by side
    * - ``make top-footprint-density``, ``make test-footprint-density``

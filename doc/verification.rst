@@ -4,11 +4,11 @@ Verification plan
 The reference model and the testbench follow the interface specification. The model
 (``tb/srb_model.sv``) computes every count bit for bit from the events, grids and
 thresholds. The hand-worked cases in ``tests/cases/model_cases.txt`` check it on its own
-(``make test-model``, 332 checks), mixed pairs at every window edge among them. The
+(``make test-model``, 441 checks), mixed pairs at every window edge among them. The
 bench drives ``srb_top`` through its ports only and compares every drained bin, counter
 and register with the model. The same bench tests the partition where it
-stands, as ``dut.u_part0``. Release 1.1 adds a bench of the partition alone
-(``tb/srb_part_tb.sv``, in the release's patch), which drives ``srb_part`` at its own ports
+stands, as ``dut.u_part0``. A bench of the partition alone
+(``tb/srb_part_tb.sv``, since release 1.1) drives ``srb_part`` at its own ports
 with the same model and checks the rules of the partition interface note, which no port
 of ``srb_top`` shows.
 
@@ -385,14 +385,12 @@ kbin. The plusarg ``+pileup_percent=N`` doubles the raw energy of N% of the work
 singles, as a second photon would, and with ``+pileup_percent=5`` the run fails on 117
 saturated singles.
 
-Because ``signoff`` draws its mutants over all modules, the new lines get mutants of their
-own in ``make test-mutants-1-3`` (``tests/mutants/release_1_3.sh``, list in
-``tests/cases/mutants/release_1_3.txt``). Each mutant is a one-line edit of the patched RTL,
+Because ``signoff`` draws its mutants over all modules, the new lines got mutants of their
+own, which ``make test-mutants-lines`` now runs on ``rtl/`` with those of release 1.4 (section
+Release 1.4). Each mutant is a one-line edit of the RTL,
 built with Verilator and run with the files and plusargs of the top's design file. The
 script fails if a mutant survives, if an edit or a build fails, or if the unmutated RTL
-fails a run. It failed as it should on the equivalent mutant of
-``tests/cases/mutants/release_1_3_equivalent.txt`` (``& ~saturated`` written as
-``& !saturated``), which survives.
+fails a run.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +446,52 @@ partition bench's ``test=reset`` fails (``cfg_done`` with no access in flight).
 Because the new gate keeps a saturated single out of both windows, the clamp of
 ``energy_scaled`` to 4095 in the pair stage no longer decides anything. A mutant of its
 select or of its constant changes no output.
+
+Release 1.4
+-----------
+
+Release 1.4 judges both singles of a pair in single B's cycle, and its register port holds
+``reg_ack`` in a register of its own (specification, Releases). The model needs no change:
+it already classifies each pair with one set of thresholds. Two tests run as one bench run
+(``+test=ack_across_reset,threshold_switch``), since ``signoff`` takes twelve runs at most;
+``+test`` takes a list of tests, each run from its own reset and each held to 100 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Checks
+   * - ``ack_across_reset``
+     - The host holds ``reg_req`` after an acknowledged read of ``ID`` or write of a
+       threshold, a core reset of the minimum length falls 1 to 40 ns later, and the host
+       lowers ``reg_req`` at each of the 15 ``reg_clk`` edges from the first after the fall.
+       As soon as ``reg_ack`` is low it raises a read (first sweep) or a write (second
+       sweep) of another register. The read returns that register's value after the reset,
+       the write reads back, and a held write is not performed again. A handshake monitor
+       fails a rise of ``reg_ack`` while ``reg_req`` is low, a second rise for one captured
+       access, and a rise sooner than three ``reg_clk`` edges after the capture. 60 core
+       resets, 558 checks at seed 1.
+   * - ``threshold_switch``
+     - Grids at identity, ``AXIAL`` 1023, one window empty and the other written back and
+       forth between [1000, 1999] and [2000, 2999] during full-rate traffic of 1,024 pairs,
+       each with one single in each range in random order and a bin of its own. Both sets
+       reject every pair, so ``COUNTED`` stays 0, ``REJECTED`` equals the pairs sent and the
+       drained frame is zero, for the scatter window and then the photopeak window. 2,122
+       checks.
+
+On release 1.3's RTL both tests fail for every seed tried (1 to 10): the ``SCATTER`` read
+returns ``0x53524203``, ``reg_ack`` rises one edge after the capture and while ``reg_req``
+is low, a write is acknowledged but not performed, and 13 to 20 pairs are counted in the
+window that was written. On release 1.4's RTL both pass.
+
+``make test-mutants-lines`` (``tests/mutants/lines.sh``, list in
+``tests/cases/mutants/lines.txt``) holds the saturation guard's mutants, rewritten for the
+two singles' guards, the two ``ID`` mutants, a mutant that drops single A's lowest energy
+bit, and one that lets ``reg_ack`` follow the acknowledge synchronizer, which fails three
+runs on ``reg_ack`` falling while ``reg_req`` is high. The front end's wait in ``RELEASE``
+for the acknowledge to fall is kept out of that list, in
+``tests/cases/mutants/lines_equivalent.txt``: the request falls at the acknowledge edge, the
+core drops its acknowledge within three core cycles, and the synchronizer is low two
+``reg_clk`` edges later, before the next capture can be made, so at 25 and 103 MHz no host
+can tell the mutant apart. The script fails on that list, as it must.
+

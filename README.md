@@ -99,51 +99,40 @@ signoff](runs/signoff_runs.rst)).
 
 ## Building
 
-`make signoff` signs off release 1.3, the default. It builds release 1.0's levels from the
-frozen sources, applies `eco/release_1_1.patch` to a copy of the sources in `build/eco_src`
-and copies the changed cone into release 1.0's routed partition as release 1.1's ECO stage.
-On those routed databases the spare stage (`flow/eco/spare_eco.tcl`) places and ties the
-spare islands. Release 1.3's stage (`flow/eco/metal_patch.tcl`) then wires the spares of
-`eco/release_1_3_part.tcl` and `eco/release_1_3_top.tcl` into both levels and routes the
-touched nets, the top on the fixed partition's views; both GDS are streamed and filled
-again. It then runs `signoff` on both metal levels and every own check. `SIGNOFF_RELEASE=1.2`,
-`1.1` and `1.0` build and sign off those releases alone, as they were released. The summary
-in `build/signoff/summary.txt` passes only when both verdicts are SIGNOFF PASS and every own
-check passes.
+`make signoff` builds and signs off release 1.4. It synthesizes both levels from `rtl/`,
+runs the partition's flow to its GDS and views and then the top's on them, and puts the
+spare islands into both routed levels (`flow/eco/spare_eco.tcl`), the top on the spare
+partition's views. Both GDS are streamed and filled, `signoff` runs on both spare levels,
+and then every own check. The summary in `build/signoff/summary.txt` passes only when both
+verdicts are SIGNOFF PASS and every own check passes. Releases 1.0 to 1.3 were ECOs on
+release 1.0's layout. Their patches (`eco/`), ECO and metal-fix stages (`flow/function_eco.mk`,
+`flow/metal_eco.mk`, `flow/masks.mk` and the scripts they name) and configurations stay in
+the tree outside make and CI, and `make signoff SIGNOFF_RELEASE=1.0` to `1.3` builds them at
+commit 94b9413.
 
 Tools: the machine's `signoff` command, which is required since it is the project's
 sign-off, OpenROAD with OpenSTA, Yosys, Verilator, Icarus Verilog, KLayout, Magic, Netgen,
 make and Python 3, with the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the flow platform
 in `$FLOW_HOME`. `build/` holds every result and may be a link to a cache folder. Set
 `THREADS` to pin the thread count of every tool. Runs repeat exactly at a fixed count, and
-the stamps hold it, so a build folder is reused only at the same count. The top's `drc`
-takes about 30 min once the partition's own run has passed (run R3). Without that run the
-command checks the partition's inside flat, which held 45 GB of memory and 10.6 GB of swap
-(run R2).
+the stamps hold it, so a build folder is reused only at the same count.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, which CI runs: the model's cases of releases 1.0, 1.1 and 1.3, lock, design, bench, coverage and mutants of both levels of releases 1.1 and 1.3 (lock, design and bench of release 1.0), the mutants of release 1.3's new lines (`make test-mutants-1-3`), the four-state reset simulation, the mask check's small cases, the current-density, merged-grid, power-report, power-run and density-window fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the own checks |
-| `make signoff` | Release 1.3 built and signed off as above, or release 1.2, 1.1 or 1.0 with `SIGNOFF_RELEASE` |
+| `make test` | The test command, which CI runs: the model's cases, lock, design, bench, coverage and mutants of both spare levels, the mutants of the saturation guard, `ID` and the register port (`make test-mutants-lines`), the four-state reset simulation, the current-density, merged-grid, power-report, power-run and density-window fixtures, both flows through placement with their floorplan checks, early sign-off of both placed databases, and the negative cases of the own checks |
+| `make signoff` | Release 1.4 built and signed off as above |
 | `make signoff-checks` | The own checks alone, on levels already built and signed off |
 | `make part-gds`, `make top-gds`, `make part-views`, `make part-place`, `make top-place` | One level's flow to its GDS or through detailed placement, and the partition's LEF and Liberty |
-| `make eco-src`, `make eco-part`, `make eco-part-views`, `make eco-top` | The patched sources, the ECO partition to GDS, its views, and the top streamed with it |
-| `make spare-part`, `make spare-part-views`, `make spare-top` | Release 1.2's spare islands inserted into release 1.1's routed partition and into the routed top, each to its GDS, with the spare partition's LEF and Liberty |
-| `make metal-src`, `make metal-part`, `make metal-part-views`, `make metal-top` | Release 1.3's patched sources in `build/metal_src`, and its fix on release 1.2's partition and top, each to its GDS, with the fixed partition's views |
-| `make check-metal-lef`, `make check-metal-views`, `make metal-spare-paths` | Release 1.3's partition LEF against release 1.2's, every arc of its views against release 1.2's, and the worst paths through each used spare on sign-off's extraction |
+| `make spare-part`, `make spare-part-views`, `make spare-top` | The spare islands inserted into the routed partition and top, each to its GDS, with the spare partition's LEF and Liberty |
 | `make power-reports` | Power, static drop, current density and tap currents of both levels at 1.25 x, from the sign-off outputs, into `build/power_reports/summary.txt` |
-| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF of each corner, netlists, a stand-alone SDC of each mode and corner, the top's port comparison, the spare map of a level with spare islands, a manifest), only from a sign-off that passed unless `HANDOFF_REQUIRE_SIGNOFF=0`. `HANDOFF_ACCEPT_TOOL_OPEN=1` also takes an OPEN verdict whose open items are all `tool:` rows, and the manifest lists them. `HANDOFF_MASKS=1` lists each level's changed masks from `make check-masks`'s reports. `HANDOFF_FROM_LEVEL` and `HANDOFF_SIGNOFF_LEVEL` take another build's folders |
-| `make part-fill`, `make top-fill` | Metal and Activ fill of each level's final GDS into `6_final_fill.gds`, the top's with the filled partition in place and its L drawn as prBoundary. `FILL_PART_DIR`, `FILL_TOP_DIR`, `FILL_PART_OUT` and `FILL_TOP_OUT` point them at another build |
-| `make check-spares-part`, `make check-spares-top` | The spare islands of a level's final DEF against its spare map and the island plan of its spare stage: every island complete, the plan's island count, every island centre in a region, every logic cell outside the waived box within reach of an island, and at the top every `reg_clk` register within reach of an island with free `reg_clk` spare flops, into `build/spares/LEVEL.rpt`. It reads release 1.2's seven-column map and the nine-column map that marks used spares, judges reach on the islands that still hold free cells, and reports each kind's reach of the free spares beside that of the same islands with every spare free. `SPARES_PART_DIR` and `SPARES_TOP_DIR` take other level folders |
-| `make check-masks`, `make check-masks-part`, `make check-masks-top`, `make test-masks`, `make test-masks-cases` | Each level's filled GDS of release 1.3 against release 1.2's by an XOR of every layer: every base layer the same and the changed masks exactly `MASKS_PART_CHANGED` or `MASKS_TOP_CHANGED`, into `build/masks/LEVEL.txt`. `MASKS_PART_GDS`, `MASKS_PART_REF`, `MASKS_TOP_GDS` and `MASKS_TOP_REF` take other files. The test targets run it on run M1's trial and on small cases |
-| `make nearest-spares`, `make mark-spares`, `make test-spares` | The nearest free spares of each cell or kind in `SPARES_CELLS` around `SPARES_AT` (X,Y in um, or an instance), at the level in `SPARES_LEVEL` (part or top), to plan a metal-only fix, never a used one; a level's map written again with the spares of `SPARES_USED` marked used; and both run on spares wired in a copy of each final DEF |
+| `make handoff` | Hand-off views of both levels in `build/handoff/LEVEL` (GDS, LEF, Liberty and SPEF of each corner, netlists, a stand-alone SDC of each mode and corner, the top's port comparison, each level's spare map, a manifest), only from a sign-off that passed unless `HANDOFF_REQUIRE_SIGNOFF=0`. `HANDOFF_ACCEPT_TOOL_OPEN=1` also takes an OPEN verdict whose open items are all `tool:` rows, and the manifest lists them |
+| `make part-fill`, `make top-fill` | Metal and Activ fill of each level's final GDS into `6_final_fill.gds`, the top's with the filled partition in place and its L drawn as prBoundary |
+| `make check-spares-part`, `make check-spares-top` | The spare islands of a level's final DEF against its spare map and island plan: every island complete, every island centre in a region, every logic cell outside the waived box within reach of an island, and at the top every `reg_clk` register within reach of an island with free `reg_clk` spare flops |
+| `make nearest-spares`, `make mark-spares`, `make test-spares` | The nearest free spares of each cell kind around a point or instance, to plan a metal-only fix; a level's map written again with used spares marked; and both run on spares wired in a copy of each final DEF |
 | `make final-pictures` | Pictures of both final GDS |
 
-Every other target is listed in [Make targets](doc/make_targets.rst).
-
-The fill, hand-off, merged-grid and power targets take the release that `SIGNOFF_RELEASE`
-names (1.3 unless set), and their variables can point them at another build. `make
-test-flow` and the negative cases place the top on an abstract of the placed partition
+Every other target is listed in [Make targets](doc/make_targets.rst). `make test-flow` and
+the negative cases place the top on an abstract of the placed partition
 (`SRB_PART_VIEWS=placed`), so that CI need not route the partition. Every other target
 builds the top on the routed partition's views.
 
@@ -158,5 +147,5 @@ builds the top on the routed partition's views.
 
 The repository holds `rtl/` (Verilog, one module per file), `tb/` (reference model and
 testbenches), `tests/`, `constraints/` (SDC by level and mode), `flow/` (Yosys and OpenROAD
-scripts by level), `eco/` (the patches of releases 1.1 and 1.3), `scripts/`, `signoff/` (configurations, the
+scripts by level), `eco/` (the patches of releases 1.1 and 1.3, built at commit 94b9413), `scripts/`, `signoff/` (configurations, the
 specification's limits and the open items), `designs/`, `doc/` and `runs/`.
