@@ -342,19 +342,15 @@ Releases
      - A new run of the whole flow from the RTL, with spare cells added to both routed
        levels as in release 1.2
 
-Release 1.4 mends three faults of release 1.3 together, because two of them need new
+Release 1.4 changes three things, and is built anew because two of them need new
 registers in both levels, more than the spares hold:
 
-- The register port's front end now lowers its request when the acknowledge arrives and
-  drives ``reg_ack`` from a register of its own. Before, a core reset after the
-  acknowledge let the core perform the access a second time, and that acknowledge
-  completed the host's next access with the old data (section Register port crossings).
+- The register port's front end lowers its request when the acknowledge arrives and drives
+  ``reg_ack`` from a register of its own (section Register port crossings).
 - The pair stage holds single A's scaled energy and judges both singles in single B's
-  cycle. Before, a threshold write between the singles could count a pair that both sets
-  of thresholds reject.
+  cycle, against one set of thresholds.
 - Mode ``shift`` times ``scan_en`` from its port to every scan enable and clock-gate test
-  enable at the shift period. Before, both modes held it by case analysis and no sign-off
-  path started at it.
+  enable at the shift period (section Timing exceptions).
 
 The ECO scripts and patches of releases 1.1 and 1.3 stay in ``eco/`` and ``flow/``, and make
 builds those releases at commit 94b9413.
@@ -704,7 +700,11 @@ Timing exceptions
 
 There is no multicycle path and no false path inside one clock. The exceptions are:
 
-- case analysis on ``test_mode`` and ``scan_en`` per mode;
+- case analysis on ``test_mode`` in both modes and on ``scan_en`` in mode ``func``. Mode
+  ``shift`` times ``scan_en`` as a port against ``core_clk`` with the 25% budget, and
+  bounds its paths into the top's ``reg_clk`` registers to 30 ns, the shift cycle less that
+  budget. The flow's own timing frees ``scan_en`` in mode ``func`` for hold repair and cuts
+  its setup there, since mode ``shift`` times it;
 - the asynchronous reset inputs, bounded to half a core period to their synchronizers
   and to the partitions' reset pins, with hold cut because release is timed from each
   synchronizer's last stage;

@@ -479,10 +479,8 @@ it already classifies each pair with one set of thresholds. Two tests run as one
        drained frame is zero, for the scatter window and then the photopeak window. 2,122
        checks.
 
-On release 1.3's RTL both tests fail for every seed tried (1 to 10): the ``SCATTER`` read
-returns ``0x53524203``, ``reg_ack`` rises one edge after the capture and while ``reg_req``
-is low, a write is acknowledged but not performed, and 13 to 20 pairs are counted in the
-window that was written. On release 1.4's RTL both pass.
+Both tests fail on release 1.3's RTL and pass on release 1.4's (run record Release 1.4
+sign-off).
 
 ``make test-mutants-lines`` (``tests/mutants/lines.sh``, list in
 ``tests/cases/mutants/lines.txt``) holds the saturation guard's mutants, rewritten for the
