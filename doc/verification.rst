@@ -368,12 +368,15 @@ checks in ``make test-model``, against 332 in release 1.1's.
    * - ``test=pileup``, both benches
      - Scaled energies of 4095, 4096 and 8188 (the largest reachable) in the first and in
        the second single, each against a partner inside the photopeak window only, a
-       partner inside the scatter window only and each other. Three layouts: photopeak up
-       to 4095, scatter up to 4095, and both up to 4095. The grid holds gain 2049 in node
-       columns 0 to 3 and 4095 in columns 4 to 7. At the top every pair has a bin of its
-       own, the counters are read after each layout and a drain ends the run. The partition
-       bench checks ``retire_counted`` of each of its 180 pairs and drains every bin after
-       each layout.
+       partner inside the scatter window only and each other. Five layouts put the
+       photopeak window, the scatter window or both up to 4095. Two of them start a window
+       at 0, where the low twelve bits of 4096 lie (photopeak 0 to 999 under scatter 1000 to
+       4095, and scatter 0 to 4095 around photopeak 2000 to 4095), so that 4096 and 8188
+       meet partners that their low bits alone would count with, in either single. The grid
+       holds gain 2049 in node columns 0 to 3 and 4095 in columns 4 to 7. At the top every
+       pair has a bin of its own, the counters are read after each layout and a drain ends
+       the run. The partition bench checks ``retire_counted`` of each of its 300 pairs and
+       drains every bin after each layout.
    * - ``test=workload``
      - Counts the saturated singles taken on the link and fails if there is one, so that
        the power activity stays comparable with release 1.2's.

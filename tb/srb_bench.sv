@@ -1831,7 +1831,9 @@ package srb_bench_pkg;
         // Scaled energies of 4095, 4096 and 8188, the largest reachable, as the first and as
         // the second single, against a partner in each window and against each other. In each
         // layout a window's high threshold is 4095, so only the saturation rule rejects 4096
-        // and 8188. Each pair has a bin of its own, so the drain checks its class alone.
+        // and 8188. The last two layouts start a window at 0, where the low twelve bits of
+        // 4096 fall, so that 4096 and 8188 meet partners that their low bits alone would
+        // count with. Each pair has a bin of its own, so the drain checks its class alone.
         function int energy_inside(int low, int high, int other_low, int other_high);
             int energy;
             high = (high < ENERGY_MAX) ? high : ENERGY_MAX - 1;
@@ -1839,11 +1841,20 @@ package srb_bench_pkg;
             return $urandom_range(high, low);
         endfunction
 
+        // A pair with a saturated single that its low twelve bits alone would count.
+        function bit aliased_in_window(pair_t pair);
+            if (!pair.a.saturated && !pair.b.saturated) return 0;
+            return model.in_either(pair.a.scaled % (ENERGY_MAX + 1)) &&
+                   model.in_either(pair.b.scaled % (ENERGY_MAX + 1));
+        endfunction
+
         task test_pileup();
-            int          layouts [3][4] = '{
+            int          layouts [5][4] = '{
                 '{3000, 4095, 1000, 2999},    // photopeak low, high, scatter low, high
                 '{1000, 2999, 3000, 4095},
-                '{3500, 4095, 2000, 4095}};
+                '{3500, 4095, 2000, 4095},
+                '{0, 999, 1000, 4095},
+                '{2000, 4095, 0, 4095}};
             int          piled [3] = '{ENERGY_MAX, ENERGY_MAX + 1, SCALED_ENERGY_MAX};
             int          free_bins[$];
             int          partners[$];
@@ -1853,6 +1864,8 @@ package srb_bench_pkg;
             int          missed;
             int          first_hits [3];
             int          second_hits [3];
+            int          first_aliased [3];   // saturated single in a pair its low bits count
+            int          second_aliased [3];
             int          kept_at_top [2];     // pairs with a 4095 single counted, by window
             int          saturated_rejects;
             logic [79:0] event_data;
@@ -1866,6 +1879,8 @@ package srb_bench_pkg;
             saturated_rejects = 0;
             first_hits = '{0, 0, 0};
             second_hits = '{0, 0, 0};
+            first_aliased = '{0, 0, 0};
+            second_aliased = '{0, 0, 0};
             kept_at_top = '{0, 0};
 
             foreach (layouts[i]) begin
@@ -1904,6 +1919,12 @@ package srb_bench_pkg;
                     foreach (piled[j]) begin
                         if (pair.a.scaled == piled[j]) first_hits[j]++;
                         if (pair.b.scaled == piled[j]) second_hits[j]++;
+                        if (pair.a.scaled == piled[j] && pair.a.saturated &&
+                            aliased_in_window(pair))
+                            first_aliased[j]++;
+                        if (pair.b.scaled == piled[j] && pair.b.saturated &&
+                            aliased_in_window(pair))
+                            second_aliased[j]++;
                     end
                     if ((pair.a.saturated || pair.b.saturated) && !pair.counted)
                         saturated_rejects++;
@@ -1922,16 +1943,23 @@ package srb_bench_pkg;
                                kept_at_top[1]),
                      $sformatf("%0d bins without a pair", missed));
             foreach (piled[j])
-                $display("scaled %0d: %0d as the first single, %0d as the second", piled[j],
-                         first_hits[j], second_hits[j]);
+                $display("scaled %0d: %0d as the first single, %0d as the second%s", piled[j],
+                         first_hits[j], second_hits[j],
+                         (piled[j] > ENERGY_MAX) ?
+                             $sformatf(", %0d and %0d in a window by their low bits",
+                                       first_aliased[j], second_aliased[j]) : "");
             checks++;
-            if (saturated_rejects < 60 || kept_at_top[0] < 6 || kept_at_top[1] < 6 ||
-                missed > 40)
+            if (saturated_rejects < 100 || kept_at_top[0] < 10 || kept_at_top[1] < 10 ||
+                missed > 80)
                 fail("pile-up pairs too few of a kind");
             foreach (piled[j]) begin
                 checks++;
-                if (first_hits[j] < 12 || second_hits[j] < 12)
+                if (first_hits[j] < 20 || second_hits[j] < 20)
                     fail($sformatf("scaled %0d too rarely in one of the singles", piled[j]));
+                checks++;
+                if (piled[j] > ENERGY_MAX && (first_aliased[j] < 12 || second_aliased[j] < 12))
+                    fail($sformatf("scaled %0d too rarely in a window by its low bits",
+                                   piled[j]));
             end
 
             set_acquire(0);

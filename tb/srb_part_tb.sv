@@ -1048,8 +1048,10 @@ package srb_part_bench_pkg;
         // TEST: PILE-UP
         // Scaled energies of 4095, 4096 and 8188 in the first and in the second single, against
         // a partner inside each window and against each other, with a window's high threshold
-        // at 4095. Every pair lies inside the axial limit and the field of view, so its windows
-        // alone decide retire_counted and its histogram, which the drains check.
+        // at 4095. The last two layouts start a window at 0, where the low twelve bits of 4096
+        // fall, so that 4096 and 8188 meet partners that their low bits alone would count with.
+        // Every pair lies inside the axial limit and the field of view, so its windows alone
+        // decide retire_counted and its histogram, which the drains check.
         function int inside_only(int low, int high, int other_low, int other_high);
             int energy;
             high = (high < ENERGY_MAX) ? high : ENERGY_MAX - 1;
@@ -1058,6 +1060,13 @@ package srb_part_bench_pkg;
                 if (energy < other_low || energy > other_high) return energy;
             end
             return energy;
+        endfunction
+
+        // A pair with a saturated single that its low twelve bits alone would count.
+        function bit aliased_in_window(pair_t pair);
+            if (!pair.a.saturated && !pair.b.saturated) return 0;
+            return model.in_either(pair.a.scaled % (ENERGY_MAX + 1)) &&
+                   model.in_either(pair.b.scaled % (ENERGY_MAX + 1));
         endfunction
 
         function bit draw_scaled_pair(int scaled_a, int scaled_b, output logic [71:0] data);
@@ -1077,16 +1086,20 @@ package srb_part_bench_pkg;
         endfunction
 
         task test_pileup();
-            int          layouts [3][4] = '{
+            int          layouts [5][4] = '{
                 '{3000, 4095, 1000, 2999},    // photopeak low, high, scatter low, high
                 '{1000, 2999, 3000, 4095},
-                '{3500, 4095, 2000, 4095}};
+                '{3500, 4095, 2000, 4095},
+                '{0, 999, 1000, 4095},
+                '{2000, 4095, 0, 4095}};
             int          piled [3] = '{ENERGY_MAX, ENERGY_MAX + 1, SCALED_ENERGY_MAX};
             int          partners[$];
             int          scaled_a;
             int          scaled_b;
             int          first_hits [3];
             int          second_hits [3];
+            int          first_aliased [3];   // saturated single in a pair its low bits count
+            int          second_aliased [3];
             int          kept_at_top [2];
             int          saturated_rejects;
             logic [71:0] data;
@@ -1095,6 +1108,8 @@ package srb_part_bench_pkg;
             drain_all();
             first_hits = '{0, 0, 0};
             second_hits = '{0, 0, 0};
+            first_aliased = '{0, 0, 0};
+            second_aliased = '{0, 0, 0};
             kept_at_top = '{0, 0};
             saturated_rejects = 0;
 
@@ -1118,6 +1133,12 @@ package srb_part_bench_pkg;
                                 foreach (piled[n]) begin
                                     if (pair.a.scaled == piled[n]) first_hits[n]++;
                                     if (pair.b.scaled == piled[n]) second_hits[n]++;
+                                    if (pair.a.scaled == piled[n] && pair.a.saturated &&
+                                        aliased_in_window(pair))
+                                        first_aliased[n]++;
+                                    if (pair.b.scaled == piled[n] && pair.b.saturated &&
+                                        aliased_in_window(pair))
+                                        second_aliased[n]++;
                                 end
                                 if ((pair.a.saturated || pair.b.saturated) && !pair.counted)
                                     saturated_rejects++;
@@ -1135,13 +1156,20 @@ package srb_part_bench_pkg;
                      $sformatf("4095 kept in photopeak %0d and scatter %0d", kept_at_top[0],
                                kept_at_top[1]));
             foreach (piled[j])
-                $display("scaled %0d: %0d as the first single, %0d as the second", piled[j],
-                         first_hits[j], second_hits[j]);
-            if (saturated_rejects < 120 || kept_at_top[0] < 12 || kept_at_top[1] < 12)
+                $display("scaled %0d: %0d as the first single, %0d as the second%s", piled[j],
+                         first_hits[j], second_hits[j],
+                         (piled[j] > ENERGY_MAX) ?
+                             $sformatf(", %0d and %0d in a window by their low bits",
+                                       first_aliased[j], second_aliased[j]) : "");
+            if (saturated_rejects < 200 || kept_at_top[0] < 20 || kept_at_top[1] < 20)
                 fail("pile-up pairs too few of a kind");
-            foreach (piled[j])
-                if (first_hits[j] < 24 || second_hits[j] < 24)
+            foreach (piled[j]) begin
+                if (first_hits[j] < 40 || second_hits[j] < 40)
                     fail($sformatf("scaled %0d too rarely in one of the singles", piled[j]));
+                if (piled[j] > ENERGY_MAX && (first_aliased[j] < 24 || second_aliased[j] < 24))
+                    fail($sformatf("scaled %0d too rarely in a window by its low bits",
+                                   piled[j]));
+            end
         endtask
 
         // RUN
