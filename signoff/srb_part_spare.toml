@@ -41,4 +41,4 @@ files = ["tb/srb_model.sv", "tb/srb_part_tb.sv"]
 inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=config +seed=1", "+test=windows +seed=2", "+test=traffic +seed=3", "+test=traffic +seed=4",
-            "+test=reset +seed=5"]
+            "+test=reset +seed=5", "+test=pileup +seed=6"]
