@@ -19,6 +19,10 @@ BIN = 10.0                      # um, logic is counted in square bins
 FANOUT_LIMIT = 8                # the kit's, clock nets too
 MAX_ADDED_ISLANDS = 20
 LATTICE_STEP = 20.0             # um between the lattice offsets tried
+# The most wire from an island's clock buffer to either flop, in um. Sign-off holds clock pins to
+# 150 ps of slew at the typical corner. In run R6, flops side by side 305 and 544 um from their
+# buffer had 61 and 95 ps, and two flops 650 um apart, each over 330 um from it, had 193 and 204.
+MAX_CLOCK_WIRE = 600.0
 
 
 def parse_box(text):
@@ -246,12 +250,23 @@ def main():
         raise ValueError("no width for the island's clock buffer (clkbuf)")
     places = []
 
+    # An island's flops share its clock buffer's net, so the second flop takes the free place
+    # nearest the first, wherever the first found room; flops far apart would load that net with
+    # a long wire to each.
     def place_island(island, index):
         x, y = centres[index]
+        first_flop = None
         for kind, width in sorted(widths.items(), key=lambda item: -item[1]):
-            if kind != "clkbuf":
-                left, row_y, distance = take_run(runs, width, x, y, f"{kind} of island {island}")
-                places.append((island, kind, left, row_y, distance))
+            if kind == "clkbuf":
+                continue
+            target = (x, y)
+            if kind.startswith("flop") and first_flop is not None:
+                target = first_flop
+            left, row_y, _ = take_run(runs, width, *target, f"{kind} of island {island}")
+            if kind.startswith("flop") and first_flop is None:
+                first_flop = (left + width / 2, row_y + ROW_HEIGHT / 2)
+            distance = abs(left + width / 2 - x) + abs(row_y + ROW_HEIGHT / 2 - y)
+            places.append((island, kind, left, row_y, distance))
 
     def placed_centre(island):
         points = [(left + widths[kind] / 2, row_y + ROW_HEIGHT / 2) for number, kind, left, row_y, _ in places
@@ -332,7 +347,13 @@ def main():
         pin_x, pin_y = nearest_pins[net][1]
         left, row_y, _ = take_run(runs, widths["clkbuf"], pin_x, pin_y, f"the clock buffer of island {island}")
         places.append((island, "clkbuf", left, row_y, abs(left - x) + abs(row_y - y)))
-        rows.append((island, x, y, net, source, distance, free_area[index], tiers[index]))
+        buffer_x = left + widths["clkbuf"] / 2
+        buffer_y = row_y + ROW_HEIGHT / 2
+        wire = max(abs(buffer_x - flop[0]) + abs(buffer_y - flop[1]) for flop in flops)
+        if wire > MAX_CLOCK_WIRE:
+            raise ValueError(f"island {island}'s clock buffer stands {wire:.1f} um from a flop that it clocks "
+                             f"(at most {MAX_CLOCK_WIRE:.0f} um)")
+        rows.append((island, x, y, net, source, distance, free_area[index], tiers[index], wire))
 
     with open(args.cells, "w") as handle:
         for island, kind, left, row_y, distance in places:
@@ -350,13 +371,13 @@ def main():
                          f"{(nearest[waived] > args.limit).sum()} of them beyond the limit, "
                          f"the farthest {nearest[waived].max():.1f} um from an island\n")
         handle.write(f"spare plan: {len(candidates)} candidate centres with room, {len(nets)} clock nets with room\n")
-        for island, x, y, net, clock, distance, free, tier in rows:
+        for island, x, y, net, clock, distance, free, tier, wire in rows:
             window = ROOM_TIERS[tier][0]
             spread = max(place[4] for place in places if place[0] == island and place[1] != "clkbuf")
             handle.write(f"island {island:2d} at ({x:8.2f}, {y:8.2f}) um, cells within {spread:.1f} um, "
                          f"free {free:6.1f} um2 "
                          f"within {2 * window[0] * SITE_WIDTH:.0f} x {(2 * window[1] + 1) * ROW_HEIGHT:.0f} um, "
-                         f"clock buffer on {net} ({clock}, {distance:.1f} um away)\n")
+                         f"clock buffer on {net} ({clock}, {distance:.1f} um away), {wire:.1f} um to its farther flop\n")
     return 0
 
 
