@@ -540,4 +540,5 @@ review: each row gives the failing case and the test or run that now covers it.
        with the 25% port budget; its paths into the top's ``reg_clk`` registers are
        bounded to the shift cycle less that budget.
      - Sign-off's ``slack``, ``constrained`` and ``exceptions`` in mode ``shift`` at both
-       levels
+       levels; in run R7 the worst ``scan_en`` setup slack is +11.258 ns and hold
+       +0.645 ns (run record Release 1.4 sign-off)

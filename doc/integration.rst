@@ -468,6 +468,29 @@ gives these results against release 1.2's hand-off (run R4). The release run of 
 - The spare maps carry two more columns, the release that used a spare and the net that it
   drives. Release 1.3 uses four spares of the partition's island i24 and two of the top's.
 
+Views of release 1.4
+--------------------
+
+Release 1.4 is a new run of the whole flow from the RTL, with spare islands added to both
+routed levels (specification, Releases), so every view is new: cells and wires are placed
+and routed anew, and none of the earlier releases' views or SPEF apply. The outlines and pin
+orders are the frozen ones: the floorplan checks of run R7 found the partition's 243 signal
+pins in the frozen order on its east edge and the top's outline and pins at their targets.
+Its hand-off is run R7's (commit 910a4fa), written with ``HANDOFF_ACCEPT_TOOL_OPEN=1``, since
+the partition's sign-off says PASS and the top's says OPEN on the ``tool:`` rows of the
+notch-edge density windows alone (run record Release 1.4 sign-off). Its manifest names both
+verdicts and each open row, and both LEF abstracts passed their read-back check.
+
+- The spare maps list 512 spares in 32 islands of the partition and 640 in 40 islands of the
+  top, none used. An island's two flops stand side by side on its own clock buffer.
+- ``scan_en`` is now timed in mode ``shift`` at both levels, and the partition's views carry
+  its setup and hold arcs: the top reads +16.267 ns of setup at ``u_part0/scan_en`` and
+  +6.041 ns of hold at ``u_part1/scan_en`` at the slow corner. The hand-off SDC of mode
+  ``shift`` give ``scan_en`` the port budget of 25% of the 40 ns shift cycle against
+  ``core_clk``, and bound its paths into the top's ``reg_clk`` registers to 30 ns.
+- The top's port comparison (``srb_top/port_compare.txt``) sets each port's slack through the
+  views beside sign-off's.
+
 Fill and density
 ----------------
 
@@ -725,6 +748,13 @@ Open items and estimates
   from the spare spread rule, since its rows are 98.5% full and an island planned near them
   cannot keep its cells close. Its logic is reported by count and farthest distance from an
   island in ``make check-spares-part`` and in the release run record.
+- Release 1.4's partition is signed off, and its top is not. In run R7 the partition ended
+  SIGNOFF PASS and passed ``signoff run --release``. The top ended SIGNOFF OPEN on the
+  ``tool:`` rows of the density windows on the notch's edge alone (``make
+  top-density-windows`` stands in), and its ``--release`` fails on them alone (run record
+  Release 1.4 sign-off, run R7).
+- Release 1.4's flat timing reads a worst hold of +0.034 ns at the fast corner, above zero
+  and below the project's aim of 0.05 ns, on a scan path inside ``u_part0``.
 - Power is the mean over the workload's acquisition window, which is the peak workload. The
   activity comes from a simulation without cell delays, so glitch power is left out of it
   and of the IR and current-density figures at 1.25 x.

@@ -444,7 +444,9 @@ Every logic cell (every placed standard cell but fill, antenna diodes and spares
 within 150 um Manhattan of an island's centre, the mean of its placed gates and ties. The
 island plan works to 140 um and then measures reach from the placed cells, adding islands
 where logic is left beyond 150 um. The flops need a free run of 16.8 um, which the densest
-rows lack, so they can stand farther off, and their distance to the logic is reported apart. In the partition islands stand in the
+rows lack, so they can stand farther off, and their distance to the logic is reported apart.
+An island's second flop takes the free place nearest its first, so that the two stand side
+by side on their clock net. In the partition islands stand in the
 logic band between the macro strips (x 18.24 to 1616.16 um, y 195.12 to 408.43 um) and in
 the strip beside the histograms (x 1404.05 to 1616.16 um, y 408.43 to 793.80 um). At the
 top they stand in the spine (x 1664.16 to 1904.16 um, full height) and in block T
@@ -476,7 +478,9 @@ clock port through buffers alone, reaching registers but no macro or partition, 
 those registers by 0.35 ns at most at the slow corner, which leaves out the tree's delay
 chains), and its
 output net ``spare_iNN_clk`` clocks the island's two flops. The buffer stands next to that
-net's nearest pin, so that a long wire loads the spare flops and not the tree. A tree net
+net's nearest pin, so that a long wire loads the spare flops and not the tree, and the plan
+fails if it stands over 600 um from either flop, which keeps their clock pins under
+sign-off's 150 ps of slew at the typical corner. A tree net
 gains one load at most, the stage stops on any clock net above eight loads, and a later fix
 never edits the tree. The partition has ``core_clk`` only. At the top an island within
 150 um of a ``reg_clk`` net with room takes ``reg_clk``, so that the register port's front

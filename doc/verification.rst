@@ -483,7 +483,14 @@ it already classifies each pair with one set of thresholds. Two tests run as one
        checks.
 
 Both tests fail on release 1.3's RTL and pass on release 1.4's (run record Release 1.4
-sign-off).
+sign-off). In release 1.4's run R7 both benches passed every run, the partition's coverage
+was 100% of lines and 99.3% of branches and the top's 99.1% and 98.6%, and the design's
+bench caught 28 of 30 and 20 of 20 of the partition's mutants and 27 of 30 and 19 of 20 of
+the top's. Its survivors are in the table above (the partition's ``u_correct.done_q`` and
+``~test_mode`` in ``read_access``; the top's three lost resets) and the one miss named
+after it, ``u_part0.cfg_valid_q``. Two of the top's uncovered points are in the register port: the
+wait in ``RELEASE`` for the core's acknowledge to fall, which the equivalent mutant below
+explains, and the state machine's ``default`` branch, which no state reaches.
 
 ``make test-mutants-lines`` (``tests/mutants/lines.sh``, list in
 ``tests/cases/mutants/lines.txt``) holds the saturation guard's mutants, rewritten for the

@@ -475,6 +475,74 @@ top's bounding box; the L itself is 75% of it).
      - 39 markers, all on ``tool:`` rows
      - 8.63
 
+   * - N1
+     - ``srb_part``
+     - commit 005fb7d, release 1.4's RTL, hand trial in the working tree's build folder
+     - routed, GDS and views; sign-off's timing checks alone
+     - +0.312
+     - 0
+     - +0.096
+     - 0
+     - not run
+     - 1.29
+   * - N1
+     - ``srb_top``
+     - the same trial, on N1's partition views
+     - routed, GDS; sign-off's timing checks alone: ``constrained`` and ``exceptions`` failed
+       on ``scan_en``'s crossing into ``reg_clk`` (fixed in e532267, then passed)
+     - +0.687
+     - 0
+     - +0.062
+     - 0
+     - not run
+     - 8.63
+   * - R6
+     - ``srb_part_spare``
+     - commit e532267, fresh clone, empty build folder, release 1.4's first release run;
+       routed partition equal to N1's byte for byte
+     - full sign-off: FAIL on ``clocks`` alone, clock-pin slew 202.5 ps at typical on two
+       spare flops of island 18 (fixed in 910a4fa)
+     - +0.313
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 1.29
+   * - R6
+     - ``srb_top_spare``
+     - the same run
+     - full sign-off: FAIL on ``levels`` (the partition's verdict), OPEN on the notch-edge
+       density rows; own checks all pass
+     - +0.713
+     - 0
+     - +0.069
+     - 0
+     - 39 markers, all on ``tool:`` rows
+     - 8.63
+   * - R7
+     - ``srb_part_spare``
+     - commit 910a4fa, fresh clone on a copy of R6's build folder: R6's partition and top
+       flows reused by their stamps, spare stages and sign-off run again; release 1.4's
+       release run
+     - full sign-off: SIGNOFF PASS, 30 passed; ``--release`` PASS, 31 passed
+     - +0.310
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1.29
+   * - R7
+     - ``srb_top_spare``
+     - the same run
+     - full sign-off: OPEN on the notch-edge density rows (``tool:``) alone, 30 passed; own
+       checks all pass; ``--release`` fails on those rows alone
+     - +0.707
+     - 0
+     - +0.069
+     - 0
+     - 39 markers, all on ``tool:`` rows
+     - 8.63
+
 Records
 -------
 
@@ -530,3 +598,7 @@ Records
 - `Release 1.3 metal-only fix (hand trial H1) <release_1_3_metal_fix.rst>`_: H1, the
   mapping of release 1.3's fix onto the spares, the routing methods tried at both levels, the
   mask check and the partition's sign-off on R4's databases.
+- `Release 1.4 sign-off (trial N1, runs R6 and R7) <release_1_4_signoff.rst>`_: N1, R6 and
+  R7, release 1.4's new layout from the RTL: the two new tests on release 1.3's RTL, the
+  ``scan_en`` crossing that N1's timing found, R6's spare-flop slew, R7's figures and its
+  ``scan_en`` slacks, hand-off, power reports and ``--release`` runs.

@@ -50,23 +50,23 @@ srb_part_metal,setup_slack_ns,0.251703
 srb_part_metal,synth_cells,11319
 srb_part_metal,timed_endpoints,10302
 srb_part_metal,wire_length_um,930846
-srb_part_spare,bench_acquisition_end_ns,1.25905e+06
-srb_part_spare,bench_acquisition_start_ns,1.1e+06
+srb_part_spare,bench_acquisition_end_ns,1.00428e+06
+srb_part_spare,bench_acquisition_start_ns,845233
 srb_part_spare,bench_coincidences_per_kcycle,1000
 srb_part_spare,bench_drain_cycles_per_kbin,1013
-srb_part_spare,cell_area_um2,253107
+srb_part_spare,cell_area_um2,257578
 srb_part_spare,core_area_um2,1.27377e+06
 srb_part_spare,die_area_um2,1.29208e+06
 srb_part_spare,excepted_endpoints,8
-srb_part_spare,exceptions,6
-srb_part_spare,hold_slack_ns,0.032625
+srb_part_spare,exceptions,5
+srb_part_spare,hold_slack_ns,0.055262
 srb_part_spare,max_delays_ns,4.854
 srb_part_spare,period_ns,9.708
-srb_part_spare,power_mw,23.4167
-srb_part_spare,setup_slack_ns,0.251703
-srb_part_spare,synth_cells,11347
-srb_part_spare,timed_endpoints,10302
-srb_part_spare,wire_length_um,930407
+srb_part_spare,power_mw,23.8379
+srb_part_spare,setup_slack_ns,0.310171
+srb_part_spare,synth_cells,11522
+srb_part_spare,timed_endpoints,12007
+srb_part_spare,wire_length_um,948198
 srb_top,bench_acquisition_end_ns,1.25905e+06
 srb_top,bench_acquisition_start_ns,1.1e+06
 srb_top,bench_coincidences_per_kcycle,1000
@@ -118,20 +118,20 @@ srb_top_metal,setup_slack_ns,0.636645
 srb_top_metal,synth_cells,8952
 srb_top_metal,timed_endpoints,14890
 srb_top_metal,wire_length_um,1.50977e+06
-srb_top_spare,bench_acquisition_end_ns,1.25905e+06
-srb_top_spare,bench_acquisition_start_ns,1.1e+06
+srb_top_spare,bench_acquisition_end_ns,1.00428e+06
+srb_top_spare,bench_acquisition_start_ns,845233
 srb_top_spare,bench_coincidences_per_kcycle,1000
 srb_top_spare,bench_drain_cycles_per_kbin,1013
-srb_top_spare,cell_area_um2,321486
+srb_top_spare,cell_area_um2,320735
 srb_top_spare,core_area_um2,8.58289e+06
 srb_top_spare,die_area_um2,8.62829e+06
-srb_top_spare,excepted_endpoints,354
+srb_top_spare,excepted_endpoints,463
 srb_top_spare,exceptions,25
-srb_top_spare,hold_slack_ns,0.066216
-srb_top_spare,max_delays_ns,14.562
+srb_top_spare,hold_slack_ns,0.069236
+srb_top_spare,max_delays_ns,44.562
 srb_top_spare,period_ns,9.708
-srb_top_spare,power_mw,107.903
-srb_top_spare,setup_slack_ns,0.636645
-srb_top_spare,synth_cells,8960
-srb_top_spare,timed_endpoints,14890
-srb_top_spare,wire_length_um,1.50952e+06
+srb_top_spare,power_mw,109.618
+srb_top_spare,setup_slack_ns,0.70716
+srb_top_spare,synth_cells,8877
+srb_top_spare,timed_endpoints,17730
+srb_top_spare,wire_length_um,1.51911e+06

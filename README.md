@@ -8,94 +8,88 @@ and thresholds through a register port and reads both sinograms out as one 64-bi
 The block is one L-shaped top, `srb_top`, with four identical hardened partitions,
 `srb_part`, each holding four SRAM macros.
 
-<img src="runs/images/srb_top_1_2_final.png" alt="Top level, final GDS of release 1.2" width="480">
+<img src="runs/images/srb_top_1_4_final.png" alt="Top level, final GDS of release 1.4" width="480">
 
-The top's filled GDS of release 1.2 (run R4): `u_part0`, `u_part2` and `u_part3` in the west
+The top's final GDS of release 1.4 (run R7): `u_part0`, `u_part2` and `u_part3` in the west
 column, the spine, `u_part1` above block T, and the notch for the chip's TDC array empty.
 
-## Release 1.2 status
+## Release 1.4 status
 
-Release 1.2 is release 1.1's function with islands of spare cells in both levels, put in by
-a scripted ECO stage on release 1.1's routed databases, so that a later logic fix needs only
-new metal layers (Ouarza-SRB specification, Spare cells). Its one release run is R4, `make
-signoff THREADS=4 SIGNOFF_FLAGS=--record` in a fresh clone of commit a9054c7 with an empty
-build folder ([Release 1.2 sign-off (run R4)](runs/release_1_2_signoff.rst)). **The
-partition is signed off. The top is not**: it ends SIGNOFF OPEN on the `tool:` rows of the
-density windows on the notch's edge alone, with its own check standing in. Every figure below
-is R4's.
+Release 1.4 is release 1.3's function with three faults mended: the register port no longer
+lets a stale acknowledge complete the host's next access after a core reset, the pair stage
+judges both singles of a pair against one set of thresholds, and mode `shift` times
+`scan_en` at both levels (Ouarza-SRB specification, Releases). It is a new run of the whole
+flow from `rtl/`, with spare islands added to both routed levels. Its release run is R7,
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone of commit 910a4fa, on a copy
+of the build folder of the run before it (R6, a fresh clone with an empty build folder, whose
+partition and top flows R7 reused by their stamps) ([Release 1.4 sign-off](runs/release_1_4_signoff.rst)).
+**The partition is signed off. The top is not**: it ends SIGNOFF OPEN on the `tool:` rows of
+the density windows on the notch's edge alone, with its own check standing in. Every figure
+below is R7's.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` PASS | SIGNOFF OPEN on `drc` (`tool:` rows), 30 passed; `--release` fails on the same rows alone |
-| Spare-stage goals (set from hand trial X1) | cells added, removed 0, moved 0, nets rerouted | 416, 0, 0, 257 (goals 416, 0, 0, 257) | 688, 0, 0, 370 (goals 688, 0, 0, 370) |
-| Setup (slow, OCV) and hold (all corners and modes) | slack >= 0 at 9.708 ns | +0.252 ns, +0.033 ns | +0.637 ns, +0.066 ns |
-| Flat timing, every corner and mode | slack >= 0, aim 0.05 ns | | setup +0.210 ns, hold +0.072 ns; with both levels' fill +0.174 ns and +0.072 ns |
-| Power at the peak workload (acquisition window of `test=workload`) | | 23.42 mW | 107.90 mW |
-| Static IR drop at that power | partition 0.4%, top 1.2% | 0.329% | 0.318% |
-| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.870% (`u_part1`, VDD) | upper grid 0.459% and 0.464% |
-| Current density at 1.25 x | < 70% of the DC limit | 36.48% | 27.11% |
-| Spare islands, cells | every logic cell within 150 um of an island | 26, 416; farthest 149.3 um outside a waived port corner | 43, 688; farthest 134.4 um |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed | SIGNOFF OPEN on `drc` (`tool:` rows), 30 passed; `--release` fails on the same rows alone |
+| Spare stage: cells added, removed, moved; nets rerouted | removed 0, moved 0 | 512, 0, 0; 289 | 640, 0, 0; 296 |
+| Setup (slow, OCV) and hold (all corners and modes) | slack >= 0 at 9.708 ns | +0.310 ns, +0.055 ns | +0.707 ns, +0.069 ns |
+| `scan_en` in mode `shift`, worst setup and hold | slack >= 0 at 40 ns | +23.206 ns, +0.645 ns | +11.258 ns, +1.161 ns |
+| Flat timing, every corner and mode | slack >= 0, aim 0.05 ns | | setup +0.268 ns, hold +0.034 ns (below the aim) |
+| Worst clock-pin slew at typical | 150 ps | 74.5 ps | 107.0 ps |
+| Power at the peak workload (acquisition window of `test=workload`) | | 23.84 mW | 109.62 mW |
+| Static IR drop at that power | partition 0.4%, top 1.2% | 0.241% | 0.310% |
+| Merged upper grid at 1.25 x | 2% per rail | worst copy 0.766% (`u_part1`, VDD) | upper grid 0.465% and 0.471% |
+| Current density at 1.25 x | < 70% of the DC limit | 41.70% | 25.04% |
+| Spare islands | every logic cell within 150 um of an island | 32; farthest 139.1 um outside a waived port corner | 40; farthest 139.1 um |
 | Density of the filled GDS | the kit's rules | judged at the top, with every copy in place | every global rule; windows on the notch's edge judged over their part on the L by `make top-density-windows` |
-| Line and branch coverage | >= 90% | 100% and 99.3% | 99.3% and 99.0% |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 27 and 20 (26 and 19 in `--release`, by the design's own bench) | 26 and 19 |
+| Line and branch coverage | >= 90% | 100% and 99.3% | 99.1% and 98.6% |
+| Mutants caught, all and control | 85% and 70% | 28 of 30 and 20 of 20 | 27 of 30 and 19 of 20 |
 
-Closed in R4: timing, power, IR drop and current density, the goals, `frozen` at both levels
-(release 1.1's placement, pins, outline and clock tree; only displaced fillers and the spare
-clock leaves excepted), equivalence with release 1.1's function, coverage and mutants,
-antennas, every `drc` and `lvs` item but the top's density rows, and all 18 own checks (the
-scan flush with the mapped spare flops as the only flops outside the chains, the clock report
-and the spare spread checks among them). The hand-off (both spare maps; the top's OPEN
-accepted on its `tool:` rows and listed in the manifest) and the power reports come from R4.
+Closed in R7: timing in both modes (`scan_en` among the timed ports), power, IR drop and
+current density, the goals, `frozen` at both levels (the routed level's placement, pins,
+outline and clock tree; only displaced fillers and the spare clock leaves excepted),
+equivalence with the RTL, coverage and mutants, antennas, every `drc` and `lvs` item but the
+top's density rows, and all 20 own checks. The hand-off and the power reports come from R7.
 Open, each a `tool:` row in `signoff/pending` with the smallest own check standing in:
 
 - `srb_top_spare:drc:rule/AFil.g2` and `rule/M*Fil.h`. The kit's deck decides a window on
   the notch's edge over its whole area, but the notch is the chip's TDC area, which the block
   must leave empty. `make top-density-windows` judges each such window over its part on the L
-  and passes. The rows hold whole rules, so the 25% minimum of a window inside the L rests on
-  that check, not on the top's verdict (run F4).
-
-## Release 1.3 in progress
-
-Release 1.3 rejects a pair with a saturated single and reads `ID` 0x53524203, as a
-metal-only fix on release 1.2's routed levels with their spares (Ouarza-SRB specification,
-Metal-only fix). Its hand trial H1 built both levels by make on R4's databases: only the
-touched nets change, no base mask changes (Metal1 to Metal4 and Via1 to Via3 do), and the
-partition's sign-off passed every check but `record` ([Release 1.3 metal-only fix (hand
-trial H1)](runs/release_1_3_metal_fix.rst)). Its release run has not been made, so release
-1.2 above is the latest signed-off release.
+  and passes (Activ 30.01 to 38.07%, Metal1 to Metal5 29.57 to 58.80%). The rows hold whole
+  rules, so the 25% minimum of a window inside the L rests on that check, not on the top's
+  verdict.
 
 ## Known weaknesses
 
+- Flat timing's worst hold is +0.034 ns, below the aim of 0.05 ns: a scan path inside
+  `u_part0` at the fast corner, which the partition alone times at +0.055 ns.
 - The partition's port corner (x 1500 to 1620 um, y 190 to 310 um, rows 98.5% full) is
-  waived from the spare spread rule: 175 of its 345 logic cells lie beyond 150 um of an
-  island, the farthest 253.8 um. The nearest spare flop to a partition cell is up to 266.7 um
-  away. The rule needs 26 islands in the partition and 43 at the top, more than the plan's
-  estimate of about 17 and 20, since the spine and the logic band are narrow.
+  waived from the spare spread rule: 138 of its 335 logic cells lie beyond 150 um of an
+  island, the farthest 245.0 um. The nearest free spare flop to a partition cell is up to
+  253.0 um away.
 - Each partition leaf drives eight registers, so each island's flops hang on a clock buffer
-  of their own on a tree net. They widen sign-off's clock skew (partition 0.345 ns, against
-  0.233 ns in release 1.1), and drive nothing.
-- At the top a spare flop of a register's own clock can be farther than 150 um: 200 of the
-  2,713 `core_clk` registers (farthest 244.0 um, in block T's south rows by the register
-  port, whose islands take `reg_clk`). In the partition only the waived corner's are.
+  of their own on a tree net. They widen sign-off's clock skew (partition 0.480 ns, top
+  0.388 ns) and drive nothing. The top's worst clock-pin slew, 107.0 ps, is on the flops of
+  island 6, 539 um from their buffer.
+- The register port's wait for the core's acknowledge to fall is never taken at 25 and
+  103 MHz, so no test can fail on its removal (a listed equivalent mutant), and the top's
+  coverage misses it.
 - The partition bench leaves out preloads during drain sweeps, `test_mode` or `scan_en` high,
   resets shorter than 16 cycles and `scan_out` ([Partition bench](runs/partition_bench.rst)).
-- The partition's shift-mode hold from `core_rst_n` is +0.033 ns at sign-off (the platform's
-  Liberty 0.1.3), a port path held to the shift SDC's budget; in the flow's timing with the
-  kit's 0.1.4 it read -0.001 ns on release 1.0 (run F1).
 - Fill is modelled as grounded wires in the flow's extraction, and coupling between the top's
   wires and the partition's fill is in neither level's (run F3). Power comes from a
   simulation without cell delays, so every power figure leaves out glitches.
-- `--release` leaves out the kit's extra DRC rules above 10,000 cells. R2's full top runs
-  passed them. No ATPG patterns are delivered; every scan chain is flushed in simulation.
+- `--release` leaves out the kit's extra DRC rules above 10,000 cells. No ATPG patterns are
+  delivered; every scan chain is flushed in simulation.
 
-## Releases 1.1 and 1.0
+## Earlier releases
 
-Release 1.1 (commit 9b03d4b, run R3) counts a mixed pair in the scatter window, by an ECO on
-release 1.0's routed partition, with fill at both levels. The partition is signed off; the
-top ended SIGNOFF OPEN on `tool:` rows alone (`frozen` and the notch-edge density windows)
-([Release 1.1 sign-off (run R3)](runs/release_1_1_signoff.rst)). Release 1.0 (commit c525dab,
-run S7) has both levels signed off, and `signoff run --release` passed both ([Runs of make
-signoff](runs/signoff_runs.rst)).
+Releases 1.0 to 1.3 were built on release 1.0's layout, and make builds them at commit
+94b9413. Release 1.0 (commit c525dab, run S7) has both levels signed off. Release 1.1
+(commit 9b03d4b, run R3) counts a mixed pair in the scatter window by an ECO on the routed
+partition, and release 1.2 (commit a9054c7, run R4) adds the spare islands; each has its
+partition signed off and its top OPEN on `tool:` rows alone. Release 1.3 (a metal-only fix of
+the saturation rule and `ID`) had only its hand trial H1, and no release run. Their records
+are listed in [Runs](runs/index.rst).
 
 ## Building
 
@@ -140,7 +134,7 @@ builds the top on the routed partition's views.
 
 - [Runs](runs/index.rst), the table of every run with its record.
 - [Integration notes](doc/integration.rst), for the chip team: outline, pins, supply,
-  clocks, port timing, hand-off views, fill and the open items of both releases.
+  clocks, port timing, hand-off views, fill and the open items of each release.
 - [Ouarza-SRB specification](doc/specification.rst), [Ouarza-SRB interface](doc/interface.rst),
   [Partition interface](doc/partition.rst), [Verification plan](doc/verification.rst) and
   [Design review](doc/design_review.rst).
