@@ -271,6 +271,27 @@ In R7's clone, each at ``THREADS=8`` or ``-j 8`` unless named:
       VDD    0.4650     1.5 u_part1      0.7658       2  7.71% TopMetal1 (top)
       VSS    0.4707     1.5 u_part1      0.5369       2  7.26% TopMetal1 (top)
 
+Stricter antenna deck
+~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are routed anew, so the stricter antenna deck (the kit's antenna deck counting
+a diode only where it protects the gate, as in release 1.2's record) was run by hand with
+KLayout on R7's filled GDS of both levels, the top's with the filled spare partitions in
+place::
+
+    klayout -b -r strict.drc -rd input=GDS -rd topcell=TOP -rd report=TOP.lyrdb
+
+    srb_part  8 markers, 4 min 40 s, 1.4 GB
+    srb_top   the same 8 markers in srb_part, none in the top's own cells, 8 min 40 s
+
+The eight markers are one net seen at two gate shapes and four layers (``Ant.b`` from Metal4
+to TopMetal2, a cumulative ratio): gates at x 268.5 um, y 187 to 190 um, inside the grid SRAM
+``u_lookup/u_bank_even/u_macro``, 0.4 um from its input pin ``A_DIN[22]`` (net
+``u_lookup/u_bank_even/net3285``), with a cumulative ratio of 200.37 against 200, most of it
+the routed Metal3 (178.3). The sign-off command's notes on closing say that a ratio up to 220
+on this deck may stand; sign-off's ``antenna`` and ``drc`` checks passed both
+levels. It is listed as a known weakness. The run is not part of ``make signoff``.
+
 The bench's acquisition window now runs from 845,233 to 1,004,279 ns, against 1.1e6 to
 1.259e6 ns in release 1.2: ``reg_ack`` falls sooner after ``reg_req`` falls, so the bench's
 set-up accesses end sooner, and the power window follows it. The capture-to-acknowledge
@@ -284,5 +305,4 @@ Not run
 
 - No full ``make signoff`` from an empty build folder at commit 910a4fa: R7 reused R6's
   partition and top flows by their stamps, and R6's came from an empty folder.
-- The stricter antenna deck of the closing notes was not run on release 1.4's top GDS.
 - Release 1.3's release run was never made; its hand trial H1 stays its only record.

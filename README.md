@@ -73,6 +73,10 @@ Open, each a `tool:` row in `signoff/pending` with the smallest own check standi
 - The register port's wait for the core's acknowledge to fall is never taken at 25 and
   103 MHz, so no test can fail on its removal (a listed equivalent mutant), and the top's
   coverage misses it.
+- The stricter antenna deck, run by hand on R7's filled GDS, flags one net: an input of
+  the grid SRAM `u_lookup/u_bank_even/u_macro` in the partition (`A_DIN[22]`), at a
+  cumulative ratio of 200.37 against 200. Sign-off's `antenna` and `drc` checks pass
+  it.
 - The partition bench leaves out preloads during drain sweeps, `test_mode` or `scan_en` high,
   resets shorter than 16 cycles and `scan_out` ([Partition bench](runs/partition_bench.rst)).
 - Fill is modelled as grounded wires in the flow's extraction, and coupling between the top's
